@@ -1,0 +1,160 @@
+Design review
+=============
+
+The block plan was reviewed against the statement of work before design work began, and a second
+review read the plan again later. Each finding below was worked as a concrete case. The table gives
+the failing case, its severity, the fix that the specification now carries, and the test or run
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+Cycle numbers count from a fill's issue slot f. An op issued in slot s is in TR in s+1, TC s+2, CR
+s+3, CD s+4, UP s+5 and OUT s+6.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Event E of flow V issues at f-1 and the fill picks V's way. E updates in f+4, but the fill
+       read V's bank in f+3, so the writeback lacks E's update, and is dropped if V was clean.
+     - critical
+     - The victim context is taken at the fill's second op's UP through the loop select, and the
+       dirty bit is decided there.
+     - ``test=evict`` (events of the victim one, two and three slots ahead of the fill);
+       pipeline model
+   * - 2
+     - Hit on V at f-1, fill with k = 1 evicting V, next event of V at f+3. Its fetch could reach
+       the queue before V's writeback, and the host would serve the fetch first.
+     - critical
+     - Fetches and writebacks enter the miss request queue from one stage (OUT) in op order.
+     - ``test=evict`` (that sequence; the host model fails a fetch that overtakes a writeback);
+       message and pipeline models
+   * - 3
+     - Fill for X with k = 1; an event of X issued at f-1 finds X's entry at TC and parks after the
+       drain has read its slot. The event is lost and its slot leaks, about 128 such cases stop
+       issue for good.
+     - critical
+     - The entry is marked draining when its fill issues; an op that finds it draining is replayed
+       behind the last pending event; pushes pass through a queue that writes in free cycles.
+     - ``test=races`` (events of the filling flow and misses of other flows one, two and three
+       slots before the fill); free-slot count 256 at the end of every run; pipeline model
+   * - 4
+     - A new 400 Gb/s flow misses and parks one slot per event; 255 slots are gone after 612
+       cycles of the 1,875-cycle round trip, and every hit stops.
+     - critical
+     - Each miss entry holds its newest event in flops and combines arriving events into it.
+     - ``test=miss`` (a line-rate missing flow beside hits of other flows, hit rate measured
+       during the miss)
+   * - 5
+     - The board holds ``trst_n`` low with TCK parked; synchronously reset TAP flops keep their
+       power-up values and test controls come up unknown.
+     - critical
+     - TAP flops are reset asynchronously by the TAP reset synchronizer and are not scanned.
+     - four-state Icarus run (``make xcheck``), ``trst_n`` pulsed with TCK stopped
+   * - 6
+     - With the invalid-way search fixed at way 0, flows 0x000000 to 0x0000FF all land in bank C0
+       and hits run at 500 per kcycle.
+     - major
+     - The invalid-way search starts at ``set[2:0]``; forwarded ops skip the bank read; a write
+       to a buffered set replaces that entry.
+     - ``test=workload`` (sequential working set, ``hit_events_per_kcycle`` 1,000)
+   * - 7
+     - A at n, B at n+1, A' at n+2: A' reads A's bank too early and the loop compare sees B.
+     - major
+     - The CD register also takes the result register, selected by a compare made at CR; the
+       buffers load one cycle after UP.
+     - ``test=order`` (A,B,A and A,B,C,A on one bank and across banks)
+   * - 8
+     - Events that keep issuing during a flush keep miss entries live and the flush never starts;
+       a fill during the walk leaves a dirty context behind it.
+     - major
+     - Events are held from the flush request; outstanding fetches return and drain; then the
+       walk runs.
+     - ``test=flush`` (flush with misses outstanding and events arriving, then host memory
+       against the model)
+   * - 9
+     - BIST started in traffic reaches the pipeline, and March C- leaves the pending lists zero.
+     - major
+     - The test is started with the block idle, the ports are held low from its start until a core
+       reset, and a core reset reruns the init walk.
+     - ``test=tap`` (MBIST through the TAP, then a core reset and traffic)
+   * - 10
+     - A stuck tag bit gives a non-zero syndrome on every read, and a replay that reads the tags
+       again loops forever.
+     - major
+     - The replay carries the corrected set and does not read the tags again; the write-back is a
+       scrub; replays are counted.
+     - ``test=ecc`` (an injected single error that persists after the scrub, and a double error)
+   * - 11
+     - Sign-off adds the configured macro power to the Liberty's 2.65 mW, so 3.0 and 1.5 mW
+       configured would count the macros twice and fail the IR limit.
+     - major
+     - 0.35 mW is configured for each 256x128 macro and none for each 256x64 macro; the 1.15 mW
+       left on each tag macro stays as margin.
+     - the sign-off IR run, macro power read from its power report
+   * - 12
+     - Four hits on way w just before a fill whose victim is in w leave w's buffer full at the
+       victim read; the fill takes k+3 cycles.
+     - minor
+     - The victim read never waits.
+     - ``test=evict`` (that sequence, ``fill_overhead_cycles`` 2)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Hits E4 to E1 on different sets of bank 0, then a fill whose victim is in bank 0. The victim
+       read does not wait and does not drain, while E2's write arrives at a full three-entry
+       buffer, so E2's context update is lost.
+     - critical
+     - Four-entry buffers; ordinary reads still stall at three entries, so the fourth is free for
+       the write that arrives during a victim read.
+     - ``test=evict``
+   * - R2
+     - A has a single tag error in way 0 of set S; a fill of B into S issues right behind A's
+       event and gives way 0 to B. The replay of A's event uses its old word, updates B's context
+       and the scrub writes A's tag over B's.
+     - critical
+     - A replay whose set a fill has written since it read the tags discards its carried word and
+       scrub and reads the tags again.
+     - ``test=ecc``
+   * - R3
+     - A fetch of F is outstanding when the core alone is reset. After the reset F misses again;
+       the first fill is taken as the answer to the second fetch and the second fill has no entry,
+       or matches a later fetch with data older than a writeback.
+     - critical
+     - After a core reset the block sends a SYNC request; fills are discarded and events held until
+       the host's SYNC answer, which follows every earlier fetch.
+     - ``test=sync``; message model
+   * - R4
+     - Sixteen flows miss and all entries wait for the round trip. Issue that reserves an entry for
+       every event in flight issues nothing for about 1,875 cycles, although every later event
+       would hit.
+     - critical
+     - Issue without reserving; a miss that finds no entry or slot, and every miss behind it, goes
+       to the replay queue in order; new events are held only while such a miss waits.
+     - ``test=miss`` (all entries busy, hit rate of other flows measured)
+   * - R5
+     - The TAP alone is reset during March C-; the test stops with sets of all ones, which decode as
+       valid lines with dirty contexts, and the ports reopen. The first fill into such a set writes
+       an all-ones context to the host.
+     - critical
+     - A core-domain flag set at the start of the test holds ``event_ready`` and ``fill_ready`` low
+       until the next core reset.
+     - ``test=tap``
