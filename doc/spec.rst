@@ -19,8 +19,9 @@ Rates and sizes
   ``flow[7:0] ^ flow[15:8] ^ flow[23:16]`` and the tag is ``flow[23:8]``, so the flow ID of a line is
   rebuilt from its set and tag (``flow[7:0] = set ^ tag[7:0] ^ tag[15:8]``).
 - ``MISS_ENTRIES`` miss-tracking entries each cover one outstanding fetch. With a 2 us host round trip,
-  16 entries fetch 8 million flows per second. The value is set from the first synthesis (see the run
-  records) and lies between 8 and 32.
+  16 entries fetch 8 million flows per second and 8 entries 4 million. The first synthesis gave
+  about 75,000 cells at 16 entries, every value above the planned 49,000, so the value nearest it,
+  8, was taken (see the run records).
 - The four streams have 98 + 2, 66 + 2, 162 + 2 and 154 + 2 pins, 488 in all, on the north edge.
 
 Word formats
@@ -45,8 +46,8 @@ cause [1:0]. The cause is the type of the event that produced the update.
 
 Miss request (``miss_data``, 162 bits): opcode [161:160], sequence [159:152], flow [151:128],
 context [127:0]. Opcodes are 0 FETCH, 1 WRITEBACK, 2 SYNC and 3 reserved (never sent). The sequence
-counts requests modulo 256 from 0 after a core reset. A FETCH and a SYNC carry a zero context, a
-SYNC also a zero flow.
+counts requests modulo 256 from 0 after a core reset. A FETCH and a SYNC carry a zero context. A
+SYNC carries its tag in flow [7:0] and zero in flow [23:8] (see Init walk and SYNC).
 
 Fill (``fill_data``, 154 bits): status [153:152], flow [151:128], context [127:0]. Status 0 DATA
 installs the context as given, 1 NEW installs the default context of a new flow, 2 SYNC answers
@@ -152,6 +153,9 @@ context as one because an unarmed CNP only adds its marks. The ACK product split
 term, (b >> s) x ``RATE_AI``, computed before the update stage, plus one carry of the low sum, so
 the update loop holds only the 20 x 10 bit CNP multiply.
 
+``RATE_AI`` and ``BYTE_SHIFT`` enter only through these event-only terms, one stage before UP, so
+an op uses the values of the cycle it spends in CD, and one value of each.
+
 Core registers
 --------------
 
@@ -175,25 +179,44 @@ Pipeline
 --------
 
 One op enters the pipeline per cycle from the issue arbiter. Ops are events from the merger, the two
-fill ops and the pending-event ops of a fill, replays, flush steps and init steps. Every stage
-stalls together. An op issued in slot s (the cycle it spends in the issue register) is in TR in
-s+1, TC in s+2, CR in s+3, CD in s+4, UP in s+5 and OUT in s+6.
+fill ops and the pending-event ops of a fill, replays and flush steps. An op issued in slot s (the
+cycle in which the arbiter picks it; the issue register is loaded at its end) is in TR in s+1, TC in
+s+2, CR in s+3, CD in s+4, UP in s+5 and OUT in s+6. For an event that finds the window empty, s is
+the cycle after its transfer.
 
 ===== ===== ====================================================================================
 Cycle Stage Work
 ===== ===== ====================================================================================
-1     IN    event port register (the transfer cycle is cycle 0)
-2     MG    merger window and issue arbiter; the issue register is loaded at the end
-3     TR    the issue register addresses all four tag macros
-4     TC    tag data, ECC syndrome, eight tag compares, miss-entry CAM; hit way registered
-5     CR    the hit way's bank is addressed (skipped when the context is forwarded)
-6     CD    bank read data registered, forwarding from the write buffers and the result register
-7     UP    rate-control update, result register
-8     OUT   rate port register, miss request queue entry
+0           transfer at the event port
+1     IN    event port register, merger window and issue arbiter (slot s)
+2     TR    the issue register addresses all four tag macros, or writes a replay's scrub
+3     TC    tag data, ECC, eight tag compares, miss-entry and replay-queue CAMs, miss actions;
+            the second fill op writes the new set
+4     CR    the line's bank is addressed (skipped when the context is forwarded)
+5     CD    bank read data, write buffer or result register into the CD register
+6     UP    rate-control update into the result register
+7     OUT   rate port register, write buffer and miss request queue are loaded
+8           ``rate_valid`` is high
 ===== ===== ====================================================================================
 
 A hit transferred at the event port in cycle 0 is valid at the rate port in cycle 8, one cycle
 inside the 9 that the statement of work allows.
+
+Every stage stalls together. A stall is decided from flops early in the cycle:
+
+=================== ==========================================================================
+Stall               Condition
+=================== ==========================================================================
+rate port           the op at OUT sends a rate update and the rate port's skid register is full
+miss request queue  the op at OUT queues a request and the four-entry request FIFO is full
+bank                the op at CR makes an ordinary read of a bank whose write buffer holds three
+                    or four entries
+=================== ==========================================================================
+
+In a stalled cycle no op moves or issues, no tag or bank read is made, and the write buffers keep
+draining. The rate port is a port register with a one-entry skid register behind it, so with
+``rate_ready`` low the pipeline stops from the second update on. The miss request stream has a port
+register behind the FIFO.
 
 Merger
 ~~~~~~
@@ -204,87 +227,141 @@ finds the window empty goes straight to issue. ``event_ready`` is low when the w
 an event in the next cycle, while the core is in reset, during the init walk, until the SYNC answer
 has arrived, and while the memory test runs or has run since the last core reset.
 
+A combined event keeps the place of the older entry, which is always the newest of its flow, so
+the order within a flow holds. The entry that is issued in a cycle never takes an event in that
+cycle; the event then takes a new entry. ``event_ready`` comes from a flop. It is high in a cycle
+only if the port register is empty at its start or the window has a free entry, so it does not
+look ahead at the issue, and it follows the block conditions above one cycle late.
+
 Issue arbiter
 ~~~~~~~~~~~~~
 
-Priority, highest first: init steps, the ops of a fill, replays, flush steps, events. A fill is
-taken only when the miss request queue has room for its writeback. New events are held while a
-flush is requested or running, and while a replayed miss waits for a free miss entry or pending
-slot. Issue never reserves a miss entry or a slot for the events in flight.
+The arbiter issues nothing during the init walk, while the memory test blocks the ports, and in a
+stalled cycle. Otherwise it takes the first of these that can go:
+
+============== ===============================================================================
+Op             Condition
+============== ===============================================================================
+fill ops       the first op when a fill waits in the fill register, no fill sequence runs and
+               the request FIFO holds at most two entries; then the second op in the next slot
+               and the pending ops; slots of a fill sequence with no pending event ready stay
+               empty, so the op after the second fill op never reads the tags
+replay         the queue head, when no other replay is between issue and TC, no op entered the
+               queue in the previous cycle, and, for a head that waits for resources, a miss
+               entry, a pending slot and push queue space are free
+flush step     the walk runs and the replay queue is empty
+event          the replay queue is empty and no flush is requested or running
+============== ===============================================================================
+
+Issue never reserves a miss entry or a slot for the events in flight. Because only one replay is
+between issue and TC, and none issues right after a push, every op issued before a replay has left
+TC by the time the replay reaches it, so everything in the queue is younger than the replay.
 
 Update loop and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Back-to-back events of one flow and the drain of a pending list need each result in the next
-cycle. The update stage holds the loop: its input select takes the CD register, the fill data, or
-its own result register, and the flow compare that drives the select is made one stage earlier. The
-loop is that compare-and-select path followed by the update arithmetic, and is held to one cycle.
+cycle. The update stage holds the loop: its input select takes its own result register or the CD
+register, and the compare that drives the select is made in CD. The loop is that 2:1 select
+followed by the update arithmetic, and is held to one cycle. The fill context reaches the loop
+through the CD register of the first pending op, so it adds no input to the select.
 
-- A context written by the op at distance 1 comes from the loop.
-- At distance 2 the CD register takes the result register, selected by a compare made in CR
-  against the op then in UP.
-- From distance 3 on it comes from the bank's write buffer or from the bank.
-- When the data is forwarded the bank read is skipped.
+The forwarding compares match the line (set and way) of an op against ops that update a line
+(event hits and pending ops). The second fill op, a flush op and an op that misses update nothing,
+so nothing is forwarded from them.
+
+=============================== ==============================================================
+Source of the CD register       When
+=============================== ==============================================================
+fill context                    first pending op of a fill
+result register                 the op then in UP updates the same line (distance 2, compare in CR)
+write buffer                    the bank's buffer holds the set (distance 3 and more)
+bank read data                  otherwise
+=============================== ==============================================================
+
+At distance 1 the loop select takes the result register. The bank read is skipped at distance 1
+and 2 and for the first pending op.
 
 Bank writes
 ~~~~~~~~~~~
 
-The write buffers are loaded from the result register one cycle after UP, so the bus to the bank
-channels is not on the loop. Each bank has a four-entry write buffer that drains one entry in any
-cycle in which its bank is not read. A new write to a set already in the buffer replaces that
-entry, and a read of a buffered set takes the buffered data. An ordinary read of a bank whose buffer
-holds three or more entries stalls the pipeline for one cycle so that an entry drains. The victim
-read of a fill never waits, and the fourth entry is kept for the write that can arrive during it.
-Hits spread over the ways sustain one event per cycle; hits all on one bank run at one event per
-two cycles.
+The write buffers are loaded at OUT from the result register (a flush op loads its context with
+dirty cleared), one cycle after UP, so the bus to the bank channels is not on the loop. Each bank
+has a four-entry write buffer that drains its lowest-numbered entry in any cycle in which its bank
+is not read, stalled cycles included. The entry that the op in CD is looking up is never drained,
+so a read held in CD by a stall still finds its data. A write to a set already in the buffer
+replaces that entry, otherwise it takes the first entry that is free or drains in that cycle. An
+ordinary read of a bank whose buffer holds three or more entries stalls the pipeline until an
+entry drains. The victim read of a fill never waits, and the fourth entry is kept for the write
+that can arrive during it. Hits spread over the ways sustain one event per cycle; hits all on one
+bank run at one event per two cycles.
 
 The fourth entry closes this case: hits E4, E3, E2, E1 to different sets of bank 0 leave two
 entries after a stall; E1's read and E4's write give three; the fill's first op reads no bank, one
 entry drains and E3's write loads; the victim read in bank 0 does not stall and does not drain,
-while E2's write arrives. A three-entry buffer would lose E2's context update.
+while E2's write arrives. A three-entry buffer would lose E2's context update. Four entries are
+enough because only a victim read adds an entry to a buffer that holds three, and the first
+pending op that follows it reads no bank.
 
 Replacement
 ~~~~~~~~~~~
 
-Hits never write the tag macros. A fill picks its victim way in its first op: the first invalid way
-in the order ``set[2:0]``, ``set[2:0]+1``, ... (modulo 8), so that first fills spread over the
-eight banks; with no invalid way, the way with the highest age, ties going to the first in that
-same order. Its second op writes all four tag words of the set: the new line gets age 0, and every
-other valid way's age rises by one, saturating at 7.
+Hits never write the tag macros. A fill picks its victim way in its first op from the corrected
+tags: the first invalid way in the order ``set[2:0]``, ``set[2:0]+1``, ... (modulo 8), so that
+first fills spread over the eight banks; with no invalid way, the way with the highest age, ties
+going to the first in that same order. Its second op writes all four tag words of the set in its
+TC: the new line gets age 0, every other valid way's age rises by one, saturating at 7, and
+invalid ways are written as the all-zero word. This write also scrubs any error that the first op
+corrected.
 
 Tag errors and replays
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The tag compare uses the raw tag bits while the syndrome is computed alongside. A single error in
-any way of the set sends the op to the replay queue, carrying the corrected set (double-error ways
-marked invalid). The replay does not read the tags again. It writes the corrected words back in its
-TR slot as a scrub and uses the carried set in TC, so a stuck bit cannot loop. A double error marks
-the way invalid in the carried set and in the scrub, so its line is dropped without a writeback.
-Single and double errors are counted.
+The tag compare uses the raw tag bits while the syndrome is computed alongside. A single or double
+error in any way of the set sends an event op to the replay queue, carrying the corrected set with
+double-error ways cleared to the all-zero word. The replay does not read the tags again. It writes
+the carried set back in its TR slot as a scrub and uses it in TC, so a stuck bit cannot loop. A
+double-error way is thereby dropped without a writeback. The first fill op and a flush op use the
+corrected set directly and are never replayed. ``REPLAYS`` and ``DOUBLES`` count once for each op
+that reads a set with at least one single or double error.
 
 If a fill writes the set's tags after the replayed op read them and before the replay issues, the
 carried set is discarded and its scrub cancelled, and the replay reads the tags again like a new
 op. Without this rule the replay of an event of flow A, whose way a fill has since given to flow B,
-would update B's context and the scrub would put A's tag back over B's.
+would update B's context and the scrub would put A's tag back over B's. The queue drops carried
+sets of the fill's set while the second fill op is in TR; no replay can issue before that.
 
-An op also goes to the replay queue when:
+An event op at TC takes the first outcome that applies:
 
-- it finds its flow's miss entry draining (see Fills);
-- it misses and no miss entry is free, or it must park its event and no pending slot is free;
-- its flow matches an op already in the replay queue, so the events of one flow stay in order.
+=== ================================================================ ===========================
+#   Condition                                                        Outcome
+=== ================================================================ ===========================
+1   a new event (not a replay) whose flow matches a queued op        replay queue
+2   single or double error                                           replay queue, set carried
+3   tag hit                                                          update
+4   its flow's miss entry is draining                                replay queue
+5   its flow has a miss entry and combines with the held event       held event replaced
+6   a new event while a queued op waits for resources, or the        replay queue, waits for
+    resources are missing (see Misses)                               resources
+7   no miss entry                                                    entry allocated, FETCH
+8   otherwise                                                        held event pushed, new held
+=== ================================================================ ===========================
 
-While an op that waits for an entry or a slot is in the replay queue, every op that would allocate
-or append goes to the replay queue behind it. Replays issue in queue order. A replay that still
-finds no entry or slot is not issued until one is freed, and new events are held meanwhile. Hits of
-other flows therefore run at full rate while all the miss entries are busy, until a miss of a new
-flow arrives.
+The queue holds three ops. No event issues while it holds one, so besides the op at TC only the
+ops in TR and in the issue slot can follow it in. A replay that goes back to the queue goes to its
+head, since everything else there is younger. Replays issue in queue order. A head that waits for
+resources is not issued until they are free, and new events are held meanwhile. Hits of other
+flows therefore run at full rate while all the miss entries are busy, until a miss of a new flow
+arrives.
 
 Misses
 ------
 
 An op whose flow misses in the tags and in the miss-entry CAM allocates a miss entry and the first
-slot of its pending list, and queues a FETCH. An op whose flow is in the CAM and not draining joins
-that entry's list.
+slot of its pending list, and its FETCH enters the miss request queue at OUT. An op whose flow is in
+the CAM and not draining joins that entry's list. An allocation needs a free entry and a free slot,
+and a push needs a free slot and space in the push queue. All of it is done at the end of TC, so
+the next op's CAM sees it.
 
 Each miss entry holds its newest parked event in flops. An arriving event of that flow combines
 into it when the merge rule allows. Otherwise the held event is pushed into the pending macro and
@@ -298,54 +375,101 @@ that is still in the queue takes the queued word. Free slots are a 256-bit map w
 encoder. The free-slot count is readable (``PENDING`` register) and is 256 whenever no miss is
 outstanding.
 
+A drain reads its first slot in the cycle it starts and then one slot per cycle, and each word is
+valid the cycle after its read. Each read slot is freed the cycle after the read, and the list's
+free tail slot the cycle after the start. The last push to a list may come in the cycle its drain
+starts, and the count and tail of the drain must include it. A slot served from the queue has its
+queue entry dropped. Queue writes wait while any drain read is due, stalled cycles included.
+
 Fills
 -----
 
-A fill is matched by flow ID against the miss entries. A DATA or NEW fill of a flow that has no
-entry, or any fill before the SYNC answer, is discarded and counted. A fill with k pending events
-(the pushed events and the held one) has priority at issue and holds new events back for k+2
-cycles:
+A fill is taken into the fill port register and matched there by flow ID against the miss entries
+that are not draining and not already claimed by the waiting fill. A matched DATA or NEW fill moves
+to the fill register in the next cycle, with the dirty bit cleared (a NEW fill gets the default
+context). Discarded and counted are: a DATA or NEW fill with no matching entry, any fill before the
+SYNC answer, a SYNC fill that is not the awaited answer, and a fill of the reserved status.
+``fill_ready`` comes from a flop and is high when the port register will be empty in the next
+cycle, the memory test does not block the port, and, once the SYNC answer has arrived, the request
+FIFO holds at most two entries. The port therefore takes at most one fill every two cycles.
 
-- its first op reads the set's tags and picks the victim;
-- its second op writes all four tag words and reads the victim's bank at its own CR slot; the
-  victim context is taken at this op's UP through the loop select, so every update already in
-  flight to the victim is in it, and only a dirty victim is written back;
-- the k pending events follow one per cycle through the update loop, which starts from the fill
-  data with dirty cleared.
+A fill with k pending events (the pushed events and the held one, so k is at least 1) takes k+2
+issue slots f to f+k+1:
 
-The entry is marked draining when its fill issues. An op that finds the entry draining at TC is
-replayed behind the last pending event and ahead of the held events, so it hits the new line. The
-entry is freed when the last pending event has issued. A fill therefore takes k+2 issue slots, and
-its last rate update is valid 8 + k + 2 cycles after the fill transfer (``fill_overhead_cycles`` is
-that delay less 8 + k, and is 2).
+======== ========== ====================================================================
+Slot     Op         Work
+======== ========== ====================================================================
+f        first      reads the set's tags and picks the victim at TC; the entry is marked
+                    draining at the end of the slot
+f+1      second     starts the drain of the list as it then stands; writes the new set at
+                    TC (cycle f+3); reads the victim's bank at CR, never waiting; takes
+                    the victim context at UP through the loop select; queues a WRITEBACK
+                    at OUT if the victim was valid and dirty
+f+2 on   pending    the parked events in list order, then the held event; the first one
+                    takes the fill context in CD, the rest the loop; the entry is freed at
+                    the end of the held event's slot
+======== ========== ====================================================================
+
+An op at TC in cycle f (issued in f-2) still joins the list, and the drain started in f+1 includes
+it. The op issued in f-1 reaches TC in f+1, finds the entry draining and is replayed. It issues
+after the last pending event, ahead of new events, and hits the new line. Ops issued after the fill
+read the new set, since the earliest of them reaches TR in f+4.
+
+The victim context is taken at the second op's UP, so every update already in flight to the victim
+is in it (distance 2 through the CD register, distance 3 and more through the write buffer). The
+fill context travels as the payload of the second op and is held from its CD until the first
+pending op reads it, so the next fill can issue right after the held event.
+
+A fill transferred in cycle 0 is in the fill port register in cycle 1 and in the fill register in
+cycle 2, which is slot f when nothing is ahead of it. Its last rate update is then valid in cycle
+k+10, 8 + k + 2 cycles after the transfer (``fill_overhead_cycles`` is that delay less 8 + k, and
+is 2). A fill that waits behind another fill, a stall or a full request FIFO takes longer.
 
 Miss requests
 -------------
 
 Fetches, writebacks and the SYNC request enter the miss request queue from one stage (OUT) in op
-order, so a writeback always goes out ahead of any later fetch of the same flow. A fill is taken
-only when the queue can hold its writeback; an op at OUT that finds the queue full stalls the
-pipeline.
+order, so a writeback always goes out ahead of any later fetch of the same flow. The queue is a
+four-entry FIFO followed by the ``miss_data`` port register. The sequence number is assigned as a
+request enters the FIFO. An op at OUT that finds the FIFO full stalls the pipeline, and a fill is
+issued only while the FIFO holds at most two entries.
 
 Flush
 -----
 
-Writing the FLUSH bit holds new events at issue. Outstanding fetches are filled and drained, then
-the walk issues one op for each set and way, 2,048 in all. An op whose way is valid and dirty
-queues a WRITEBACK of the context and writes it back with dirty cleared. Contexts stay valid. The
-flush is finished when the walk has ended and the miss request queue is empty; the FLUSH bit then
-reads zero and events issue again. A finished flush guarantees that every context that was dirty
-when the flush was requested, with every event accepted before that, has been sent to the host.
+The ``FLUSH`` pulse holds new events at issue and ``flush_busy`` is high from the next cycle. The
+walk starts once no miss entry is in use, the replay queue is empty, no fill waits or runs and the
+pipeline is empty. Outstanding fetches are therefore filled and drained first, and a fill that
+arrives during the walk finds no entry and is discarded. The walk issues one op for each set and
+way, 2,048 in all, with the way counting fastest so that consecutive reads go to different banks.
+Each op reads the set's tags and, when its way is valid, the way's bank. A valid and dirty context
+is queued as a WRITEBACK at OUT and written back to its bank with dirty cleared. Contexts stay
+valid.
+
+The flush is finished when the walk has issued its last op, the pipeline is empty and the miss
+request FIFO and port register are empty; ``flush_busy`` then falls and events issue again. A
+finished flush guarantees that every context that was dirty when the flush was requested, with
+every event accepted before that, has been sent to the host.
 
 Init walk and SYNC
 ------------------
 
 After a core reset the init walk writes all 256 tag words of all four macros as empty ways (the
-all-zero word), one set per cycle. In parallel the block sends a SYNC request. The host answers it
-with a fill of status SYNC only after it has returned or cancelled every fetch that it received
-before the SYNC. Until the answer arrives ``fill_ready`` is high and every fill is discarded, and
-``event_ready`` stays low. Without this, a fill requested before the reset could be taken as the
-answer to a later fetch of the same flow and install stale data.
+all-zero word), one set per cycle, in the 256 cycles that start with the first clock edge at which
+the core reset is released. The SYNC request enters the miss request FIFO at that first edge, with
+the SYNC tag in its flow field (bits 7:0, bits 23:8 zero).
+
+The host answers the SYNC with a fill of status SYNC that echoes the flow field, and only after it
+has returned or cancelled every fetch that it received before the SYNC. Until the answer arrives
+``fill_ready`` is high and every fill is discarded, and ``event_ready`` stays low. Without this, a
+fill requested before the reset could be taken as the answer to a later fetch of the same flow and
+install stale data.
+
+The SYNC tag is an 8-bit register that a core reset does not clear and that steps by one at the
+start of every core reset. The block ends its wait only on a SYNC fill carrying its own tag and
+discards other SYNC fills. Without the tag, two core resets within one SYNC round trip let the
+answer to the first SYNC end the second wait. The tag has no reset, so its value after power-up is
+unknown (X in a four-state simulation).
 
 Clocks and resets
 -----------------
@@ -374,20 +498,319 @@ transfer after it are given in the interface specification.
 Test
 ----
 
+Scan
+~~~~
+
 - Full scan with 16 chains, stitched by placement, equal in length within one flop. Lockup latches
   go where a chain crosses clock domains or distant branches of a tree. The TAP and the reset
   synchronizers are not scanned.
 - Clock gates are ICG cells with the test enable on ``scan_en``.
-- In scan mode a test clock multiplexer clocks the ring domain from ``clk``, so shift runs on the
-  core clock pin. The ring node's logic is kept within the core period so that capture at 937.5 MHz
-  holds for it.
-- The TAP holds IDCODE, BYPASS, SCAN_CONFIG, MBIST_START and MBIST_STATUS (see the interface
-  specification). Test control signals leave the TAP through named buffer instances in a wrapper,
-  so each mode's constraints hold them by case analysis.
-- The memory test runs March C- on all 13 macros in parallel through collar multiplexers on the
-  macro inputs, in front of the bank select: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
-  down (r1, w0); up (r0). It ends on all zeros, which is a valid empty tag word.
-- The memory test is started with the block idle. A core-domain flag is set when it starts and
-  keeps ``event_ready`` and ``fill_ready`` low until the next core reset, whether or not the test
-  finishes. A TAP reset in the middle of the test leaves sets of all ones, which decode as valid
-  lines with dirty contexts, so no traffic may be taken until the init walk has run again.
+- Scan mode is set through the TAP (SCAN_CONFIG). In scan mode the test clock multiplexer clocks the
+  ring domain from ``clk``, so shift runs on the core clock pin. The ring node keeps at most a few
+  gates between its flops, so that capture at 937.5 MHz holds for it and for its paths to and from
+  the core registers, which are synchronous in that mode.
+- The TAP is reset only by ``trst_n`` and by Test-Logic-Reset, and ``tck`` is stopped during scan,
+  so scan mode holds through shift and capture.
+
+Test modes
+~~~~~~~~~~
+
+Two static controls select the test modes. Each leaves its block through a named buffer, which the
+constraints of each mode hold by case analysis:
+
+============== ===================================== ====== ====== ======= ======
+Control        Pin                                   func   shift  capture mbist
+============== ===================================== ====== ====== ======= ======
+scan mode      ``u_tap/u_scan_mode_buf/u_buf/Y``     0      1      1       0
+collar select  ``u_mbist/u_bist_mode_buf/u_buf/Y``   0      0      0       1
+============== ===================================== ====== ====== ======= ======
+
+The ring domain clock is the output of the test clock multiplexer,
+``u_ring_clk_mux/u_mux/Y``, which gives ``ring_clk`` with scan mode low and ``clk`` with it high.
+
+Memory test
+~~~~~~~~~~~
+
+The memory test runs March C- on all 13 macros in parallel at the core clock: up (w0);
+up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). The words are solid backgrounds
+of all zeros or all ones. The test takes 2,560 cycles and ends on all zeros, which is a valid empty
+tag word.
+
+- The controller broadcasts one access per cycle. Each macro's wrapper registers the broadcast in
+  a collar stage next to the macro, so the controller drives 13 loads and not every macro pin. The
+  collar multiplexers sit on the macro inputs, in front of the bank select, and select the test
+  side while the collar select is high.
+- Each wrapper compares the read data with the expected background in the cycle after the read
+  and keeps its own done flag, fail flag and first failing address. The results are cleared when a
+  test starts and hold until the next test or core reset.
+- A test starts on a rising edge of the synchronized start level with the core out of reset. The
+  previous level resets to high, so a level left high over a core reset does not start a test. The
+  collar select stays high from the start until the level falls, and a falling level stops a
+  running test.
+- The all-done flag crosses to ``tck`` through a synchronizer and qualifies the capture of the
+  results, which are steady while it is high.
+
+The memory test is started with the block idle. A core-domain flag (STATUS bit 3) is set when it
+starts and keeps ``event_ready`` and ``fill_ready`` low and the issue arbiter idle until the next
+core reset, whether or not the test finishes. A TAP reset in the middle of the test leaves sets of
+all ones, which decode as valid lines with dirty contexts, so no traffic may be taken until the
+init walk has run again.
+
+Protocol models
+---------------
+
+The miss, fill and writeback protocol is model-checked with rumur. Two Murphi models
+sit in ``model/``, and ``make model`` builds and runs both on four threads (outside CI). A run fails
+on any assertion, invariant, unreached cover point, deadlock or liveness failure, and on a time-out.
+Each property was seen to fail once on a deliberately broken copy of its model.
+
+Message model
+~~~~~~~~~~~~~
+
+``ccc_messages.m`` works at the level of messages. The block holds lines, miss entries with a count
+of parked events, the flush and the SYNC wait. The requests travel to the host on an in-order
+stream, the host keeps one context per flow in memory, and fills return in any order. A core reset
+may come at any point. Every copy of a context carries a freshness bit: an applied event makes all
+other copies of its flow stale, and a reset that loses a dirty line makes the host's newest copy
+(the last writeback in the stream, else memory) the fresh one.
+
+- Ownership: a flow has at most one line, never a line and a miss entry at once, its line is fresh,
+  and with no line the host holds the fresh copy.
+- Data: a fill installs only a fresh copy, and a clean victim is fresh at the host.
+- Order: a FETCH is never served while a WRITEBACK of its flow waits behind it in the stream.
+- Flush: when it ends every line is clean and every resident context is fresh at the host.
+- Unexpected messages are errors: a DATA fill of a flow without a miss entry after the SYNC answer,
+  a SYNC fill while the block is not waiting for one, a second FETCH of a flow, and a WRITEBACK of a
+  flow whose fetch is outstanding.
+- Deadlock: no state without progress (stuttering), and from every state a quiescent state (synced,
+  no miss entry, stream and fills empty, no flush) is reachable.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``ccc_pipeline.m`` is cycle-accurate from the issue register to OUT (slot s, TR s+1 up to OUT
+s+6). It holds the tags of one set, the context banks, the CD and result registers with the
+forwarding of the Update loop and forwarding section, the miss entries with their held events, the
+pending slots with links and the free-slot map, the push queue, the replay queue, the fill sequence,
+the fill port, the miss request queue with its stall at OUT, and the host. Events carry a
+sequence number per flow, and a context is the sequence number of the last event applied to it
+with its dirty bit. Whether two events may combine is chosen freely at each event.
+
+- Every event is applied exactly once and in order (checked at UP), and when the block is idle
+  every accepted event has been applied and all pending slots are free.
+- The victim context taken at the second fill op's UP contains every applied update of the victim,
+  and a clean victim equals host memory.
+- A FETCH is served only when host memory holds the flow's newest context, and a fill installs the
+  newest context.
+- Cover points require that the model reaches: an event of a filling flow replayed, the victim
+  forwarded from the result register, a FETCH queued behind a WRITEBACK of its flow, a miss waiting
+  for a miss entry, an append waiting for a slot, a combine into a held event, and a replay
+  returning ahead of its flow.
+- Deadlock: from every state an idle state is reachable (liveness). The clock rule idles in a
+  self-loop once the event budget is spent, so only stuck states are reported as deadlocks.
+
+Sizes and results
+~~~~~~~~~~~~~~~~~
+
+========== ============================================================ ========== ======
+Model      Size                                                         States     Time
+========== ============================================================ ========== ======
+messages   4 flows, 1 set of 2 ways, 3 miss entries, 2 parked events    16,978     1 s
+           per entry, 4 requests in transit, 3 core resets, 2 flushes
+pipeline   4 flows, 1 set of 2 ways (1 valid at start), 2 miss entries, 3,311,012  150 s
+           3 pending slots, push queue 3, replay queue 4, miss request
+           queue 2, 3 events per flow and 5 in all
+========== ============================================================ ========== ======
+
+Times are wall time on four threads, compiled with -O2 -mcx16. Most of the pipeline time is the
+liveness check (the state search alone takes 14 s). At these sizes the replay queue holds at most
+three ops and the push queue at most one word, and the drain never reads a slot whose word is still
+in the push queue: at most two pushes are made while a list drains, and the three slots between two
+drains write them.
+
+What the models leave out:
+
+- Message model: the pipeline and the pending lists. DATA and NEW are one message.
+- Pipeline model: the merger window, tag ECC replays and scrubs, the flush and init walks, core
+  reset and SYNC, rate port back-pressure, and the write buffer depth. With one set a write buffer
+  holds at most one entry, so the buffer stall and the four-entry case of the Bank writes section
+  are not covered.
+
+Decisions
+~~~~~~~~~
+
+The specification leaves these points open. The models fix them as follows, and the RTL must do the
+same or be checked again.
+
+- Misses take effect at TC: allocation, combining into the held event and pushes are done there,
+  and the FETCH enters the miss request queue at OUT.
+- The draining mark is set when the first fill op is loaded into the issue register (slot f), so
+  the op at TC in cycle f already sees it. The op at TC in cycle f+1, issued one slot before the
+  fill, must see it, because the drain makes its first read in that cycle. A mark seen only from
+  f+2 on loses that op's event and leaks a slot in the model.
+- The drain works from the list as it stood at the start of the cycle. The entry and its tail slot
+  are freed in the cycle that issues the held event.
+- The second fill op writes the tags at its TC, with the victim picked from the tags that the first
+  op read. Pending ops take their way from the new tags.
+- The forwarding compares use the flow of the context that an op reads. For the second fill op
+  that is the victim's flow, so its result register is never forwarded to the filled flow.
+- The fill data travels with the first pending op, so the next fill can be taken as soon as the
+  previous one has issued its last op.
+- A fill is taken when the miss request queue has a free entry in that cycle. An op at OUT that
+  finds it full stalls every stage.
+- No new event issues while the replay queue holds an op.
+- The host answers a SYNC only after every fill that it sent before it has been taken, and it may
+  cancel outstanding fetches once it has received a SYNC.
+- The flush walk starts when no miss entry is in use, and the flush ends when the walk has queued
+  its last WRITEBACK.
+
+Rules the models add
+~~~~~~~~~~~~~~~~~~~~
+
+Two rules of the specification as written fail in the models. The models check the design with
+the rules below instead, and the sections named must be changed to match.
+
+- Replays (Tag errors and replays). The flow rule applies to new events only. A replay that goes
+  back to the queue goes to its head, and only one replay is between issue and TC at a time. As
+  written, a replay that reaches TC while a younger op of its flow is still queued (for example
+  because a fill took the issue slots in between) goes behind it, and the two events of that flow
+  are applied out of order. Returning to the tail fails the same way,
+  and so does returning to the head with two replays of one flow in flight.
+- SYNC (Init walk and SYNC). The SYNC request carries a tag that a core reset does not clear and
+  that changes at every core reset, and the SYNC fill echoes it. The block ends its wait only on
+  its own tag and discards other SYNC fills. Without the tag, two core resets within one SYNC round
+  trip let the answer to the first SYNC end the second wait, a fill of a FETCH sent before the
+  second reset is installed as the answer to a later FETCH of its flow, and a FETCH is then served
+  ahead of a WRITEBACK of its flow.
+
+Floorplan and clocking
+----------------------
+
+The block is placed flat in one rectangle. The SRAMs set most of the floorplan: the eight context
+banks and the pending macro stand in one row on the south edge, the four tag macros sit in the
+north-west, and the four streams enter on the north edge. Fill and write data run west to east
+between the two macro groups and drop into the bank channels, and read data comes back up through
+the channels to the update stage in the middle of the block.
+
+Outline
+~~~~~~~
+
+The outline holds 54% of the core with standard cells and macros together, at 4:3. We size it
+from the first synthesis of the full design, with the growth that the flow adds before placement
+ends counted in:
+
+========================================== ===========
+Item                                       Area (um2)
+========================================== ===========
+standard cells after synthesis (74,734)    9,927
+DFFHQN to SDFH swap (13,033 flops)         963
+taps and placement repair, 7%              762
+standard cells at placement                11,652
+9 x fakeram_256x128 (16.72 x 84 um)        12,640
+4 x fakeram_256x64 (16.72 x 42 um)         2,809
+total                                      27,101
+core at 54%                                50,188
+========================================== ===========
+
+A 4:3 core of 50,188 um2 is 258.71 x 194.13 um (4,791 sites of 0.054 um, 719 rows of 0.27 um).
+The die adds a 2.16 um margin on every side, which puts the core origin on both the row grid and the
+M4 track grid of the SRAM pins, so the die is 263.03 x 198.45 um. The first placement measured
+53.4% (11,379 um2 of cells), inside the 2-point tolerance that the flow's check holds. The
+outline is recomputed by ``make outline`` and is fixed at RTL freeze.
+
+Bank row
+~~~~~~~~
+
+The row runs west to east as C0 C1, C2 C3, C4 C5, C6 C7 and P. Every fakeram has its pins on one
+long edge (M4), so the west macro of each pair is mirrored and the two pin edges face a shared
+channel. The back edges of neighbouring pairs abut, so no rows are left between them. The pending
+macro is mirrored as well and faces its own channel at the east end, next to the miss logic.
+
+- Width: nine macros take 150.48 um, and the 108.23 um left make five channels of 21.65 um.
+- Each channel keeps a 2 um halo on both macro edges, which leaves 17.65 um of rows for its banks'
+  write buffers, collars and hold buffers. Rows narrower than 14 um beside a macro get no taps, so
+  the channels stay well above that.
+- The row is 84 um tall and flush with the south core edge, so no row is cut below it.
+
+Tag block
+~~~~~~~~~
+
+The four tag macros form two facing pairs, T0 T1 and T2 T3, with the same 21.65 um channels,
+above C0 to C3. The block is 110.2 um wide and 42 um tall, and its top lies 33.3 um below the
+north core edge, in the band that holds the event port, the merger and the lookup. The 34.8 um
+between the bank row and the tag block carry the bank buses and the update stage.
+
+Pins
+~~~~
+
+All signal pins are on M5 on the die edge. The north edge carries the four streams in the
+transport engine's order, event, rate, miss request and fill, each as its valid, its data from
+bit 0 upward, and its ready:
+
+=============== ====
+Stream          Pins
+=============== ====
+event           100
+rate            68
+miss request    164
+fill            156
+total           488
+=============== ====
+
+Over 258.71 um that is one pin every 0.53 um, 11 M5 tracks apart. The south edge is SRAM except
+for the five channels, so its 110 pins go there: clocks, core reset and ``scan_en`` in the middle
+channel under the root of the tree, the ring in the channel beside it, the TAP in the east channel,
+and one ``scan_in``/``scan_out`` pair per chain in the channel nearest the chain's strip.
+
+Clock trees
+~~~~~~~~~~~
+
+- ``clk`` has one tree from the middle channel. It feeds the registers directly and through the
+  clock gates, and feeds the ring domain through the test clock mux in scan.
+- ``ring_clk`` enters beside the ring node and reaches its registers through the mux, so in
+  function mode the subtree below the mux is the ring clock's tree.
+- ``tck`` has a small tree of its own for the TAP.
+- The SRAM clock pins are not given a macro tree. The tree builder would clock them well ahead of
+  the flops that exchange data with them. They are taken off the clock net before the tree is
+  built and then joined to the input of the register leaf buffer nearest to each macro, one buffer
+  stage ahead of the flops. That planned early offset (about 40 ps at SS) gives the read paths the
+  time that they need most and lets macro input hold close with little buffering.
+- After the tree, the constraints are read again so that the port budgets count from the measured
+  mean clock arrival, and timing is repaired against them.
+
+Scan chains
+~~~~~~~~~~~
+
+Every DFFHQN outside the TAP and the synchronizers becomes the SDFH of the same drive after the
+floorplan, and 16 chains are stitched from the global placement. The flops are cut by x into 16
+strips equal in count within one flop, and each chain climbs the west half of its strip and comes
+down the east half, so it starts and ends near its pin pair. The ring domain's flops of a strip sit
+at the top of the climb between two lockup latches (DLLx1), so every chain starts and ends in the
+``clk`` domain. A lockup latch is also put between two neighbours of a chain more than 60 um
+apart.
+
+Power grid
+~~~~~~~~~~
+
+===== ===================================================================
+Layer Straps
+===== ===================================================================
+M1 M2 standard cell rails, 0.018 um, every row
+M5    0.12 um pairs at 5.4 um; over each SRAM 0.12 um pairs at 2.7 um, joined to its M4 rails
+M6    0.288 um pairs at 5.4 um
+M7    0.544 um pairs at 12.5 um
+M8    1.6 um pairs at 25 um, one pair through each bump row and one between
+M9    1.6 um pairs at 50 um, one pair under each bump column
+===== ===================================================================
+
+The bumps are a 5 x 4 array at a 50 um pitch, centred on the die, with VDD and VSS alternating like
+a checkerboard, so each rail has ten bumps and every bump lands on the M9 strap of its own net.
+Vias between M6 and M7 are cut at a 0.078 um pitch and between M8 and M9 at 0.114 um, because
+pdngen's default arrays break the deck's via spacing there.
+
+The static drop is held to 3% per rail at 1.25 times the power of the sustained hit-and-fill
+workload. Drop is linear in current, so the limit at the workload's own power is 2.4%, which is
+15.1 mV of the 0.63 V slow-corner supply. The workload power counts 3.0 mW for each 256x128 macro
+and 1.5 mW for each 256x64 macro. The Liberty of both already gives 2.65 mW with the clock
+running, so sign-off adds 0.35 mW to each 256x128 macro and nothing to each 256x64 macro, whose
+1.15 mW of excess stays in as margin.

@@ -1,0 +1,1119 @@
+// Issue, lookup, update and miss-tracking pipeline of the congestion context cache.
+module ccc_core #(
+  parameter MISS_ENTRIES = 16
+) (
+  input           clk,
+  input           rst_n,
+  input           scan_en,
+
+  input           event_valid,
+  input  [97:0]   event_data,
+  output          event_ready,
+  output          rate_valid,
+  output [65:0]   rate_data,
+  input           rate_ready,
+  output          miss_valid,
+  output [161:0]  miss_data,
+  input           miss_ready,
+  input           fill_valid,
+  input  [153:0]  fill_data,
+  output          fill_ready,
+
+  input           port_block,
+
+  output [3:0]    tag_ce,
+  output [3:0]    tag_we,
+  output [31:0]   tag_addr,
+  output [255:0]  tag_wdata,
+  input  [255:0]  tag_rdata,
+
+  output [7:0]    bank_ce,
+  output [7:0]    bank_we,
+  output [63:0]   bank_addr,
+  output [1023:0] bank_wdata,
+  input  [1023:0] bank_rdata,
+
+  output          pend_ce,
+  output          pend_we,
+  output [7:0]    pend_addr,
+  output [127:0]  pend_wdata,
+  input  [127:0]  pend_rdata,
+
+  input  [19:0]   cfg_rate_max,
+  input  [19:0]   cfg_rate_min,
+  input  [19:0]   cfg_rate_ai,
+  input  [9:0]    cfg_alpha_init,
+  input  [3:0]    cfg_alpha_shift,
+  input  [3:0]    cfg_byte_shift,
+
+  input           inject_enable,
+  input           inject_double,
+  input  [1:0]    inject_macro,
+  input  [7:0]    inject_set,
+  input  [5:0]    inject_bit,
+
+  input           flush_start,
+  output          flush_busy,
+
+  output          init_done,
+  output          sync_done,
+  output [8:0]    pend_free,
+  output [5:0]    miss_used,
+
+  output          count_event,
+  output          count_merged,
+  output          count_hit,
+  output          count_fetch,
+  output          count_fill,
+  output          count_writeback,
+  output          count_replay,
+  output          count_double,
+  output          count_dropped,
+  output          count_update
+);
+
+  localparam ENTRY_BITS = (MISS_ENTRIES > 16) ? 5 : (MISS_ENTRIES > 8) ? 4 : 3;
+
+  localparam [2:0] KIND_EVENT = 3'd0;
+  localparam [2:0] KIND_PEND = 3'd1;
+  localparam [2:0] KIND_FILL1 = 3'd2;
+  localparam [2:0] KIND_FILL2 = 3'd3;
+  localparam [2:0] KIND_FLUSH = 3'd4;
+
+  localparam [1:0] FILL_IDLE = 2'd0;
+  localparam [1:0] FILL_SECOND = 2'd1;
+  localparam [1:0] FILL_DRAIN = 2'd2;
+  localparam [1:0] FILL_HELD = 2'd3;
+
+  localparam [1:0] REQUEST_FETCH = 2'd0;
+  localparam [1:0] REQUEST_WRITEBACK = 2'd1;
+  localparam [1:0] REQUEST_SYNC = 2'd2;
+
+  // STAGE REGISTERS
+  // tr is the issue register; every stage moves together unless the pipeline stalls.
+  reg         tr_valid;
+  reg [2:0]   tr_kind;
+  reg [127:0] tr_payload;
+  reg [7:0]   tr_set;
+  reg [2:0]   tr_way;
+  reg         tr_carried;
+  reg         tr_replay;
+  reg         tr_first;
+
+  reg         tc_valid;
+  reg [2:0]   tc_kind;
+  reg [127:0] tc_payload;
+  reg [7:0]   tc_set;
+  reg [2:0]   tc_way;
+  reg         tc_carried;
+  reg         tc_replay;
+  reg         tc_first;
+
+  reg         cr_valid;
+  reg [2:0]   cr_kind;
+  reg [127:0] cr_payload;
+  reg [7:0]   cr_set;
+  reg [2:0]   cr_way;
+  reg         cr_write;
+  reg         cr_read_wanted;
+  reg         cr_victim;
+  reg         cr_fetch;
+  reg         cr_line;
+  reg [15:0]  cr_line_tag;
+  reg         cr_first;
+
+  reg         cd_valid;
+  reg [2:0]   cd_kind;
+  reg [127:0] cd_payload;
+  reg [7:0]   cd_set;
+  reg [2:0]   cd_way;
+  reg         cd_write;
+  reg         cd_forward;
+  reg         cd_fetch;
+  reg         cd_line;
+  reg [15:0]  cd_line_tag;
+  reg         cd_first;
+
+  reg         up_valid;
+  reg [2:0]   up_kind;
+  reg [25:0]  up_flow_type;
+  reg [23:0]  up_count;
+  reg [21:0]  up_time;
+  reg [7:0]   up_set;
+  reg [2:0]   up_way;
+  reg         up_write;
+  reg         up_loop;
+  reg         up_fetch;
+  reg         up_line;
+  reg [15:0]  up_line_tag;
+  reg [127:0] up_context;
+  reg [54:0]  up_terms;
+
+  reg         out_valid;
+  reg [2:0]   out_kind;
+  reg [25:0]  out_flow_type;
+  reg [7:0]   out_set;
+  reg [2:0]   out_way;
+  reg         out_write;
+  reg         out_fetch;
+  reg         out_writeback;
+  reg [15:0]  out_line_tag;
+  reg [127:0] result_context;
+  reg [127:0] writeback_context;
+
+  wire         stall;
+  wire         advance;
+  wire [207:0] corrected_data;
+  reg  [7:0]   sync_tag;         // not cleared by a core reset
+  reg          reset_last;
+
+  assign advance = ~stall;
+
+  // INIT WALK
+  wire       init_active;
+  wire [7:0] init_set;
+
+  ccc_init_walk u_init (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .port_block (port_block),
+    .active     (init_active),
+    .set        (init_set),
+    .done       (init_done)
+  );
+
+  // EVENT PORT AND MERGER
+  wire        merger_open;
+  wire        merger_valid;
+  wire [97:0] merger_event;
+  wire        merger_take;
+  wire        merger_accepted;
+  wire        merger_merged;
+
+  assign merger_open = init_done & sync_done & ~port_block;
+
+  ccc_merger u_merger (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .open        (merger_open),
+    .event_valid (event_valid),
+    .event_data  (event_data),
+    .event_ready (event_ready),
+    .out_valid   (merger_valid),
+    .out_event   (merger_event),
+    .out_take    (merger_take),
+    .accepted    (merger_accepted),
+    .merged      (merger_merged)
+  );
+
+  // MISS TABLE
+  wire                  entry_match;
+  wire                  entry_draining;
+  wire [97:0]           entry_held;
+  wire [7:0]            entry_tail;
+  wire                  entry_free;
+  wire [5:0]            entry_used;
+  wire                  table_allocate;
+  wire                  table_push;
+  wire                  table_hold;
+  wire [97:0]           table_held_event;
+  wire [23:0]           intake_flow;
+  wire                  intake_match;
+  wire [ENTRY_BITS-1:0] intake_index;
+  wire [ENTRY_BITS-1:0] drain_index;
+  wire                  mark_draining;
+  wire                  release_entry;
+  wire [7:0]            fill_head;
+  wire [7:0]            fill_tail;
+  wire [8:0]            fill_count;
+  wire [97:0]           fill_held;
+  wire                  ready_valid;
+  wire [ENTRY_BITS-1:0] ready_index;
+  wire [23:0]           ready_flow;
+  wire [127:0]          ready_context;
+  wire                  slot_free;
+  wire [7:0]            free_slot;
+
+  ccc_miss_table #(
+    .MISS_ENTRIES (MISS_ENTRIES),
+    .ENTRY_BITS   (ENTRY_BITS)
+  ) u_table (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .lookup_flow        (tc_payload[97:74]),
+    .lookup_match       (entry_match),
+    .lookup_draining    (entry_draining),
+    .lookup_held        (entry_held),
+    .lookup_tail        (entry_tail),
+    .free_available     (entry_free),
+    .used_count         (entry_used),
+    .allocate           (table_allocate),
+    .push               (table_push),
+    .hold               (table_hold),
+    .new_slot           (free_slot),
+    .held_event         (table_held_event),
+    .fill_flow          (intake_flow),
+    .fill_exclude       (ready_valid),
+    .fill_exclude_index (ready_index),
+    .fill_match         (intake_match),
+    .fill_index         (intake_index),
+    .drain_index        (drain_index),
+    .mark_draining      (mark_draining),
+    .release_entry      (release_entry),
+    .drain_head         (fill_head),
+    .drain_tail         (fill_tail),
+    .drain_count        (fill_count),
+    .drain_held         (fill_held)
+  );
+
+  assign miss_used = entry_used;
+
+  // MISS REQUEST PORT
+  wire         queue_push;
+  wire [1:0]   queue_op;
+  wire [23:0]  queue_flow;
+  wire [127:0] queue_context;
+  wire         queue_full;
+  wire         queue_room;
+  wire         queue_empty;
+
+  ccc_miss_port u_miss_port (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .push         (queue_push),
+    .push_op      (queue_op),
+    .push_flow    (queue_flow),
+    .push_context (queue_context),
+    .full         (queue_full),
+    .room         (queue_room),
+    .empty        (queue_empty),
+    .miss_valid   (miss_valid),
+    .miss_data    (miss_data),
+    .miss_ready   (miss_ready)
+  );
+
+  // FILL PORT
+  wire fill_taken;
+
+  ccc_fill_intake #(
+    .ENTRY_BITS (ENTRY_BITS)
+  ) u_fill (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .fill_valid     (fill_valid),
+    .fill_data      (fill_data),
+    .fill_ready     (fill_ready),
+    .port_block     (port_block),
+    .queue_room     (queue_room),
+    .cfg_rate_max   (cfg_rate_max),
+    .cfg_alpha_init (cfg_alpha_init),
+    .sync_tag       (sync_tag),
+    .match_flow     (intake_flow),
+    .match_found    (intake_match),
+    .match_index    (intake_index),
+    .ready_valid    (ready_valid),
+    .ready_index    (ready_index),
+    .ready_flow     (ready_flow),
+    .ready_context  (ready_context),
+    .ready_taken    (fill_taken),
+    .sync_done      (sync_done),
+    .dropped        (count_dropped)
+  );
+
+  // PENDING LISTS
+  wire        drain_start;
+  wire        drain_hold;
+  wire        drain_valid;
+  wire [97:0] drain_event;
+  wire        drain_last;
+  wire        drain_busy;
+  wire        push_space;
+
+  ccc_pending u_pending (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .pend_ce     (pend_ce),
+    .pend_we     (pend_we),
+    .pend_addr   (pend_addr),
+    .pend_wdata  (pend_wdata),
+    .pend_rdata  (pend_rdata),
+    .slot_free   (slot_free),
+    .free_slot   (free_slot),
+    .alloc       (table_allocate),
+    .push        (table_push),
+    .push_tail   (entry_tail),
+    .push_event  (entry_held),
+    .push_space  (push_space),
+    .drain_start (drain_start),
+    .drain_head  (fill_head),
+    .drain_count (fill_count),
+    .drain_tail  (fill_tail),
+    .drain_hold  (drain_hold),
+    .drain_valid (drain_valid),
+    .drain_event (drain_event),
+    .drain_last  (drain_last),
+    .drain_busy  (drain_busy),
+    .free_count  (pend_free)
+  );
+
+  // REPLAY QUEUE
+  wire         replay_push;
+  wire [207:0] replay_push_data;
+  wire         replay_push_carried;
+  wire         replay_push_starved;
+  wire         replay_follow;
+  wire         replay_starved;
+  wire         replay_cancel;
+  wire         replay_valid;
+  wire [97:0]  replay_event;
+  wire         replay_carried;
+  wire [207:0] replay_data;
+  wire         replay_needs;
+  wire         replay_pop;
+  wire         replay_empty;
+
+  ccc_replay_queue u_replay (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .push          (replay_push),
+    .push_event    (tc_payload[97:0]),
+    .push_carried  (replay_push_carried),
+    .push_set_data (replay_push_data),
+    .push_starved  (replay_push_starved),
+    .push_front    (tc_replay),
+    .lookup_flow   (tc_payload[97:74]),
+    .lookup_match  (replay_follow),
+    .any_starved   (replay_starved),
+    .cancel        (replay_cancel),
+    .cancel_set    (tr_set),
+    .head_valid    (replay_valid),
+    .head_event    (replay_event),
+    .head_carried  (replay_carried),
+    .head_set_data (replay_data),
+    .head_starved  (replay_needs),
+    .pop           (replay_pop),
+    .empty         (replay_empty)
+  );
+
+  // A fill writes the set's tags in its second op's TC, so replays that carry the old set are
+  // cancelled while that op is in TR, before any of them can issue.
+  assign replay_cancel = tr_valid & (tr_kind == KIND_FILL2);
+
+  // FLUSH WALK
+  wire       pipeline_empty;
+  wire       flush_quiet;
+  wire       flush_finished;
+  wire       flush_step;
+  wire [7:0] flush_set;
+  wire [2:0] flush_way;
+  wire       issue_flush;
+  reg  [1:0] fill_state;
+
+  assign pipeline_empty = ~tr_valid & ~tc_valid & ~cr_valid & ~cd_valid & ~up_valid & ~out_valid;
+  assign flush_quiet = init_done & (entry_used == 6'd0) & replay_empty & ~ready_valid &
+                       (fill_state == FILL_IDLE) & ~drain_busy & pipeline_empty;
+  assign flush_finished = pipeline_empty & queue_empty;
+
+  ccc_flush_walk u_flush (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (flush_start),
+    .quiet      (flush_quiet),
+    .step_taken (issue_flush),
+    .finished   (flush_finished),
+    .busy       (flush_busy),
+    .step_valid (flush_step),
+    .step_set   (flush_set),
+    .step_way   (flush_way)
+  );
+
+  // ISSUE ARBITER
+  // Priority: the ops of a fill, replays, flush steps, events. Nothing issues during the init
+  // walk, while the memory test blocks the ports, or in a stalled cycle.
+  reg  [ENTRY_BITS-1:0] fill_entry;
+  reg  [7:0]            fill_set;
+  reg                   fill_first;
+  wire                  issue_open;
+  wire                  issue_fill1;
+  wire                  issue_fill2;
+  wire                  issue_drain;
+  wire                  issue_held;
+  wire                  issue_replay;
+  wire                  issue_event;
+  wire                  issue_any;
+  wire                  replay_resources;
+  reg                   replay_pushed;
+  wire                  replay_ready;
+
+  assign issue_open = advance & ~port_block & ~init_active & init_done;
+
+  // One replay is in flight at a time, and none issues in the cycle after a push. Every op that
+  // issued before the replay has then left TC, so whatever the queue holds when the replay
+  // reaches TC is younger than it. This also keeps the set register to one replay.
+  assign replay_resources = entry_free & slot_free & push_space;
+  assign replay_ready = replay_valid & (~replay_needs | replay_resources) & ~replay_pushed &
+                        ~(tr_valid & tr_replay) & ~(tc_valid & tc_replay);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      replay_pushed <= 1'b0;
+    else
+      replay_pushed <= replay_push;
+  end
+
+  assign issue_fill1 = issue_open & (fill_state == FILL_IDLE) & ready_valid & queue_room;
+  assign issue_fill2 = issue_open & (fill_state == FILL_SECOND);
+  assign issue_drain = issue_open & (fill_state == FILL_DRAIN) & drain_valid;
+  assign issue_held = issue_open & (fill_state == FILL_HELD);
+  assign issue_replay = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_ready;
+  assign issue_flush = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty & flush_step;
+  assign issue_event = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty & ~flush_busy &
+                       merger_valid;
+  assign issue_any = issue_fill1 | issue_fill2 | issue_drain | issue_held | issue_replay | issue_flush | issue_event;
+
+  assign merger_take = issue_event;
+  assign replay_pop = issue_replay;
+  assign fill_taken = issue_fill2;
+  assign drain_start = issue_fill2;
+  assign drain_hold = ~advance | port_block;
+  assign mark_draining = issue_fill1;
+  assign release_entry = issue_held;
+  assign drain_index = (fill_state == FILL_IDLE) ? ready_index : fill_entry;
+  assign count_fill = issue_fill1;
+
+  // FILL SEQUENCE
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      fill_state <= FILL_IDLE;
+      fill_first <= 1'b0;
+    end else begin
+      if (issue_fill1)
+        fill_state <= FILL_SECOND;
+      if (issue_fill2)
+        fill_state <= (fill_count == 9'd0) ? FILL_HELD : FILL_DRAIN;
+      if (issue_drain && drain_last)
+        fill_state <= FILL_HELD;
+      if (issue_held)
+        fill_state <= FILL_IDLE;
+      if (issue_fill2)
+        fill_first <= 1'b1;
+      else if (issue_drain || issue_held)
+        fill_first <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue_fill1) begin
+      fill_entry <= ready_index;
+      fill_set <= ready_flow[7:0] ^ ready_flow[15:8] ^ ready_flow[23:16];
+    end
+  end
+
+  // ISSUE REGISTER
+  reg [127:0] issue_payload;
+  reg [2:0]   issue_kind;
+  reg [7:0]   issue_set;
+  wire [23:0] issue_flow;
+
+  assign issue_flow = issue_payload[97:74];
+
+  always @(*) begin
+    issue_kind = KIND_EVENT;
+    issue_payload = {30'd0, merger_event};
+    issue_set = issue_flow[7:0] ^ issue_flow[15:8] ^ issue_flow[23:16];
+    if (issue_fill1) begin
+      issue_kind = KIND_FILL1;
+      issue_payload = {30'd0, ready_flow, 74'd0};
+      issue_set = ready_flow[7:0] ^ ready_flow[15:8] ^ ready_flow[23:16];
+    end else if (issue_fill2) begin
+      issue_kind = KIND_FILL2;
+      issue_payload = ready_context;
+      issue_set = fill_set;
+    end else if (issue_drain) begin
+      issue_kind = KIND_PEND;
+      issue_payload = {30'd0, drain_event};
+      issue_set = fill_set;
+    end else if (issue_held) begin
+      issue_kind = KIND_PEND;
+      issue_payload = {30'd0, fill_held};
+      issue_set = fill_set;
+    end else if (issue_replay) begin
+      issue_payload = {30'd0, replay_event};
+      issue_set = issue_flow[7:0] ^ issue_flow[15:8] ^ issue_flow[23:16];
+    end else if (issue_flush) begin
+      issue_kind = KIND_FLUSH;
+      issue_payload = 128'd0;
+      issue_set = flush_set;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      tr_valid <= 1'b0;
+    else if (advance)
+      tr_valid <= issue_any;
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      tr_kind <= issue_kind;
+      tr_payload <= issue_payload;
+      tr_set <= issue_set;
+      tr_way <= flush_way;
+      tr_carried <= issue_replay & replay_carried;
+      tr_replay <= issue_replay;
+      tr_first <= (issue_drain | issue_held) & fill_first;
+    end
+  end
+
+  // SET REGISTER
+  // Holds the corrected set of a carried replay from its issue to its TC, or the set that a
+  // fill's first op read until its second op writes the new set. Replays stay out of TR and TC
+  // while the fill ops pass, so one register serves both.
+  reg  [207:0] set_data;
+  wire         set_capture;
+  wire         set_clk;
+  wire         fill_capture;
+
+  assign fill_capture = advance & tc_valid & (tc_kind == KIND_FILL1);
+  assign set_capture = (issue_replay & replay_carried) | fill_capture;
+
+  ccc_clock_gate u_set_cg (
+    .clk         (clk),
+    .enable      (set_capture),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always @(posedge set_clk) begin
+    set_data <= fill_capture ? corrected_data : replay_data;
+  end
+
+  // TAG PORT
+  // Reads in TR, the scrub of a carried replay in TR, the fill's new set in its second op's TC,
+  // and the init walk. The fill ops guarantee that the op after the second one reads no tags.
+  reg  [2:0]   fill_victim_way;
+  reg          fill_victim_valid;
+  wire [15:0]  fill_victim_tag;
+  reg  [15:0]  fill_tag;
+  wire         tag_read;
+  wire         tag_scrub;
+  wire         tag_install;
+  wire         tag_install_slot;
+  wire         tag_write;
+  wire [7:0]   tag_set;
+  wire [207:0] install_data;
+  wire [255:0] encoded_words;
+  wire [63:0]  inject_mask;
+  wire [5:0]   inject_next_bit;
+
+  assign tag_read = advance & tr_valid & ((tr_kind == KIND_EVENT & ~tr_carried) | tr_kind == KIND_FILL1 | tr_kind == KIND_FLUSH);
+  assign tag_scrub = advance & tr_valid & (tr_kind == KIND_EVENT) & tr_carried;
+  assign tag_install = advance & tc_valid & (tc_kind == KIND_FILL2);
+  assign tag_write = init_active | tag_scrub | tag_install;
+  // The address and data selects leave out the stall, which only gates the enables.
+  assign tag_install_slot = tc_valid & (tc_kind == KIND_FILL2);
+  assign tag_set = init_active ? init_set : tag_install_slot ? tc_set : tr_set;
+
+  ccc_tag_install u_install (
+    .set_data     (set_data),
+    .victim_way   (fill_victim_way),
+    .fill_tag     (fill_tag),
+    .install_data (install_data)
+  );
+
+  ccc_tag_encode_set u_encode (
+    .set_data  (tag_install_slot ? install_data : set_data),
+    .tag_words (encoded_words)
+  );
+
+  assign inject_next_bit = inject_bit + 6'd1;
+  assign inject_mask = (64'd1 << inject_bit) | (inject_double ? (64'd1 << inject_next_bit) : 64'd0);
+
+  genvar macro;
+
+  generate
+    for (macro = 0; macro < 4; macro = macro + 1) begin : g_tag_port
+      wire        inject_here;
+      wire [63:0] word;
+
+      assign inject_here = inject_enable & (inject_macro == macro) & (tag_set == inject_set);
+      assign word = init_active ? 64'd0 : encoded_words[64*macro +: 64];
+
+      assign tag_ce[macro] = tag_read | tag_write;
+      assign tag_we[macro] = tag_write;
+      assign tag_addr[8*macro +: 8] = tag_set;
+      assign tag_wdata[64*macro +: 64] = inject_here ? word ^ inject_mask : word;
+    end
+  endgenerate
+
+  // TC STAGE
+  wire         lookup_hit;
+  wire [2:0]   lookup_way;
+  wire         lookup_single;
+  wire         lookup_double;
+  wire [2:0]   victim_way;
+  wire         victim_valid;
+
+  ccc_tag_lookup u_lookup (
+    .tag_words      (tag_rdata),
+    .carried        (tc_carried),
+    .carried_data   (set_data),
+    .op_tag         (tc_payload[97:82]),
+    .start_way      (tc_set[2:0]),
+    .hit            (lookup_hit),
+    .hit_way        (lookup_way),
+    .any_single     (lookup_single),
+    .any_double     (lookup_double),
+    .corrected_data (corrected_data),
+    .victim_way     (victim_way),
+    .victim_valid   (victim_valid)
+  );
+
+  wire        held_combine;
+  wire [97:0] held_merged;
+
+  ccc_merge_rule u_held_rule (
+    .first   (entry_held),
+    .second  (tc_payload[97:0]),
+    .combine (held_combine),
+    .merged  (held_merged)
+  );
+
+  // Outcome of an event op, in priority order.
+  wire tc_event;
+  wire tc_reads;
+  wire tc_error;
+  wire tc_to_replay;
+  wire tc_hit;
+  wire tc_draining;
+  wire tc_combine;
+  wire tc_needs_entry;
+  wire tc_resources;
+  wire tc_starved_now;
+  wire tc_follow;
+  wire tc_behind;
+  wire tc_allocate;
+  wire tc_push;
+  wire        flush_valid;
+  wire [15:0] flush_tag;
+
+  assign tc_event = tc_valid & (tc_kind == KIND_EVENT);
+  assign tc_follow = ~tc_replay & replay_follow;
+  assign tc_behind = ~tc_replay & replay_starved;
+  assign tc_reads = tc_valid & ((tc_kind == KIND_EVENT & ~tc_carried) | tc_kind == KIND_FILL1 | tc_kind == KIND_FLUSH);
+  assign tc_error = ~tc_carried & (lookup_single | lookup_double);
+  assign tc_hit = ~tc_follow & ~tc_error & lookup_hit;
+  assign tc_draining = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & entry_draining;
+  assign tc_combine = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & ~entry_draining & held_combine;
+  assign tc_needs_entry = ~entry_match;
+  assign tc_resources = tc_needs_entry ? (entry_free & slot_free) : (slot_free & push_space);
+  assign tc_starved_now = ~tc_follow & ~tc_error & ~lookup_hit & ~tc_draining & ~tc_combine &
+                          (tc_behind | ~tc_resources);
+  assign tc_allocate = ~tc_follow & ~tc_error & ~lookup_hit & tc_needs_entry & ~tc_behind & tc_resources;
+  assign tc_push = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & ~entry_draining & ~held_combine &
+                   ~tc_behind & tc_resources;
+  assign tc_to_replay = tc_follow | tc_error | tc_draining | tc_starved_now;
+
+  assign replay_push = advance & tc_event & tc_to_replay;
+  assign replay_push_carried = tc_carried | tc_error;
+  assign replay_push_data = tc_carried ? set_data : corrected_data;
+  assign replay_push_starved = tc_starved_now;
+
+  assign table_allocate = advance & tc_event & tc_allocate;
+  assign table_push = advance & tc_event & tc_push;
+  assign table_hold = advance & tc_event & (tc_combine | tc_push);
+  assign table_held_event = tc_combine ? held_merged : tc_payload[97:0];
+
+  assign count_hit = advance & tc_event & tc_hit;
+  assign count_replay = advance & tc_reads & lookup_single;
+  assign count_double = advance & tc_reads & lookup_double;
+
+  // Fill victim, for the second op's tag write
+  always @(posedge clk) begin
+    if (fill_capture) begin
+      fill_victim_way <= victim_way;
+      fill_victim_valid <= victim_valid;
+      fill_tag <= tc_payload[97:82];
+    end
+  end
+
+  // The victim's tag is picked from the registered set in the second op's TC.
+  assign fill_victim_tag = set_data[26*fill_victim_way + 9 +: 16];
+  assign flush_valid = corrected_data[26*tc_way + 25];
+  assign flush_tag = corrected_data[26*tc_way + 9 +: 16];
+
+  // TC TO CR
+  reg       next_cr_valid;
+  reg [2:0] next_cr_way;
+  reg       next_cr_write;
+  reg       next_cr_read;
+  reg       next_cr_victim;
+  reg       next_cr_fetch;
+  reg       next_cr_line;
+  reg [15:0] next_cr_line_tag;
+
+  always @(*) begin
+    next_cr_valid = 1'b0;
+    next_cr_way = lookup_way;
+    next_cr_write = 1'b0;
+    next_cr_read = 1'b0;
+    next_cr_victim = 1'b0;
+    next_cr_fetch = 1'b0;
+    next_cr_line = 1'b0;
+    next_cr_line_tag = fill_victim_tag;
+    case (tc_kind)
+      KIND_EVENT: begin
+        next_cr_valid = tc_valid & (tc_hit | tc_allocate);
+        next_cr_write = tc_hit;
+        next_cr_read = tc_hit;
+        next_cr_fetch = tc_allocate;
+      end
+      KIND_PEND: begin
+        next_cr_valid = tc_valid;
+        next_cr_way = fill_victim_way;
+        next_cr_write = 1'b1;
+        next_cr_read = ~tc_first;
+      end
+      KIND_FILL2: begin
+        next_cr_valid = tc_valid;
+        next_cr_way = fill_victim_way;
+        next_cr_read = fill_victim_valid;
+        next_cr_victim = 1'b1;
+        next_cr_line = fill_victim_valid;
+      end
+      KIND_FLUSH: begin
+        next_cr_valid = tc_valid & flush_valid;
+        next_cr_way = tc_way;
+        next_cr_read = 1'b1;
+        next_cr_line = 1'b1;
+        next_cr_line_tag = flush_tag;
+      end
+      default: begin
+        next_cr_valid = 1'b0;
+      end
+    endcase
+  end
+
+  // TR TO TC
+  always @(posedge clk) begin
+    if (!rst_n)
+      tc_valid <= 1'b0;
+    else if (advance)
+      tc_valid <= tr_valid;
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      tc_kind <= tr_kind;
+      tc_payload <= tr_payload;
+      tc_set <= tr_set;
+      tc_way <= tr_way;
+      tc_carried <= tr_carried;
+      tc_replay <= tr_replay;
+      tc_first <= tr_first;
+    end
+  end
+
+  // CR STAGE
+  wire [7:0] buffer_nearly_full;
+  wire [7:0] buffer_hit;
+  wire [1023:0] buffer_data;
+  wire       forward_near;
+  wire       forward_far;
+  wire       cr_read;
+  wire       bank_stall;
+
+  assign forward_near = cd_valid & cd_write & (cd_set == cr_set) & (cd_way == cr_way);
+  assign forward_far = up_valid & up_write & (up_set == cr_set) & (up_way == cr_way);
+  assign cr_read = cr_valid & cr_read_wanted & ~forward_near & ~forward_far;
+  assign bank_stall = cr_read & ~cr_victim & buffer_nearly_full[cr_way];
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      cr_valid <= 1'b0;
+    else if (advance)
+      cr_valid <= next_cr_valid;
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      cr_kind <= tc_kind;
+      cr_payload <= tc_payload;
+      cr_set <= tc_set;
+      cr_way <= next_cr_way;
+      cr_write <= next_cr_write;
+      cr_read_wanted <= next_cr_read;
+      cr_victim <= next_cr_victim;
+      cr_fetch <= next_cr_fetch;
+      cr_line <= next_cr_line;
+      cr_line_tag <= next_cr_line_tag;
+      cr_first <= tc_first & (tc_kind == KIND_PEND);
+    end
+  end
+
+  // CD STAGE
+  always @(posedge clk) begin
+    if (!rst_n)
+      cd_valid <= 1'b0;
+    else if (advance)
+      cd_valid <= cr_valid;
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      cd_kind <= cr_kind;
+      cd_payload <= cr_payload;
+      cd_set <= cr_set;
+      cd_way <= cr_way;
+      cd_write <= cr_write;
+      cd_forward <= forward_far;
+      cd_fetch <= cr_fetch;
+      cd_line <= cr_line;
+      cd_line_tag <= cr_line_tag;
+      cd_first <= cr_first;
+    end
+  end
+
+  // The second fill op carries the fill context; its first pending op picks it up in CD.
+  reg  [127:0] fill_context;
+  wire         fill_context_clk;
+
+  ccc_clock_gate u_fill_context_cg (
+    .clk         (clk),
+    .enable      (advance & cd_valid & (cd_kind == KIND_FILL2)),
+    .test_enable (scan_en),
+    .gated_clk   (fill_context_clk)
+  );
+
+  always @(posedge fill_context_clk) begin
+    fill_context <= cd_payload;
+  end
+
+  wire [127:0] bank_read_context;
+  wire [127:0] buffered_context;
+  wire [127:0] next_up_context;
+  wire [54:0]  next_up_terms;
+  wire         next_up_loop;
+
+  assign bank_read_context = bank_rdata[128*cd_way +: 128];
+  assign buffered_context = buffer_data[128*cd_way +: 128];
+  assign next_up_context = cd_first ? fill_context :
+                           cd_forward ? result_context :
+                           buffer_hit[cd_way] ? buffered_context : bank_read_context;
+  assign next_up_loop = up_valid & up_write & (up_set == cd_set) & (up_way == cd_way);
+
+  ccc_update_pre u_pre (
+    .op_type        (cd_payload[73:72]),
+    .op_count       (cd_payload[71:48]),
+    .cfg_rate_ai    (cfg_rate_ai),
+    .cfg_byte_shift (cfg_byte_shift),
+    .pre_terms      (next_up_terms)
+  );
+
+  // UP STAGE
+  always @(posedge clk) begin
+    if (!rst_n)
+      up_valid <= 1'b0;
+    else if (advance)
+      up_valid <= cd_valid;
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      up_kind <= cd_kind;
+      up_flow_type <= cd_payload[97:72];
+      up_count <= cd_payload[71:48];
+      up_time <= cd_payload[21:0];
+      up_set <= cd_set;
+      up_way <= cd_way;
+      up_write <= cd_write;
+      up_loop <= next_up_loop;
+      up_fetch <= cd_fetch;
+      up_line <= cd_line;
+      up_line_tag <= cd_line_tag;
+      up_context <= next_up_context;
+      up_terms <= next_up_terms;
+    end
+  end
+
+  // UPDATE LOOP
+  wire [127:0] loop_context;
+  wire [127:0] updated_context;
+
+  assign loop_context = up_loop ? result_context : up_context;
+
+  ccc_update_loop u_loop (
+    .ctx             (loop_context),
+    .op_type         (up_flow_type[1:0]),
+    .op_count        (up_count),
+    .op_time         (up_time),
+    .pre_terms       (up_terms),
+    .cfg_rate_max    (cfg_rate_max),
+    .cfg_rate_min    (cfg_rate_min),
+    .cfg_rate_ai     (cfg_rate_ai),
+    .cfg_alpha_shift (cfg_alpha_shift),
+    .cfg_byte_shift  (cfg_byte_shift),
+    .ctx_next        (updated_context)
+  );
+
+  always @(posedge clk) begin
+    if (advance)
+      result_context <= updated_context;
+  end
+
+  // The victim of a fill and a flushed line leave through the writeback register.
+  wire writeback_clk;
+
+  ccc_clock_gate u_writeback_cg (
+    .clk         (clk),
+    .enable      (advance & up_valid & up_line),
+    .test_enable (scan_en),
+    .gated_clk   (writeback_clk)
+  );
+
+  always @(posedge writeback_clk) begin
+    writeback_context <= loop_context;
+  end
+
+  // OUT STAGE
+  always @(posedge clk) begin
+    if (!rst_n)
+      out_valid <= 1'b0;
+    else if (advance)
+      out_valid <= up_valid;
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      out_kind <= up_kind;
+      out_flow_type <= up_flow_type;
+      out_set <= up_set;
+      out_way <= up_way;
+      out_write <= up_write;
+      out_fetch <= up_fetch;
+      out_writeback <= up_line & loop_context[127];
+      out_line_tag <= up_line_tag;
+    end
+  end
+
+  // RATE PORT
+  wire rate_full;
+  wire rate_push;
+
+  assign rate_push = advance & out_valid & out_write;
+
+  ccc_rate_port u_rate_port (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (rate_push),
+    .push_data  ({out_flow_type[25:2], result_context[125:106], result_context[105:86], out_flow_type[1:0]}),
+    .full       (rate_full),
+    .rate_valid (rate_valid),
+    .rate_data  (rate_data),
+    .rate_ready (rate_ready),
+    .sent       (count_update)
+  );
+
+  // SYNC TAG
+  // The tag is kept through a core reset and steps once at each one, so the answer to the SYNC of
+  // an earlier reset never ends the wait of a later one.
+  always @(posedge clk) begin
+    reset_last <= rst_n;
+    if (!rst_n && reset_last)
+      sync_tag <= sync_tag + 8'd1;
+  end
+
+  // MISS REQUESTS
+  // The SYNC after a core reset goes first, while the pipeline is still empty.
+  reg         sync_owed;
+  wire        out_request;
+  wire [23:0] line_flow;
+
+  assign out_request = advance & out_valid & (out_fetch | out_writeback);
+  assign line_flow = {out_line_tag, out_set ^ out_line_tag[7:0] ^ out_line_tag[15:8]};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sync_owed <= 1'b1;
+    else if (!out_request)
+      sync_owed <= 1'b0;
+  end
+
+  assign queue_push = out_request | sync_owed;
+  assign queue_op = out_request ? (out_fetch ? REQUEST_FETCH : REQUEST_WRITEBACK) : REQUEST_SYNC;
+  assign queue_flow = out_request ? (out_fetch ? out_flow_type[25:2] : line_flow) : {16'd0, sync_tag};
+  assign queue_context = (out_request & ~out_fetch) ? writeback_context : 128'd0;
+
+  assign count_fetch = out_request & out_fetch;
+  assign count_writeback = out_request & ~out_fetch;
+
+  // WRITE BUFFERS
+  wire         buffer_load;
+  wire [127:0] buffer_load_data;
+  wire         out_clean;
+
+  assign out_clean = out_valid & (out_kind == KIND_FLUSH) & out_writeback;
+  assign buffer_load = advance & (out_valid & out_write | out_clean);
+  assign buffer_load_data = out_write ? result_context : {1'b0, writeback_context[126:0]};
+
+  genvar bank;
+
+  generate
+    for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
+      ccc_write_buffer u_buffer (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .scan_en     (scan_en),
+        .load        (buffer_load & (out_way == bank)),
+        .load_set    (out_set),
+        .load_data   (buffer_load_data),
+        .read        (advance & cr_read & (cr_way == bank)),
+        .read_set    (cr_set),
+        .lookup      (cd_valid & (cd_way == bank)),
+        .lookup_set  (cd_set),
+        .lookup_hit  (buffer_hit[bank]),
+        .lookup_data (buffer_data[128*bank +: 128]),
+        .nearly_full (buffer_nearly_full[bank]),
+        .bank_ce     (bank_ce[bank]),
+        .bank_we     (bank_we[bank]),
+        .bank_addr   (bank_addr[8*bank +: 8]),
+        .bank_wdata  (bank_wdata[128*bank +: 128])
+      );
+    end
+  endgenerate
+
+  // STALL
+  wire rate_stall;
+  wire queue_stall;
+
+  assign rate_stall = out_valid & out_write & rate_full;
+  assign queue_stall = out_valid & (out_fetch | out_writeback) & queue_full;
+  assign stall = rate_stall | queue_stall | bank_stall;
+
+  // MERGE COUNT
+  // The window and a held event can both combine in one cycle; the second count waits.
+  reg  [7:0] merged_owed;
+  wire       held_merge;
+  wire [1:0] merged_now;
+
+  assign held_merge = table_hold & tc_combine;
+  assign merged_now = {1'b0, merger_merged} + {1'b0, held_merge};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      merged_owed <= 8'd0;
+    else if (merged_now != 2'd0 || merged_owed != 8'd0)
+      merged_owed <= merged_owed + {6'd0, merged_now} - 8'd1;
+  end
+
+  assign count_merged = (merged_now != 2'd0) | (merged_owed != 8'd0);
+  assign count_event = merger_accepted;
+
+endmodule

@@ -1,0 +1,79 @@
+// Miss request queue with the sequence counter and the port register.
+module ccc_miss_port #(
+  parameter DEPTH = 4
+) (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  input          push,
+  input  [1:0]   push_op,
+  input  [23:0]  push_flow,
+  input  [127:0] push_context,
+  output         full,             // a push in this cycle would not fit
+  output         room,             // at least two places free, enough for a fill's writeback
+  output         empty,            // nothing queued or at the port
+
+  output         miss_valid,
+  output [161:0] miss_data,
+  input          miss_ready
+);
+
+  // SEQUENCE
+  reg [7:0] sequence_number;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sequence_number <= 8'd0;
+    else if (push)
+      sequence_number <= sequence_number + 8'd1;
+  end
+
+  // QUEUE
+  wire         queue_in_ready;
+  wire         queue_out_valid;
+  wire [161:0] queue_out_data;
+  wire         queue_take;
+  wire [2:0]   queue_count;
+
+  ccc_fifo #(
+    .WIDTH (162),
+    .DEPTH (DEPTH)
+  ) u_queue (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (push),
+    .in_data   ({push_op, sequence_number, push_flow, push_context}),
+    .in_ready  (queue_in_ready),
+    .out_valid (queue_out_valid),
+    .out_data  (queue_out_data),
+    .out_ready (queue_take),
+    .count     (queue_count)
+  );
+
+  // PORT REGISTER
+  reg         port_valid;
+  reg [161:0] port_data;
+
+  assign queue_take = queue_out_valid & (~port_valid | miss_ready);
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      port_valid <= 1'b0;
+    else if (~port_valid | miss_ready)
+      port_valid <= queue_out_valid;
+  end
+
+  always @(posedge clk) begin
+    if (queue_take)
+      port_data <= queue_out_data;
+  end
+
+  assign full = ~queue_in_ready;
+  assign room = queue_count <= DEPTH - 2;
+  assign empty = ~queue_out_valid & ~port_valid;
+  assign miss_valid = port_valid;
+  assign miss_data = port_data;
+
+endmodule

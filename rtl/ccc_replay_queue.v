@@ -1,0 +1,139 @@
+// Three-entry queue of ops waiting to be issued again, oldest at entry 0.
+module ccc_replay_queue (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  input          push,
+  input  [97:0]  push_event,
+  input          push_carried,     // the op carries its corrected set
+  input  [207:0] push_set_data,
+  input          push_starved,     // the op waits for a miss entry or a pending slot
+  input          push_front,       // a replay returns to the head it left
+
+  input  [23:0]  lookup_flow,
+  output         lookup_match,
+  output         any_starved,
+
+  // a fill is writing this set, so carried copies of it are stale
+  input          cancel,
+  input  [7:0]   cancel_set,
+
+  output         head_valid,
+  output [97:0]  head_event,
+  output         head_carried,
+  output [207:0] head_set_data,
+  output         head_starved,
+  input          pop,
+
+  output         empty
+);
+
+  reg [2:0]   entry_valid;
+  reg [2:0]   entry_carried;
+  reg [2:0]   entry_starved;
+  wire [293:0] entry_event;
+  wire [623:0] entry_data;
+
+  // FLOW MATCH AND CANCEL
+  wire [2:0] flow_hits;
+  wire [2:0] set_hits;
+
+  genvar index;
+
+  generate
+    for (index = 0; index < 3; index = index + 1) begin : g_match
+      wire [23:0] flow;
+      assign flow = entry_event[98*index + 74 +: 24];
+      assign flow_hits[index] = entry_valid[index] & (flow == lookup_flow);
+      assign set_hits[index] = (flow[7:0] ^ flow[15:8] ^ flow[23:16]) == cancel_set;
+    end
+  endgenerate
+
+  assign lookup_match = |flow_hits;
+  assign any_starved = |(entry_valid & entry_starved);
+
+  // SHIFT AND PUSH
+  // After a pop every entry moves down one place and a push goes to the first place left free.
+  // A returning replay goes back to the head instead, moving the others up; it never meets a pop.
+  wire       front;
+  wire [2:0] moved_valid;
+  wire [2:0] moved_carried;
+  wire [2:0] moved_starved;
+  wire [2:0] moved_cancel;
+  wire [2:0] kept_carried;
+  wire [2:0] push_place;
+
+  assign front = push & push_front;
+  assign moved_valid = pop ? {1'b0, entry_valid[2:1]} : front ? {entry_valid[1:0], 1'b0} : entry_valid;
+  assign moved_carried = pop ? {1'b0, entry_carried[2:1]} : front ? {entry_carried[1:0], 1'b0} : entry_carried;
+  assign moved_starved = pop ? {1'b0, entry_starved[2:1]} : front ? {entry_starved[1:0], 1'b0} : entry_starved;
+  assign moved_cancel = pop ? {1'b0, set_hits[2:1]} : front ? {set_hits[1:0], 1'b0} : set_hits;
+  assign kept_carried = moved_carried & ~({3{cancel}} & moved_cancel);
+  assign push_place[0] = push & (front | ~moved_valid[0]);
+  assign push_place[1] = push & ~front & moved_valid[0] & ~moved_valid[1];
+  assign push_place[2] = push & ~front & moved_valid[1] & ~moved_valid[2];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= 3'b000;
+      entry_carried <= 3'b000;
+      entry_starved <= 3'b000;
+    end else begin
+      entry_valid <= moved_valid | push_place;
+      entry_carried <= (kept_carried & ~push_place) | ({3{push_carried}} & push_place);
+      entry_starved <= (moved_starved & ~push_place) | ({3{push_starved}} & push_place);
+    end
+  end
+
+  generate
+    for (index = 0; index < 3; index = index + 1) begin : g_entry
+      reg  [97:0]  event_word;
+      reg  [207:0] set_word;
+      wire         move_in;
+      wire         entry_load;
+      wire         entry_clk;
+      wire [97:0]  moved_event;
+      wire [207:0] moved_data;
+
+      if (index == 0) begin : g_bottom
+        assign move_in = pop & entry_valid[1];
+        assign moved_event = entry_event[98 +: 98];
+        assign moved_data = entry_data[208 +: 208];
+      end else if (index == 1) begin : g_middle
+        assign move_in = (pop & entry_valid[2]) | (front & entry_valid[0]);
+        assign moved_event = pop ? entry_event[196 +: 98] : entry_event[0 +: 98];
+        assign moved_data = pop ? entry_data[416 +: 208] : entry_data[0 +: 208];
+      end else begin : g_top
+        assign move_in = front & entry_valid[1];
+        assign moved_event = entry_event[98 +: 98];
+        assign moved_data = entry_data[208 +: 208];
+      end
+
+      assign entry_load = move_in | push_place[index];
+
+      ccc_clock_gate u_entry_cg (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        event_word <= push_place[index] ? push_event : moved_event;
+        set_word <= push_place[index] ? push_set_data : moved_data;
+      end
+
+      assign entry_event[98*index +: 98] = event_word;
+      assign entry_data[208*index +: 208] = set_word;
+    end
+  endgenerate
+
+  assign head_valid = entry_valid[0];
+  assign head_event = entry_event[97:0];
+  assign head_carried = entry_carried[0];
+  assign head_set_data = entry_data[207:0];
+  assign head_starved = entry_starved[0];
+  assign empty = ~entry_valid[0];
+
+endmodule

@@ -1,0 +1,163 @@
+// Four-entry write buffer and port control of one context bank.
+module ccc_write_buffer (
+  input          clk,
+  input          rst_n,
+  input          scan_en,
+
+  // load from the result register at OUT
+  input          load,
+  input  [7:0]   load_set,
+  input  [127:0] load_data,
+
+  // pipeline read at CR, already qualified by the stall
+  input          read,
+  input  [7:0]   read_set,
+
+  // lookup at CD; the looked-up set is never drained in that cycle
+  input          lookup,
+  input  [7:0]   lookup_set,
+  output         lookup_hit,
+  output [127:0] lookup_data,
+
+  output         nearly_full,      // three or more entries
+
+  // bank port
+  output         bank_ce,
+  output         bank_we,
+  output [7:0]   bank_addr,
+  output [127:0] bank_wdata
+);
+
+  reg  [3:0]   entry_valid;
+  wire [31:0]  entry_set;
+  wire [511:0] entry_data;
+
+  // ENTRY MATCH
+  wire [3:0] load_match;
+  wire [3:0] lookup_match;
+
+  genvar index;
+
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_match
+      assign load_match[index] = entry_valid[index] & (entry_set[8*index +: 8] == load_set);
+      assign lookup_match[index] = entry_valid[index] & (entry_set[8*index +: 8] == lookup_set);
+    end
+  endgenerate
+
+  // DRAIN
+  // The entry that the CD stage is looking up stays, so that a read held by a stall still
+  // finds its data in the buffer.
+  wire [3:0] drain_candidate;
+  reg  [3:0] drain_select;
+  reg  [1:0] drain_index;
+
+  assign drain_candidate = entry_valid & ~({4{lookup}} & lookup_match);
+
+  always @(*) begin
+    drain_select = 4'b0000;
+    drain_index = 2'd0;
+    if (drain_candidate[0]) begin
+      drain_select = 4'b0001;
+      drain_index = 2'd0;
+    end else if (drain_candidate[1]) begin
+      drain_select = 4'b0010;
+      drain_index = 2'd1;
+    end else if (drain_candidate[2]) begin
+      drain_select = 4'b0100;
+      drain_index = 2'd2;
+    end else if (drain_candidate[3]) begin
+      drain_select = 4'b1000;
+      drain_index = 2'd3;
+    end
+  end
+
+  wire drain;
+
+  assign drain = ~read & (|drain_candidate);
+
+  // LOAD SLOT
+  // A write to a buffered set replaces that entry, otherwise it takes the first entry that is
+  // free or drains in this cycle.
+  wire [3:0] load_room;
+  reg  [3:0] room_first;
+
+  assign load_room = ~entry_valid | ({4{drain}} & drain_select);
+
+  always @(*) begin
+    room_first = 4'b0000;
+    if (load_room[0])
+      room_first = 4'b0001;
+    else if (load_room[1])
+      room_first = 4'b0010;
+    else if (load_room[2])
+      room_first = 4'b0100;
+    else if (load_room[3])
+      room_first = 4'b1000;
+  end
+
+  wire [3:0] load_select;
+
+  assign load_select = {4{load}} & ((|load_match) ? load_match : room_first);
+
+  // ENTRY STATE
+  // An entry that drains in the cycle it is replaced stays valid with the new data.
+  always @(posedge clk) begin
+    if (!rst_n)
+      entry_valid <= 4'b0000;
+    else
+      entry_valid <= (entry_valid & ~({4{drain}} & drain_select)) | load_select;
+  end
+
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_entry
+      reg  [7:0]   set;
+      reg  [127:0] data;
+      wire         entry_clk;
+
+      ccc_clock_gate u_entry_cg (
+        .clk         (clk),
+        .enable      (load_select[index]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always @(posedge entry_clk) begin
+        set <= load_set;
+        data <= load_data;
+      end
+
+      assign entry_set[8*index +: 8] = set;
+      assign entry_data[128*index +: 128] = data;
+    end
+  endgenerate
+
+  // COUNT
+  wire [2:0] entry_count;
+
+  assign entry_count = {2'b00, entry_valid[0]} + {2'b00, entry_valid[1]} + {2'b00, entry_valid[2]} + {2'b00, entry_valid[3]};
+  assign nearly_full = entry_count >= 3'd3;
+
+  // LOOKUP
+  reg [127:0] hit_data;
+
+  always @(*) begin
+    hit_data = entry_data[127:0];
+    if (lookup_match[1])
+      hit_data = entry_data[255:128];
+    if (lookup_match[2])
+      hit_data = entry_data[383:256];
+    if (lookup_match[3])
+      hit_data = entry_data[511:384];
+  end
+
+  assign lookup_hit = |lookup_match;
+  assign lookup_data = hit_data;
+
+  // BANK PORT
+  assign bank_ce = read | drain;
+  assign bank_we = ~read & drain;
+  assign bank_addr = read ? read_set : entry_set[8*drain_index +: 8];
+  assign bank_wdata = entry_data[128*drain_index +: 128];
+
+endmodule
