@@ -107,7 +107,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "sdc/func.sdc"
+      "flow/ccc.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,283 @@
+proc ccc_scan_excluded {name} {
+  foreach pattern $::env(CCC_SCAN_EXCLUDE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc ccc_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# FLOP SWAP
+# Every DFFHQN outside the exclusions becomes the SDFH of the same drive and
+# Vt. ASAP7 has no scan flop with an asynchronous reset, and the reset
+# synchronizers and TAP flops are excluded by name as well.
+proc ccc_scan_swap {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_en [ccc_port_net scan_en]
+  set swapped 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_([A-Z]+)$} $master -> drive vt]} continue
+    set name [$inst getName]
+    if {[ccc_scan_excluded $name]} {
+      incr kept
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_${vt}]
+    if {$scan_master eq "NULL"} {
+      error "scan: no SDFHx${drive}_ASAP7_75t_${vt} in the loaded libraries"
+    }
+    set scan_inst [odb::dbInst_create $block $scan_master "${name}__scan"]
+    foreach pin {D CLK QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$scan_inst findITerm $pin] connect $net
+      }
+    }
+    [$scan_inst findITerm SE] connect $scan_en
+    odb::dbInst_destroy $inst
+    $scan_inst rename $name
+    incr swapped
+  }
+  puts "scan: $swapped flops swapped to SDFH, $kept excluded by name"
+}
+
+# CLOCK DOMAIN OF A FLOP
+# The clock net is followed back through buffers, inverters and clock gates.
+# A flop behind the ring clock mux belongs to the ring domain, which shifts
+# on clk through the mux but sits on its own branch of the tree.
+proc ccc_clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return none
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set inst [$driver getInst]
+    if {[string match {*u_ring_clk_mux*} [$inst getName]]} {
+      return ring
+    }
+    set next ""
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL"} {
+        set next $input
+        break
+      }
+    }
+    if {$next eq ""} {
+      return [$inst getName]
+    }
+    set net [$next getNet]
+  }
+  return none
+}
+
+proc ccc_location {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# CHAIN ORDER
+# Flops are cut by x into as many strips as chains, equal in count within
+# one. A chain climbs the west half of its strip and comes down the east
+# half, so it starts and ends near its pin pair on the south edge. The ring
+# domain's flops of a strip sit at the top of the climb, between two lockup
+# latches, so every chain starts and ends in the clk domain and scan_out
+# is never driven from the ring domain.
+proc ccc_serpentine {members} {
+  set members [lsort -real -index 1 $members]
+  set half [expr {[llength $members] / 2}]
+  set west [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]]
+  set east [lsort -real -decreasing -index 2 [lrange $members $half end]]
+  return [list $west $east]
+}
+
+proc ccc_scan_order {flops chain_count} {
+  set sorted [lsort -real -index 1 $flops]
+  set total [llength $sorted]
+  set base [expr {$total / $chain_count}]
+  set extra [expr {$total % $chain_count}]
+  set chains {}
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set size [expr {$base + ($chain < $extra ? 1 : 0)}]
+    set strip [lrange $sorted $start [expr {$start + $size - 1}]]
+    incr start $size
+    set core {}
+    set ring {}
+    foreach flop $strip {
+      if {[lindex $flop 3] eq "ring"} {
+        lappend ring $flop
+      } else {
+        lappend core $flop
+      }
+    }
+    lassign [ccc_serpentine $core] west east
+    lassign [ccc_serpentine $ring] ring_west ring_east
+    lappend chains [concat $west $ring_west $ring_east $east]
+  }
+  return $chains
+}
+
+# STITCH
+proc ccc_scan_stitch {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chain_count $::env(CCC_SCAN_CHAINS)
+  set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
+  set lockup_distance [expr {[info exists ::env(CCC_SCAN_LOCKUP_DISTANCE)] ? $::env(CCC_SCAN_LOCKUP_DISTANCE) : 60.0}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
+    lassign [ccc_location $inst] x y
+    set source [ccc_clock_source [$inst findITerm CLK]]
+    set domain [expr {$source eq "ring" ? "ring" : "clk"}]
+    if {$source ni {clk ring}} {
+      error "scan: [$inst getName] is clocked from $source, not from clk or the ring clock mux"
+    }
+    lappend flops [list $inst $x $y $domain]
+  }
+  if {[llength $flops] < $chain_count} {
+    error "scan: [llength $flops] scan flops for $chain_count chains"
+  }
+
+  set chains [ccc_scan_order $flops $chain_count]
+  set lockups 0
+  set chain_file [open $::env(CCC_SCAN_DEF) w]
+  puts $chain_file "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN ccc ;\nSCANCHAINS $chain_count ;"
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $chains $chain]
+    set previous_net [ccc_port_net "scan_in\[$chain\]"]
+    set previous ""
+    set elements {}
+    foreach flop $order {
+      lassign $flop inst x y domain
+      if {$previous ne ""} {
+        lassign $previous previous_inst previous_x previous_y previous_domain
+        set distance [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+        if {$domain ne $previous_domain || $distance > $lockup_distance} {
+          # Lockup latch, transparent while the launching flop's clock is
+          # low, so the next flop sees the bit half a cycle later.
+          set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+          [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+          [$latch findITerm D] connect $previous_net
+          set latch_net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+          [$latch findITerm Q] connect $latch_net
+          $latch setLocation [expr {round(($x + $previous_x) / 2 * $dbu)}] [expr {round(($y + $previous_y) / 2 * $dbu)}]
+          $latch setPlacementStatus PLACED
+          lappend elements "[$latch getName] ( IN D ) ( OUT Q )"
+          set previous_net $latch_net
+          incr lockups
+        }
+      }
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous_net
+      set previous_net [[$inst findITerm QN] getNet]
+      if {$previous_net eq "NULL"} {
+        set previous_net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+        [$inst findITerm QN] connect $previous_net
+      }
+      lappend elements "[$inst getName] ( IN SI ) ( OUT QN )"
+      set previous $flop
+    }
+    ccc_scan_drive_output "scan_out\[$chain\]" $previous_net
+
+    puts $chain_file "- chain_$chain\n  + START PIN scan_in\[$chain\]\n  + FLOATING"
+    foreach element $elements {
+      puts $chain_file "    $element"
+    }
+    puts $chain_file "  + STOP PIN scan_out\[$chain\]\n  + PARTITION clk MAXBITS [llength $order] ;"
+  }
+  puts $chain_file "END SCANCHAINS\nEND DESIGN"
+  close $chain_file
+  ccc_sweep_ties
+
+  set lengths {}
+  foreach order $chains {
+    lappend lengths [llength $order]
+  }
+  puts "scan: [llength $flops] flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
+}
+
+# SCAN OUTPUTS
+# The RTL ties each scan_out low. The chain end replaces the tie, at the
+# input of the port buffer where placement has added one.
+proc ccc_scan_drive_output {port net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  if {$port_net ne "NULL"} {
+    foreach iterm [$port_net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match {BUF*} [[$inst getMaster] getName]] && [[$port_net getITerms] eq $iterm]} {
+        set input [$inst findITerm A]
+        $input disconnect
+        $input connect $net
+        return
+      }
+    }
+    $bterm disconnect
+  }
+  $bterm connect $net
+}
+
+proc ccc_sweep_ties {} {
+  set block [ord::get_db_block]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(TIELO|TIEHI|BUF)} $master]} continue
+      if {[$inst isDoNotTouch]} continue
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $inst
+        set removed 1
+      }
+    }
+  }
+}

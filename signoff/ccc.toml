@@ -1,0 +1,164 @@
+include = "signoff/ccc.limits.toml"
+design = "design.json"
+
+# The layout checks read the final database; -D stage=3_place reads the
+# placed one while the later stages are built.
+[vars]
+stage = "6_final"
+
+[files]
+synth = "build/flow/results/asap7/ccc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/ccc/base/$stage.odb"
+gds = "build/flow/results/asap7/ccc/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/mbist.sdc"]
+
+# PORTS OUTSIDE THE SPECIFICATION'S MODES
+# The specification budgets the streams in the at-speed modes, the ring in
+# func and mbist, and the scan ports in shift. The SDCs give the other
+# modes the same figures: scan ports at 40% of the clk period, the ring on
+# clk at 40% where the test clock mux clocks it, and the streams as in func.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift", "capture"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift", "capture"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = "event_*"
+modes = ["shift"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "rate_*"
+modes = ["shift"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "miss_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = "fill_*"
+modes = ["shift"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+
+# Every port, clocks included, is driven by a BUFx2 and loaded with 5 fF.
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the 16 chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain crosses from clk to the ring domain or between distant flops"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.*"]
+to = ["u_regs.u_req_sync.first_stage"]
+reason = "ring request level into the core, four-phase handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.*"]
+to = ["u_ring.u_ack_sync.first_stage"]
+reason = "core acknowledge level back to the ring node"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.*"]
+to = ["u_mbist.u_start_sync.first_stage"]
+reason = "memory-test start level from the TAP"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.*"]
+to = ["u_tap.u_done_sync.first_stage"]
+reason = "memory-test done level into the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_address", "u_ring.access_data", "u_ring.access_write"]
+reason = "ring request address and data, held from the request until the acknowledge and read by the core only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_hold"]
+to = ["u_ring.access_data"]
+reason = "register read data, held until the request falls and taken by the ring node only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bank_ram_*.result_*", "u_pend_ram.result_*", "u_tag_ram_*.result_*"]
+to = ["u_tap.data_shift"]
+reason = "memory-test results, static once done is set, captured by the TAP only while its synchronized done is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n", "trst_n"]
+reason = "each reset asserts asynchronously and is released by its own synchronizer, in every mode"
+
+# POWER
+# Bumps at a 50 um pitch, VDD and VSS alternating, fed on the M9 strap of
+# their own net at each bump site. The fakeram Liberty already counts
+# 2.65 mW per macro with the clock running, so the 256x128 macros add
+# 0.35 mW to reach 3.0 mW and the 256x64 macros add nothing.
+[power]
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+mode = "func"
+corner = "SS"
+sources.VDD = [["M9", 29.517, 24.225], ["M9", 29.517, 124.225], ["M9", 79.517, 74.225], ["M9", 79.517, 174.225], ["M9", 129.517, 24.225], ["M9", 129.517, 124.225], ["M9", 179.517, 74.225], ["M9", 179.517, 174.225], ["M9", 229.517, 24.225], ["M9", 229.517, 124.225]]
+sources.VSS = [["M9", 33.517, 74.225], ["M9", 33.517, 174.225], ["M9", 83.517, 24.225], ["M9", 83.517, 124.225], ["M9", 133.517, 74.225], ["M9", 133.517, 174.225], ["M9", 183.517, 24.225], ["M9", 183.517, 124.225], ["M9", 233.517, 74.225], ["M9", 233.517, 174.225]]
+macro_mw.fakeram_256x128 = 0.35
+macro_mw.fakeram_256x64 = 0.0
