@@ -107,8 +107,8 @@ Register ring
 
 The ring carries one 34-bit beat per ``ring_clk`` cycle: a 2-bit kind [33:32] and a 32-bit payload
 [31:0]. Kinds are 0 IDLE, 1 REQUEST, 2 DATA and 3 RESPONSE. The node registers ``ring_in`` and
-``ring_out``, so a beat sampled on ``ring_in`` at a rising edge of ``ring_clk`` appears on
-``ring_out`` after the second rising edge that follows. Every beat that the node does not take
+``ring_out``, so a beat on ``ring_in`` in cycle 0 (sampled at the rising edge that ends it) is on
+``ring_out`` in cycle 2. Every beat that the node does not take
 passes unchanged with this delay, including DATA and RESPONSE beats of other nodes.
 
 A request is a REQUEST beat immediately followed by a DATA beat. The node ID of this block is 0x2C.
@@ -130,8 +130,8 @@ core domain over a four-phase handshake and waits for both handshake phases to f
 The response goes out in the first two successive IDLE slots that reach the node after the access:
 the RESPONSE beat replaces the first IDLE and its DATA beat the second. A single IDLE slot
 between other beats is never used. With the core out of reset and an idle ring, the RESPONSE beat
-appears on ``ring_out`` 10 to 14 cycles of ``ring_clk`` after the DATA beat of the request was
-sampled on ``ring_in``.
+is on ``ring_out`` 10 to 14 cycles of ``ring_clk`` after the cycle in which the DATA beat of the
+request was on ``ring_in``.
 
 The node is busy from the cycle in which it takes a REQUEST beat until its response DATA beat has
 been sent. A request that reaches the node while it is busy passes on unchanged, DATA beat

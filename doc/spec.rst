@@ -189,10 +189,12 @@ Cycle Stage Work
 ===== ===== ====================================================================================
 0           transfer at the event port
 1     IN    event port register, merger window and issue arbiter (slot s)
-2     TR    the issue register addresses all four tag macros, or writes a replay's scrub
-3     TC    tag data, ECC, eight tag compares, miss-entry and replay-queue CAMs, miss actions;
-            the second fill op writes the new set
-4     CR    the line's bank is addressed (skipped when the context is forwarded)
+2     TR    the issue register addresses all four tag macros, or writes a replay's scrub;
+            miss-entry and replay-queue CAMs and the held-event merge check
+3     TC    tag data, ECC, eight tag compares, miss actions; the second fill op writes the new
+            set; forwarding compares for CR
+4     CR    the line's bank is addressed (skipped when the context is forwarded); write buffer
+            match for CD
 5     CD    bank read data, write buffer or result register into the CD register
 6     UP    rate-control update into the result register
 7     OUT   rate port register, write buffer and miss request queue are loaded
@@ -201,6 +203,20 @@ Cycle Stage Work
 
 A hit transferred at the event port in cycle 0 is valid at the rate port in cycle 8, one cycle
 inside the 9 that the statement of work allows.
+
+Several compares are made one stage ahead of the stage that uses them and are registered, so
+that the late tag data in TC and the bank data in CD meet selects that come from flops:
+
+- The miss-entry and replay-queue CAMs and the merge check against the held event are made while
+  the op is in TR. The op then in TC may allocate an entry, replace a held event or enter the
+  replay queue at the end of that cycle, so each check also compares the flows of the two ops and
+  takes the written state when they match. The result is the one that a compare in TC would give.
+- The forwarding compares of an op entering CR are made in TC against the ops then in CR and CD,
+  which are in CD and UP when it reaches CR.
+- The write buffer match of an op entering CD is made in CR against the buffer as it stands after
+  that cycle's drain and load.
+- The hit, merge, replay and double counts leave the core registered and reach their counters in
+  the next cycle, the same two cycles after the counted event as the other counts.
 
 Every stage stalls together. A stall is decided from flops early in the cycle:
 
@@ -274,7 +290,7 @@ so nothing is forwarded from them.
 Source of the CD register       When
 =============================== ==============================================================
 fill context                    first pending op of a fill
-result register                 the op then in UP updates the same line (distance 2, compare in CR)
+result register                 the op then in UP updates the same line (distance 2, compare in TC)
 write buffer                    the bank's buffer holds the set (distance 3 and more)
 bank read data                  otherwise
 =============================== ==============================================================
@@ -348,8 +364,10 @@ An event op at TC takes the first outcome that applies:
 === ================================================================ ===========================
 
 The queue holds three ops. No event issues while it holds one, so besides the op at TC only the
-ops in TR and in the issue slot can follow it in. A replay that goes back to the queue goes to its
-head, since everything else there is younger. Replays issue in queue order. A head that waits for
+ops in TR and in the issue slot can follow it in. A push is registered at the end of TC and enters
+the queue in the next cycle. No replay issues in that cycle, and the flow match, the resource wait
+and the empty test of the arbiter count the registered op, so the delay is not seen. A replay that
+goes back to the queue goes to its head, since everything else there is younger. Replays issue in queue order. A head that waits for
 resources is not issued until they are free, and new events are held meanwhile. Hits of other
 flows therefore run at full rate while all the miss entries are busy, until a miss of a new flow
 arrives.
@@ -360,8 +378,11 @@ Misses
 An op whose flow misses in the tags and in the miss-entry CAM allocates a miss entry and the first
 slot of its pending list, and its FETCH enters the miss request queue at OUT. An op whose flow is in
 the CAM and not draining joins that entry's list. An allocation needs a free entry and a free slot,
-and a push needs a free slot and space in the push queue. All of it is done at the end of TC, so
-the next op's CAM sees it.
+and a push needs a free slot and space in the push queue. All of it is done at the end of TC, and
+the next op sees it: its CAM compare, made in TR, takes the entry allocated by this op through a
+compare of the two flows. A taken slot leaves the free-slot map one cycle later and is masked out
+of the search in that cycle, so the offer and the ``PENDING`` count are the same as with an
+immediate update.
 
 Each miss entry holds its newest parked event in flops. An arriving event of that flow combines
 into it when the merge rule allows. Otherwise the held event is pushed into the pending macro and
@@ -772,8 +793,9 @@ Clock trees
 - ``tck`` has a small tree of its own for the TAP.
 - The SRAM clock pins are not given a macro tree. The tree builder would clock them well ahead of
   the flops that exchange data with them. They are taken off the clock net before the tree is
-  built and then joined to the input of the register leaf buffer nearest to each macro, one buffer
-  stage ahead of the flops. That planned early offset (about 40 ps at SS) gives the read paths the
+  built and then joined to the input of the nearest leaf buffer of the ungated ``clk`` tree, one
+  buffer stage ahead of the flops. A branch behind a clock gate never serves, because the SRAMs are
+  clocked in every cycle. That planned early offset (about 40 ps at SS) gives the read paths the
   time that they need most and lets macro input hold close with little buffering.
 - After the tree, the constraints are read again so that the port budgets count from the measured
   mean clock arrival, and timing is repaired against them.

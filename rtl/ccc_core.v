@@ -163,6 +163,7 @@ module ccc_core #(
 
   wire         stall;
   wire         advance;
+  wire         tc_event;
   wire [207:0] corrected_data;
   reg  [7:0]   sync_tag;         // not cleared by a core reset
   reg          reset_last;
@@ -211,6 +212,7 @@ module ccc_core #(
   wire                  entry_match;
   wire                  entry_draining;
   wire [97:0]           entry_held;
+  wire [97:0]           entry_early_held;
   wire [7:0]            entry_tail;
   wire                  entry_free;
   wire [5:0]            entry_used;
@@ -242,6 +244,9 @@ module ccc_core #(
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
+    .early_flow         (tr_payload[97:74]),
+    .advance            (advance),
+    .early_held         (entry_early_held),
     .lookup_flow        (tc_payload[97:74]),
     .lookup_match       (entry_match),
     .lookup_draining    (entry_draining),
@@ -382,11 +387,14 @@ module ccc_core #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .push          (replay_push),
+    .push_window   (tc_event),
     .push_event    (tc_payload[97:0]),
     .push_carried  (replay_push_carried),
     .push_set_data (replay_push_data),
     .push_starved  (replay_push_starved),
     .push_front    (tc_replay),
+    .early_flow    (tr_payload[97:74]),
+    .advance       (advance),
     .lookup_flow   (tc_payload[97:74]),
     .lookup_match  (replay_follow),
     .any_starved   (replay_starved),
@@ -676,18 +684,56 @@ module ccc_core #(
     .victim_valid   (victim_valid)
   );
 
+  // HELD EVENT MERGE
+  // Whether the op combines with its entry's held event is decided in TR, against the held
+  // event as it is and against the one that the op in TC is writing, so the TC outcome does
+  // not wait for the count adder. The merged word itself is formed in TC.
   wire        held_combine;
   wire [97:0] held_merged;
+  wire        early_combine_kept;
+  wire        early_combine_written;
+  wire        early_follows;
+  wire        unused_combine;
+  wire [97:0] unused_kept;
+  wire [97:0] unused_written;
+  reg         combine_kept_q;
+  reg         combine_written_q;
+  reg         follows_q;
 
   ccc_merge_rule u_held_rule (
     .first   (entry_held),
     .second  (tc_payload[97:0]),
-    .combine (held_combine),
+    .combine (unused_combine),
     .merged  (held_merged)
   );
 
+  ccc_merge_rule u_kept_rule (
+    .first   (entry_early_held),
+    .second  (tr_payload[97:0]),
+    .combine (early_combine_kept),
+    .merged  (unused_kept)
+  );
+
+  ccc_merge_rule u_written_rule (
+    .first   (table_held_event),
+    .second  (tr_payload[97:0]),
+    .combine (early_combine_written),
+    .merged  (unused_written)
+  );
+
+  assign early_follows = (tr_payload[97:74] == tc_payload[97:74]) & (table_allocate | table_hold);
+
+  always @(posedge clk) begin
+    if (advance) begin
+      combine_kept_q <= early_combine_kept;
+      combine_written_q <= early_combine_written;
+      follows_q <= early_follows;
+    end
+  end
+
+  assign held_combine = follows_q ? combine_written_q : combine_kept_q;
+
   // Outcome of an event op, in priority order.
-  wire tc_event;
   wire tc_reads;
   wire tc_error;
   wire tc_to_replay;
@@ -729,11 +775,30 @@ module ccc_core #(
   assign table_allocate = advance & tc_event & tc_allocate;
   assign table_push = advance & tc_event & tc_push;
   assign table_hold = advance & tc_event & (tc_combine | tc_push);
-  assign table_held_event = tc_combine ? held_merged : tc_payload[97:0];
+  // The held word is picked by the early CAM and merge terms; the late outcome only gates the write.
+  assign table_held_event = (entry_match & held_combine) ? held_merged : tc_payload[97:0];
 
-  assign count_hit = advance & tc_event & tc_hit;
-  assign count_replay = advance & tc_reads & lookup_single;
-  assign count_double = advance & tc_reads & lookup_double;
+  // The TC counts leave the core registered, in place of the strobe register of the register
+  // file, because the late tag outcome would otherwise cross the block in its own cycle.
+  reg count_hit_q;
+  reg count_replay_q;
+  reg count_double_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      count_hit_q <= 1'b0;
+      count_replay_q <= 1'b0;
+      count_double_q <= 1'b0;
+    end else begin
+      count_hit_q <= advance & tc_event & tc_hit;
+      count_replay_q <= advance & tc_reads & lookup_single;
+      count_double_q <= advance & tc_reads & lookup_double;
+    end
+  end
+
+  assign count_hit = count_hit_q;
+  assign count_replay = count_replay_q;
+  assign count_double = count_double_q;
 
   // Fill victim, for the second op's tag write
   always @(posedge clk) begin
@@ -746,8 +811,24 @@ module ccc_core #(
 
   // The victim's tag is picked from the registered set in the second op's TC.
   assign fill_victim_tag = set_data[26*fill_victim_way + 9 +: 16];
-  assign flush_valid = corrected_data[26*tc_way + 25];
-  assign flush_tag = corrected_data[26*tc_way + 9 +: 16];
+  // A flush op decodes only its own way, selected before the decoder, so its line tag does not
+  // wait for all eight corrections.
+  wire [31:0] flush_word;
+  wire [25:0] flush_data;
+  wire        flush_single;
+  wire        flush_double;
+
+  assign flush_word = tag_rdata[32*tc_way +: 32];
+
+  ccc_secded_decode u_flush_decode (
+    .word   (flush_word),
+    .data   (flush_data),
+    .single (flush_single),
+    .double (flush_double)
+  );
+
+  assign flush_valid = ~flush_double & flush_data[25];
+  assign flush_tag = flush_data[24:9];
 
   // TC TO CR
   reg       next_cr_valid;
@@ -830,8 +911,25 @@ module ccc_core #(
   wire       cr_read;
   wire       bank_stall;
 
-  assign forward_near = cd_valid & cd_write & (cd_set == cr_set) & (cd_way == cr_way);
-  assign forward_far = up_valid & up_write & (up_set == cr_set) & (up_way == cr_way);
+  // The forwarding compares of the op entering CR are made in TC against the ops then in CR
+  // and CD, which move on with it, so the bank stall is decided from flops.
+  reg        forward_near_q;
+  reg        forward_far_q;
+  wire       next_forward_near;
+  wire       next_forward_far;
+
+  assign next_forward_near = cr_valid & cr_write & (cr_set == tc_set) & (cr_way == next_cr_way);
+  assign next_forward_far = cd_valid & cd_write & (cd_set == tc_set) & (cd_way == next_cr_way);
+
+  always @(posedge clk) begin
+    if (advance) begin
+      forward_near_q <= next_forward_near;
+      forward_far_q <= next_forward_far;
+    end
+  end
+
+  assign forward_near = forward_near_q;
+  assign forward_far = forward_far_q;
   assign cr_read = cr_valid & cr_read_wanted & ~forward_near & ~forward_far;
   assign bank_stall = cr_read & ~cr_victim & buffer_nearly_full[cr_way];
 
@@ -1076,8 +1174,8 @@ module ccc_core #(
         .load_data   (buffer_load_data),
         .read        (advance & cr_read & (cr_way == bank)),
         .read_set    (cr_set),
+        .advance     (advance),
         .lookup      (cd_valid & (cd_way == bank)),
-        .lookup_set  (cd_set),
         .lookup_hit  (buffer_hit[bank]),
         .lookup_data (buffer_data[128*bank +: 128]),
         .nearly_full (buffer_nearly_full[bank]),
@@ -1098,22 +1196,34 @@ module ccc_core #(
   assign stall = rate_stall | queue_stall | bank_stall;
 
   // MERGE COUNT
-  // The window and a held event can both combine in one cycle; the second count waits.
+  // The window and a held event can both combine in one cycle; the second count waits. Both
+  // next values are formed ahead, so the late held merge only selects one.
   reg  [7:0] merged_owed;
+  reg        count_merged_q;
   wire       held_merge;
-  wire [1:0] merged_now;
+  wire       owed_any;
+  wire [7:0] owed_kept;
+  wire [7:0] owed_spent;
 
   assign held_merge = table_hold & tc_combine;
-  assign merged_now = {1'b0, merger_merged} + {1'b0, held_merge};
+  assign owed_any = merged_owed != 8'd0;
+  assign owed_kept = merged_owed + {7'd0, merger_merged};
+  assign owed_spent = owed_kept - 8'd1;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       merged_owed <= 8'd0;
-    else if (merged_now != 2'd0 || merged_owed != 8'd0)
-      merged_owed <= merged_owed + {6'd0, merged_now} - 8'd1;
+      count_merged_q <= 1'b0;
+    end else begin
+      if (held_merge)
+        merged_owed <= owed_kept;
+      else if (merger_merged || owed_any)
+        merged_owed <= owed_spent;
+      count_merged_q <= merger_merged | held_merge | owed_any;
+    end
   end
 
-  assign count_merged = (merged_now != 2'd0) | (merged_owed != 8'd0);
+  assign count_merged = count_merged_q;
   assign count_event = merger_accepted;
 
 endmodule

@@ -7,6 +7,11 @@ module ccc_miss_table #(
   input                   rst_n,
   input                   scan_en,
 
+  // flow of the op in TR, compared a stage ahead of its lookup
+  input  [23:0]           early_flow,
+  input                   advance,
+  output [97:0]           early_held,
+
   // lookup at TC
   input  [23:0]           lookup_flow,
   output                  lookup_match,
@@ -50,45 +55,65 @@ module ccc_miss_table #(
   wire [98*MISS_ENTRIES-1:0] entry_held;
 
   // CAMS
+  // The lookup CAM compares the op in TR and registers one hit bit per entry, so the TC
+  // decisions start from flops. An entry allocated by the op in TC at the end of the same
+  // cycle is added through a flow compare of the two ops, and valid drops released entries.
+  wire [MISS_ENTRIES-1:0] early_hits;
   wire [MISS_ENTRIES-1:0] lookup_hits;
   wire [MISS_ENTRIES-1:0] fill_hits;
+  wire [MISS_ENTRIES-1:0] free_onehot;
+  wire [MISS_ENTRIES-1:0] allocate_onehot;
+  reg  [MISS_ENTRIES-1:0] lookup_hits_q;
+  wire                    early_same;
 
   genvar entry;
 
   generate
     for (entry = 0; entry < MISS_ENTRIES; entry = entry + 1) begin : g_cam
-      assign lookup_hits[entry] = entry_valid[entry] & (entry_flow[24*entry +: 24] == lookup_flow);
+      assign early_hits[entry] = entry_valid[entry] & (entry_flow[24*entry +: 24] == early_flow);
+      assign lookup_hits[entry] = entry_valid[entry] & lookup_hits_q[entry];
       assign fill_hits[entry] = entry_valid[entry] & ~entry_draining[entry] & (entry_flow[24*entry +: 24] == fill_flow) &
                                 ~(fill_exclude & (fill_exclude_index == entry));
     end
   endgenerate
 
-  reg [ENTRY_BITS-1:0] lookup_encoded;
+  assign early_same = early_flow == lookup_flow;
+  assign free_onehot = ~entry_valid & (entry_valid + {{(MISS_ENTRIES-1){1'b0}}, 1'b1});
+  assign allocate_onehot = free_onehot & {MISS_ENTRIES{allocate}};
+
+  always @(posedge clk) begin
+    if (advance)
+      lookup_hits_q <= early_hits | (allocate_onehot & {MISS_ENTRIES{early_same}});
+  end
+
   reg [ENTRY_BITS-1:0] fill_encoded;
-  reg [ENTRY_BITS-1:0] free_encoded;
   reg [5:0]            used_total;
+  reg [97:0]           held_selected;
+  reg [97:0]           early_selected;
+  reg [7:0]            tail_selected;
   integer              scan;
 
   always @(*) begin
-    lookup_encoded = {ENTRY_BITS{1'b0}};
     fill_encoded = {ENTRY_BITS{1'b0}};
-    free_encoded = {ENTRY_BITS{1'b0}};
     used_total = 6'd0;
+    held_selected = 98'd0;
+    early_selected = 98'd0;
+    tail_selected = 8'd0;
     for (scan = MISS_ENTRIES - 1; scan >= 0; scan = scan - 1) begin
-      if (lookup_hits[scan])
-        lookup_encoded = scan[ENTRY_BITS-1:0];
       if (fill_hits[scan])
         fill_encoded = scan[ENTRY_BITS-1:0];
-      if (!entry_valid[scan])
-        free_encoded = scan[ENTRY_BITS-1:0];
       used_total = used_total + {5'd0, entry_valid[scan]};
+      held_selected = held_selected | (entry_held[98*scan +: 98] & {98{lookup_hits[scan]}});
+      early_selected = early_selected | (entry_held[98*scan +: 98] & {98{early_hits[scan]}});
+      tail_selected = tail_selected | (entry_tail[8*scan +: 8] & {8{lookup_hits[scan]}});
     end
   end
 
   assign lookup_match = |lookup_hits;
   assign lookup_draining = |(lookup_hits & entry_draining);
-  assign lookup_held = entry_held[98*lookup_encoded +: 98];
-  assign lookup_tail = entry_tail[8*lookup_encoded +: 8];
+  assign lookup_held = held_selected;
+  assign lookup_tail = tail_selected;
+  assign early_held = early_selected;
 
   assign free_available = ~(&entry_valid);
   assign used_count = used_total;
@@ -102,6 +127,8 @@ module ccc_miss_table #(
   assign drain_held = entry_held[98*drain_index +: 98];
 
   // ENTRY UPDATE
+  // The late allocate and push decisions only reach the entry clock gates and the valid flop.
+  // The data selects use the registered hit bit instead, since an allocated entry never hits.
   generate
     for (entry = 0; entry < MISS_ENTRIES; entry = entry + 1) begin : g_entry
       reg        valid;
@@ -115,11 +142,12 @@ module ccc_miss_table #(
       wire       push_here;
       wire       hold_here;
       wire       drain_here;
+      wire       list_clk;
       wire       held_clk;
 
-      assign allocate_here = allocate & (free_encoded == entry);
-      assign push_here = push & (lookup_encoded == entry);
-      assign hold_here = hold & (lookup_encoded == entry);
+      assign allocate_here = allocate_onehot[entry];
+      assign push_here = push & lookup_hits[entry];
+      assign hold_here = hold & lookup_hits[entry];
       assign drain_here = drain_index == entry;
 
       always @(posedge clk) begin
@@ -137,14 +165,20 @@ module ccc_miss_table #(
         end
       end
 
-      always @(posedge clk) begin
-        if (allocate_here) begin
+      ccc_clock_gate u_list_cg (
+        .clk         (clk),
+        .enable      (allocate_here | push_here),
+        .test_enable (scan_en),
+        .gated_clk   (list_clk)
+      );
+
+      always @(posedge list_clk) begin
+        tail <= new_slot;
+        if (!lookup_hits[entry]) begin
           flow <= lookup_flow;
           head <= new_slot;
-          tail <= new_slot;
           count <= 9'd0;
-        end else if (push_here) begin
-          tail <= new_slot;
+        end else begin
           count <= count + 9'd1;
         end
       end

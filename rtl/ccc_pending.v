@@ -49,7 +49,9 @@ module ccc_pending (
   reg  [255:0] free_map;          // one bit per slot, set when free
   reg  [7:0]   free_slot_q;
   reg          slot_free_q;
-  reg  [8:0]   free_count_q;
+  reg  [8:0]   free_count_q;      // leads the count by a slot taken in the previous cycle
+  reg          take_q;
+  reg  [7:0]   taken_slot_q;
   reg          read_free_valid;
   reg  [7:0]   read_free_slot;
   reg          tail_free_valid;
@@ -94,8 +96,9 @@ module ccc_pending (
   assign push_hit = push & (push_tail == read_address);
   assign bypass_hit = (|queue_hit) | push_hit;
 
+  // The queue entries take priority, so the late push only reaches the enable.
   always @(*) begin
-    bypass_next = push_word & {106{push_hit}};
+    bypass_next = push_word & {106{~(|queue_hit)}};
     for (entry = 0; entry < QUEUE; entry = entry + 1)
       bypass_next = bypass_next | (queue_word[entry] & {106{queue_hit[entry]}});
   end
@@ -201,9 +204,11 @@ module ccc_pending (
 
   // FREE MAP
   // Freed slots join the map one cycle after the read, so the find-first works from flops only.
-  // The slot on offer is masked out of the search, and the late alloc or push picks the result.
+  // The slot on offer is masked out of the search, and the late alloc or push only picks the
+  // next offer. The taken slot leaves the map in the next cycle, where it is masked as well.
   wire [255:0] read_free_onehot;
   wire [255:0] tail_free_onehot;
+  wire [255:0] taken_onehot;
   wire [255:0] offer_onehot;
   wire [255:0] map_base;
   wire [255:0] search_map;
@@ -215,8 +220,9 @@ module ccc_pending (
 
   assign read_free_onehot = (256'd1 << read_free_slot) & {256{read_free_valid}};
   assign tail_free_onehot = (256'd1 << tail_free_slot) & {256{tail_free_valid}};
+  assign taken_onehot = (256'd1 << taken_slot_q) & {256{take_q}};
   assign offer_onehot = (256'd1 << free_slot_q) & {256{slot_free_q}};
-  assign map_base = free_map | read_free_onehot | tail_free_onehot;
+  assign map_base = (free_map | read_free_onehot | tail_free_onehot) & ~taken_onehot;
   assign search_map = map_base & ~offer_onehot;
   assign take = alloc | push;
 
@@ -239,7 +245,7 @@ module ccc_pending (
 
   assign slot_free = slot_free_q;
   assign free_slot = free_slot_q;
-  assign free_count = free_count_q;
+  assign free_count = free_count_q - {8'd0, take_q};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -247,13 +253,19 @@ module ccc_pending (
       free_slot_q <= 8'd0;
       slot_free_q <= 1'b1;
       free_count_q <= 9'd256;
+      take_q <= 1'b0;
     end else begin
-      free_map <= take ? search_map : map_base;
+      free_map <= map_base;
       if (take | ~slot_free_q)
         free_slot_q <= first_free;
       slot_free_q <= take ? search_any : (slot_free_q | search_any);
-      free_count_q <= free_count_q - {8'd0, take} + {8'd0, read_free_valid} + {8'd0, tail_free_valid};
+      free_count_q <= free_count_q - {8'd0, take_q} + {8'd0, read_free_valid} + {8'd0, tail_free_valid};
+      take_q <= take;
     end
+  end
+
+  always @(posedge clk) begin
+    taken_slot_q <= free_slot_q;
   end
 
 endmodule

@@ -194,16 +194,20 @@ module ccc_regs (
   assign flush_start = flush_pulse;
 
   // COUNTERS
-  // Strobes are registered first, so the clock gate enables come straight from flops.
-  reg [9:0] strobe;
+  // Strobes are registered first, so the clock gate enables come straight from flops. The hit,
+  // merge, replay and double counts come registered from the core and skip this register.
+  reg  [9:0] strobe_q;
+  wire [9:0] strobe;
 
   always @(posedge clk) begin
     if (!rst_n)
-      strobe <= 10'd0;
+      strobe_q <= 10'd0;
     else
-      strobe <= {count_update, count_dropped, count_double, count_replay, count_writeback,
-                 count_fill, count_fetch, count_hit, count_merged, count_event};
+      strobe_q <= {count_update, count_dropped, 2'b00, count_writeback,
+                   count_fill, count_fetch, 2'b00, count_event};
   end
+
+  assign strobe = strobe_q | {2'b00, count_double, count_replay, 3'b000, count_hit, count_merged, 1'b0};
 
   wire [319:0] counts;
 

@@ -5,13 +5,16 @@ module ccc_replay_queue (
   input          scan_en,
 
   input          push,
+  input          push_window,      // an event op is in TC, so a push may follow
   input  [97:0]  push_event,
   input          push_carried,     // the op carries its corrected set
   input  [207:0] push_set_data,
   input          push_starved,     // the op waits for a miss entry or a pending slot
   input          push_front,       // a replay returns to the head it left
 
-  input  [23:0]  lookup_flow,
+  input  [23:0]  early_flow,       // flow of the op in TR
+  input          advance,
+  input  [23:0]  lookup_flow,      // flow of the op in TC
   output         lookup_match,
   output         any_starved,
 
@@ -35,9 +38,55 @@ module ccc_replay_queue (
   wire [293:0] entry_event;
   wire [623:0] entry_data;
 
+  // WRITE REGISTER
+  // A push is registered at the end of TC and enters the entries one cycle later, so the late
+  // TC outcome reaches only these flops. No replay issues in the cycle after a push, and the
+  // flow match, the starved flag and empty count the registered op while it waits.
+  reg          write_valid;
+  reg          write_carried;
+  reg          write_starved;
+  reg          write_front;
+  reg  [97:0]  write_event;
+  reg  [207:0] write_set_data;
+  wire         write_clk;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      write_valid <= 1'b0;
+    else
+      write_valid <= push;
+  end
+
+  always @(posedge clk) begin
+    write_carried <= push_carried;
+    write_starved <= push_starved;
+    write_front <= push_front;
+  end
+
+  ccc_clock_gate u_write_cg (
+    .clk         (clk),
+    .enable      (push_window),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    write_event <= push_event;
+    write_set_data <= push_set_data;
+  end
+
   // FLOW MATCH AND CANCEL
-  wire [2:0] flow_hits;
-  wire [2:0] set_hits;
+  // The match of the op in TC is made while it is in TR, against the entries that will still
+  // be there: the head leaves on a pop, the registered push joins, and so does a push made by
+  // the op then in TC.
+  wire [2:0]  early_hits;
+  wire [2:0]  set_hits;
+  wire [23:0] write_flow;
+  wire        write_hit;
+  wire        write_cancel;
+  wire        early_same;
+  wire        match_next;
+  reg         match_q;
 
   genvar index;
 
@@ -45,17 +94,29 @@ module ccc_replay_queue (
     for (index = 0; index < 3; index = index + 1) begin : g_match
       wire [23:0] flow;
       assign flow = entry_event[98*index + 74 +: 24];
-      assign flow_hits[index] = entry_valid[index] & (flow == lookup_flow);
+      assign early_hits[index] = entry_valid[index] & (flow == early_flow);
       assign set_hits[index] = (flow[7:0] ^ flow[15:8] ^ flow[23:16]) == cancel_set;
     end
   endgenerate
 
-  assign lookup_match = |flow_hits;
-  assign any_starved = |(entry_valid & entry_starved);
+  assign write_flow = write_event[97:74];
+  assign write_hit = write_valid & (write_flow == early_flow);
+  assign write_cancel = cancel & ((write_flow[7:0] ^ write_flow[15:8] ^ write_flow[23:16]) == cancel_set);
+  assign early_same = early_flow == lookup_flow;
+  assign match_next = (|early_hits[2:1]) | (early_hits[0] & ~pop) | write_hit | (push & early_same);
 
-  // SHIFT AND PUSH
-  // After a pop every entry moves down one place and a push goes to the first place left free.
-  // A returning replay goes back to the head instead, moving the others up; it never meets a pop.
+  always @(posedge clk) begin
+    if (advance)
+      match_q <= match_next;
+  end
+
+  assign lookup_match = match_q;
+  assign any_starved = (|(entry_valid & entry_starved)) | (write_valid & write_starved);
+
+  // SHIFT AND WRITE
+  // After a pop every entry moves down one place and a write goes to the first place left free.
+  // A returning replay goes back to the head instead, moving the others up. A write never
+  // meets a pop, since no replay issues in the cycle after a push.
   wire       front;
   wire [2:0] moved_valid;
   wire [2:0] moved_carried;
@@ -63,16 +124,18 @@ module ccc_replay_queue (
   wire [2:0] moved_cancel;
   wire [2:0] kept_carried;
   wire [2:0] push_place;
+  wire       write_kept_carried;
 
-  assign front = push & push_front;
+  assign front = write_valid & write_front;
   assign moved_valid = pop ? {1'b0, entry_valid[2:1]} : front ? {entry_valid[1:0], 1'b0} : entry_valid;
   assign moved_carried = pop ? {1'b0, entry_carried[2:1]} : front ? {entry_carried[1:0], 1'b0} : entry_carried;
   assign moved_starved = pop ? {1'b0, entry_starved[2:1]} : front ? {entry_starved[1:0], 1'b0} : entry_starved;
   assign moved_cancel = pop ? {1'b0, set_hits[2:1]} : front ? {set_hits[1:0], 1'b0} : set_hits;
   assign kept_carried = moved_carried & ~({3{cancel}} & moved_cancel);
-  assign push_place[0] = push & (front | ~moved_valid[0]);
-  assign push_place[1] = push & ~front & moved_valid[0] & ~moved_valid[1];
-  assign push_place[2] = push & ~front & moved_valid[1] & ~moved_valid[2];
+  assign write_kept_carried = write_carried & ~write_cancel;
+  assign push_place[0] = write_valid & (front | ~moved_valid[0]);
+  assign push_place[1] = write_valid & ~front & moved_valid[0] & ~moved_valid[1];
+  assign push_place[2] = write_valid & ~front & moved_valid[1] & ~moved_valid[2];
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -81,8 +144,8 @@ module ccc_replay_queue (
       entry_starved <= 3'b000;
     end else begin
       entry_valid <= moved_valid | push_place;
-      entry_carried <= (kept_carried & ~push_place) | ({3{push_carried}} & push_place);
-      entry_starved <= (moved_starved & ~push_place) | ({3{push_starved}} & push_place);
+      entry_carried <= (kept_carried & ~push_place) | ({3{write_kept_carried}} & push_place);
+      entry_starved <= (moved_starved & ~push_place) | ({3{write_starved}} & push_place);
     end
   end
 
@@ -120,8 +183,8 @@ module ccc_replay_queue (
       );
 
       always @(posedge entry_clk) begin
-        event_word <= push_place[index] ? push_event : moved_event;
-        set_word <= push_place[index] ? push_set_data : moved_data;
+        event_word <= push_place[index] ? write_event : moved_event;
+        set_word <= push_place[index] ? write_set_data : moved_data;
       end
 
       assign entry_event[98*index +: 98] = event_word;
@@ -134,6 +197,6 @@ module ccc_replay_queue (
   assign head_carried = entry_carried[0];
   assign head_set_data = entry_data[207:0];
   assign head_starved = entry_starved[0];
-  assign empty = ~entry_valid[0];
+  assign empty = ~entry_valid[0] & ~write_valid;
 
 endmodule

@@ -69,43 +69,38 @@ module ccc_tag_lookup (
 
   // VICTIM
   // The first empty way from start_way on, else the oldest, ties to the first in that order.
-  // Both searches rotate the way vector so that start_way comes first.
+  // The order masks come from start_way alone, so the late tag data only meets one AND-OR
+  // level before the one-hot victim is encoded.
   wire [7:0]  empty_way;
   wire [7:0]  oldest_way;
-  wire [7:0]  empty_rotated;
-  wire [7:0]  oldest_rotated;
+  wire [7:0]  empty_first;
+  wire [7:0]  oldest_first;
+  wire [7:0]  victim_onehot;
 
   generate
     for (way = 0; way < 8; way = way + 1) begin : g_oldest
       wire [7:0] not_younger;
+      wire [7:0] ahead;
       genvar other;
       for (other = 0; other < 8; other = other + 1) begin : g_other
+        localparam [2:0] OTHER = other;
+        localparam [2:0] WAY = way;
+        wire [2:0] other_place;
+        wire [2:0] way_place;
         assign not_younger[other] = line_age[3*way +: 3] >= line_age[3*other +: 3];
+        assign other_place = OTHER - start_way;
+        assign way_place = WAY - start_way;
+        assign ahead[other] = other_place < way_place;
       end
       assign oldest_way[way] = &not_younger;
+      assign empty_first[way] = empty_way[way] & ~(|(empty_way & ahead));
+      assign oldest_first[way] = oldest_way[way] & ~(|(oldest_way & ahead));
     end
   endgenerate
 
   assign empty_way = ~line_valid;
-  assign empty_rotated = (empty_way >> start_way) | (empty_way << (4'd8 - {1'b0, start_way}));
-  assign oldest_rotated = (oldest_way >> start_way) | (oldest_way << (4'd8 - {1'b0, start_way}));
-
-  reg [2:0] empty_offset;
-  reg [2:0] oldest_offset;
-  integer   step;
-
-  always @(*) begin
-    empty_offset = 3'd0;
-    oldest_offset = 3'd0;
-    for (step = 7; step >= 0; step = step - 1) begin
-      if (empty_rotated[step])
-        empty_offset = step[2:0];
-      if (oldest_rotated[step])
-        oldest_offset = step[2:0];
-    end
-  end
-
-  assign victim_way = (|empty_way) ? start_way + empty_offset : start_way + oldest_offset;
+  assign victim_onehot = (|empty_way) ? empty_first : oldest_first;
+  assign victim_way = {|(victim_onehot & 8'hf0), |(victim_onehot & 8'hcc), |(victim_onehot & 8'haa)};
   assign victim_valid = ~(|empty_way);
 
 endmodule

@@ -13,9 +13,9 @@ module ccc_write_buffer (
   input          read,
   input  [7:0]   read_set,
 
-  // lookup at CD; the looked-up set is never drained in that cycle
+  // lookup at CD, matched at CR; the looked-up set is never drained in that cycle
+  input          advance,
   input          lookup,
-  input  [7:0]   lookup_set,
   output         lookup_hit,
   output [127:0] lookup_data,
 
@@ -33,15 +33,20 @@ module ccc_write_buffer (
   wire [511:0] entry_data;
 
   // ENTRY MATCH
+  // The CD lookup is matched while its op is in CR, against the entries as they will stand
+  // after this cycle's drain and load, so the CD data selects start from flops. A stall only
+  // drains other sets, so the registered match holds through it.
   wire [3:0] load_match;
-  wire [3:0] lookup_match;
+  wire [3:0] read_match;
+  wire [3:0] lookup_next;
+  reg  [3:0] lookup_match;
 
   genvar index;
 
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_match
       assign load_match[index] = entry_valid[index] & (entry_set[8*index +: 8] == load_set);
-      assign lookup_match[index] = entry_valid[index] & (entry_set[8*index +: 8] == lookup_set);
+      assign read_match[index] = entry_valid[index] & (entry_set[8*index +: 8] == read_set);
     end
   endgenerate
 
@@ -99,6 +104,21 @@ module ccc_write_buffer (
   wire [3:0] load_select;
 
   assign load_select = {4{load}} & ((|load_match) ? load_match : room_first);
+
+  wire load_same;
+
+  assign load_same = load_set == read_set;
+
+  generate
+    for (index = 0; index < 4; index = index + 1) begin : g_lookup
+      assign lookup_next[index] = load_select[index] ? load_same : read_match[index] & ~(drain & drain_select[index]);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (advance)
+      lookup_match <= lookup_next;
+  end
 
   // ENTRY STATE
   // An entry that drains in the cycle it is replaced stays valid with the new data.
