@@ -20,8 +20,8 @@ Rates and sizes
   rebuilt from its set and tag (``flow[7:0] = set ^ tag[7:0] ^ tag[15:8]``).
 - ``MISS_ENTRIES`` miss-tracking entries each cover one outstanding fetch. With a 2 us host round trip,
   16 entries fetch 8 million flows per second and 8 entries 4 million. The first synthesis gave
-  about 75,000 cells at 16 entries, every value above the planned 49,000, so the value nearest it,
-  8, was taken (see the run records).
+  73,695 cells at 16 entries, and every value lies above the planned 49,000, so the value nearest
+  it, 8, was taken. The 8-entry block synthesizes to 69,508 cells (run records r01 and r03).
 - The four streams have 98 + 2, 66 + 2, 162 + 2 and 154 + 2 pins, 488 in all, on the north edge.
 
 Word formats
@@ -310,7 +310,8 @@ replaces that entry, otherwise it takes the first entry that is free or drains i
 ordinary read of a bank whose buffer holds three or more entries stalls the pipeline until an
 entry drains. The victim read of a fill never waits, and the fourth entry is kept for the write
 that can arrive during it. Hits spread over the ways sustain one event per cycle; hits all on one
-bank run at one event per two cycles.
+bank run at about one event per two cycles (533 per kcycle on 16 sets of one bank in the
+``order`` bench run).
 
 The fourth entry closes this case: hits E4, E3, E2, E1 to different sets of bank 0 leave two
 entries after a stall; E1's read and E4's write give three; the fill's first op reads no bank, one

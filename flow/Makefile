@@ -18,14 +18,15 @@ RTL       = $(if $(CCC_RTL),$(CCC_RTL),$(sort $(wildcard $(ROOT)/rtl/*.v)))
 SDC       = $(FLOW)/ccc.sdc $(ROOT)/sdc/ccc.tcl
 export CCC_RTL
 
-.PHONY: synth floorplan place cts route final ci-flow check-floorplan report-place outline image clean-flow
+.PHONY: synth floorplan place cts grt route final eco ci-flow check-floorplan report-place outline image clean-flow
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # STAGES
 # Each stage is cleaned and rerun when its own scripts or an earlier stage
@@ -55,11 +56,29 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(FLOW)/connect.tcl
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_cts && $(ORFS) SKIP_REPORT_METRICS=1 cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 route
+# Global routing is a target of its own, because the layout is judged there
+# (overflow, slack) before the hour of detailed routing is spent.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW)/route.mk $(FLOW)/route.tcl
+	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_route && $(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb
-	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 finish
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(FLOW)/fill.tcl
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
+	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The GDS is streamed from 6_final.def in the results folder, where the
+# generated layer properties look for their LEFs.
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(RESULTS)/5_route.odb
+	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_finish && $(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
+
+# ECO
+# A round on the routed database (eco.tcl) is written as the fill stage of
+# its own variant, whose report and GDS are then made as for the base run.
+# CCC_ECO_SPEF names the folder of sign-off's parasitics (CORNER.spef).
+ECO_RESULTS := $(WORK)/results/asap7/ccc/eco
+eco: $(RESULTS)/6_final.odb
+	mkdir -p $(ECO_RESULTS)
+	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco CCC_ECO_RESULTS=$(ECO_RESULTS) CCC_ECO_SPEF=$(CCC_ECO_SPEF)
+	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-6_report do-gds
 
 # CHECKS
 # ci-flow runs through global placement, where the chains are stitched, and

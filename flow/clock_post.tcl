@@ -1,16 +1,28 @@
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 proc ccc_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A tree net is ungated when it leads back to the clk port through tree
-# buffers alone, with no clock gate and not through the ring clock mux.
-proc ccc_ungated_clk {net} {
+# The source of a clock net, found by walking up through tree buffers and
+# inverters: a clock port, "gated" behind a clock gate, or "ring" behind the
+# test clock mux. Results are kept per net, since every flop asks.
+proc ccc_clock_source {net} {
+  set walked {}
+  set source other
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "clk"}]
+    set name [$net getName]
+    if {[info exists ::ccc_source($name)]} {
+      set source $::ccc_source($name)
+      break
+    }
+    lappend walked $name
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      set source [[lindex $bterms 0] getName]
+      break
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -18,70 +30,237 @@ proc ccc_ungated_clk {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|CLKBUF|HB)} [[$driver getMaster] getName]]} {
-      return 0
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set source gated
+      break
     }
+    if {[string match *u_ring_clk_mux* [$driver getName]]} {
+      set source ring
+      break
+    }
+    if {![regexp {^(BUF|CLKBUF|HB|INV)} $master]} break
     set net [[$driver findITerm A] getNet]
   }
-  return 0
+  foreach name $walked {
+    set ::ccc_source($name) $source
+  }
+  return $source
 }
 
-# REGISTER TREE LEAVES
-# A leaf is a tree buffer on the ungated clk tree whose output drives flop
-# clock pins. Its input net is one buffer stage ahead of those flops. The
-# SRAMs run on every cycle, so a branch behind a clock gate never serves.
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match {clkbuf_*} [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-  set flops 0
-  foreach iterm [[$output getNet] getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match {*DF*} [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  if {$flops && [ccc_ungated_clk [[$inst findITerm A] getNet]]} {
-    lappend leaves [list $inst [ccc_center $output]]
-  }
+# Clock arrival at a pin (ps), midway between early and late. The search is
+# brought up to date first, since a path query alone does not run it.
+proc ccc_arrival {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  return [expr {[dict get $found clk $corner] * 1e12}]
 }
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the input net of the nearest leaf, so the SRAM
-# is clocked one buffer stage early (the planned offset of about
-# $CCC_SRAM_CLOCK_OFFSET ps at the slow corner). Macro input hold then needs
-# little buffering and the read paths gain the same time.
-foreach item $::ccc_sram_clocks {
-  lassign $item name root
-  set inst [$block findInst $name]
-  set iterm [$inst findITerm clk]
-  lassign [ccc_center $iterm] x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf buffer center
-    set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $buffer
-      set best_distance $distance
+# Latency at each register clock pin, grouped by the branch that feeds it,
+# with the SRAMs apart. Figures in ps at each corner.
+proc ccc_report_tree {} {
+  set groups {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    dict for {pin corners} $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      set group [ccc_clock_source [$iterm getNet]]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set group sram
+      }
+      dict for {corner time} $corners {
+        dict lappend groups "$clock $group $corner" [expr {$time * 1e12}]
+      }
     }
   }
-  if {$best eq ""} {
-    $iterm connect [$block findNet $root]
-    puts "clock: $name back on $root, no register leaf found"
-    continue
+  puts "clock: latency by branch (ps): clock branch corner sinks min mean max spread"
+  foreach key [lsort [dict keys $groups]] {
+    set times [dict get $groups $key]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    puts [format "clock:   %-28s %6d %7.1f %7.1f %7.1f %7.1f" $key [llength $times] $low $mean $high [expr {$high - $low}]]
   }
-  $iterm connect [[$best findITerm A] getNet]
-  puts "clock: $name on [[[$best findITerm A] getNet] getName], [format %.1f [expr {$best_distance / 1000.0}]] um from its leaf"
 }
-ccc_global_connect
 
 # TIMING AFTER THE TREE
 # The port budgets follow the tree, so the SDC is read again with the tree
-# marked built, and timing is repaired against it.
+# marked built. The SRAMs are no sinks of the mean, so it is read before
+# they join the tree.
 set ::clock_tree_built 1
 read_sdc $::env(CCC_FLOW_SDC)
 estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
+
+# REGISTER TREE TAPS
+# A tap is the output net of a buffer on the ungated clk tree that drives
+# only further tree buffers, so its wire is short and its load light. Nets
+# behind a clock gate never serve, because the SRAMs are clocked in every
+# cycle, and the ring subtree changes clock with scan mode.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+set mean_slow [expr {[dict get $clock_means slow] * 1e12}]
+set target [expr {$mean_slow - $::env(CCC_SRAM_CLOCK_OFFSET)}]
+puts [format "clock: mean flop latency %.1f ps at slow, SRAM target %.1f ps" $mean_slow $target]
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK" || [ccc_clock_source $net] ne "clk"} continue
+  set inner 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set inner 0
+    }
+  }
+  if {!$inner} continue
+  lappend taps [list $net [ccc_center $output] [ccc_arrival [$inst getName]/Y slow]]
+}
+puts "clock: [llength $taps] taps on the ungated clk tree"
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from the
+# tap whose arrival puts the pin the planned offset ahead of the mean flop
+# arrival. The first pick assumes a wire and buffer delay; each later pass
+# uses the delay measured on the previous one, and the best measured tap is
+# kept.
+set buffer_master [[ord::get_db] findMaster $::env(CCC_SRAM_CLOCK_BUFFER)]
+set wire_delay 0.15  ;# ps per um of Manhattan distance from tap to buffer
+set reach 80         ;# um, the farthest tap tried after the first pick
+
+proc ccc_pick_tap {taps x y micron target overhead wire_delay reach tried} {
+  set best ""
+  foreach tap $taps {
+    lassign $tap net center arrival
+    if {[dict exists $tried [$net getName]]} continue
+    set distance [expr {(abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)) / double($micron)}]
+    set error [expr {abs($arrival + $wire_delay * $distance + $overhead - $target)}]
+    if {$distance > $reach} {
+      if {[dict size $tried]} continue
+      set error [expr {$error + 1000 + $distance}]
+    }
+    if {$best eq "" || $error < [lindex $best 0]} {
+      set best [list $error $net $distance $arrival]
+    }
+  }
+  return [lrange $best 1 end]
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] ne "NULL"} continue
+  lassign [ccc_center $pin] x y
+  set box [$inst getBBox]
+  set step [expr {3 * $micron}]
+  set bx [expr {abs($x - [$box xMax]) < abs($x - [$box xMin]) ? $x + $step : $x - $step}]
+  set index [llength $srams]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  dict set srams [$inst getName] [dict create buffer $buffer x $bx y $y overhead 20.0 tried {} best {}]
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  set moved 0
+  dict for {name sram} $srams {
+    set pick [ccc_pick_tap $taps [dict get $sram x] [dict get $sram y] $micron $target [dict get $sram overhead] $wire_delay $reach [dict get $sram tried]]
+    if {![llength $pick]} continue
+    lassign $pick tap distance arrival
+    set input [[dict get $sram buffer] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap
+    dict set srams $name tap [list $tap $distance $arrival]
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+  dict for {name sram} $srams {
+    lassign [dict get $sram tap] tap distance arrival
+    set latency [ccc_arrival $name/clk slow]
+    set tried [dict get $sram tried]
+    dict set tried [$tap getName] [list $tap $distance $latency]
+    dict set srams $name tried $tried
+    dict set srams $name overhead [expr {$latency - $arrival - $wire_delay * $distance}]
+  }
+}
+
+# Back to the best tap measured for each SRAM
+dict for {name sram} $srams {
+  set best ""
+  dict for {tap_name result} [dict get $sram tried] {
+    if {$best eq "" || abs([lindex $result 2] - $target) < abs([lindex $best 2] - $target)} {
+      set best $result
+    }
+  }
+  set input [[dict get $sram buffer] findITerm A]
+  $input disconnect
+  $input connect [lindex $best 0]
+  dict set srams $name tap $best
+}
+estimate_parasitics -placement
+dict for {name sram} $srams {
+  lassign [dict get $sram tap] tap distance
+  set latency [ccc_arrival $name/clk slow]
+  puts [format "clock: %-22s on %-26s %5.1f um, %6.1f ps, %5.1f ps ahead of the mean" \
+    $name [$tap getName] $distance $latency [expr {$mean_slow - $latency}]]
+}
+
+# REPAIR
 ccc_global_connect
+detailed_placement
+estimate_parasitics -placement
+ccc_report_tree
+report_clock_skew -setup
+report_clock_skew -hold
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Setup repair can be left out of trial runs on a database that misses
+# timing by far (CCC_SETUP_REPAIR = 0), where it runs for hours.
+if {![info exists ::env(CCC_SETUP_REPAIR)] || $::env(CCC_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+
+# HOLD
+# Hold is repaired over both corners, so the fast one binds, with the flow's
+# margin on top of the SDC's 8 ps. Buffers are capped at 10% of the cell
+# count, about half the hold buffer area that the targets allow. Running out of buffers stops the resizer (RSZ-0060) with the buffers it
+# has placed kept. The stage then goes on, so the misses are measured at
+# the later stages, and the log says so.
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
+  puts "clock: hold repair stopped early: $message"
+}
+detailed_placement
+check_placement -verbose
+ccc_global_connect
+
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "clock: %d hold buffers, %.1f um2, %.2f%% of %.1f um2 of standard cells" \
+  $hold_count $hold_area [expr {100 * $hold_area / $cell_area}] $cell_area]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

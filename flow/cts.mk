@@ -1,6 +1,15 @@
 # Port budgets follow the tree, so the SDC is read again after it and timing
-# is repaired there (clock.tcl) rather than inside the stock CTS step.
+# is repaired there (clock_post.tcl) rather than inside the stock CTS step.
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(CCC_FLOW)/clock.tcl
 export POST_CTS_TCL           = $(CCC_FLOW)/clock_post.tcl
+
+# One buffer size for the whole tree, so levels match across branches
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# SRAM clock pins run this far ahead of the mean flop arrival (ps, slow corner)
 export CCC_SRAM_CLOCK_OFFSET  = 40
+export CCC_SRAM_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
+
+# The routing stages' settings follow the tree's
+include $(CCC_FLOW)/route.mk

@@ -1,38 +1,100 @@
-# ECO ROUND
-# Procedures for an ECO on a routed database: the parasitics that sign-off
-# extracted are read for each corner, the edits or repair follow, and only
-# the changed nets are routed again.
-proc ccc_eco_begin {spef_dir} {
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set block [ord::get_db_block]
+
+# PARASITICS
+# Sign-off's own extraction is read for each corner where it exists, so the
+# repair sees the slack that sign-off reported. Without it the routed
+# database is extracted here, one rule set for both corners.
+set spef_dir [expr {[info exists ::env(CCC_ECO_SPEF)] ? $::env(CCC_ECO_SPEF) : ""}]
+if {$spef_dir ne "" && [file exists [file join $spef_dir slow.spef]]} {
   foreach corner {slow fast} {
     read_spef -corner $corner [file join $spef_dir $corner.spef]
   }
-  remove_fillers
-  global_route -start_incremental
-  set ::ccc_eco_start {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::ccc_eco_start [$inst getName] [$inst getLocation]
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# EDITS
+# Every cell's place and master, and every net's pins, are noted first, so
+# that only what the repair touched is rerouted afterwards.
+remove_fillers
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+proc ccc_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [ccc_net_pins $net]
+}
+
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+
+# Cells that kept their place and master are locked while the new and
+# resized ones are legalised.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+  if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
   }
 }
-
-proc ccc_eco_repair_hold {margin} {
-  repair_timing -hold -hold_margin $margin
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 
-proc ccc_eco_end {} {
-  set block [ord::get_db_block]
-  set held {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::ccc_eco_start $name] && [dict get $::ccc_eco_start $name] eq [$inst getLocation]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
+# REROUTE
+# The wires of every net whose pins changed, or whose cells moved or were
+# resized, are destroyed, and only those nets are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
     }
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-  detailed_route
-  ccc_global_connect
 }
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [ccc_net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+ccc_global_connect
+
+write_db $::env(CCC_ECO_RESULTS)/6_1_fill.odb
+write_sdc -no_timestamp $::env(CCC_ECO_RESULTS)/6_1_fill.sdc

@@ -1,8 +1,8 @@
 # Outline from the specification's floorplan section: 54% of the core holds
 # standard cells and macros, 4:3, with a 2.16 um margin that keeps the core
 # origin on both the row grid and the M4 track grid of the macro pins.
-export CCC_CORE_WIDTH  = 258.714
-export CCC_CORE_HEIGHT = 194.13
+export CCC_CORE_WIDTH  = 254.664
+export CCC_CORE_HEIGHT = 191.16
 export CCC_MARGIN      = 2.16
 export DIE_AREA  = 0 0 $(shell echo "$(CCC_CORE_WIDTH) + 2 * $(CCC_MARGIN)" | bc) $(shell echo "$(CCC_CORE_HEIGHT) + 2 * $(CCC_MARGIN)" | bc)
 export CORE_AREA = $(CCC_MARGIN) $(CCC_MARGIN) $(shell echo "$(CCC_CORE_WIDTH) + $(CCC_MARGIN)" | bc) $(shell echo "$(CCC_CORE_HEIGHT) + $(CCC_MARGIN)" | bc)

@@ -1,0 +1,4 @@
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement
+ccc_global_connect

@@ -1,0 +1,15 @@
+# GLOBAL ROUTE
+# Signals use M2 to M7 (floorplan.mk) and the clock M4 to M7 (platform).
+# M8 and M9 hold only the grid's straps. Global routing stops on overflow,
+# so detailed routing starts only from a clean global route.
+export POST_GLOBAL_ROUTE_TCL = $(CCC_FLOW)/route.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+# ANTENNAS
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# FILL
+# Filler and decap cells go in before detailed routing, so the router sees
+# them and no cell lands on a finished wire.
+export PRE_DETAIL_ROUTE_TCL = $(CCC_FLOW)/fill.tcl

@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the project flow. Slack is func at the slow corner. The records beside this
+table give the reports, the diagnosis and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - working copy before 7024a74, 16 entries
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 24,939 (73,695 cells)
+     - r01_first_synthesis.rst
+   * - r02
+     - as r01
+     - placement
+     - -376.3
+     - -684.7
+     - -0.7
+     - not run
+     - not run
+     - 26,828 (cells and macros)
+     - r02_first_placement.rst
+   * - r03a-d
+     - working copies before 98610d4, the last equal to it; 8 entries
+     - placement
+     - -175.2 to -140.5
+     - -58.3 to -15.4
+     - n/a
+     - not run
+     - not run
+     - 24,300 (69,508 cells)
+     - r03_tc_stage_split.rst
+   * - r04
+     - 98610d4, outline recomputed
+     - placement
+     - -152.3
+     - -19.1
+     - -5.8 (ideal clocks)
+     - not run
+     - not run
+     - 25,938 (cells and macros)
+     - r04_outline_for_eight_entries.rst
+   * - r05
+     - r02's database
+     - global route (trial)
+     - -716.5
+     - -1,150.8
+     - -90.1
+     - 0
+     - not run
+     - r02 plus 627.7 of hold buffers
+     - r05_backend_trial.rst
