@@ -158,3 +158,38 @@ Second review
      - A core-domain flag set at the start of the test holds ``event_ready`` and ``fill_ready`` low
        until the next core reset.
      - ``test=tap``
+
+Protocol model findings
+-----------------------
+
+The two Murphi models found two faults in the plan as first specified. Both fixes are in the
+specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Flows B and C hold both miss entries; A1 of a new flow waits for an entry and A2 queues behind
+       it. B's fill frees an entry and A1's replay issues, C's fill takes the next slots, and at TC
+       the flow rule sends A1 behind A2, so A2 is applied first.
+     - critical
+     - The flow rule applies to new events only, a replay that returns goes to the head of the
+       queue, only one replay is between issue and TC, and no new event issues while the queue
+       holds an op.
+     - pipeline model; the directed bench case (a second fill in each of the six cycles after A1's
+       replay issues) is not written yet
+   * - M2
+     - Two core resets within one SYNC round trip: the answer to the first SYNC ends the second
+       wait, and a fill of a fetch from before the second reset is taken as the answer to a later
+       fetch.
+     - critical
+     - The SYNC carries an 8-bit tag that a core reset does not clear and steps at each reset; only
+       the answer with the block's own tag ends the wait.
+     - message model; ``test=sync`` checks the tag and the discarded fills, but no bench case puts
+       two resets inside one round trip yet
