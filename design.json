@@ -92,7 +92,7 @@
       "+test=ecc +seed=7",
       "+test=flush +seed=8",
       "+test=ring +seed=9",
-      "+test=tap +seed=10 +ram_fault=u_tag_ram_3,u_bank_ram_7 +ram_fault_addr=181,218 +ram_fault_bit=45,77 +ram_fault_value=1,0",
+      "+test=tap +seed=10 +ram_fault=u_tag_ram_2,u_tag_ram_3,u_bank_ram_7 +ram_fault_addr=37,181,218 +ram_fault_bit=12,45,77 +ram_fault_value=0,1,0",
       "+test=sync +seed=11",
       "+test=resets +seed=12"
     ]

@@ -75,8 +75,10 @@ First review
      - Events that keep issuing during a flush keep miss entries live and the flush never starts;
        a fill during the walk leaves a dirty context behind it.
      - major
-     - Events are held from the flush request; outstanding fetches return and drain; then the
-       walk runs.
+     - The event port closes at the flush request and new events are held; the events already
+       accepted issue, outstanding fetches return and drain, and then the walk runs. The first
+       version held the merger window too, so events accepted before the request were applied
+       after the flush; the bench found it at seeds 24, 36, 37 and 44 of ``test=flush``.
      - ``test=flush`` (flush with misses outstanding and events arriving, then host memory
        against the model)
    * - 9
@@ -182,8 +184,9 @@ specification and the RTL.
      - The flow rule applies to new events only, a replay that returns goes to the head of the
        queue, only one replay is between issue and TC, and no new event issues while the queue
        holds an op.
-     - pipeline model; the directed bench case (a second fill in each of the six cycles after A1's
-       replay issues) is not written yet
+     - pipeline model; ``test=miss`` (every entry held, the first op of a second fill in each of the
+       six slots after A1's replay, A1's update before A2's; with no second fill, hits of other flows
+       run while A's fill is held)
    * - M2
      - Two core resets within one SYNC round trip: the answer to the first SYNC ends the second
        wait, and a fill of a fetch from before the second reset is taken as the answer to a later
@@ -191,5 +194,6 @@ specification and the RTL.
      - critical
      - The SYNC carries an 8-bit tag that a core reset does not clear and steps at each reset; only
        the answer with the block's own tag ends the wait.
-     - message model; ``test=sync`` checks the tag and the discarded fills, but no bench case puts
-       two resets inside one round trip yet
+     - message model; ``test=sync`` (two resets within one round trip, the stale fill arriving during
+       the second reset, its init walk or after it; the first answer is discarded, and so is a copy
+       of the second with flow bits 23:8 set)
