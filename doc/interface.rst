@@ -183,7 +183,9 @@ was written to their fields. After a core reset the constants hold the defaults 
 specification (Core registers), and ECC_INJECT, the counters and CONTROL are zero.
 
 - Writing 1 to FLUSH starts a flush. FLUSH then reads 1 until the flush has finished. A FLUSH write
-  while a flush runs has no effect.
+  while a flush runs has no effect. ``event_ready`` is low from the request until the flush has
+  finished. Every event accepted before that is applied, and every dirty context written back,
+  before FLUSH reads 0.
 - Writing 1 to CLEAR sets every counter to zero. CLEAR reads 0. Both bits may be written together.
 - ECC_INJECT: while enable is set, every write of tag macro [25:24] at set [23:16] has bit [5:0]
   inverted, and for a double also the next bit modulo 64, like a stuck cell.

@@ -241,7 +241,8 @@ The window has eight entries. An arriving event combines into the newest entry o
 merge rule allows, and otherwise takes a new entry. Entries leave in arrival order. An event that
 finds the window empty goes straight to issue. ``event_ready`` is low when the window could not take
 an event in the next cycle, while the core is in reset, during the init walk, until the SYNC answer
-has arrived, and while the memory test runs or has run since the last core reset.
+has arrived, while the memory test runs or has run since the last core reset, and from a flush
+request until the flush has finished.
 
 A combined event keeps the place of the older entry, which is always the newest of its flow, so
 the order within a flow holds. The entry that is issued in a cycle never takes an event in that
@@ -266,7 +267,7 @@ replay         the queue head, when no other replay is between issue and TC, no 
                queue in the previous cycle, and, for a head that waits for resources, a miss
                entry, a pending slot and push queue space are free
 flush step     the walk runs and the replay queue is empty
-event          the replay queue is empty and no flush is requested or running
+event          the replay queue is empty and no flush walk runs
 ============== ===============================================================================
 
 Issue never reserves a miss entry or a slot for the events in flight. Because only one replay is
@@ -459,19 +460,21 @@ issued only while the FIFO holds at most two entries.
 Flush
 -----
 
-The ``FLUSH`` pulse holds new events at issue and ``flush_busy`` is high from the next cycle. The
-walk starts once no miss entry is in use, the replay queue is empty, no fill waits or runs and the
-pipeline is empty. Outstanding fetches are therefore filled and drained first, and a fill that
-arrives during the walk finds no entry and is discarded. The walk issues one op for each set and
+The ``FLUSH`` pulse closes the event port and ``flush_busy`` is high from the next cycle. Events
+already accepted still issue. The walk starts once the merger window and the event port register
+are empty, ``event_ready`` is low, no miss entry is in use, the replay queue is empty, no fill waits
+or runs and the pipeline is empty. Accepted events and outstanding fetches are therefore applied,
+filled and drained first, and a fill that arrives during the walk finds no entry and is discarded. The walk issues one op for each set and
 way, 2,048 in all, with the way counting fastest so that consecutive reads go to different banks.
 Each op reads the set's tags and, when its way is valid, the way's bank. A valid and dirty context
 is queued as a WRITEBACK at OUT and written back to its bank with dirty cleared. Contexts stay
 valid.
 
 The flush is finished when the walk has issued its last op, the pipeline is empty and the miss
-request FIFO and port register are empty; ``flush_busy`` then falls and events issue again. A
-finished flush guarantees that every context that was dirty when the flush was requested, with
-every event accepted before that, has been sent to the host.
+request FIFO and port register are empty; ``flush_busy`` then falls and the event port opens again
+one cycle later. Since the port stays closed in between, a finished flush guarantees that every
+event accepted before it finished has been applied, and that every context that was dirty has been
+sent to the host.
 
 Init walk and SYNC
 ------------------

@@ -191,7 +191,7 @@ module ccc_core #(
   wire        merger_accepted;
   wire        merger_merged;
 
-  assign merger_open = init_done & sync_done & ~port_block;
+  assign merger_open = init_done & sync_done & ~port_block & ~flush_busy;
 
   ccc_merger u_merger (
     .clk         (clk),
@@ -416,6 +416,7 @@ module ccc_core #(
   // FLUSH WALK
   wire       pipeline_empty;
   wire       flush_quiet;
+  wire       flush_draining;
   wire       flush_finished;
   wire       flush_step;
   wire [7:0] flush_set;
@@ -425,7 +426,7 @@ module ccc_core #(
 
   assign pipeline_empty = ~tr_valid & ~tc_valid & ~cr_valid & ~cd_valid & ~up_valid & ~out_valid;
   assign flush_quiet = init_done & (entry_used == 6'd0) & replay_empty & ~ready_valid &
-                       (fill_state == FILL_IDLE) & ~drain_busy & pipeline_empty;
+                       (fill_state == FILL_IDLE) & ~drain_busy & pipeline_empty & ~merger_valid & ~event_ready;
   assign flush_finished = pipeline_empty & queue_empty;
 
   ccc_flush_walk u_flush (
@@ -436,6 +437,7 @@ module ccc_core #(
     .step_taken (issue_flush),
     .finished   (flush_finished),
     .busy       (flush_busy),
+    .draining   (flush_draining),
     .step_valid (flush_step),
     .step_set   (flush_set),
     .step_way   (flush_way)
@@ -481,8 +483,8 @@ module ccc_core #(
   assign issue_held = issue_open & (fill_state == FILL_HELD);
   assign issue_replay = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_ready;
   assign issue_flush = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty & flush_step;
-  assign issue_event = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty & ~flush_busy &
-                       merger_valid;
+  assign issue_event = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty &
+                       (~flush_busy | flush_draining) & merger_valid;
   assign issue_any = issue_fill1 | issue_fill2 | issue_drain | issue_held | issue_replay | issue_flush | issue_event;
 
   assign merger_take = issue_event;

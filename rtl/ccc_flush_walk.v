@@ -7,6 +7,7 @@ module ccc_flush_walk (
   input        step_taken,         // the walk op issues in this cycle
   input        finished,           // pipeline and miss request queue empty
   output       busy,
+  output       draining,           // waiting for the misses and the merger window to empty
   output       step_valid,
   output [7:0] step_set,
   output [2:0] step_way
@@ -52,6 +53,7 @@ module ccc_flush_walk (
   end
 
   assign busy = state != IDLE;
+  assign draining = state == DRAIN;
   assign step_valid = state == WALK;
   assign step_set = position[10:3];
   assign step_way = position[2:0];
