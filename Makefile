@@ -10,6 +10,7 @@ all: place
 
 include tb/tb.mk
 include model/model.mk
+include gatesim/gatesim.mk
 
 # PHYSICAL FLOW
 FLOW_TARGETS := synth floorplan place cts route final ci-flow check-floorplan report-place outline image
@@ -40,3 +41,5 @@ signoff: final
 	$(MAKE) signoff-own
 
 signoff-own: xcheck check-floorplan
+	$(MAKE) gatesim-scan gatesim-x gatesim-mbist
+	$(MAKE) -C flow check-final

@@ -18,7 +18,7 @@ RTL       = $(if $(CCC_RTL),$(CCC_RTL),$(sort $(wildcard $(ROOT)/rtl/*.v)))
 SDC       = $(FLOW)/ccc.sdc $(ROOT)/sdc/ccc.tcl
 export CCC_RTL
 
-.PHONY: synth floorplan place cts grt route final eco ci-flow check-floorplan report-place outline image clean-flow
+.PHONY: synth floorplan place cts grt route final eco ci-flow check-floorplan report-place outline image image-final clean-flow
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -29,39 +29,55 @@ route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 # STAGES
-# Each stage is cleaned and rerun when its own scripts or an earlier stage
-# change, so a run restarts from the stage that changed.
-$(RESULTS)/1_2_yosys.v: $(RTL) $(FLOW)/config.mk $(FLOW)/synth.mk
+# Each stage is cleaned and rerun when the content of its own scripts or an
+# earlier stage changes. A stage's inputs are summed into a signature file,
+# which is rewritten only when the sum changes, so a fresh checkout over a
+# kept build folder restarts nothing that is unchanged.
+SIGNATURES := $(WORK)/signatures
+signature = $(shell mkdir -p $(SIGNATURES) && { echo $(2); cat $(2); } | sha1sum > $(SIGNATURES)/$(1).new && \
+	{ cmp -s $(SIGNATURES)/$(1).new $(SIGNATURES)/$(1) && rm $(SIGNATURES)/$(1).new || mv $(SIGNATURES)/$(1).new $(SIGNATURES)/$(1); } && \
+	echo $(SIGNATURES)/$(1))
+
+SYNTH_INPUTS     := $(call signature,synth,$(RTL) $(FLOW)/config.mk $(FLOW)/synth.mk)
+SYNTH_DB_INPUTS  := $(call signature,synth_db,$(SDC) $(FLOW)/setup.tcl)
+FLOORPLAN_INPUTS := $(call signature,floorplan,$(FLOW)/floorplan.mk $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl)
+PLACE_GP_INPUTS  := $(call signature,place_gp,$(FLOW)/place.mk $(FLOW)/place.tcl $(FLOW)/scan.tcl)
+PLACE_INPUTS     := $(call signature,place,$(FLOW)/connect.tcl)
+CTS_INPUTS       := $(call signature,cts,$(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl)
+GRT_INPUTS       := $(call signature,grt,$(FLOW)/route.mk $(FLOW)/route.tcl)
+ROUTE_INPUTS     := $(call signature,route,$(FLOW)/fill.tcl)
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS)
 	mkdir -p $(WORK)
 	cd $(WORK) && $(ORFS) clean_synth && $(ORFS) $@
 
 # A changed SDC or setup only rebuilds the database from the netlist.
-$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SDC) $(FLOW)/setup.tcl
+$(RESULTS)/1_synth.odb: $(RESULTS)/1_2_yosys.v $(SYNTH_DB_INPUTS)
 	cp $(FLOW)/ccc.sdc $(RESULTS)/1_2_yosys.sdc
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc
 	cd $(WORK) && $(ORFS) synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOW)/floorplan.mk $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
 	cd $(WORK) && $(ORFS) clean_floorplan && $(ORFS) floorplan
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(FLOW)/place.mk $(FLOW)/place.tcl $(FLOW)/scan.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_GP_INPUTS)
 	cd $(WORK) && $(ORFS) clean_place && $(ORFS) $@
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(FLOW)/connect.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(PLACE_INPUTS)
 	cd $(WORK) && $(ORFS) place
 
 # The stages below run as the platform's flow does, with the hooks in
 # clock.tcl and clock_post.tcl. Metrics reports are skipped from here on,
 # because scan_en gates the clock ahead of the budgets' reference pins.
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_cts && $(ORFS) SKIP_REPORT_METRICS=1 cts
 
 # Global routing is a target of its own, because the layout is judged there
 # (overflow, slack) before the hour of detailed routing is spent.
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(FLOW)/route.mk $(FLOW)/route.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_route && $(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(FLOW)/fill.tcl
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -92,6 +108,14 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_place.odb
 check-floorplan: $(RESULTS)/3_place.odb
 	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CCC_CHECK_ODB=3_place.odb
 
+# The final database by default. CCC_CHECK_ODB may name another one, in
+# the results folder or by an absolute path, and nothing is built first.
+.PHONY: check-final
+check-final: CCC_CHECK_ODB ?= 6_final.odb
+check-final:
+	mkdir -p $(WORK)
+	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB)
+
 report-place: $(RESULTS)/3_place.odb
 	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/report.tcl RUN_LOG_NAME_STEM=report_place CCC_CHECK_ODB=3_place.odb
 
@@ -103,7 +127,13 @@ image: $(RESULTS)/3_place.odb
 	mkdir -p $(WORK)/images
 	echo "read_db $(RESULTS)/3_place.odb; write_def $(WORK)/images/3_place.def" > $(WORK)/images/write_def.tcl
 	openroad -exit -no_init $(WORK)/images/write_def.tcl
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_DEF=$(WORK)/images/3_place.def CCC_IMAGE=$(WORK)/images/place.png \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_LAYOUT=$(WORK)/images/3_place.def CCC_IMAGE=$(WORK)/images/place.png \
+		klayout -zz -r $(FLOW)/render.py
+
+# The picture of the routed block, from its GDS.
+image-final: $(RESULTS)/6_final.gds
+	mkdir -p $(WORK)/images
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_LAYOUT=$(RESULTS)/6_final.gds CCC_IMAGE=$(WORK)/images/final.png \
 		klayout -zz -r $(FLOW)/render.py
 
 clean-flow:

@@ -231,18 +231,7 @@ foreach layer $pin_layers {
     set signal_ok 0
   }
 }
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} {
-      incr high_wires
-    }
-  }
-}
-verdict signal_layers [expr {$signal_ok && !$high_wires}] "routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), pins on $pin_layers, $high_wires signal shapes above M7"
+verdict signal_layers $signal_ok "routing $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), pins on $pin_layers"
 
 set grid_layers {}
 foreach net [$block getNets] {

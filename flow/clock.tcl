@@ -18,3 +18,101 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "clock: [llength $::ccc_sram_clocks] SRAM clock pins held back from the tree"
+
+# CLOCK GATE SPLIT
+# Synthesis gives one gate to each enable, and some drive over 300 flops
+# across 150 um. The tree builder then puts the gate at the top of a deep
+# subtree, clocked about 250 ps ahead of its flops, which costs the enable
+# path that much and spreads the gated branches. Each large gate is cloned
+# until every copy drives at most CCC_GATE_SINKS flops of one compact
+# group, found by halving the group across its longer side, and each copy
+# is placed at the middle of its group. Copy and original take the size
+# CCC_GATE_MASTER, strong enough to drive the group without a subtree.
+set block [ord::get_db_block]
+set gate_limit $::env(CCC_GATE_SINKS)
+set gate_master [[ord::get_db] findMaster $::env(CCC_GATE_MASTER)]
+
+proc ccc_split_group {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [lrange $sink 1 2] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+  set half [expr {($groups / 2) * [llength $sinks] / $groups}]
+  return [concat [ccc_split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [ccc_split_group [lrange $sorted $half end] $limit]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set clone_count 0
+foreach gate $gates {
+  set output [$gate findITerm GCLK]
+  set gated [$output getNet]
+  if {$gated eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {[llength $sinks] <= $gate_limit} continue
+
+  set groups [ccc_split_group $sinks $gate_limit]
+  set master $gate_master
+  $gate swapMaster $master
+  set number 0
+  foreach group $groups {
+    if {$number == 0} {
+      set copy $gate
+      set net $gated
+    } else {
+      set copy [odb::dbInst_create $block $master "[$gate getName]_split_$number"]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_split_$number"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      incr sx [lindex $sink 1]
+      incr sy [lindex $sink 2]
+    }
+    $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr number
+  }
+}
+puts "clock: [llength $gates] clock gates, $clone_count copies added at $gate_limit flops a gate"
+ccc_global_connect
+detailed_placement
+
+# The enables now drive several gates, so their slew and load are repaired
+# before the tree is timed.
+estimate_parasitics -placement
+repair_design
+detailed_placement

@@ -7,6 +7,11 @@ export POST_CTS_TCL           = $(CCC_FLOW)/clock_post.tcl
 # One buffer size for the whole tree, so levels match across branches
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# Largest flop group that one clock gate drives; larger gates are cloned
+# and resized
+export CCC_GATE_SINKS         = 24
+export CCC_GATE_MASTER        = ICGx1_ASAP7_75t_R
+
 # SRAM clock pins run this far ahead of the mean flop arrival (ps, slow corner)
 export CCC_SRAM_CLOCK_OFFSET  = 40
 export CCC_SRAM_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L

@@ -2,14 +2,16 @@ include = "signoff/ccc.limits.toml"
 design = "design.json"
 
 # The layout checks read the final database; -D stage=3_place reads the
-# placed one while the later stages are built.
+# placed one while the later stages are built, and -D work=build/NAME the
+# results of a flow run made with WORK=build/NAME.
 [vars]
 stage = "6_final"
+work = "build/flow"
 
 [files]
-synth = "build/flow/results/asap7/ccc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/ccc/base/$stage.odb"
-gds = "build/flow/results/asap7/ccc/base/6_final.gds"
+synth = "$work/results/asap7/ccc/base/1_2_yosys.v"
+odb = "$work/results/asap7/ccc/base/$stage.odb"
+gds = "$work/results/asap7/ccc/base/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,71 @@
+# NETLIST SIMULATION
+# The netlist and the chain file are variables, so a placed database can be
+# simulated before the final one exists (see gatesim-netlist).
+GATESIM_RESULTS  ?= build/flow/results/asap7/ccc/base
+GATESIM_NETLIST  ?= $(GATESIM_RESULTS)/6_final.v
+GATESIM_SCAN_DEF ?= $(GATESIM_RESULTS)/ccc_scan.def
+GATESIM_BUILD    ?= build/gatesim
+GATESIM_KIT      := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# The kit models the combinational cells of the R flavour only, so L and SL
+# cells are renamed to their R twins in a copy of the netlist. The kit's
+# sequential models are replaced by gatesim/cells.v.
+GATESIM_MODELS := \
+	$(GATESIM_KIT)/asap7sc7p5t_AO_RVT_TT_201020.v \
+	$(GATESIM_KIT)/asap7sc7p5t_OA_RVT_TT_201020.v \
+	$(GATESIM_KIT)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+	$(GATESIM_KIT)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+	$(GATESIM_KIT)/empty.v \
+	gatesim/cells.v \
+	models/fakeram_256x64.v \
+	models/fakeram_256x128.v
+
+GATESIM_FAULT := +ram_fault=u_bank_ram_5 +ram_fault_addr=200 +ram_fault_bit=100 +ram_fault_value=1
+
+.PHONY: gatesim gatesim-map gatesim-scan gatesim-x gatesim-mbist gatesim-netlist
+
+gatesim: gatesim-scan gatesim-x gatesim-mbist
+
+gatesim-map:
+	mkdir -p $(GATESIM_BUILD)
+	test -s "$(GATESIM_NETLIST)"
+	sed -E 's/\b([A-Za-z0-9]+)_ASAP7_75t_(L|SL)\b/\1_ASAP7_75t_R/g' $(GATESIM_NETLIST) > $(GATESIM_BUILD)/netlist.v
+
+# Chain lengths are the SDFH elements of each chain in the hand-off file.
+# Lockup latches pass the bit in the same cycle and are not counted.
+gatesim-scan: gatesim-map
+	awk '/START PIN/ { chain = $$4; gsub(/[^0-9]/, "", chain); chains++ } \
+	  /\( IN SI \)/ { flops[chain]++ } \
+	  /STOP PIN/ { stop = $$4; gsub(/[^0-9]/, "", stop); if (stop != chain) broken = 1 } \
+	  END { if (chains != 16 || broken) exit 1; \
+	        for (c = 0; c < 16; c++) { if (!(c in flops)) exit 1; printf "%x\n", flops[c] } }' \
+	  $(GATESIM_SCAN_DEF) > $(GATESIM_BUILD)/chains.hex \
+	  || { echo "$(GATESIM_SCAN_DEF): not 16 chains from scan_in[n] to scan_out[n]"; exit 1; }
+	iverilog -g2012 -o $(GATESIM_BUILD)/$@.vvp -s ccc_gatesim_tb \
+	  gatesim/ccc_gatesim_tb.v $(GATESIM_BUILD)/netlist.v $(GATESIM_MODELS)
+	vvp -n $(GATESIM_BUILD)/$@.vvp +test=scan +chains=$(GATESIM_BUILD)/chains.hex | tee $(GATESIM_BUILD)/scan.log
+	grep -q '^GATESIM PASS' $(GATESIM_BUILD)/scan.log
+
+gatesim-x: gatesim-map
+	iverilog -g2012 -o $(GATESIM_BUILD)/xcheck.vvp -s ccc_xcheck_tb \
+	  tb/ccc_xcheck_tb.v $(GATESIM_BUILD)/netlist.v $(GATESIM_MODELS)
+	vvp -n $(GATESIM_BUILD)/xcheck.vvp $(TB_XCHECK_ARGS) | tee $(GATESIM_BUILD)/xcheck.log
+	grep -q '^PASS' $(GATESIM_BUILD)/xcheck.log
+
+# The second run puts a stuck cell in one bank, which must fail alone.
+gatesim-mbist: gatesim-map
+	iverilog -g2012 -o $(GATESIM_BUILD)/$@.vvp -s ccc_gatesim_tb \
+	  gatesim/ccc_gatesim_tb.v $(GATESIM_BUILD)/netlist.v $(GATESIM_MODELS)
+	vvp -n $(GATESIM_BUILD)/$@.vvp +test=mbist | tee $(GATESIM_BUILD)/mbist.log
+	grep -q '^GATESIM PASS' $(GATESIM_BUILD)/mbist.log
+	vvp -n $(GATESIM_BUILD)/$@.vvp +test=mbist $(GATESIM_FAULT) | tee $(GATESIM_BUILD)/mbist_fault.log
+	grep -q '^GATESIM PASS' $(GATESIM_BUILD)/mbist_fault.log
+
+# Netlist of any database, for a stage that the flow does not write out
+# (make gatesim-netlist GATESIM_ODB=.../3_place.odb, then
+# GATESIM_NETLIST=build/gatesim/3_place.v)
+gatesim-netlist:
+	mkdir -p $(GATESIM_BUILD)
+	test -s "$(GATESIM_ODB)"
+	echo "read_db $(GATESIM_ODB); write_verilog $(GATESIM_BUILD)/$(basename $(notdir $(GATESIM_ODB))).v" > $(GATESIM_BUILD)/write_netlist.tcl
+	openroad -exit -no_init -threads 4 $(GATESIM_BUILD)/write_netlist.tcl
