@@ -28,12 +28,12 @@ corner only. Their delays carry a 10% derate in every mode.
 Outline and pins
 ----------------
 
-The die is 263.03 x 198.45 um with the core inset by 2.16 um on every side. All signal pins are on
+The die is 258.984 x 195.48 um with the core inset by 2.16 um on every side. All signal pins are on
 M5, on the die edge.
 
-- North edge, west to east: the event, rate, miss request and fill streams, 488 pins at a 0.53 um
+- North edge, west to east: the event, rate, miss request and fill streams, 488 pins at a 0.52 um
   pitch. Each stream is laid out as its valid, its data bus from bit 0 upward, and its ready. This
-  is the transport engine's pin order, and it is fixed.
+  is the transport engine's pin order, and it is fixed at RTL freeze.
 - South edge: clocks, resets, the register ring, the TAP and the scan ports, all in the five
   channels between the SRAM pairs of the bank row (the rest of the south edge is SRAM).
 

@@ -721,27 +721,34 @@ Outline
 ~~~~~~~
 
 The outline holds 54% of the core with standard cells and macros together, at 4:3. We size it
-from the first synthesis of the full design, with the growth that the flow adds before placement
-ends counted in:
+from the synthesis of the full design at ``MISS_ENTRIES`` = 8, with the growth that the flow adds
+before placement ends counted in (``make outline``, run r04):
 
 ========================================== ===========
 Item                                       Area (um2)
 ========================================== ===========
-standard cells after synthesis (74,734)    9,927
-DFFHQN to SDFH swap (13,033 flops)         963
-taps and placement repair, 7%              762
-standard cells at placement                11,652
+standard cells after synthesis (69,508)    9,209
+DFFHQN to SDFH swap                        891
+taps and placement repair, 7%              707
+standard cells at placement                10,807
 9 x fakeram_256x128 (16.72 x 84 um)        12,640
 4 x fakeram_256x64 (16.72 x 42 um)         2,809
-total                                      27,101
-core at 54%                                50,188
+total                                      26,256
+core at 54%                                48,622
 ========================================== ===========
 
-A 4:3 core of 50,188 um2 is 258.71 x 194.13 um (4,791 sites of 0.054 um, 719 rows of 0.27 um).
+A 4:3 core of 48,622 um2 is 254.664 x 191.16 um (4,716 sites of 0.054 um, 708 rows of 0.27 um).
 The die adds a 2.16 um margin on every side, which puts the core origin on both the row grid and the
-M4 track grid of the SRAM pins, so the die is 263.03 x 198.45 um. The first placement measured
-53.4% (11,379 um2 of cells), inside the 2-point tolerance that the flow's check holds. The
-outline is recomputed by ``make outline`` and is fixed at RTL freeze.
+M4 track grid of the SRAM pins, so the die is 258.984 x 195.48 um. The placement of r04 measured
+53.3%, inside the 2-point tolerance that the flow's check holds.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen with this outline and the north edge pin order of the Pins section below, which
+is the transport engine's order. Both are fixed in the flow (``flow/floorplan.mk`` and
+``flow/floorplan.tcl``). A later RTL change needs a reason from a report, a review or a failing
+test, and the outline is not recomputed for it while utilization stays within 2 points of 54%.
 
 Bank row
 ~~~~~~~~
@@ -751,7 +758,8 @@ long edge (M4), so the west macro of each pair is mirrored and the two pin edges
 channel. The back edges of neighbouring pairs abut, so no rows are left between them. The pending
 macro is mirrored as well and faces its own channel at the east end, next to the miss logic.
 
-- Width: nine macros take 150.48 um, and the 108.23 um left make five channels of 21.65 um.
+- Width: nine macros take 150.48 um, and the 104.18 um left make four channels of 20.86 um and an
+  east channel of 20.65 um beside the pending macro.
 - Each channel keeps a 2 um halo on both macro edges, which leaves 17.65 um of rows for its banks'
   write buffers, collars and hold buffers. Rows narrower than 14 um beside a macro get no taps, so
   the channels stay well above that.
@@ -760,9 +768,9 @@ macro is mirrored as well and faces its own channel at the east end, next to the
 Tag block
 ~~~~~~~~~
 
-The four tag macros form two facing pairs, T0 T1 and T2 T3, with the same 21.65 um channels,
-above C0 to C3. The block is 110.2 um wide and 42 um tall, and its top lies 33.3 um below the
-north core edge, in the band that holds the event port, the merger and the lookup. The 34.8 um
+The four tag macros form two facing pairs, T0 T1 and T2 T3, with the same 20.86 um channels,
+above C0 to C3. The block is 108.63 um wide and 42 um tall, and its top lies 32.52 um below the
+north core edge, in the band that holds the event port, the merger and the lookup. The 32.64 um
 between the bank row and the tag block carry the bank buses and the update stage.
 
 Pins
@@ -782,7 +790,7 @@ fill            156
 total           488
 =============== ====
 
-Over 258.71 um that is one pin every 0.53 um, 11 M5 tracks apart. The south edge is SRAM except
+Over 254.664 um that is one pin every 0.52 um, nearly 11 M5 tracks apart. The south edge is SRAM except
 for the five channels, so its 110 pins go there: clocks, core reset and ``scan_en`` in the middle
 channel under the root of the tree, the ring in the channel beside it, the TAP in the east channel,
 and one ``scan_in``/``scan_out`` pair per chain in the channel nearest the chain's strip.
