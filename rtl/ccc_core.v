@@ -142,7 +142,6 @@ module ccc_core #(
   reg [7:0]   up_set;
   reg [2:0]   up_way;
   reg         up_write;
-  reg         up_loop;
   reg         up_fetch;
   reg         up_line;
   reg [15:0]  up_line_tag;
@@ -447,19 +446,28 @@ module ccc_core #(
   reg  [ENTRY_BITS-1:0] fill_entry;
   reg  [7:0]            fill_set;
   reg                   fill_first;
-  wire                  issue_open;
+  wire                  pick_open;
+  wire                  pick_fill1;
+  wire                  pick_fill2;
+  wire                  pick_drain;
+  wire                  pick_held;
+  wire                  pick_replay;
+  wire                  pick_flush;
+  wire                  pick_event;
+  wire                  pick_any;
   wire                  issue_fill1;
   wire                  issue_fill2;
   wire                  issue_drain;
   wire                  issue_held;
   wire                  issue_replay;
   wire                  issue_event;
-  wire                  issue_any;
   wire                  replay_resources;
   reg                   replay_pushed;
   wire                  replay_ready;
 
-  assign issue_open = advance & ~port_block & ~init_active & init_done;
+  // The picks leave out the stall, which only gates the issue, so the issue register's data
+  // selects do not wait for it.
+  assign pick_open = ~port_block & ~init_active & init_done;
 
   // One replay is in flight at a time, and none issues in the cycle after a push. Every op that
   // issued before the replay has then left TC, so whatever the queue holds when the replay
@@ -475,15 +483,23 @@ module ccc_core #(
       replay_pushed <= replay_push;
   end
 
-  assign issue_fill1 = issue_open & (fill_state == FILL_IDLE) & ready_valid & queue_room;
-  assign issue_fill2 = issue_open & (fill_state == FILL_SECOND);
-  assign issue_drain = issue_open & (fill_state == FILL_DRAIN) & drain_valid;
-  assign issue_held = issue_open & (fill_state == FILL_HELD);
-  assign issue_replay = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_ready;
-  assign issue_flush = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty & flush_step;
-  assign issue_event = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty & ~flush_busy &
-                       merger_valid;
-  assign issue_any = issue_fill1 | issue_fill2 | issue_drain | issue_held | issue_replay | issue_flush | issue_event;
+  assign pick_fill1 = pick_open & (fill_state == FILL_IDLE) & ready_valid & queue_room;
+  assign pick_fill2 = pick_open & (fill_state == FILL_SECOND);
+  assign pick_drain = pick_open & (fill_state == FILL_DRAIN) & drain_valid;
+  assign pick_held = pick_open & (fill_state == FILL_HELD);
+  assign pick_replay = pick_open & (fill_state == FILL_IDLE) & ~pick_fill1 & replay_ready;
+  assign pick_flush = pick_open & (fill_state == FILL_IDLE) & ~pick_fill1 & replay_empty & flush_step;
+  assign pick_event = pick_open & (fill_state == FILL_IDLE) & ~pick_fill1 & replay_empty & ~flush_busy &
+                      merger_valid;
+  assign pick_any = pick_fill1 | pick_fill2 | pick_drain | pick_held | pick_replay | pick_flush | pick_event;
+
+  assign issue_fill1 = advance & pick_fill1;
+  assign issue_fill2 = advance & pick_fill2;
+  assign issue_drain = advance & pick_drain;
+  assign issue_held = advance & pick_held;
+  assign issue_replay = advance & pick_replay;
+  assign issue_flush = advance & pick_flush;
+  assign issue_event = advance & pick_event;
 
   assign merger_take = issue_event;
   assign replay_pop = issue_replay;
@@ -527,34 +543,42 @@ module ccc_core #(
   reg [127:0] issue_payload;
   reg [2:0]   issue_kind;
   reg [7:0]   issue_set;
-  wire [23:0] issue_flow;
+  wire [23:0] event_flow;
+  wire [23:0] replay_flow;
+  wire [7:0]  event_set;
+  wire [7:0]  replay_set;
+  wire [7:0]  ready_set;
 
-  assign issue_flow = issue_payload[97:74];
+  assign event_flow = merger_event[97:74];
+  assign replay_flow = replay_event[97:74];
+  assign event_set = event_flow[7:0] ^ event_flow[15:8] ^ event_flow[23:16];
+  assign replay_set = replay_flow[7:0] ^ replay_flow[15:8] ^ replay_flow[23:16];
+  assign ready_set = ready_flow[7:0] ^ ready_flow[15:8] ^ ready_flow[23:16];
 
   always @(*) begin
     issue_kind = KIND_EVENT;
     issue_payload = {30'd0, merger_event};
-    issue_set = issue_flow[7:0] ^ issue_flow[15:8] ^ issue_flow[23:16];
-    if (issue_fill1) begin
+    issue_set = event_set;
+    if (pick_fill1) begin
       issue_kind = KIND_FILL1;
       issue_payload = {30'd0, ready_flow, 74'd0};
-      issue_set = ready_flow[7:0] ^ ready_flow[15:8] ^ ready_flow[23:16];
-    end else if (issue_fill2) begin
+      issue_set = ready_set;
+    end else if (pick_fill2) begin
       issue_kind = KIND_FILL2;
       issue_payload = ready_context;
       issue_set = fill_set;
-    end else if (issue_drain) begin
+    end else if (pick_drain) begin
       issue_kind = KIND_PEND;
       issue_payload = {30'd0, drain_event};
       issue_set = fill_set;
-    end else if (issue_held) begin
+    end else if (pick_held) begin
       issue_kind = KIND_PEND;
       issue_payload = {30'd0, fill_held};
       issue_set = fill_set;
-    end else if (issue_replay) begin
+    end else if (pick_replay) begin
       issue_payload = {30'd0, replay_event};
-      issue_set = issue_flow[7:0] ^ issue_flow[15:8] ^ issue_flow[23:16];
-    end else if (issue_flush) begin
+      issue_set = replay_set;
+    end else if (pick_flush) begin
       issue_kind = KIND_FLUSH;
       issue_payload = 128'd0;
       issue_set = flush_set;
@@ -565,7 +589,7 @@ module ccc_core #(
     if (!rst_n)
       tr_valid <= 1'b0;
     else if (advance)
-      tr_valid <= issue_any;
+      tr_valid <= pick_any;
   end
 
   always @(posedge clk) begin
@@ -574,9 +598,9 @@ module ccc_core #(
       tr_payload <= issue_payload;
       tr_set <= issue_set;
       tr_way <= flush_way;
-      tr_carried <= issue_replay & replay_carried;
-      tr_replay <= issue_replay;
-      tr_first <= (issue_drain | issue_held) & fill_first;
+      tr_carried <= pick_replay & replay_carried;
+      tr_replay <= pick_replay;
+      tr_first <= (pick_drain | pick_held) & fill_first;
     end
   end
 
@@ -588,8 +612,10 @@ module ccc_core #(
   wire         set_capture;
   wire         set_clk;
   wire         fill_capture;
+  wire         fill_reading;
 
-  assign fill_capture = advance & tc_valid & (tc_kind == KIND_FILL1);
+  assign fill_reading = tc_valid & (tc_kind == KIND_FILL1);
+  assign fill_capture = advance & fill_reading;
   assign set_capture = (issue_replay & replay_carried) | fill_capture;
 
   ccc_clock_gate u_set_cg (
@@ -600,14 +626,15 @@ module ccc_core #(
   );
 
   always @(posedge set_clk) begin
-    set_data <= fill_capture ? corrected_data : replay_data;
+    set_data <= fill_reading ? corrected_data : replay_data;
   end
 
   // TAG PORT
   // Reads in TR, the scrub of a carried replay in TR, the fill's new set in its second op's TC,
   // and the init walk. The fill ops guarantee that the op after the second one reads no tags.
   reg  [2:0]   fill_victim_way;
-  reg          fill_victim_valid;
+  wire [2:0]   victim_way;
+  wire         victim_valid;
   wire [15:0]  fill_victim_tag;
   reg  [15:0]  fill_tag;
   wire         tag_read;
@@ -631,7 +658,7 @@ module ccc_core #(
 
   ccc_tag_install u_install (
     .set_data     (set_data),
-    .victim_way   (fill_victim_way),
+    .victim_way   (victim_way),
     .fill_tag     (fill_tag),
     .install_data (install_data)
   );
@@ -666,22 +693,19 @@ module ccc_core #(
   wire [2:0]   lookup_way;
   wire         lookup_single;
   wire         lookup_double;
-  wire [2:0]   victim_way;
-  wire         victim_valid;
+  wire         lookup_error;
 
   ccc_tag_lookup u_lookup (
     .tag_words      (tag_rdata),
     .carried        (tc_carried),
     .carried_data   (set_data),
     .op_tag         (tc_payload[97:82]),
-    .start_way      (tc_set[2:0]),
     .hit            (lookup_hit),
     .hit_way        (lookup_way),
     .any_single     (lookup_single),
     .any_double     (lookup_double),
     .corrected_data (corrected_data),
-    .victim_way     (victim_way),
-    .victim_valid   (victim_valid)
+    .any_error      (lookup_error)
   );
 
   // HELD EVENT MERGE
@@ -733,20 +757,26 @@ module ccc_core #(
 
   assign held_combine = follows_q ? combine_written_q : combine_kept_q;
 
-  // Outcome of an event op, in priority order.
+  // Outcome of an event op, in priority order. The miss terms come from flops and the CAM
+  // registers, and the tag hit and the ECC error join them last.
   wire tc_reads;
   wire tc_error;
+  wire tc_clear;
   wire tc_to_replay;
   wire tc_hit;
-  wire tc_draining;
-  wire tc_combine;
   wire tc_needs_entry;
   wire tc_resources;
   wire tc_starved_now;
   wire tc_follow;
   wire tc_behind;
+  wire tc_go;
+  wire miss_draining;
+  wire miss_combine;
+  wire miss_allocate;
+  wire miss_push;
+  wire miss_starved;
+  wire miss_held;
   wire tc_allocate;
-  wire tc_push;
   wire        flush_valid;
   wire [15:0] flush_tag;
 
@@ -754,27 +784,32 @@ module ccc_core #(
   assign tc_follow = ~tc_replay & replay_follow;
   assign tc_behind = ~tc_replay & replay_starved;
   assign tc_reads = tc_valid & ((tc_kind == KIND_EVENT & ~tc_carried) | tc_kind == KIND_FILL1 | tc_kind == KIND_FLUSH);
-  assign tc_error = ~tc_carried & (lookup_single | lookup_double);
-  assign tc_hit = ~tc_follow & ~tc_error & lookup_hit;
-  assign tc_draining = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & entry_draining;
-  assign tc_combine = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & ~entry_draining & held_combine;
+  assign tc_error = ~tc_carried & lookup_error;
+  assign tc_clear = ~tc_follow & ~tc_error;
+  assign tc_go = advance & tc_event & ~tc_follow;
+
   assign tc_needs_entry = ~entry_match;
   assign tc_resources = tc_needs_entry ? (entry_free & slot_free) : (slot_free & push_space);
-  assign tc_starved_now = ~tc_follow & ~tc_error & ~lookup_hit & ~tc_draining & ~tc_combine &
-                          (tc_behind | ~tc_resources);
-  assign tc_allocate = ~tc_follow & ~tc_error & ~lookup_hit & tc_needs_entry & ~tc_behind & tc_resources;
-  assign tc_push = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & ~entry_draining & ~held_combine &
-                   ~tc_behind & tc_resources;
-  assign tc_to_replay = tc_follow | tc_error | tc_draining | tc_starved_now;
+  assign miss_draining = entry_match & entry_draining;
+  assign miss_combine = entry_match & ~entry_draining & held_combine;
+  assign miss_allocate = tc_needs_entry & ~tc_behind & tc_resources;
+  assign miss_push = entry_match & ~entry_draining & ~held_combine & ~tc_behind & tc_resources;
+  assign miss_starved = ~miss_draining & ~miss_combine & (tc_behind | ~tc_resources);
+  assign miss_held = miss_combine | miss_push;
+
+  assign tc_hit = tc_clear & lookup_hit;
+  assign tc_allocate = tc_clear & ~lookup_hit & miss_allocate;
+  assign tc_starved_now = tc_clear & ~lookup_hit & miss_starved;
+  assign tc_to_replay = tc_follow | tc_error | (~lookup_hit & (miss_draining | miss_starved));
 
   assign replay_push = advance & tc_event & tc_to_replay;
   assign replay_push_carried = tc_carried | tc_error;
   assign replay_push_data = tc_carried ? set_data : corrected_data;
   assign replay_push_starved = tc_starved_now;
 
-  assign table_allocate = advance & tc_event & tc_allocate;
-  assign table_push = advance & tc_event & tc_push;
-  assign table_hold = advance & tc_event & (tc_combine | tc_push);
+  assign table_allocate = tc_go & miss_allocate & ~lookup_hit & ~tc_error;
+  assign table_push = tc_go & miss_push & ~lookup_hit & ~tc_error;
+  assign table_hold = tc_go & miss_held & ~lookup_hit & ~tc_error;
   // The held word is picked by the early CAM and merge terms; the late outcome only gates the write.
   assign table_held_event = (entry_match & held_combine) ? held_merged : tc_payload[97:0];
 
@@ -800,17 +835,25 @@ module ccc_core #(
   assign count_replay = count_replay_q;
   assign count_double = count_double_q;
 
-  // Fill victim, for the second op's tag write
+  // FILL VICTIM
+  // The second fill op picks the victim from the set that the first one registered, so the
+  // choice does not wait for the ECC correction. The pending ops of the fill keep the way.
+  ccc_tag_victim u_victim (
+    .set_data     (set_data),
+    .start_way    (tc_set[2:0]),
+    .victim_way   (victim_way),
+    .victim_valid (victim_valid)
+  );
+
   always @(posedge clk) begin
-    if (fill_capture) begin
-      fill_victim_way <= victim_way;
-      fill_victim_valid <= victim_valid;
+    if (fill_capture)
       fill_tag <= tc_payload[97:82];
-    end
+    if (tag_install)
+      fill_victim_way <= victim_way;
   end
 
-  // The victim's tag is picked from the registered set in the second op's TC.
-  assign fill_victim_tag = set_data[26*fill_victim_way + 9 +: 16];
+  assign fill_victim_tag = set_data[26*victim_way + 9 +: 16];
+
   // A flush op decodes only its own way, selected before the decoder, so its line tag does not
   // wait for all eight corrections.
   wire [31:0] flush_word;
@@ -824,7 +867,8 @@ module ccc_core #(
     .word   (flush_word),
     .data   (flush_data),
     .single (flush_single),
-    .double (flush_double)
+    .double (flush_double),
+    .error  ()
   );
 
   assign flush_valid = ~flush_double & flush_data[25];
@@ -851,7 +895,7 @@ module ccc_core #(
     next_cr_line_tag = fill_victim_tag;
     case (tc_kind)
       KIND_EVENT: begin
-        next_cr_valid = tc_valid & (tc_hit | tc_allocate);
+        next_cr_valid = tc_valid & tc_clear & (lookup_hit | miss_allocate);
         next_cr_write = tc_hit;
         next_cr_read = tc_hit;
         next_cr_fetch = tc_allocate;
@@ -864,10 +908,10 @@ module ccc_core #(
       end
       KIND_FILL2: begin
         next_cr_valid = tc_valid;
-        next_cr_way = fill_victim_way;
-        next_cr_read = fill_victim_valid;
+        next_cr_way = victim_way;
+        next_cr_read = victim_valid;
         next_cr_victim = 1'b1;
-        next_cr_line = fill_victim_valid;
+        next_cr_line = victim_valid;
       end
       KIND_FLUSH: begin
         next_cr_valid = tc_valid & flush_valid;
@@ -1032,7 +1076,6 @@ module ccc_core #(
       up_set <= cd_set;
       up_way <= cd_way;
       up_write <= cd_write;
-      up_loop <= next_up_loop;
       up_fetch <= cd_fetch;
       up_line <= cd_line;
       up_line_tag <= cd_line_tag;
@@ -1045,7 +1088,23 @@ module ccc_core #(
   wire [127:0] loop_context;
   wire [127:0] updated_context;
 
-  assign loop_context = up_loop ? result_context : up_context;
+  // The loop select drives the whole context, so it is held in eight copies of its flop, each
+  // selecting 16 bits. The keep attribute stops synthesis from merging them again.
+  genvar copy;
+
+  generate
+    for (copy = 0; copy < 8; copy = copy + 1) begin : g_loop_select
+      reg up_loop;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (advance)
+          up_loop <= next_up_loop;
+      end
+
+      assign loop_context[16*copy +: 16] = up_loop ? result_context[16*copy +: 16] : up_context[16*copy +: 16];
+    end
+  endgenerate
 
   ccc_update_loop u_loop (
     .ctx             (loop_context),
@@ -1196,29 +1255,30 @@ module ccc_core #(
   assign stall = rate_stall | queue_stall | bank_stall;
 
   // MERGE COUNT
-  // The window and a held event can both combine in one cycle; the second count waits. Both
-  // next values are formed ahead, so the late held merge only selects one.
+  // The window and a held event can both combine in one cycle; the second count waits. The
+  // count is stepped from flops ahead, so the window and the late held merge only select.
   reg  [7:0] merged_owed;
   reg        count_merged_q;
   wire       held_merge;
   wire       owed_any;
-  wire [7:0] owed_kept;
-  wire [7:0] owed_spent;
+  wire [7:0] owed_up;
+  wire [7:0] owed_down;
+  wire [7:0] owed_merge;
+  wire [7:0] owed_other;
 
-  assign held_merge = table_hold & tc_combine;
+  assign held_merge = tc_go & miss_combine & ~lookup_hit & ~tc_error;
   assign owed_any = merged_owed != 8'd0;
-  assign owed_kept = merged_owed + {7'd0, merger_merged};
-  assign owed_spent = owed_kept - 8'd1;
+  assign owed_up = merged_owed + 8'd1;
+  assign owed_down = merged_owed - 8'd1;
+  assign owed_merge = merger_merged ? owed_up : merged_owed;
+  assign owed_other = (owed_any & ~merger_merged) ? owed_down : merged_owed;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       merged_owed <= 8'd0;
       count_merged_q <= 1'b0;
     end else begin
-      if (held_merge)
-        merged_owed <= owed_kept;
-      else if (merger_merged || owed_any)
-        merged_owed <= owed_spent;
+      merged_owed <= held_merge ? owed_merge : owed_other;
       count_merged_q <= merger_merged | held_merge | owed_any;
     end
   end

@@ -154,21 +154,27 @@ module ccc_replay_queue (
       reg  [97:0]  event_word;
       reg  [207:0] set_word;
       wire         move_in;
+      wire         take_write;
       wire         entry_load;
       wire         entry_clk;
       wire [97:0]  moved_event;
       wire [207:0] moved_data;
 
+      // A write never meets a pop, so the data selects need only the registered write. The
+      // late pop reaches the load enables alone.
       if (index == 0) begin : g_bottom
         assign move_in = pop & entry_valid[1];
+        assign take_write = write_valid;
         assign moved_event = entry_event[98 +: 98];
         assign moved_data = entry_data[208 +: 208];
       end else if (index == 1) begin : g_middle
         assign move_in = (pop & entry_valid[2]) | (front & entry_valid[0]);
-        assign moved_event = pop ? entry_event[196 +: 98] : entry_event[0 +: 98];
-        assign moved_data = pop ? entry_data[416 +: 208] : entry_data[0 +: 208];
+        assign take_write = write_valid & ~write_front;
+        assign moved_event = front ? entry_event[0 +: 98] : entry_event[196 +: 98];
+        assign moved_data = front ? entry_data[0 +: 208] : entry_data[416 +: 208];
       end else begin : g_top
         assign move_in = front & entry_valid[1];
+        assign take_write = ~write_front;
         assign moved_event = entry_event[98 +: 98];
         assign moved_data = entry_data[208 +: 208];
       end
@@ -183,8 +189,8 @@ module ccc_replay_queue (
       );
 
       always @(posedge entry_clk) begin
-        event_word <= push_place[index] ? write_event : moved_event;
-        set_word <= push_place[index] ? write_set_data : moved_data;
+        event_word <= take_write ? write_event : moved_event;
+        set_word <= take_write ? write_set_data : moved_data;
       end
 
       assign entry_event[98*index +: 98] = event_word;

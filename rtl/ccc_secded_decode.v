@@ -3,7 +3,8 @@ module ccc_secded_decode (
   input  [31:0] word,
   output [25:0] data,
   output        single,
-  output        double
+  output        double,
+  output        error
 );
 
   localparam [25:0] CHECK0_MASK = 26'h2aaad5b;
@@ -38,5 +39,6 @@ module ccc_secded_decode (
 
   assign single = parity;
   assign double = ~parity & (|syndrome);
+  assign error = parity | (|syndrome);
 
 endmodule

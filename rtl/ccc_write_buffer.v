@@ -121,12 +121,23 @@ module ccc_write_buffer (
   end
 
   // ENTRY STATE
-  // An entry that drains in the cycle it is replaced stays valid with the new data.
+  // An entry that drains in the cycle it is replaced stays valid with the new data. The
+  // nearly-full flag is registered from the next state, since it feeds the pipeline stall.
+  wire [3:0] valid_next;
+  wire [2:0] count_next;
+  reg        nearly_full_q;
+
+  assign valid_next = (entry_valid & ~({4{drain}} & drain_select)) | load_select;
+  assign count_next = {2'b00, valid_next[0]} + {2'b00, valid_next[1]} + {2'b00, valid_next[2]} + {2'b00, valid_next[3]};
+
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       entry_valid <= 4'b0000;
-    else
-      entry_valid <= (entry_valid & ~({4{drain}} & drain_select)) | load_select;
+      nearly_full_q <= 1'b0;
+    end else begin
+      entry_valid <= valid_next;
+      nearly_full_q <= count_next >= 3'd3;
+    end
   end
 
   generate
@@ -152,11 +163,7 @@ module ccc_write_buffer (
     end
   endgenerate
 
-  // COUNT
-  wire [2:0] entry_count;
-
-  assign entry_count = {2'b00, entry_valid[0]} + {2'b00, entry_valid[1]} + {2'b00, entry_valid[2]} + {2'b00, entry_valid[3]};
-  assign nearly_full = entry_count >= 3'd3;
+  assign nearly_full = nearly_full_q;
 
   // LOOKUP
   reg [127:0] hit_data;
