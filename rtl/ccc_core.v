@@ -110,10 +110,13 @@ module ccc_core #(
   reg         tc_first;
 
   reg         cr_valid;
+  reg         cr_cancel;         // ECC error of the event op that entered CR
+  wire        cr_live;
   reg [2:0]   cr_kind;
   reg [127:0] cr_payload;
   reg [7:0]   cr_set;
   reg [2:0]   cr_way;
+  reg [7:0]   cr_bank;           // cr_way one-hot, for the bank stall
   reg         cr_write;
   reg         cr_read_wanted;
   reg         cr_victim;
@@ -218,6 +221,7 @@ module ccc_core #(
   wire                  table_allocate;
   wire                  table_push;
   wire                  table_hold;
+  wire                  tc_error;
   wire [97:0]           table_held_event;
   wire [23:0]           intake_flow;
   wire                  intake_match;
@@ -256,6 +260,7 @@ module ccc_core #(
     .allocate           (table_allocate),
     .push               (table_push),
     .hold               (table_hold),
+    .cancel             (tc_error),
     .new_slot           (free_slot),
     .held_event         (table_held_event),
     .fill_flow          (intake_flow),
@@ -350,6 +355,7 @@ module ccc_core #(
     .free_slot   (free_slot),
     .alloc       (table_allocate),
     .push        (table_push),
+    .cancel      (tc_error),
     .push_tail   (entry_tail),
     .push_event  (entry_held),
     .push_space  (push_space),
@@ -367,6 +373,7 @@ module ccc_core #(
 
   // REPLAY QUEUE
   wire         replay_push;
+  wire         replay_error;
   wire [207:0] replay_push_data;
   wire         replay_push_carried;
   wire         replay_push_starved;
@@ -386,6 +393,7 @@ module ccc_core #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .push          (replay_push),
+    .push_error    (replay_error),
     .push_window   (tc_event),
     .push_event    (tc_payload[97:0]),
     .push_carried  (replay_push_carried),
@@ -422,7 +430,7 @@ module ccc_core #(
   wire       issue_flush;
   reg  [1:0] fill_state;
 
-  assign pipeline_empty = ~tr_valid & ~tc_valid & ~cr_valid & ~cd_valid & ~up_valid & ~out_valid;
+  assign pipeline_empty = ~tr_valid & ~tc_valid & ~cr_live & ~cd_valid & ~up_valid & ~out_valid;
   assign flush_quiet = init_done & (entry_used == 6'd0) & replay_empty & ~ready_valid &
                        (fill_state == FILL_IDLE) & ~drain_busy & pipeline_empty;
   assign flush_finished = pipeline_empty & queue_empty;
@@ -462,7 +470,9 @@ module ccc_core #(
   wire                  issue_replay;
   wire                  issue_event;
   wire                  replay_resources;
-  reg                   replay_pushed;
+  reg                   replay_pushed_base;
+  reg                   replay_pushed_error;
+  wire                  replay_pushed;
   wire                  replay_ready;
 
   // The picks leave out the stall, which only gates the issue, so the issue register's data
@@ -477,11 +487,16 @@ module ccc_core #(
                         ~(tr_valid & tr_replay) & ~(tc_valid & tc_replay);
 
   always @(posedge clk) begin
-    if (!rst_n)
-      replay_pushed <= 1'b0;
-    else
-      replay_pushed <= replay_push;
+    if (!rst_n) begin
+      replay_pushed_base <= 1'b0;
+      replay_pushed_error <= 1'b0;
+    end else begin
+      replay_pushed_base <= replay_push;
+      replay_pushed_error <= replay_error;
+    end
   end
+
+  assign replay_pushed = replay_pushed_base | replay_pushed_error;
 
   assign pick_fill1 = pick_open & (fill_state == FILL_IDLE) & ready_valid & queue_room;
   assign pick_fill2 = pick_open & (fill_state == FILL_SECOND);
@@ -723,6 +738,7 @@ module ccc_core #(
   reg         combine_kept_q;
   reg         combine_written_q;
   reg         follows_q;
+  reg         follows_cancel;
 
   ccc_merge_rule u_held_rule (
     .first   (entry_held),
@@ -752,17 +768,17 @@ module ccc_core #(
       combine_kept_q <= early_combine_kept;
       combine_written_q <= early_combine_written;
       follows_q <= early_follows;
+      follows_cancel <= tc_error;
     end
   end
 
-  assign held_combine = follows_q ? combine_written_q : combine_kept_q;
+  assign held_combine = (follows_q & ~follows_cancel) ? combine_written_q : combine_kept_q;
 
   // Outcome of an event op, in priority order. The miss terms come from flops and the CAM
-  // registers, and the tag hit and the ECC error join them last.
+  // registers, and the tag hit joins them last. The ECC error arrives later still, so the
+  // decisions are registered without it and a registered copy of the error cancels them in
+  // the next cycle, in the miss table, the pending block, the replay queue and the CR stage.
   wire tc_reads;
-  wire tc_error;
-  wire tc_clear;
-  wire tc_to_replay;
   wire tc_hit;
   wire tc_needs_entry;
   wire tc_resources;
@@ -779,13 +795,13 @@ module ccc_core #(
   wire tc_allocate;
   wire        flush_valid;
   wire [15:0] flush_tag;
+  reg         error_q;
 
   assign tc_event = tc_valid & (tc_kind == KIND_EVENT);
   assign tc_follow = ~tc_replay & replay_follow;
   assign tc_behind = ~tc_replay & replay_starved;
   assign tc_reads = tc_valid & ((tc_kind == KIND_EVENT & ~tc_carried) | tc_kind == KIND_FILL1 | tc_kind == KIND_FLUSH);
   assign tc_error = ~tc_carried & lookup_error;
-  assign tc_clear = ~tc_follow & ~tc_error;
   assign tc_go = advance & tc_event & ~tc_follow;
 
   assign tc_needs_entry = ~entry_match;
@@ -797,19 +813,24 @@ module ccc_core #(
   assign miss_starved = ~miss_draining & ~miss_combine & (tc_behind | ~tc_resources);
   assign miss_held = miss_combine | miss_push;
 
-  assign tc_hit = tc_clear & lookup_hit;
-  assign tc_allocate = tc_clear & ~lookup_hit & miss_allocate;
-  assign tc_starved_now = tc_clear & ~lookup_hit & miss_starved;
-  assign tc_to_replay = tc_follow | tc_error | (~lookup_hit & (miss_draining | miss_starved));
+  // before the error cancel
+  assign tc_hit = ~tc_follow & lookup_hit;
+  assign tc_allocate = ~tc_follow & ~lookup_hit & miss_allocate;
+  assign tc_starved_now = ~tc_follow & ~lookup_hit & miss_starved;
 
-  assign replay_push = advance & tc_event & tc_to_replay;
-  assign replay_push_carried = tc_carried | tc_error;
+  always @(posedge clk) begin
+    error_q <= tc_error;
+  end
+
+  assign replay_push = advance & tc_event & (tc_follow | (~lookup_hit & (miss_draining | miss_starved)));
+  assign replay_error = advance & tc_event & tc_error;
+  assign replay_push_carried = tc_carried;
   assign replay_push_data = tc_carried ? set_data : corrected_data;
   assign replay_push_starved = tc_starved_now;
 
-  assign table_allocate = tc_go & miss_allocate & ~lookup_hit & ~tc_error;
-  assign table_push = tc_go & miss_push & ~lookup_hit & ~tc_error;
-  assign table_hold = tc_go & miss_held & ~lookup_hit & ~tc_error;
+  assign table_allocate = tc_go & miss_allocate & ~lookup_hit;
+  assign table_push = tc_go & miss_push & ~lookup_hit;
+  assign table_hold = tc_go & miss_held & ~lookup_hit;
   // The held word is picked by the early CAM and merge terms; the late outcome only gates the write.
   assign table_held_event = (entry_match & held_combine) ? held_merged : tc_payload[97:0];
 
@@ -831,15 +852,16 @@ module ccc_core #(
     end
   end
 
-  assign count_hit = count_hit_q;
+  assign count_hit = count_hit_q & ~error_q;
   assign count_replay = count_replay_q;
   assign count_double = count_double_q;
 
   // FILL VICTIM
-  // The second fill op picks the victim from the set that the first one registered, so the
-  // choice does not wait for the ECC correction. The pending ops of the fill keep the way.
+  // The victim is chosen across the two fill ops, and the pending ops of the fill keep the way.
   ccc_tag_victim u_victim (
-    .set_data     (set_data),
+    .clk          (clk),
+    .capture      (fill_capture),
+    .set_data     (corrected_data),
     .start_way    (tc_set[2:0]),
     .victim_way   (victim_way),
     .victim_valid (victim_valid)
@@ -895,7 +917,7 @@ module ccc_core #(
     next_cr_line_tag = fill_victim_tag;
     case (tc_kind)
       KIND_EVENT: begin
-        next_cr_valid = tc_valid & tc_clear & (lookup_hit | miss_allocate);
+        next_cr_valid = tc_valid & ~tc_follow & (lookup_hit | miss_allocate);
         next_cr_write = tc_hit;
         next_cr_read = tc_hit;
         next_cr_fetch = tc_allocate;
@@ -962,7 +984,7 @@ module ccc_core #(
   wire       next_forward_near;
   wire       next_forward_far;
 
-  assign next_forward_near = cr_valid & cr_write & (cr_set == tc_set) & (cr_way == next_cr_way);
+  assign next_forward_near = cr_live & cr_write & (cr_set == tc_set) & (cr_way == next_cr_way);
   assign next_forward_far = cd_valid & cd_write & (cd_set == tc_set) & (cd_way == next_cr_way);
 
   always @(posedge clk) begin
@@ -974,8 +996,9 @@ module ccc_core #(
 
   assign forward_near = forward_near_q;
   assign forward_far = forward_far_q;
-  assign cr_read = cr_valid & cr_read_wanted & ~forward_near & ~forward_far;
-  assign bank_stall = cr_read & ~cr_victim & buffer_nearly_full[cr_way];
+  assign cr_live = cr_valid & ~cr_cancel;
+  assign cr_read = cr_live & cr_read_wanted & ~forward_near & ~forward_far;
+  assign bank_stall = cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full));
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -987,9 +1010,11 @@ module ccc_core #(
   always @(posedge clk) begin
     if (advance) begin
       cr_kind <= tc_kind;
+      cr_cancel <= tc_event & tc_error;
       cr_payload <= tc_payload;
       cr_set <= tc_set;
       cr_way <= next_cr_way;
+      cr_bank <= 8'd1 << next_cr_way;
       cr_write <= next_cr_write;
       cr_read_wanted <= next_cr_read;
       cr_victim <= next_cr_victim;
@@ -1005,7 +1030,7 @@ module ccc_core #(
     if (!rst_n)
       cd_valid <= 1'b0;
     else if (advance)
-      cd_valid <= cr_valid;
+      cd_valid <= cr_live;
   end
 
   always @(posedge clk) begin
@@ -1231,7 +1256,7 @@ module ccc_core #(
         .load        (buffer_load & (out_way == bank)),
         .load_set    (out_set),
         .load_data   (buffer_load_data),
-        .read        (advance & cr_read & (cr_way == bank)),
+        .read        (advance & cr_read & cr_bank[bank]),
         .read_set    (cr_set),
         .advance     (advance),
         .lookup      (cd_valid & (cd_way == bank)),
@@ -1255,35 +1280,44 @@ module ccc_core #(
   assign stall = rate_stall | queue_stall | bank_stall;
 
   // MERGE COUNT
-  // The window and a held event can both combine in one cycle; the second count waits. The
-  // count is stepped from flops ahead, so the window and the late held merge only select.
-  reg  [7:0] merged_owed;
+  // The window and a held event can both combine in one cycle; the second count waits. Both
+  // next counts are registered, and the registered held merge, cancelled by an ECC error,
+  // picks one in the next cycle.
+  wire [7:0] merged_owed;
+  reg  [7:0] owed_merge_q;
+  reg  [7:0] owed_other_q;
+  reg        held_merge_q;
   reg        count_merged_q;
   wire       held_merge;
+  wire       held_merge_live;
   wire       owed_any;
   wire [7:0] owed_up;
   wire [7:0] owed_down;
-  wire [7:0] owed_merge;
-  wire [7:0] owed_other;
 
-  assign held_merge = tc_go & miss_combine & ~lookup_hit & ~tc_error;
+  assign held_merge = tc_go & miss_combine & ~lookup_hit;
+  assign held_merge_live = held_merge_q & ~error_q;
+  assign merged_owed = held_merge_live ? owed_merge_q : owed_other_q;
   assign owed_any = merged_owed != 8'd0;
   assign owed_up = merged_owed + 8'd1;
   assign owed_down = merged_owed - 8'd1;
-  assign owed_merge = merger_merged ? owed_up : merged_owed;
-  assign owed_other = (owed_any & ~merger_merged) ? owed_down : merged_owed;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      merged_owed <= 8'd0;
+      owed_other_q <= 8'd0;
+      held_merge_q <= 1'b0;
       count_merged_q <= 1'b0;
     end else begin
-      merged_owed <= held_merge ? owed_merge : owed_other;
-      count_merged_q <= merger_merged | held_merge | owed_any;
+      owed_other_q <= (owed_any & ~merger_merged) ? owed_down : merged_owed;
+      held_merge_q <= held_merge;
+      count_merged_q <= merger_merged | owed_any;
     end
   end
 
-  assign count_merged = count_merged_q;
+  always @(posedge clk) begin
+    owed_merge_q <= merger_merged ? owed_up : merged_owed;
+  end
+
+  assign count_merged = count_merged_q | held_merge_live;
   assign count_event = merger_accepted;
 
 endmodule

@@ -26,6 +26,7 @@ module ccc_miss_table #(
   input                   allocate,        // new entry at free_index, list slot new_slot
   input                   push,            // held event parked, list grows to new_slot
   input                   hold,            // held event of lookup_index replaced by held_event
+  input                   cancel,          // the requests of this cycle are void
   input  [7:0]            new_slot,
   input  [97:0]           held_event,
 
@@ -62,6 +63,7 @@ module ccc_miss_table #(
   reg                     write_allocate;
   reg                     write_push;
   reg                     write_hold;
+  reg                     write_cancel;     // ECC error of the requesting op, which arrives last
   reg                     write_same;       // the op in TR had the allocating op's flow
   reg  [MISS_ENTRIES-1:0] write_free;       // first free entry at the request
   reg  [MISS_ENTRIES-1:0] write_hits;       // entry hit by the requesting op
@@ -74,9 +76,9 @@ module ccc_miss_table #(
   wire [MISS_ENTRIES-1:0] view_valid;
   wire [MISS_ENTRIES-1:0] view_draining;
 
-  assign write_new = write_free & {MISS_ENTRIES{write_allocate}};
-  assign write_list = write_new | (write_hits & {MISS_ENTRIES{write_push}});
-  assign write_word = write_new | (write_hits & {MISS_ENTRIES{write_hold}});
+  assign write_new = write_free & {MISS_ENTRIES{write_allocate & ~write_cancel}};
+  assign write_list = write_new | (write_hits & {MISS_ENTRIES{write_push & ~write_cancel}});
+  assign write_word = write_new | (write_hits & {MISS_ENTRIES{write_hold & ~write_cancel}});
   assign view_valid = entry_valid | write_new;
   assign view_draining = entry_draining & ~write_new;
 
@@ -134,6 +136,7 @@ module ccc_miss_table #(
   end
 
   always @(posedge clk) begin
+    write_cancel <= cancel;
     write_same <= advance & early_same;
     write_free <= free_onehot;
     write_hits <= lookup_hits;

@@ -12,6 +12,7 @@ module ccc_pending (
   output [7:0]   free_slot,
   input          alloc,
   input          push,
+  input          cancel,          // the alloc or push of this cycle is void
   input  [7:0]   push_tail,
   input  [97:0]  push_event,
   output         push_space,
@@ -62,6 +63,9 @@ module ccc_pending (
   // its word and queue place and is written one cycle later. The queue, the bypass and the
   // free-slot offer are read through it, so every output is as if it had been written at once.
   reg              push_q;
+  reg              cancel_q;          // ECC error of the requesting op, which arrives last
+  wire             take_live;
+  wire             push_live;
   reg  [7:0]       push_tail_q;
   reg  [105:0]     push_word_q;
   reg  [QUEUE-1:0] push_place_q;
@@ -77,10 +81,12 @@ module ccc_pending (
   wire             output_bypass_view;
   wire [105:0]     bypass_word_view;
 
-  assign push_enter_q = push_q & ~push_read_q;
-  assign push_bypass_q = push_q & push_read_q;
-  assign free_slot_view = take_q ? offer_taken : offer_kept;
-  assign slot_free_view = take_q ? free_taken : free_kept;
+  assign take_live = take_q & ~cancel_q;
+  assign push_live = push_q & ~cancel_q;
+  assign push_enter_q = push_live & ~push_read_q;
+  assign push_bypass_q = push_live & push_read_q;
+  assign free_slot_view = take_live ? offer_taken : offer_kept;
+  assign slot_free_view = take_live ? free_taken : free_kept;
   assign queue_valid_view = queue_valid | (push_place_q & {QUEUE{push_enter_q}});
   assign output_bypass_view = output_bypass | push_bypass_q;
   assign bypass_word_view = (push_bypass_q & ~push_queued_q) ? push_word_q : bypass_word;
@@ -187,6 +193,7 @@ module ccc_pending (
   end
 
   always @(posedge clk) begin
+    cancel_q <= cancel;
     push_tail_q <= push_tail;
     push_word_q <= push_word;
     push_place_q <= push_select;
@@ -265,7 +272,7 @@ module ccc_pending (
 
   assign read_free_onehot = (256'd1 << read_free_slot) & {256{read_free_valid}};
   assign tail_free_onehot = (256'd1 << tail_free_slot) & {256{tail_free_valid}};
-  assign taken_onehot = (256'd1 << taken_slot_q) & {256{take_q}};
+  assign taken_onehot = (256'd1 << taken_slot_q) & {256{take_live}};
   assign offer_onehot = (256'd1 << free_slot_view) & {256{slot_free_view}};
   assign map_base = (free_map | read_free_onehot | tail_free_onehot) & ~taken_onehot;
   assign search_map = map_base & ~offer_onehot;
@@ -290,7 +297,7 @@ module ccc_pending (
 
   assign slot_free = slot_free_view;
   assign free_slot = free_slot_view;
-  assign free_count = free_count_q - {8'd0, take_q};
+  assign free_count = free_count_q - {8'd0, take_live};
 
   // Both next offers are formed here, and the registered take picks one in the next cycle.
   always @(posedge clk) begin
@@ -306,7 +313,7 @@ module ccc_pending (
       offer_kept <= slot_free_view ? free_slot_view : first_free;
       free_kept <= slot_free_view | search_any;
       free_taken <= search_any;
-      free_count_q <= free_count_q - {8'd0, take_q} + {8'd0, read_free_valid} + {8'd0, tail_free_valid};
+      free_count_q <= free_count_q - {8'd0, take_live} + {8'd0, read_free_valid} + {8'd0, tail_free_valid};
       take_q <= take;
     end
   end

@@ -5,11 +5,12 @@ module ccc_replay_queue (
   input          scan_en,
 
   input          push,
+  input          push_error,       // late push of an op whose tags had an ECC error
   input          push_window,      // an event op is in TC, so a push may follow
   input  [97:0]  push_event,
-  input          push_carried,     // the op carries its corrected set
+  input          push_carried,     // the op carries its corrected set, as every error push does
   input  [207:0] push_set_data,
-  input          push_starved,     // the op waits for a miss entry or a pending slot
+  input          push_starved,     // the op waits for a miss entry or a pending slot, unless an error push
   input          push_front,       // a replay returns to the head it left
 
   input  [23:0]  early_flow,       // flow of the op in TR
@@ -41,27 +42,39 @@ module ccc_replay_queue (
   // WRITE REGISTER
   // A push is registered at the end of TC and enters the entries one cycle later, so the late
   // TC outcome reaches only these flops. No replay issues in the cycle after a push, and the
-  // flow match, the starved flag and empty count the registered op while it waits.
-  reg          write_valid;
-  reg          write_carried;
-  reg          write_starved;
+  // flow match, the starved flag and empty count the registered op while it waits. The ECC
+  // error arrives last, so its push has a flop of its own and overrides the other flags.
+  reg          write_base;
+  reg          write_error;
+  wire         write_valid;
+  reg          write_carried_q;
+  reg          write_starved_q;
+  wire         write_carried;
+  wire         write_starved;
   reg          write_front;
   reg  [97:0]  write_event;
   reg  [207:0] write_set_data;
   wire         write_clk;
 
   always @(posedge clk) begin
-    if (!rst_n)
-      write_valid <= 1'b0;
-    else
-      write_valid <= push;
+    if (!rst_n) begin
+      write_base <= 1'b0;
+      write_error <= 1'b0;
+    end else begin
+      write_base <= push;
+      write_error <= push_error;
+    end
   end
 
   always @(posedge clk) begin
-    write_carried <= push_carried;
-    write_starved <= push_starved;
+    write_carried_q <= push_carried;
+    write_starved_q <= push_starved;
     write_front <= push_front;
   end
+
+  assign write_valid = write_base | write_error;
+  assign write_carried = write_carried_q | write_error;
+  assign write_starved = write_starved_q & ~write_error;
 
   ccc_clock_gate u_write_cg (
     .clk         (clk),
@@ -87,6 +100,7 @@ module ccc_replay_queue (
   wire        early_same;
   wire        match_next;
   reg         match_q;
+  reg         match_error_q;
 
   genvar index;
 
@@ -106,11 +120,13 @@ module ccc_replay_queue (
   assign match_next = (|early_hits[2:1]) | (early_hits[0] & ~pop) | write_hit | (push & early_same);
 
   always @(posedge clk) begin
-    if (advance)
+    if (advance) begin
       match_q <= match_next;
+      match_error_q <= push_error & early_same;
+    end
   end
 
-  assign lookup_match = match_q;
+  assign lookup_match = match_q | match_error_q;
   assign any_starved = (|(entry_valid & entry_starved)) | (write_valid & write_starved);
 
   // SHIFT AND WRITE
