@@ -217,6 +217,10 @@ that the late tag data in TC and the bank data in CD meet selects that come from
   that cycle's drain and load.
 - The hit, merge, replay and double counts leave the core registered and reach their counters in
   the next cycle, the same two cycles after the counted event as the other counts.
+- The ECC error flag of a set is the last TC result. The TC decisions are registered without it,
+  and the error, registered beside them, cancels them in the next cycle: the miss-table and
+  pending writes, the CR stage of a hit or allocating op, the hit and merge counts, and the
+  replay push, which the error turns into a carried push.
 
 Every stage stalls together. A stall is decided from flops early in the cycle:
 
@@ -323,10 +327,12 @@ pending op that follows it reads no bank.
 Replacement
 ~~~~~~~~~~~
 
-Hits never write the tag macros. A fill picks its victim way in its first op from the corrected
-tags: the first invalid way in the order ``set[2:0]``, ``set[2:0]+1``, ... (modulo 8), so that
-first fills spread over the eight banks; with no invalid way, the way with the highest age, ties
-going to the first in that same order. Its second op writes all four tag words of the set in its
+Hits never write the tag macros. A fill picks its victim way from the tags that its first op
+read and corrected. The first op registers the age compares and the invalid ways at its TC, and
+the second op finishes the choice at its own TC. The victim is the first invalid way in the order
+``set[2:0]``, ``set[2:0]+1``, ... (modulo 8), so that first fills spread over the eight banks.
+With no invalid way it is the way with the highest age, ties going to the first in that same
+order. Its second op writes all four tag words of the set in its
 TC: the new line gets age 0, every other valid way's age rises by one, saturating at 7, and
 invalid ways are written as the all-zero word. This write also scrubs any error that the first op
 corrected.
@@ -379,11 +385,14 @@ Misses
 An op whose flow misses in the tags and in the miss-entry CAM allocates a miss entry and the first
 slot of its pending list, and its FETCH enters the miss request queue at OUT. An op whose flow is in
 the CAM and not draining joins that entry's list. An allocation needs a free entry and a free slot,
-and a push needs a free slot and space in the push queue. All of it is done at the end of TC, and
-the next op sees it: its CAM compare, made in TR, takes the entry allocated by this op through a
-compare of the two flows. A taken slot leaves the free-slot map one cycle later and is masked out
-of the search in that cycle, so the offer and the ``PENDING`` count are the same as with an
-immediate update.
+and a push needs a free slot and space in the push queue. The miss table and the pending block
+register these requests with their data at the end of TC and write them one cycle later. Every
+read of the entries, the push queue, the drain bypass and the slot offer in that cycle goes
+through the registered write, so the next op sees the state as if it had been written at the end
+of TC: its CAM compare, made in TR, takes the entry allocated by this op through a compare of the
+two flows. The pending block forms both possible next offers, and the registered take picks one.
+A taken slot leaves the free-slot map one cycle later and is masked out of the search in that
+cycle, so the offer and the ``PENDING`` count are the same as with an immediate update.
 
 Each miss entry holds its newest parked event in flops. An arriving event of that flow combines
 into it when the merge rule allows. Otherwise the held event is pushed into the pending macro and
@@ -421,10 +430,10 @@ issue slots f to f+k+1:
 ======== ========== ====================================================================
 Slot     Op         Work
 ======== ========== ====================================================================
-f        first      reads the set's tags and picks the victim at TC; the entry is marked
-                    draining at the end of the slot
-f+1      second     starts the drain of the list as it then stands; writes the new set at
-                    TC (cycle f+3); reads the victim's bank at CR, never waiting; takes
+f        first      reads the set's tags and registers the victim's age compares at TC;
+                    the entry is marked draining at the end of the slot
+f+1      second     starts the drain of the list as it then stands; picks the victim and
+                    writes the new set at TC (cycle f+3); reads the victim's bank at CR, never waiting; takes
                     the victim context at UP through the loop select; queues a WRITEBACK
                     at OUT if the victim was valid and dirty
 f+2 on   pending    the parked events in list order, then the held event; the first one

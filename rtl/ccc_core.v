@@ -117,6 +117,7 @@ module ccc_core #(
   reg [7:0]   cr_set;
   reg [2:0]   cr_way;
   reg [7:0]   cr_bank;           // cr_way one-hot, for the bank stall
+  reg [7:0]   cd_bank;           // cd_way one-hot, for the bank data select
   reg         cr_write;
   reg         cr_read_wanted;
   reg         cr_victim;
@@ -648,6 +649,7 @@ module ccc_core #(
   // Reads in TR, the scrub of a carried replay in TR, the fill's new set in its second op's TC,
   // and the init walk. The fill ops guarantee that the op after the second one reads no tags.
   reg  [2:0]   fill_victim_way;
+  wire [7:0]   victim_onehot;
   wire [2:0]   victim_way;
   wire         victim_valid;
   wire [15:0]  fill_victim_tag;
@@ -673,7 +675,7 @@ module ccc_core #(
 
   ccc_tag_install u_install (
     .set_data     (set_data),
-    .victim_way   (victim_way),
+    .victim_onehot (victim_onehot),
     .fill_tag     (fill_tag),
     .install_data (install_data)
   );
@@ -863,6 +865,7 @@ module ccc_core #(
     .capture      (fill_capture),
     .set_data     (corrected_data),
     .start_way    (tc_set[2:0]),
+    .victim_onehot (victim_onehot),
     .victim_way   (victim_way),
     .victim_valid (victim_valid)
   );
@@ -874,27 +877,20 @@ module ccc_core #(
       fill_victim_way <= victim_way;
   end
 
-  assign fill_victim_tag = set_data[26*victim_way + 9 +: 16];
+  reg [15:0] victim_tag_selected;
+  integer    victim_scan;
 
-  // A flush op decodes only its own way, selected before the decoder, so its line tag does not
-  // wait for all eight corrections.
-  wire [31:0] flush_word;
-  wire [25:0] flush_data;
-  wire        flush_single;
-  wire        flush_double;
+  always @(*) begin
+    victim_tag_selected = 16'd0;
+    for (victim_scan = 0; victim_scan < 8; victim_scan = victim_scan + 1)
+      victim_tag_selected = victim_tag_selected | (set_data[26*victim_scan + 9 +: 16] & {16{victim_onehot[victim_scan]}});
+  end
 
-  assign flush_word = tag_rdata[32*tc_way +: 32];
+  assign fill_victim_tag = victim_tag_selected;
 
-  ccc_secded_decode u_flush_decode (
-    .word   (flush_word),
-    .data   (flush_data),
-    .single (flush_single),
-    .double (flush_double),
-    .error  ()
-  );
-
-  assign flush_valid = ~flush_double & flush_data[25];
-  assign flush_tag = flush_data[24:9];
+  // A flush op takes its own way from the corrected set, where a double error reads as invalid.
+  assign flush_valid = corrected_data[26*tc_way + 25];
+  assign flush_tag = corrected_data[26*tc_way + 9 +: 16];
 
   // TC TO CR
   reg       next_cr_valid;
@@ -1039,6 +1035,7 @@ module ccc_core #(
       cd_payload <= cr_payload;
       cd_set <= cr_set;
       cd_way <= cr_way;
+      cd_bank <= cr_bank;
       cd_write <= cr_write;
       cd_forward <= forward_far;
       cd_fetch <= cr_fetch;
@@ -1069,11 +1066,26 @@ module ccc_core #(
   wire [54:0]  next_up_terms;
   wire         next_up_loop;
 
-  assign bank_read_context = bank_rdata[128*cd_way +: 128];
-  assign buffered_context = buffer_data[128*cd_way +: 128];
+  // The bank data is picked with the one-hot way and the write buffers' registered hits, so the
+  // select reaches each bank's data without a decoder.
+  reg [127:0] bank_selected;
+  reg [127:0] buffer_selected;
+  integer     bank_scan;
+
+  always @(*) begin
+    bank_selected = 128'd0;
+    buffer_selected = 128'd0;
+    for (bank_scan = 0; bank_scan < 8; bank_scan = bank_scan + 1) begin
+      bank_selected = bank_selected | (bank_rdata[128*bank_scan +: 128] & {128{cd_bank[bank_scan] & ~buffer_hit[bank_scan]}});
+      buffer_selected = buffer_selected | (buffer_data[128*bank_scan +: 128] & {128{cd_bank[bank_scan] & buffer_hit[bank_scan]}});
+    end
+  end
+
+  assign bank_read_context = bank_selected;
+  assign buffered_context = buffer_selected;
   assign next_up_context = cd_first ? fill_context :
                            cd_forward ? result_context :
-                           buffer_hit[cd_way] ? buffered_context : bank_read_context;
+                           buffered_context | bank_read_context;
   assign next_up_loop = up_valid & up_write & (up_set == cd_set) & (up_way == cd_way);
 
   ccc_update_pre u_pre (
@@ -1259,7 +1271,7 @@ module ccc_core #(
         .read        (advance & cr_read & cr_bank[bank]),
         .read_set    (cr_set),
         .advance     (advance),
-        .lookup      (cd_valid & (cd_way == bank)),
+        .lookup      (cd_valid & cd_bank[bank]),
         .lookup_hit  (buffer_hit[bank]),
         .lookup_data (buffer_data[128*bank +: 128]),
         .nearly_full (buffer_nearly_full[bank]),

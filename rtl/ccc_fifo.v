@@ -22,12 +22,15 @@ module ccc_fifo #(
   reg  [DEPTH-1:0]       write_onehot;
   reg  [DEPTH-1:0]       read_onehot;
   reg  [COUNT_WIDTH-1:0] count_q;
+  reg                    in_ready_q;       // registered from the next count, since it feeds the pipeline stall
+  wire [COUNT_WIDTH-1:0] count_next;
   wire                   push;
   wire                   pop;
 
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
-  assign in_ready = count_q != FULL;
+  assign count_next = count_q + {{(COUNT_WIDTH-1){1'b0}}, push} - {{(COUNT_WIDTH-1){1'b0}}, pop};
+  assign in_ready = in_ready_q;
   assign out_valid = count_q != {COUNT_WIDTH{1'b0}};
   assign count = count_q;
 
@@ -36,12 +39,14 @@ module ccc_fifo #(
       write_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
       read_onehot <= {{(DEPTH-1){1'b0}}, 1'b1};
       count_q <= {COUNT_WIDTH{1'b0}};
+      in_ready_q <= 1'b1;
     end else begin
       if (push)
         write_onehot <= {write_onehot[DEPTH-2:0], write_onehot[DEPTH-1]};
       if (pop)
         read_onehot <= {read_onehot[DEPTH-2:0], read_onehot[DEPTH-1]};
-      count_q <= count_q + {{(COUNT_WIDTH-1){1'b0}}, push} - {{(COUNT_WIDTH-1){1'b0}}, pop};
+      count_q <= count_next;
+      in_ready_q <= count_next != FULL;
     end
   end
 

@@ -1,7 +1,7 @@
 // New tag data of a set after a fill installs its line.
 module ccc_tag_install (
   input  [207:0] set_data,         // corrected set read by the fill's first op
-  input  [2:0]   victim_way,
+  input  [7:0]   victim_onehot,
   input  [15:0]  fill_tag,
   output [207:0] install_data
 );
@@ -21,7 +21,7 @@ module ccc_tag_install (
       assign age = set_data[26*way + 6 +: 3];
       assign age_next = (age == 3'd7) ? 3'd7 : age + 3'd1;
 
-      assign install_data[26*way +: 26] = (victim_way == way) ? {1'b1, fill_tag, 3'd0, 6'd0} :
+      assign install_data[26*way +: 26] = victim_onehot[way] ? {1'b1, fill_tag, 3'd0, 6'd0} :
                                           valid ? {1'b1, tag, age_next, 6'd0} : 26'd0;
     end
   endgenerate
