@@ -105,12 +105,13 @@ module ccc_core #(
   reg [127:0] tc_payload;
   reg [7:0]   tc_set;
   reg [2:0]   tc_way;
+  reg [7:0]   tc_way_onehot;
   reg         tc_carried;
   reg         tc_replay;
   reg         tc_first;
 
   reg         cr_valid;
-  reg         cr_cancel;         // ECC error of the event op that entered CR
+  reg         cr_cancel;         // ECC error of an event op, or an invalid way of a flush op
   wire        cr_live;
   reg [2:0]   cr_kind;
   reg [127:0] cr_payload;
@@ -660,8 +661,10 @@ module ccc_core #(
   wire         tag_install_slot;
   wire         tag_write;
   wire [7:0]   tag_set;
-  wire [207:0] install_data;
+  wire [207:0] aged_data;
   wire [255:0] encoded_words;
+  wire [31:0]  line_word;
+  wire [255:0] install_words;
   wire [63:0]  inject_mask;
   wire [5:0]   inject_next_bit;
 
@@ -673,17 +676,31 @@ module ccc_core #(
   assign tag_install_slot = tc_valid & (tc_kind == KIND_FILL2);
   assign tag_set = init_active ? init_set : tag_install_slot ? tc_set : tr_set;
 
+  // The aged set and the new line are encoded apart, so the victim choice only selects
+  // between finished words.
   ccc_tag_install u_install (
-    .set_data     (set_data),
-    .victim_onehot (victim_onehot),
-    .fill_tag     (fill_tag),
-    .install_data (install_data)
+    .set_data  (set_data),
+    .aged_data (aged_data)
   );
 
   ccc_tag_encode_set u_encode (
-    .set_data  (tag_install_slot ? install_data : set_data),
+    .set_data  (tag_install_slot ? aged_data : set_data),
     .tag_words (encoded_words)
   );
+
+  ccc_secded_encode u_line_encode (
+    .data ({1'b1, fill_tag, 3'd0, 6'd0}),
+    .word (line_word)
+  );
+
+  genvar install_way;
+
+  generate
+    for (install_way = 0; install_way < 8; install_way = install_way + 1) begin : g_install
+      assign install_words[32*install_way +: 32] = (tag_install_slot & victim_onehot[install_way]) ? line_word :
+                                                   encoded_words[32*install_way +: 32];
+    end
+  endgenerate
 
   assign inject_next_bit = inject_bit + 6'd1;
   assign inject_mask = (64'd1 << inject_bit) | (inject_double ? (64'd1 << inject_next_bit) : 64'd0);
@@ -696,7 +713,7 @@ module ccc_core #(
       wire [63:0] word;
 
       assign inject_here = inject_enable & (inject_macro == macro) & (tag_set == inject_set);
-      assign word = init_active ? 64'd0 : encoded_words[64*macro +: 64];
+      assign word = init_active ? 64'd0 : install_words[64*macro +: 64];
 
       assign tag_ce[macro] = tag_read | tag_write;
       assign tag_we[macro] = tag_write;
@@ -859,11 +876,10 @@ module ccc_core #(
   assign count_double = count_double_q;
 
   // FILL VICTIM
-  // The victim is chosen across the two fill ops, and the pending ops of the fill keep the way.
+  // The second fill op picks the victim from the set that the first one registered, so the
+  // choice does not wait for the ECC correction. The pending ops of the fill keep the way.
   ccc_tag_victim u_victim (
-    .clk          (clk),
-    .capture      (fill_capture),
-    .set_data     (corrected_data),
+    .set_data     (set_data),
     .start_way    (tc_set[2:0]),
     .victim_onehot (victim_onehot),
     .victim_way   (victim_way),
@@ -889,8 +905,22 @@ module ccc_core #(
   assign fill_victim_tag = victim_tag_selected;
 
   // A flush op takes its own way from the corrected set, where a double error reads as invalid.
-  assign flush_valid = corrected_data[26*tc_way + 25];
-  assign flush_tag = corrected_data[26*tc_way + 9 +: 16];
+  // An invalid way cancels the op in CR, like an ECC error does for an event.
+  reg [15:0] flush_tag_selected;
+  reg        flush_valid_selected;
+  integer    flush_scan;
+
+  always @(*) begin
+    flush_tag_selected = 16'd0;
+    flush_valid_selected = 1'b0;
+    for (flush_scan = 0; flush_scan < 8; flush_scan = flush_scan + 1) begin
+      flush_tag_selected = flush_tag_selected | (corrected_data[26*flush_scan + 9 +: 16] & {16{tc_way_onehot[flush_scan]}});
+      flush_valid_selected = flush_valid_selected | (corrected_data[26*flush_scan + 25] & tc_way_onehot[flush_scan]);
+    end
+  end
+
+  assign flush_valid = flush_valid_selected;
+  assign flush_tag = flush_tag_selected;
 
   // TC TO CR
   reg       next_cr_valid;
@@ -932,7 +962,7 @@ module ccc_core #(
         next_cr_line = victim_valid;
       end
       KIND_FLUSH: begin
-        next_cr_valid = tc_valid & flush_valid;
+        next_cr_valid = tc_valid;
         next_cr_way = tc_way;
         next_cr_read = 1'b1;
         next_cr_line = 1'b1;
@@ -958,6 +988,7 @@ module ccc_core #(
       tc_payload <= tr_payload;
       tc_set <= tr_set;
       tc_way <= tr_way;
+      tc_way_onehot <= 8'd1 << tr_way;
       tc_carried <= tr_carried;
       tc_replay <= tr_replay;
       tc_first <= tr_first;
@@ -1006,7 +1037,7 @@ module ccc_core #(
   always @(posedge clk) begin
     if (advance) begin
       cr_kind <= tc_kind;
-      cr_cancel <= tc_event & tc_error;
+      cr_cancel <= (tc_event & tc_error) | (tc_valid & (tc_kind == KIND_FLUSH) & ~flush_valid);
       cr_payload <= tc_payload;
       cr_set <= tc_set;
       cr_way <= next_cr_way;
