@@ -220,7 +220,8 @@ that the late tag data in TC and the bank data in CD meet selects that come from
 - The ECC error flag of a set is the last TC result. The TC decisions are registered without it,
   and the error, registered beside them, cancels them in the next cycle: the miss-table and
   pending writes, the CR stage of a hit or allocating op, the hit and merge counts, and the
-  replay push, which the error turns into a carried push.
+  replay push, which the error turns into a carried push. A flush op whose way is invalid is
+  cancelled in CR in the same way.
 
 Every stage stalls together. A stall is decided from flops early in the cycle:
 
@@ -328,8 +329,8 @@ Replacement
 ~~~~~~~~~~~
 
 Hits never write the tag macros. A fill picks its victim way from the tags that its first op
-read and corrected. The first op registers the age compares and the invalid ways at its TC, and
-the second op finishes the choice at its own TC. The victim is the first invalid way in the order
+read and corrected. The first op registers the corrected set at its TC, and the second op makes
+the choice from that register at its own TC. The victim is the first invalid way in the order
 ``set[2:0]``, ``set[2:0]+1``, ... (modulo 8), so that first fills spread over the eight banks.
 With no invalid way it is the way with the highest age, ties going to the first in that same
 order. Its second op writes all four tag words of the set in its
@@ -430,8 +431,8 @@ issue slots f to f+k+1:
 ======== ========== ====================================================================
 Slot     Op         Work
 ======== ========== ====================================================================
-f        first      reads the set's tags and registers the victim's age compares at TC;
-                    the entry is marked draining at the end of the slot
+f        first      reads the set's tags and registers the corrected set at TC; the entry
+                    is marked draining at the end of the slot
 f+1      second     starts the drain of the list as it then stands; picks the victim and
                     writes the new set at TC (cycle f+3); reads the victim's bank at CR, never waiting; takes
                     the victim context at UP through the loop select; queues a WRITEBACK
