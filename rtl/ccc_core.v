@@ -1156,12 +1156,12 @@ module ccc_core #(
   wire [127:0] loop_context;
   wire [127:0] updated_context;
 
-  // The loop select drives the whole context, so it is held in sixteen copies of its flop, each
-  // selecting 8 bits. The keep attribute stops synthesis from merging them again.
+  // The loop select drives the whole context, so it is held in eight copies of its flop, each
+  // selecting 16 bits. The keep attribute stops synthesis from merging them again.
   genvar copy;
 
   generate
-    for (copy = 0; copy < 16; copy = copy + 1) begin : g_loop_select
+    for (copy = 0; copy < 8; copy = copy + 1) begin : g_loop_select
       reg up_loop;
 
       (* keep *)
@@ -1170,7 +1170,7 @@ module ccc_core #(
           up_loop <= next_up_loop;
       end
 
-      assign loop_context[8*copy +: 8] = up_loop ? result_context[8*copy +: 8] : up_context[8*copy +: 8];
+      assign loop_context[16*copy +: 16] = up_loop ? result_context[16*copy +: 16] : up_context[16*copy +: 16];
     end
   endgenerate
 

@@ -222,11 +222,8 @@ module ccc_update_loop (
   assign current_loss = (current_half < cfg_rate_min) ? cfg_rate_min : current_half;
 
   // FIELD SELECT
-  // The cut rate settles last, so the armed CNP takes it after every other case is selected.
-  wire       cnp_armed;
   reg        armed_next;
-  reg [19:0] current_other;
-  wire [19:0] current_next;
+  reg [19:0] current_next;
   reg [19:0] target_next;
   reg [9:0]  alpha_next;
   reg [23:0] bytes_next;
@@ -235,7 +232,7 @@ module ccc_update_loop (
 
   always @(*) begin
     armed_next = armed;
-    current_other = current;
+    current_next = current;
     target_next = target;
     alpha_next = alpha;
     bytes_next = bytes;
@@ -251,6 +248,7 @@ module ccc_update_loop (
         armed_next = 1'b0;
         marks_next = marks_cnp;
         if (armed) begin
+          current_next = current_cnp;
           target_next = current;
           alpha_next = alpha_cnp;
           bytes_next = 24'd0;
@@ -259,21 +257,18 @@ module ccc_update_loop (
       end
       TIMER: begin
         armed_next = 1'b1;
-        current_other = current_timer;
+        current_next = current_timer;
         alpha_next = alpha_timer;
       end
       default: begin
         armed_next = 1'b0;
-        current_other = current_loss;
+        current_next = current_loss;
         target_next = current;
         bytes_next = 24'd0;
         stage_next = 8'd0;
       end
     endcase
   end
-
-  assign cnp_armed = (op_type == CNP) & armed;
-  assign current_next = cnp_armed ? current_cnp : current_other;
 
   assign ctx_next = {1'b1, armed_next, current_next, target_next, alpha_next, bytes_next, stage_next, marks_next, op_time};
 
