@@ -29,6 +29,7 @@
     "rtl/ccc_tag_encode_set.v",
     "rtl/ccc_tag_install.v",
     "rtl/ccc_tag_lookup.v",
+    "rtl/ccc_tag_victim.v",
     "rtl/ccc_tap.v",
     "rtl/ccc_test_buf.v",
     "rtl/ccc_update_loop.v",

@@ -105,15 +105,20 @@ module ccc_core #(
   reg [127:0] tc_payload;
   reg [7:0]   tc_set;
   reg [2:0]   tc_way;
+  reg [7:0]   tc_way_onehot;
   reg         tc_carried;
   reg         tc_replay;
   reg         tc_first;
 
   reg         cr_valid;
+  reg         cr_cancel;         // ECC error of an event op, or an invalid way of a flush op
+  wire        cr_live;
   reg [2:0]   cr_kind;
   reg [127:0] cr_payload;
   reg [7:0]   cr_set;
   reg [2:0]   cr_way;
+  reg [7:0]   cr_bank;           // cr_way one-hot, for the bank stall
+  reg [7:0]   cd_bank;           // cd_way one-hot, for the bank data select
   reg         cr_write;
   reg         cr_read_wanted;
   reg         cr_victim;
@@ -142,7 +147,6 @@ module ccc_core #(
   reg [7:0]   up_set;
   reg [2:0]   up_way;
   reg         up_write;
-  reg         up_loop;
   reg         up_fetch;
   reg         up_line;
   reg [15:0]  up_line_tag;
@@ -219,6 +223,7 @@ module ccc_core #(
   wire                  table_allocate;
   wire                  table_push;
   wire                  table_hold;
+  wire                  tc_error;
   wire [97:0]           table_held_event;
   wire [23:0]           intake_flow;
   wire                  intake_match;
@@ -257,6 +262,7 @@ module ccc_core #(
     .allocate           (table_allocate),
     .push               (table_push),
     .hold               (table_hold),
+    .cancel             (tc_error),
     .new_slot           (free_slot),
     .held_event         (table_held_event),
     .fill_flow          (intake_flow),
@@ -351,6 +357,7 @@ module ccc_core #(
     .free_slot   (free_slot),
     .alloc       (table_allocate),
     .push        (table_push),
+    .cancel      (tc_error),
     .push_tail   (entry_tail),
     .push_event  (entry_held),
     .push_space  (push_space),
@@ -368,6 +375,7 @@ module ccc_core #(
 
   // REPLAY QUEUE
   wire         replay_push;
+  wire         replay_error;
   wire [207:0] replay_push_data;
   wire         replay_push_carried;
   wire         replay_push_starved;
@@ -387,6 +395,7 @@ module ccc_core #(
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .push          (replay_push),
+    .push_error    (replay_error),
     .push_window   (tc_event),
     .push_event    (tc_payload[97:0]),
     .push_carried  (replay_push_carried),
@@ -424,7 +433,7 @@ module ccc_core #(
   wire       issue_flush;
   reg  [1:0] fill_state;
 
-  assign pipeline_empty = ~tr_valid & ~tc_valid & ~cr_valid & ~cd_valid & ~up_valid & ~out_valid;
+  assign pipeline_empty = ~tr_valid & ~tc_valid & ~cr_live & ~cd_valid & ~up_valid & ~out_valid;
   assign flush_quiet = init_done & (entry_used == 6'd0) & replay_empty & ~ready_valid &
                        (fill_state == FILL_IDLE) & ~drain_busy & pipeline_empty & ~merger_valid & ~event_ready;
   assign flush_finished = pipeline_empty & queue_empty;
@@ -449,19 +458,30 @@ module ccc_core #(
   reg  [ENTRY_BITS-1:0] fill_entry;
   reg  [7:0]            fill_set;
   reg                   fill_first;
-  wire                  issue_open;
+  wire                  pick_open;
+  wire                  pick_fill1;
+  wire                  pick_fill2;
+  wire                  pick_drain;
+  wire                  pick_held;
+  wire                  pick_replay;
+  wire                  pick_flush;
+  wire                  pick_event;
+  wire                  pick_any;
   wire                  issue_fill1;
   wire                  issue_fill2;
   wire                  issue_drain;
   wire                  issue_held;
   wire                  issue_replay;
   wire                  issue_event;
-  wire                  issue_any;
   wire                  replay_resources;
-  reg                   replay_pushed;
+  reg                   replay_pushed_base;
+  reg                   replay_pushed_error;
+  wire                  replay_pushed;
   wire                  replay_ready;
 
-  assign issue_open = advance & ~port_block & ~init_active & init_done;
+  // The picks leave out the stall, which only gates the issue, so the issue register's data
+  // selects do not wait for it.
+  assign pick_open = ~port_block & ~init_active & init_done;
 
   // One replay is in flight at a time, and none issues in the cycle after a push. Every op that
   // issued before the replay has then left TC, so whatever the queue holds when the replay
@@ -471,21 +491,34 @@ module ccc_core #(
                         ~(tr_valid & tr_replay) & ~(tc_valid & tc_replay);
 
   always @(posedge clk) begin
-    if (!rst_n)
-      replay_pushed <= 1'b0;
-    else
-      replay_pushed <= replay_push;
+    if (!rst_n) begin
+      replay_pushed_base <= 1'b0;
+      replay_pushed_error <= 1'b0;
+    end else begin
+      replay_pushed_base <= replay_push;
+      replay_pushed_error <= replay_error;
+    end
   end
 
-  assign issue_fill1 = issue_open & (fill_state == FILL_IDLE) & ready_valid & queue_room;
-  assign issue_fill2 = issue_open & (fill_state == FILL_SECOND);
-  assign issue_drain = issue_open & (fill_state == FILL_DRAIN) & drain_valid;
-  assign issue_held = issue_open & (fill_state == FILL_HELD);
-  assign issue_replay = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_ready;
-  assign issue_flush = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty & flush_step;
-  assign issue_event = issue_open & (fill_state == FILL_IDLE) & ~issue_fill1 & replay_empty &
-                       (~flush_busy | flush_draining) & merger_valid;
-  assign issue_any = issue_fill1 | issue_fill2 | issue_drain | issue_held | issue_replay | issue_flush | issue_event;
+  assign replay_pushed = replay_pushed_base | replay_pushed_error;
+
+  assign pick_fill1 = pick_open & (fill_state == FILL_IDLE) & ready_valid & queue_room;
+  assign pick_fill2 = pick_open & (fill_state == FILL_SECOND);
+  assign pick_drain = pick_open & (fill_state == FILL_DRAIN) & drain_valid;
+  assign pick_held = pick_open & (fill_state == FILL_HELD);
+  assign pick_replay = pick_open & (fill_state == FILL_IDLE) & ~pick_fill1 & replay_ready;
+  assign pick_flush = pick_open & (fill_state == FILL_IDLE) & ~pick_fill1 & replay_empty & flush_step;
+  assign pick_event = pick_open & (fill_state == FILL_IDLE) & ~pick_fill1 & replay_empty &
+                      (~flush_busy | flush_draining) & merger_valid;
+  assign pick_any = pick_fill1 | pick_fill2 | pick_drain | pick_held | pick_replay | pick_flush | pick_event;
+
+  assign issue_fill1 = advance & pick_fill1;
+  assign issue_fill2 = advance & pick_fill2;
+  assign issue_drain = advance & pick_drain;
+  assign issue_held = advance & pick_held;
+  assign issue_replay = advance & pick_replay;
+  assign issue_flush = advance & pick_flush;
+  assign issue_event = advance & pick_event;
 
   assign merger_take = issue_event;
   assign replay_pop = issue_replay;
@@ -529,34 +562,42 @@ module ccc_core #(
   reg [127:0] issue_payload;
   reg [2:0]   issue_kind;
   reg [7:0]   issue_set;
-  wire [23:0] issue_flow;
+  wire [23:0] event_flow;
+  wire [23:0] replay_flow;
+  wire [7:0]  event_set;
+  wire [7:0]  replay_set;
+  wire [7:0]  ready_set;
 
-  assign issue_flow = issue_payload[97:74];
+  assign event_flow = merger_event[97:74];
+  assign replay_flow = replay_event[97:74];
+  assign event_set = event_flow[7:0] ^ event_flow[15:8] ^ event_flow[23:16];
+  assign replay_set = replay_flow[7:0] ^ replay_flow[15:8] ^ replay_flow[23:16];
+  assign ready_set = ready_flow[7:0] ^ ready_flow[15:8] ^ ready_flow[23:16];
 
   always @(*) begin
     issue_kind = KIND_EVENT;
     issue_payload = {30'd0, merger_event};
-    issue_set = issue_flow[7:0] ^ issue_flow[15:8] ^ issue_flow[23:16];
-    if (issue_fill1) begin
+    issue_set = event_set;
+    if (pick_fill1) begin
       issue_kind = KIND_FILL1;
       issue_payload = {30'd0, ready_flow, 74'd0};
-      issue_set = ready_flow[7:0] ^ ready_flow[15:8] ^ ready_flow[23:16];
-    end else if (issue_fill2) begin
+      issue_set = ready_set;
+    end else if (pick_fill2) begin
       issue_kind = KIND_FILL2;
       issue_payload = ready_context;
       issue_set = fill_set;
-    end else if (issue_drain) begin
+    end else if (pick_drain) begin
       issue_kind = KIND_PEND;
       issue_payload = {30'd0, drain_event};
       issue_set = fill_set;
-    end else if (issue_held) begin
+    end else if (pick_held) begin
       issue_kind = KIND_PEND;
       issue_payload = {30'd0, fill_held};
       issue_set = fill_set;
-    end else if (issue_replay) begin
+    end else if (pick_replay) begin
       issue_payload = {30'd0, replay_event};
-      issue_set = issue_flow[7:0] ^ issue_flow[15:8] ^ issue_flow[23:16];
-    end else if (issue_flush) begin
+      issue_set = replay_set;
+    end else if (pick_flush) begin
       issue_kind = KIND_FLUSH;
       issue_payload = 128'd0;
       issue_set = flush_set;
@@ -567,7 +608,7 @@ module ccc_core #(
     if (!rst_n)
       tr_valid <= 1'b0;
     else if (advance)
-      tr_valid <= issue_any;
+      tr_valid <= pick_any;
   end
 
   always @(posedge clk) begin
@@ -576,9 +617,9 @@ module ccc_core #(
       tr_payload <= issue_payload;
       tr_set <= issue_set;
       tr_way <= flush_way;
-      tr_carried <= issue_replay & replay_carried;
-      tr_replay <= issue_replay;
-      tr_first <= (issue_drain | issue_held) & fill_first;
+      tr_carried <= pick_replay & replay_carried;
+      tr_replay <= pick_replay;
+      tr_first <= (pick_drain | pick_held) & fill_first;
     end
   end
 
@@ -590,8 +631,10 @@ module ccc_core #(
   wire         set_capture;
   wire         set_clk;
   wire         fill_capture;
+  wire         fill_reading;
 
-  assign fill_capture = advance & tc_valid & (tc_kind == KIND_FILL1);
+  assign fill_reading = tc_valid & (tc_kind == KIND_FILL1);
+  assign fill_capture = advance & fill_reading;
   assign set_capture = (issue_replay & replay_carried) | fill_capture;
 
   ccc_clock_gate u_set_cg (
@@ -602,14 +645,16 @@ module ccc_core #(
   );
 
   always @(posedge set_clk) begin
-    set_data <= fill_capture ? corrected_data : replay_data;
+    set_data <= fill_reading ? corrected_data : replay_data;
   end
 
   // TAG PORT
   // Reads in TR, the scrub of a carried replay in TR, the fill's new set in its second op's TC,
   // and the init walk. The fill ops guarantee that the op after the second one reads no tags.
   reg  [2:0]   fill_victim_way;
-  reg          fill_victim_valid;
+  wire [7:0]   victim_onehot;
+  wire [2:0]   victim_way;
+  wire         victim_valid;
   wire [15:0]  fill_victim_tag;
   reg  [15:0]  fill_tag;
   wire         tag_read;
@@ -618,8 +663,10 @@ module ccc_core #(
   wire         tag_install_slot;
   wire         tag_write;
   wire [7:0]   tag_set;
-  wire [207:0] install_data;
+  wire [207:0] aged_data;
   wire [255:0] encoded_words;
+  wire [31:0]  line_word;
+  wire [255:0] install_words;
   wire [63:0]  inject_mask;
   wire [5:0]   inject_next_bit;
 
@@ -631,17 +678,31 @@ module ccc_core #(
   assign tag_install_slot = tc_valid & (tc_kind == KIND_FILL2);
   assign tag_set = init_active ? init_set : tag_install_slot ? tc_set : tr_set;
 
+  // The aged set and the new line are encoded apart, so the victim choice only selects
+  // between finished words.
   ccc_tag_install u_install (
-    .set_data     (set_data),
-    .victim_way   (fill_victim_way),
-    .fill_tag     (fill_tag),
-    .install_data (install_data)
+    .set_data  (set_data),
+    .aged_data (aged_data)
   );
 
   ccc_tag_encode_set u_encode (
-    .set_data  (tag_install_slot ? install_data : set_data),
+    .set_data  (tag_install_slot ? aged_data : set_data),
     .tag_words (encoded_words)
   );
+
+  ccc_secded_encode u_line_encode (
+    .data ({1'b1, fill_tag, 3'd0, 6'd0}),
+    .word (line_word)
+  );
+
+  genvar install_way;
+
+  generate
+    for (install_way = 0; install_way < 8; install_way = install_way + 1) begin : g_install
+      assign install_words[32*install_way +: 32] = (tag_install_slot & victim_onehot[install_way]) ? line_word :
+                                                   encoded_words[32*install_way +: 32];
+    end
+  endgenerate
 
   assign inject_next_bit = inject_bit + 6'd1;
   assign inject_mask = (64'd1 << inject_bit) | (inject_double ? (64'd1 << inject_next_bit) : 64'd0);
@@ -654,7 +715,7 @@ module ccc_core #(
       wire [63:0] word;
 
       assign inject_here = inject_enable & (inject_macro == macro) & (tag_set == inject_set);
-      assign word = init_active ? 64'd0 : encoded_words[64*macro +: 64];
+      assign word = init_active ? 64'd0 : install_words[64*macro +: 64];
 
       assign tag_ce[macro] = tag_read | tag_write;
       assign tag_we[macro] = tag_write;
@@ -668,22 +729,19 @@ module ccc_core #(
   wire [2:0]   lookup_way;
   wire         lookup_single;
   wire         lookup_double;
-  wire [2:0]   victim_way;
-  wire         victim_valid;
+  wire         lookup_error;
 
   ccc_tag_lookup u_lookup (
     .tag_words      (tag_rdata),
     .carried        (tc_carried),
     .carried_data   (set_data),
     .op_tag         (tc_payload[97:82]),
-    .start_way      (tc_set[2:0]),
     .hit            (lookup_hit),
     .hit_way        (lookup_way),
     .any_single     (lookup_single),
     .any_double     (lookup_double),
     .corrected_data (corrected_data),
-    .victim_way     (victim_way),
-    .victim_valid   (victim_valid)
+    .any_error      (lookup_error)
   );
 
   // HELD EVENT MERGE
@@ -701,6 +759,7 @@ module ccc_core #(
   reg         combine_kept_q;
   reg         combine_written_q;
   reg         follows_q;
+  reg         follows_cancel;
 
   ccc_merge_rule u_held_rule (
     .first   (entry_held),
@@ -730,53 +789,69 @@ module ccc_core #(
       combine_kept_q <= early_combine_kept;
       combine_written_q <= early_combine_written;
       follows_q <= early_follows;
+      follows_cancel <= tc_error;
     end
   end
 
-  assign held_combine = follows_q ? combine_written_q : combine_kept_q;
+  assign held_combine = (follows_q & ~follows_cancel) ? combine_written_q : combine_kept_q;
 
-  // Outcome of an event op, in priority order.
+  // Outcome of an event op, in priority order. The miss terms come from flops and the CAM
+  // registers, and the tag hit joins them last. The ECC error arrives later still, so the
+  // decisions are registered without it and a registered copy of the error cancels them in
+  // the next cycle, in the miss table, the pending block, the replay queue and the CR stage.
   wire tc_reads;
-  wire tc_error;
-  wire tc_to_replay;
   wire tc_hit;
-  wire tc_draining;
-  wire tc_combine;
   wire tc_needs_entry;
   wire tc_resources;
   wire tc_starved_now;
   wire tc_follow;
   wire tc_behind;
+  wire tc_go;
+  wire miss_draining;
+  wire miss_combine;
+  wire miss_allocate;
+  wire miss_push;
+  wire miss_starved;
+  wire miss_held;
   wire tc_allocate;
-  wire tc_push;
   wire        flush_valid;
   wire [15:0] flush_tag;
+  reg         error_q;
 
   assign tc_event = tc_valid & (tc_kind == KIND_EVENT);
   assign tc_follow = ~tc_replay & replay_follow;
   assign tc_behind = ~tc_replay & replay_starved;
   assign tc_reads = tc_valid & ((tc_kind == KIND_EVENT & ~tc_carried) | tc_kind == KIND_FILL1 | tc_kind == KIND_FLUSH);
-  assign tc_error = ~tc_carried & (lookup_single | lookup_double);
-  assign tc_hit = ~tc_follow & ~tc_error & lookup_hit;
-  assign tc_draining = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & entry_draining;
-  assign tc_combine = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & ~entry_draining & held_combine;
+  assign tc_error = ~tc_carried & lookup_error;
+  assign tc_go = advance & tc_event & ~tc_follow;
+
   assign tc_needs_entry = ~entry_match;
   assign tc_resources = tc_needs_entry ? (entry_free & slot_free) : (slot_free & push_space);
-  assign tc_starved_now = ~tc_follow & ~tc_error & ~lookup_hit & ~tc_draining & ~tc_combine &
-                          (tc_behind | ~tc_resources);
-  assign tc_allocate = ~tc_follow & ~tc_error & ~lookup_hit & tc_needs_entry & ~tc_behind & tc_resources;
-  assign tc_push = ~tc_follow & ~tc_error & ~lookup_hit & entry_match & ~entry_draining & ~held_combine &
-                   ~tc_behind & tc_resources;
-  assign tc_to_replay = tc_follow | tc_error | tc_draining | tc_starved_now;
+  assign miss_draining = entry_match & entry_draining;
+  assign miss_combine = entry_match & ~entry_draining & held_combine;
+  assign miss_allocate = tc_needs_entry & ~tc_behind & tc_resources;
+  assign miss_push = entry_match & ~entry_draining & ~held_combine & ~tc_behind & tc_resources;
+  assign miss_starved = ~miss_draining & ~miss_combine & (tc_behind | ~tc_resources);
+  assign miss_held = miss_combine | miss_push;
 
-  assign replay_push = advance & tc_event & tc_to_replay;
-  assign replay_push_carried = tc_carried | tc_error;
+  // before the error cancel
+  assign tc_hit = ~tc_follow & lookup_hit;
+  assign tc_allocate = ~tc_follow & ~lookup_hit & miss_allocate;
+  assign tc_starved_now = ~tc_follow & ~lookup_hit & miss_starved;
+
+  always @(posedge clk) begin
+    error_q <= tc_error;
+  end
+
+  assign replay_push = advance & tc_event & (tc_follow | (~lookup_hit & (miss_draining | miss_starved)));
+  assign replay_error = advance & tc_event & tc_error;
+  assign replay_push_carried = tc_carried;
   assign replay_push_data = tc_carried ? set_data : corrected_data;
   assign replay_push_starved = tc_starved_now;
 
-  assign table_allocate = advance & tc_event & tc_allocate;
-  assign table_push = advance & tc_event & tc_push;
-  assign table_hold = advance & tc_event & (tc_combine | tc_push);
+  assign table_allocate = tc_go & miss_allocate & ~lookup_hit;
+  assign table_push = tc_go & miss_push & ~lookup_hit;
+  assign table_hold = tc_go & miss_held & ~lookup_hit;
   // The held word is picked by the early CAM and merge terms; the late outcome only gates the write.
   assign table_held_event = (entry_match & held_combine) ? held_merged : tc_payload[97:0];
 
@@ -798,39 +873,56 @@ module ccc_core #(
     end
   end
 
-  assign count_hit = count_hit_q;
+  assign count_hit = count_hit_q & ~error_q;
   assign count_replay = count_replay_q;
   assign count_double = count_double_q;
 
-  // Fill victim, for the second op's tag write
+  // FILL VICTIM
+  // The second fill op picks the victim from the set that the first one registered, so the
+  // choice does not wait for the ECC correction. The pending ops of the fill keep the way.
+  ccc_tag_victim u_victim (
+    .set_data     (set_data),
+    .start_way    (tc_set[2:0]),
+    .victim_onehot (victim_onehot),
+    .victim_way   (victim_way),
+    .victim_valid (victim_valid)
+  );
+
   always @(posedge clk) begin
-    if (fill_capture) begin
-      fill_victim_way <= victim_way;
-      fill_victim_valid <= victim_valid;
+    if (fill_capture)
       fill_tag <= tc_payload[97:82];
+    if (tag_install)
+      fill_victim_way <= victim_way;
+  end
+
+  reg [15:0] victim_tag_selected;
+  integer    victim_scan;
+
+  always @(*) begin
+    victim_tag_selected = 16'd0;
+    for (victim_scan = 0; victim_scan < 8; victim_scan = victim_scan + 1)
+      victim_tag_selected = victim_tag_selected | (set_data[26*victim_scan + 9 +: 16] & {16{victim_onehot[victim_scan]}});
+  end
+
+  assign fill_victim_tag = victim_tag_selected;
+
+  // A flush op takes its own way from the corrected set, where a double error reads as invalid.
+  // An invalid way cancels the op in CR, like an ECC error does for an event.
+  reg [15:0] flush_tag_selected;
+  reg        flush_valid_selected;
+  integer    flush_scan;
+
+  always @(*) begin
+    flush_tag_selected = 16'd0;
+    flush_valid_selected = 1'b0;
+    for (flush_scan = 0; flush_scan < 8; flush_scan = flush_scan + 1) begin
+      flush_tag_selected = flush_tag_selected | (corrected_data[26*flush_scan + 9 +: 16] & {16{tc_way_onehot[flush_scan]}});
+      flush_valid_selected = flush_valid_selected | (corrected_data[26*flush_scan + 25] & tc_way_onehot[flush_scan]);
     end
   end
 
-  // The victim's tag is picked from the registered set in the second op's TC.
-  assign fill_victim_tag = set_data[26*fill_victim_way + 9 +: 16];
-  // A flush op decodes only its own way, selected before the decoder, so its line tag does not
-  // wait for all eight corrections.
-  wire [31:0] flush_word;
-  wire [25:0] flush_data;
-  wire        flush_single;
-  wire        flush_double;
-
-  assign flush_word = tag_rdata[32*tc_way +: 32];
-
-  ccc_secded_decode u_flush_decode (
-    .word   (flush_word),
-    .data   (flush_data),
-    .single (flush_single),
-    .double (flush_double)
-  );
-
-  assign flush_valid = ~flush_double & flush_data[25];
-  assign flush_tag = flush_data[24:9];
+  assign flush_valid = flush_valid_selected;
+  assign flush_tag = flush_tag_selected;
 
   // TC TO CR
   reg       next_cr_valid;
@@ -853,7 +945,7 @@ module ccc_core #(
     next_cr_line_tag = fill_victim_tag;
     case (tc_kind)
       KIND_EVENT: begin
-        next_cr_valid = tc_valid & (tc_hit | tc_allocate);
+        next_cr_valid = tc_valid & ~tc_follow & (lookup_hit | miss_allocate);
         next_cr_write = tc_hit;
         next_cr_read = tc_hit;
         next_cr_fetch = tc_allocate;
@@ -866,13 +958,13 @@ module ccc_core #(
       end
       KIND_FILL2: begin
         next_cr_valid = tc_valid;
-        next_cr_way = fill_victim_way;
-        next_cr_read = fill_victim_valid;
+        next_cr_way = victim_way;
+        next_cr_read = victim_valid;
         next_cr_victim = 1'b1;
-        next_cr_line = fill_victim_valid;
+        next_cr_line = victim_valid;
       end
       KIND_FLUSH: begin
-        next_cr_valid = tc_valid & flush_valid;
+        next_cr_valid = tc_valid;
         next_cr_way = tc_way;
         next_cr_read = 1'b1;
         next_cr_line = 1'b1;
@@ -898,6 +990,7 @@ module ccc_core #(
       tc_payload <= tr_payload;
       tc_set <= tr_set;
       tc_way <= tr_way;
+      tc_way_onehot <= 8'd1 << tr_way;
       tc_carried <= tr_carried;
       tc_replay <= tr_replay;
       tc_first <= tr_first;
@@ -920,7 +1013,7 @@ module ccc_core #(
   wire       next_forward_near;
   wire       next_forward_far;
 
-  assign next_forward_near = cr_valid & cr_write & (cr_set == tc_set) & (cr_way == next_cr_way);
+  assign next_forward_near = cr_live & cr_write & (cr_set == tc_set) & (cr_way == next_cr_way);
   assign next_forward_far = cd_valid & cd_write & (cd_set == tc_set) & (cd_way == next_cr_way);
 
   always @(posedge clk) begin
@@ -932,8 +1025,9 @@ module ccc_core #(
 
   assign forward_near = forward_near_q;
   assign forward_far = forward_far_q;
-  assign cr_read = cr_valid & cr_read_wanted & ~forward_near & ~forward_far;
-  assign bank_stall = cr_read & ~cr_victim & buffer_nearly_full[cr_way];
+  assign cr_live = cr_valid & ~cr_cancel;
+  assign cr_read = cr_live & cr_read_wanted & ~forward_near & ~forward_far;
+  assign bank_stall = cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full));
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -945,9 +1039,11 @@ module ccc_core #(
   always @(posedge clk) begin
     if (advance) begin
       cr_kind <= tc_kind;
+      cr_cancel <= (tc_event & tc_error) | (tc_valid & (tc_kind == KIND_FLUSH) & ~flush_valid);
       cr_payload <= tc_payload;
       cr_set <= tc_set;
       cr_way <= next_cr_way;
+      cr_bank <= 8'd1 << next_cr_way;
       cr_write <= next_cr_write;
       cr_read_wanted <= next_cr_read;
       cr_victim <= next_cr_victim;
@@ -963,7 +1059,7 @@ module ccc_core #(
     if (!rst_n)
       cd_valid <= 1'b0;
     else if (advance)
-      cd_valid <= cr_valid;
+      cd_valid <= cr_live;
   end
 
   always @(posedge clk) begin
@@ -972,6 +1068,7 @@ module ccc_core #(
       cd_payload <= cr_payload;
       cd_set <= cr_set;
       cd_way <= cr_way;
+      cd_bank <= cr_bank;
       cd_write <= cr_write;
       cd_forward <= forward_far;
       cd_fetch <= cr_fetch;
@@ -1002,11 +1099,26 @@ module ccc_core #(
   wire [54:0]  next_up_terms;
   wire         next_up_loop;
 
-  assign bank_read_context = bank_rdata[128*cd_way +: 128];
-  assign buffered_context = buffer_data[128*cd_way +: 128];
+  // The bank data is picked with the one-hot way and the write buffers' registered hits, so the
+  // select reaches each bank's data without a decoder.
+  reg [127:0] bank_selected;
+  reg [127:0] buffer_selected;
+  integer     bank_scan;
+
+  always @(*) begin
+    bank_selected = 128'd0;
+    buffer_selected = 128'd0;
+    for (bank_scan = 0; bank_scan < 8; bank_scan = bank_scan + 1) begin
+      bank_selected = bank_selected | (bank_rdata[128*bank_scan +: 128] & {128{cd_bank[bank_scan] & ~buffer_hit[bank_scan]}});
+      buffer_selected = buffer_selected | (buffer_data[128*bank_scan +: 128] & {128{cd_bank[bank_scan] & buffer_hit[bank_scan]}});
+    end
+  end
+
+  assign bank_read_context = bank_selected;
+  assign buffered_context = buffer_selected;
   assign next_up_context = cd_first ? fill_context :
                            cd_forward ? result_context :
-                           buffer_hit[cd_way] ? buffered_context : bank_read_context;
+                           buffered_context | bank_read_context;
   assign next_up_loop = up_valid & up_write & (up_set == cd_set) & (up_way == cd_way);
 
   ccc_update_pre u_pre (
@@ -1034,7 +1146,6 @@ module ccc_core #(
       up_set <= cd_set;
       up_way <= cd_way;
       up_write <= cd_write;
-      up_loop <= next_up_loop;
       up_fetch <= cd_fetch;
       up_line <= cd_line;
       up_line_tag <= cd_line_tag;
@@ -1047,7 +1158,23 @@ module ccc_core #(
   wire [127:0] loop_context;
   wire [127:0] updated_context;
 
-  assign loop_context = up_loop ? result_context : up_context;
+  // The loop select drives the whole context, so it is held in eight copies of its flop, each
+  // selecting 16 bits. The keep attribute stops synthesis from merging them again.
+  genvar copy;
+
+  generate
+    for (copy = 0; copy < 8; copy = copy + 1) begin : g_loop_select
+      reg up_loop;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (advance)
+          up_loop <= next_up_loop;
+      end
+
+      assign loop_context[16*copy +: 16] = up_loop ? result_context[16*copy +: 16] : up_context[16*copy +: 16];
+    end
+  endgenerate
 
   ccc_update_loop u_loop (
     .ctx             (loop_context),
@@ -1174,10 +1301,10 @@ module ccc_core #(
         .load        (buffer_load & (out_way == bank)),
         .load_set    (out_set),
         .load_data   (buffer_load_data),
-        .read        (advance & cr_read & (cr_way == bank)),
+        .read        (advance & cr_read & cr_bank[bank]),
         .read_set    (cr_set),
         .advance     (advance),
-        .lookup      (cd_valid & (cd_way == bank)),
+        .lookup      (cd_valid & cd_bank[bank]),
         .lookup_hit  (buffer_hit[bank]),
         .lookup_data (buffer_data[128*bank +: 128]),
         .nearly_full (buffer_nearly_full[bank]),
@@ -1199,33 +1326,43 @@ module ccc_core #(
 
   // MERGE COUNT
   // The window and a held event can both combine in one cycle; the second count waits. Both
-  // next values are formed ahead, so the late held merge only selects one.
-  reg  [7:0] merged_owed;
+  // next counts are registered, and the registered held merge, cancelled by an ECC error,
+  // picks one in the next cycle.
+  wire [7:0] merged_owed;
+  reg  [7:0] owed_merge_q;
+  reg  [7:0] owed_other_q;
+  reg        held_merge_q;
   reg        count_merged_q;
   wire       held_merge;
+  wire       held_merge_live;
   wire       owed_any;
-  wire [7:0] owed_kept;
-  wire [7:0] owed_spent;
+  wire [7:0] owed_up;
+  wire [7:0] owed_down;
 
-  assign held_merge = table_hold & tc_combine;
+  assign held_merge = tc_go & miss_combine & ~lookup_hit;
+  assign held_merge_live = held_merge_q & ~error_q;
+  assign merged_owed = held_merge_live ? owed_merge_q : owed_other_q;
   assign owed_any = merged_owed != 8'd0;
-  assign owed_kept = merged_owed + {7'd0, merger_merged};
-  assign owed_spent = owed_kept - 8'd1;
+  assign owed_up = merged_owed + 8'd1;
+  assign owed_down = merged_owed - 8'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      merged_owed <= 8'd0;
+      owed_other_q <= 8'd0;
+      held_merge_q <= 1'b0;
       count_merged_q <= 1'b0;
     end else begin
-      if (held_merge)
-        merged_owed <= owed_kept;
-      else if (merger_merged || owed_any)
-        merged_owed <= owed_spent;
-      count_merged_q <= merger_merged | held_merge | owed_any;
+      owed_other_q <= (owed_any & ~merger_merged) ? owed_down : merged_owed;
+      held_merge_q <= held_merge;
+      count_merged_q <= merger_merged | owed_any;
     end
   end
 
-  assign count_merged = count_merged_q;
+  always @(posedge clk) begin
+    owed_merge_q <= merger_merged ? owed_up : merged_owed;
+  end
+
+  assign count_merged = count_merged_q | held_merge_live;
   assign count_event = merger_accepted;
 
 endmodule
