@@ -67,3 +67,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - not run
      - r02 plus 627.7 of hold buffers
      - r05_backend_trial.rst
+   * - r06
+     - fd50e7b (the r04 RTL), flow of 7afb9b9
+     - GDS, sign-off in all modes
+     - -66.8 (sign-off, routed)
+     - -5.3
+     - +2.0 (sign-off, FF)
+     - 0
+     - clean
+     - 11,636 cells, 56.0% with macros
+     - r06_first_full_pass.rst
