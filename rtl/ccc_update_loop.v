@@ -105,99 +105,95 @@ module ccc_update_loop (
   assign marks_cnp = (marks_sum[24:22] != 3'd0) ? 22'h3fffff : marks_sum[21:0];
 
   // CNP RATE CUT
-  // current - floor(current x alpha / 2^11) is taken as ceil(current x (2048 - alpha) / 2^11), with
-  // 2048 - alpha = 1024 + ~alpha + 1, so the subtract folds into one carry-save tree of 13 rows. The
-  // RATE_MIN compare is a second tree that differs in the constant row only and needs just its
-  // carry out, so no compare waits for the carry-propagate add.
-  wire [9:0]  alpha_inverse;
-  wire [20:0] rate_min_negative;
-  wire [31:0] partial [0:11];
+  // current - floor(current x alpha / 2^11) is taken as ceil(current x (2048 - alpha) / 2^11). The
+  // product is -alpha in radix-4 Booth digits plus current x 2^11, and digit 5 (-alpha[9]) folds
+  // into the current row as a shift, so the tree has six data rows and three carry-save levels.
+  // The Booth rows are sign extended as {~negative, negative, negative, bits} for digit 0 and
+  // {1, ~negative, bits} above it, which leaves 2^31 over all rows, and the +1 of each negative
+  // digit sits in the low bits of the current row. The rounding and RATE_MIN
+  // constants join at the last level, so the RATE_MIN compare shares the data tree and needs just
+  // the carry out of its own sum.
+  wire [11:0] alpha_bits;
+  wire [4:0]  digit_one;
+  wire [4:0]  digit_two;
+  wire [4:0]  digit_negative;
+  wire [31:0] booth_row [0:4];
+  wire [31:0] current_row;
   wire [31:0] round_row;
   wire [31:0] margin_row;
-  wire [31:0] level1_sum [0:3];
-  wire [31:0] level1_carry [0:3];
-  wire [31:0] level2_sum [0:2];
-  wire [31:0] level2_carry [0:2];
-  wire [31:0] level2_margin_sum;
-  wire [31:0] level2_margin_carry;
-  wire [31:0] level3_sum [0:1];
-  wire [31:0] level3_carry [0:1];
-  wire [31:0] level3_margin_sum;
-  wire [31:0] level3_margin_carry;
+  wire [31:0] level1_sum [0:1];
+  wire [31:0] level1_carry [0:1];
+  wire [31:0] level2_sum;
+  wire [31:0] level2_carry;
+  wire [31:0] level3_sum;
+  wire [31:0] level3_carry;
   wire [31:0] level4_sum;
   wire [31:0] level4_carry;
   wire [31:0] level4_margin_sum;
   wire [31:0] level4_margin_carry;
-  wire [31:0] level5_sum;
-  wire [31:0] level5_carry;
-  wire [31:0] level5_margin_sum;
-  wire [31:0] level5_margin_carry;
   wire [31:0] cut_total;
   wire [31:0] cut_margin;
-  wire [19:0] current_cnp;
+  wire [20:0] rate_min_negative;
 
-  assign alpha_inverse = ~alpha;
-  assign rate_min_negative = {1'b0, ~cfg_rate_min} + 21'd1;
+  assign alpha_bits = {1'b0, alpha, 1'b0};
 
-  genvar row;
+  genvar digit;
   generate
-    for (row = 0; row < 10; row = row + 1) begin : cut_rows
-      assign partial[row] = {12'd0, current & {20{alpha_inverse[row]}}} << row;
+    for (digit = 0; digit < 5; digit = digit + 1) begin : booth_digits
+      wire        high;
+      wire        middle;
+      wire        low;
+      wire [20:0] magnitude;
+
+      assign high = alpha_bits[2*digit+2];
+      assign middle = alpha_bits[2*digit+1];
+      assign low = alpha_bits[2*digit];
+      assign digit_one[digit] = middle ^ low;
+      assign digit_two[digit] = (high & ~middle & ~low) | (~high & middle & low);
+      assign digit_negative[digit] = ~high & (middle | low);
+      assign magnitude = ({1'b0, current} & {21{digit_one[digit]}}) | ({current, 1'b0} & {21{digit_two[digit]}});
+      if (digit == 0) begin : first
+        assign booth_row[digit] = {8'd0, ~digit_negative[digit], {2{digit_negative[digit]}}, magnitude ^ {21{digit_negative[digit]}}};
+      end else begin : other
+        assign booth_row[digit] = {9'd0, 1'b1, ~digit_negative[digit], magnitude ^ {21{digit_negative[digit]}}} << (2 * digit);
+      end
     end
   endgenerate
-  assign partial[10] = {2'd0, current, 10'd0};
-  assign partial[11] = {12'd0, current};
-  assign round_row = 32'h7ff;
+
+  assign current_row = {1'b0, alpha[9] ? {1'b0, current, 10'd0} : {current, 11'd0}} |
+                       {23'd0, digit_negative[4], 1'b0, digit_negative[3], 1'b0, digit_negative[2], 1'b0,
+                        digit_negative[1], 1'b0, digit_negative[0]};
+  assign rate_min_negative = {1'b1, ~cfg_rate_min} + 21'd1;
+  assign round_row = 32'h800007ff;
   assign margin_row = {rate_min_negative, 11'h7ff};
 
-  assign level1_sum[0] = partial[0] ^ partial[1] ^ partial[2];
-  assign level1_carry[0] = carry_of(partial[0], partial[1], partial[2]);
-  assign level1_sum[1] = partial[3] ^ partial[4] ^ partial[5];
-  assign level1_carry[1] = carry_of(partial[3], partial[4], partial[5]);
-  assign level1_sum[2] = partial[6] ^ partial[7] ^ partial[8];
-  assign level1_carry[2] = carry_of(partial[6], partial[7], partial[8]);
-  assign level1_sum[3] = partial[9] ^ partial[10] ^ partial[11];
-  assign level1_carry[3] = carry_of(partial[9], partial[10], partial[11]);
+  assign level1_sum[0] = booth_row[0] ^ booth_row[1] ^ booth_row[2];
+  assign level1_carry[0] = carry_of(booth_row[0], booth_row[1], booth_row[2]);
+  assign level1_sum[1] = booth_row[3] ^ booth_row[4] ^ current_row;
+  assign level1_carry[1] = carry_of(booth_row[3], booth_row[4], current_row);
 
-  assign level2_sum[0] = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
-  assign level2_carry[0] = carry_of(level1_sum[0], level1_carry[0], level1_sum[1]);
-  assign level2_sum[1] = level1_carry[1] ^ level1_sum[2] ^ level1_carry[2];
-  assign level2_carry[1] = carry_of(level1_carry[1], level1_sum[2], level1_carry[2]);
-  assign level2_sum[2] = level1_sum[3] ^ level1_carry[3] ^ round_row;
-  assign level2_carry[2] = carry_of(level1_sum[3], level1_carry[3], round_row);
-  assign level2_margin_sum = level1_sum[3] ^ level1_carry[3] ^ margin_row;
-  assign level2_margin_carry = carry_of(level1_sum[3], level1_carry[3], margin_row);
+  assign level2_sum = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
+  assign level2_carry = carry_of(level1_sum[0], level1_carry[0], level1_sum[1]);
 
-  assign level3_sum[0] = level2_sum[0] ^ level2_carry[0] ^ level2_sum[1];
-  assign level3_carry[0] = carry_of(level2_sum[0], level2_carry[0], level2_sum[1]);
-  assign level3_sum[1] = level2_carry[1] ^ level2_sum[2] ^ level2_carry[2];
-  assign level3_carry[1] = carry_of(level2_carry[1], level2_sum[2], level2_carry[2]);
-  assign level3_margin_sum = level2_carry[1] ^ level2_margin_sum ^ level2_margin_carry;
-  assign level3_margin_carry = carry_of(level2_carry[1], level2_margin_sum, level2_margin_carry);
+  assign level3_sum = level2_sum ^ level2_carry ^ level1_carry[1];
+  assign level3_carry = carry_of(level2_sum, level2_carry, level1_carry[1]);
 
-  assign level4_sum = level3_sum[0] ^ level3_carry[0] ^ level3_sum[1];
-  assign level4_carry = carry_of(level3_sum[0], level3_carry[0], level3_sum[1]);
-  assign level4_margin_sum = level3_sum[0] ^ level3_carry[0] ^ level3_margin_sum;
-  assign level4_margin_carry = carry_of(level3_sum[0], level3_carry[0], level3_margin_sum);
-
-  assign level5_sum = level4_sum ^ level4_carry ^ level3_carry[1];
-  assign level5_carry = carry_of(level4_sum, level4_carry, level3_carry[1]);
-  assign level5_margin_sum = level4_margin_sum ^ level4_margin_carry ^ level3_margin_carry;
-  assign level5_margin_carry = carry_of(level4_margin_sum, level4_margin_carry, level3_margin_carry);
+  assign level4_sum = level3_sum ^ level3_carry ^ round_row;
+  assign level4_carry = carry_of(level3_sum, level3_carry, round_row);
+  assign level4_margin_sum = level3_sum ^ level3_carry ^ margin_row;
+  assign level4_margin_carry = carry_of(level3_sum, level3_carry, margin_row);
 
   ccc_prefix_adder #(.WIDTH(32)) u_cut_total (
-    .a   (level5_sum),
-    .b   (level5_carry),
+    .a   (level4_sum),
+    .b   (level4_carry),
     .sum (cut_total)
   );
 
   ccc_prefix_adder #(.WIDTH(32)) u_cut_margin (
-    .a   (level5_margin_sum),
-    .b   (level5_margin_carry),
+    .a   (level4_margin_sum),
+    .b   (level4_margin_carry),
     .sum (cut_margin)
   );
-
-  assign current_cnp = cut_margin[31] ? cut_total[30:11] : cfg_rate_min;
 
   // ALPHA
   wire [10:0] alpha_gap;
@@ -222,8 +218,13 @@ module ccc_update_loop (
   assign current_loss = (current_half < cfg_rate_min) ? cfg_rate_min : current_half;
 
   // FIELD SELECT
+  // The cut rate and its RATE_MIN compare settle last, so they meet a single select after every
+  // other case of the current rate is chosen.
+  wire       cnp_armed;
+  wire       take_cut;
+  wire [19:0] current_next;
+  reg [19:0] current_early;
   reg        armed_next;
-  reg [19:0] current_next;
   reg [19:0] target_next;
   reg [9:0]  alpha_next;
   reg [23:0] bytes_next;
@@ -232,7 +233,7 @@ module ccc_update_loop (
 
   always @(*) begin
     armed_next = armed;
-    current_next = current;
+    current_early = current;
     target_next = target;
     alpha_next = alpha;
     bytes_next = bytes;
@@ -248,7 +249,7 @@ module ccc_update_loop (
         armed_next = 1'b0;
         marks_next = marks_cnp;
         if (armed) begin
-          current_next = current_cnp;
+          current_early = cfg_rate_min;
           target_next = current;
           alpha_next = alpha_cnp;
           bytes_next = 24'd0;
@@ -257,18 +258,22 @@ module ccc_update_loop (
       end
       TIMER: begin
         armed_next = 1'b1;
-        current_next = current_timer;
+        current_early = current_timer;
         alpha_next = alpha_timer;
       end
       default: begin
         armed_next = 1'b0;
-        current_next = current_loss;
+        current_early = current_loss;
         target_next = current;
         bytes_next = 24'd0;
         stage_next = 8'd0;
       end
     endcase
   end
+
+  assign cnp_armed = (op_type == CNP) & armed;
+  assign take_cut = cnp_armed & cut_margin[31];
+  assign current_next = take_cut ? cut_total[30:11] : current_early;
 
   assign ctx_next = {1'b1, armed_next, current_next, target_next, alpha_next, bytes_next, stage_next, marks_next, op_time};
 
