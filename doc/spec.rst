@@ -151,10 +151,13 @@ Two ACKs give the same bytes, steps and target as their combined ACK because the
 modulo 2^s before the add and min() with a fixed bound is associative. Two CNPs give the same
 context as one because an unarmed CNP only adds its marks. The ACK product splits into an event-only
 term, (b >> s) x ``RATE_AI``, computed before the update stage, plus one carry of the low sum, so
-the update loop holds only the 20 x 10 bit CNP multiply.
+the update loop holds only the 20 x 10 bit CNP multiply, built as five radix-4 Booth rows on the
+current rate.
 
 ``RATE_AI`` and ``BYTE_SHIFT`` enter only through these event-only terms, one stage before UP, so
-an op uses the values of the cycle it spends in CD, and one value of each.
+an op uses the values of the cycle it spends in CD, and one value of each. The core register file
+keeps min(``BYTE_SHIFT``, 9) in a flop of its own, written with ``BYTE_SHIFT``, so the clamp is not
+on the path of the terms; ``BYTE_SHIFT`` still reads back as written.
 
 Core registers
 --------------
@@ -215,8 +218,9 @@ that the late tag data in TC and the bank data in CD meet selects that come from
   which are in CD and UP when it reaches CR.
 - The write buffer match of an op entering CD is made in CR against the buffer as it stands after
   that cycle's drain and load.
-- The hit, merge, replay and double counts leave the core registered and reach their counters in
-  the next cycle, the same two cycles after the counted event as the other counts.
+- The hit, merge, replay and double counts leave the core from flops (the hit and merge counts
+  through the one gate of the ECC cancel) and reach their counters in the next cycle, the same two
+  cycles after the counted event as the other counts.
 - The ECC error flag of a set is the last TC result. The TC decisions are registered without it,
   and the error, registered beside them, cancels them in the next cycle: the miss-table and
   pending writes, the CR stage of a hit or allocating op, the hit and merge counts, and the

@@ -88,7 +88,7 @@ module ccc #(
   wire [19:0]   cfg_rate_ai;
   wire [9:0]    cfg_alpha_init;
   wire [3:0]    cfg_alpha_shift;
-  wire [3:0]    cfg_byte_shift;
+  wire [3:0]    cfg_byte_step;
   wire          inject_enable;
   wire          inject_double;
   wire [1:0]    inject_macro;
@@ -164,7 +164,7 @@ module ccc #(
     .cfg_rate_ai     (cfg_rate_ai),
     .cfg_alpha_init  (cfg_alpha_init),
     .cfg_alpha_shift (cfg_alpha_shift),
-    .cfg_byte_shift  (cfg_byte_shift),
+    .cfg_byte_step  (cfg_byte_step),
     .inject_enable   (inject_enable),
     .inject_double   (inject_double),
     .inject_macro    (inject_macro),
@@ -224,7 +224,7 @@ module ccc #(
     .cfg_rate_ai     (cfg_rate_ai),
     .cfg_alpha_init  (cfg_alpha_init),
     .cfg_alpha_shift (cfg_alpha_shift),
-    .cfg_byte_shift  (cfg_byte_shift),
+    .cfg_byte_step  (cfg_byte_step),
     .inject_enable   (inject_enable),
     .inject_double   (inject_double),
     .inject_macro    (inject_macro),

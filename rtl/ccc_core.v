@@ -44,7 +44,7 @@ module ccc_core #(
   input  [19:0]   cfg_rate_ai,
   input  [9:0]    cfg_alpha_init,
   input  [3:0]    cfg_alpha_shift,
-  input  [3:0]    cfg_byte_shift,
+  input  [3:0]    cfg_byte_step,
 
   input           inject_enable,
   input           inject_double,
@@ -1125,7 +1125,7 @@ module ccc_core #(
     .op_type        (cd_payload[73:72]),
     .op_count       (cd_payload[71:48]),
     .cfg_rate_ai    (cfg_rate_ai),
-    .cfg_byte_shift (cfg_byte_shift),
+    .cfg_byte_step (cfg_byte_step),
     .pre_terms      (next_up_terms)
   );
 
@@ -1186,7 +1186,7 @@ module ccc_core #(
     .cfg_rate_min    (cfg_rate_min),
     .cfg_rate_ai     (cfg_rate_ai),
     .cfg_alpha_shift (cfg_alpha_shift),
-    .cfg_byte_shift  (cfg_byte_shift),
+    .cfg_byte_step  (cfg_byte_step),
     .ctx_next        (updated_context)
   );
 

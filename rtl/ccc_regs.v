@@ -18,7 +18,7 @@ module ccc_regs (
   output [19:0] cfg_rate_ai,
   output [9:0]  cfg_alpha_init,
   output [3:0]  cfg_alpha_shift,
-  output [3:0]  cfg_byte_shift,
+  output [3:0]  cfg_byte_step,    // min(BYTE_SHIFT, 9)
 
   // ERROR INJECTION
   output        inject_enable,
@@ -123,6 +123,7 @@ module ccc_regs (
   reg [9:0]  alpha_init;
   reg [3:0]  alpha_shift;
   reg [3:0]  byte_shift;
+  reg [3:0]  byte_step;
   reg        injection;
   reg        injection_double;
   reg [1:0]  injection_macro;
@@ -137,6 +138,7 @@ module ccc_regs (
       alpha_init <= 10'd1023;
       alpha_shift <= 4'd4;
       byte_shift <= 4'd5;
+      byte_step <= 4'd5;
       injection <= 1'b0;
       injection_double <= 1'b0;
       injection_macro <= 2'd0;
@@ -155,6 +157,8 @@ module ccc_regs (
         alpha_shift <= write_data[3:0];
       if (access_write && select_byte_shift)
         byte_shift <= write_data[3:0];
+      if (access_write && select_byte_shift)
+        byte_step <= (write_data[3:0] > 4'd9) ? 4'd9 : write_data[3:0];
       if (access_write && select_inject) begin
         injection <= write_data[31];
         injection_double <= write_data[30];
@@ -170,7 +174,7 @@ module ccc_regs (
   assign cfg_rate_ai = rate_ai;
   assign cfg_alpha_init = alpha_init;
   assign cfg_alpha_shift = alpha_shift;
-  assign cfg_byte_shift = byte_shift;
+  assign cfg_byte_step = byte_step;
   assign inject_enable = injection;
   assign inject_double = injection_double;
   assign inject_macro = injection_macro;

@@ -9,7 +9,7 @@ module ccc_update_loop (
   input  [19:0]  cfg_rate_min,
   input  [19:0]  cfg_rate_ai,      // unused, reaches the loop through pre_terms
   input  [3:0]   cfg_alpha_shift,
-  input  [3:0]   cfg_byte_shift,   // unused, reaches the loop through pre_terms
+  input  [3:0]   cfg_byte_step,    // unused, reaches the loop through pre_terms
   output [127:0] ctx_next
 );
 

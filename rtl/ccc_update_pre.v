@@ -3,7 +3,7 @@ module ccc_update_pre (
   input  [1:0]  op_type,
   input  [23:0] op_count,
   input  [19:0] cfg_rate_ai,
-  input  [3:0]  cfg_byte_shift,
+  input  [3:0]  cfg_byte_step,    // min(BYTE_SHIFT, 9), clamped as it is written
   // pre_terms [54:0]:
   //   [54:51] byte step, min(BYTE_SHIFT, 9), so the ACK divisor is 2^(15 + byte step)
   //   [50:42] whole steps in the count, count >> (15 + byte step)
@@ -24,7 +24,7 @@ module ccc_update_pre (
   assign is_ack = op_type == 2'd0;
 
   // BYTE STEP
-  assign byte_step = (cfg_byte_shift > 4'd9) ? 4'd9 : cfg_byte_shift;
+  assign byte_step = cfg_byte_step;
   assign whole_steps = op_count[23:15] >> byte_step;
 
   // TARGET INCREMENTS
