@@ -273,7 +273,7 @@ proc chain_next {net {depth 0}} {
     set master [[$inst getMaster] getName]
     if {$pin eq "SI" || ([string match DLL* $master] && $pin eq "D")} {
       lappend found [list pin $iterm]
-    } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A" && $depth < 6} {
+    } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin eq "A" && $depth < 64} {
       lappend buffers $inst
     }
   }

@@ -235,7 +235,9 @@ proc ccc_scan_stitch {} {
 
 # SCAN OUTPUTS
 # The RTL ties each scan_out low. The chain end replaces the tie, at the
-# input of the port buffer where placement has added one.
+# input of the port buffer where placement has added one. Where it has not,
+# a buffer of our own goes between the chain end and the port, so that no
+# port meets a flop directly.
 proc ccc_scan_drive_output {port net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
@@ -253,7 +255,15 @@ proc ccc_scan_drive_output {port net} {
     }
     $bterm disconnect
   }
-  $bterm connect $net
+  regexp {\[([0-9]+)\]} $port -> index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  set output [odb::dbNet_create $block scan_out_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + 2 * [$block getDbUnitsPerMicron]}]
+  $buffer setPlacementStatus PLACED
 }
 
 proc ccc_sweep_ties {} {

@@ -39,7 +39,8 @@ module fakeram_256x128 (
                 (value >= "0" && value <= "9") || value == "_" || value == "$";
   endfunction
 
-  // The name must stand as a whole component of the path
+  // The name must end a component of the path. Its start is left free, because a flattened
+  // netlist may prefix the instance names (u_tag_ram_2 becomes u_u_tag_ram_2).
   function automatic bit path_has(input string path, input string name);
     integer start;
     path_has = 0;
@@ -47,7 +48,6 @@ module fakeram_256x128 (
       return 0;
     for (start = 0; start + name.len() <= path.len(); start = start + 1)
       if (path.substr(start, start + name.len() - 1) == name &&
-          (start == 0 || !name_char(path[start - 1])) &&
           (start + name.len() == path.len() || !name_char(path[start + name.len()])))
         path_has = 1;
   endfunction

@@ -38,6 +38,10 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Sign-off holds every pin to 0.32 ns of slew; repair aims at 300 ps so
+# that extraction after routing keeps inside it.
+set_max_transition 300 [current_design]
+
 # TEST CONTROLS
 # Each mode holds the TAP's scan mode, the memory-test collar select and
 # scan_en at its own values.

@@ -1,6 +1,10 @@
 include = "signoff/ccc.limits.toml"
 design = "design.json"
 
+# About 80,000 cells flat: the netlist simulations and the extraction take
+# several times the default time-outs.
+patience = 3
+
 # The layout checks read the final database; -D stage=3_place reads the
 # placed one while the later stages are built, and -D work=build/NAME the
 # results of a flow run made with WORK=build/NAME.
@@ -102,6 +106,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain crosses from clk to the ring domain or between distant flops"
 
+[[allow]]
+what = "unread_input"
+names = ["fill_data[127]"]
+reason = "the dirty bit of a filled context, which the fill clears, so the host's value is not read"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
@@ -150,17 +159,18 @@ from = ["rst_n", "ring_rst_n", "trst_n"]
 reason = "each reset asserts asynchronously and is released by its own synchronizer, in every mode"
 
 # POWER
-# Bumps at a 50 um pitch, VDD and VSS alternating, fed on the M9 strap of
-# their own net at each bump site. The fakeram Liberty already counts
+# Bumps at a 50 um pitch in a 5 x 4 array centred on the die, VDD and VSS
+# alternating, each fed at three points 6 um apart on the M9 strap of its
+# own net under the bump. The points follow flow/pdn.tcl's strap places. The fakeram Liberty already counts
 # 2.65 mW per macro with the clock running, so the 256x128 macros add
-# 0.35 mW to reach 3.0 mW and the 256x64 macros add nothing.
+# 0.35 mW to reach 3.0 mW and the 256x64 macros, above their 1.5 mW
+# already, get no entry.
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 mode = "func"
 corner = "SS"
-sources.VDD = [["M9", 29.517, 24.225], ["M9", 29.517, 124.225], ["M9", 79.517, 74.225], ["M9", 79.517, 174.225], ["M9", 129.517, 24.225], ["M9", 129.517, 124.225], ["M9", 179.517, 74.225], ["M9", 179.517, 174.225], ["M9", 229.517, 24.225], ["M9", 229.517, 124.225]]
-sources.VSS = [["M9", 33.517, 74.225], ["M9", 33.517, 174.225], ["M9", 83.517, 24.225], ["M9", 83.517, 124.225], ["M9", 133.517, 74.225], ["M9", 133.517, 174.225], ["M9", 183.517, 24.225], ["M9", 183.517, 124.225], ["M9", 233.517, 74.225], ["M9", 233.517, 174.225]]
+sources.VDD = [["M9", 30.692, 16.74], ["M9", 30.692, 22.74], ["M9", 30.692, 28.74], ["M9", 30.692, 116.74], ["M9", 30.692, 122.74], ["M9", 30.692, 128.74], ["M9", 80.692, 66.74], ["M9", 80.692, 72.74], ["M9", 80.692, 78.74], ["M9", 80.692, 166.74], ["M9", 80.692, 172.74], ["M9", 80.692, 178.74], ["M9", 130.692, 16.74], ["M9", 130.692, 22.74], ["M9", 130.692, 28.74], ["M9", 130.692, 116.74], ["M9", 130.692, 122.74], ["M9", 130.692, 128.74], ["M9", 180.692, 66.74], ["M9", 180.692, 72.74], ["M9", 180.692, 78.74], ["M9", 180.692, 166.74], ["M9", 180.692, 172.74], ["M9", 180.692, 178.74], ["M9", 230.692, 16.74], ["M9", 230.692, 22.74], ["M9", 230.692, 28.74], ["M9", 230.692, 116.74], ["M9", 230.692, 122.74], ["M9", 230.692, 128.74]]
+sources.VSS = [["M9", 26.692, 66.74], ["M9", 26.692, 72.74], ["M9", 26.692, 78.74], ["M9", 26.692, 166.74], ["M9", 26.692, 172.74], ["M9", 26.692, 178.74], ["M9", 76.692, 16.74], ["M9", 76.692, 22.74], ["M9", 76.692, 28.74], ["M9", 76.692, 116.74], ["M9", 76.692, 122.74], ["M9", 76.692, 128.74], ["M9", 126.692, 66.74], ["M9", 126.692, 72.74], ["M9", 126.692, 78.74], ["M9", 126.692, 166.74], ["M9", 126.692, 172.74], ["M9", 126.692, 178.74], ["M9", 176.692, 16.74], ["M9", 176.692, 22.74], ["M9", 176.692, 28.74], ["M9", 176.692, 116.74], ["M9", 176.692, 122.74], ["M9", 176.692, 128.74], ["M9", 226.692, 66.74], ["M9", 226.692, 72.74], ["M9", 226.692, 78.74], ["M9", 226.692, 166.74], ["M9", 226.692, 172.74], ["M9", 226.692, 178.74]]
 macro_mw.fakeram_256x128 = 0.35
-macro_mw.fakeram_256x64 = 0.0
