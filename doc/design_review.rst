@@ -100,7 +100,10 @@ First review
      - major
      - 0.35 mW is configured for each 256x128 macro and none for each 256x64 macro; the 1.15 mW
        left on each tag macro stays as margin.
-     - the sign-off IR run, macro power read from its power report
+     - the sign-off power and IR run of r06: its power report gives 2.652 to 2.659 mW for each
+       256x128 macro before the 0.35 mW is added and 2.660 to 2.661 mW for each 256x64 macro, so
+       3.0 mW and about 2.66 mW are counted; the block totals 50.1 mW and drops 2.77% (VDD), an open
+       miss
    * - 12
      - Four hits on way w just before a fill whose victim is in w leave w's buffer full at the
        victim read; the fill takes k+3 cycles.

@@ -77,3 +77,23 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - clean
      - 11,636 cells, 56.0% with macros
      - r06_first_full_pass.rst
+   * - r07
+     - cda2f32
+     - global route
+     - -110.1 placed, -137.5 at global route
+     - -9.4 placed
+     - +8.7 (global route)
+     - 0
+     - not run
+     - 10,636 cells placed, 53.6% with macros
+     - r07_r08_timing_fix.rst
+   * - r08
+     - 83ce0a6, flow of f470170
+     - placement
+     - -41.5
+     - -0.36
+     - n/a
+     - not run
+     - not run
+     - 10,494 cells placed, 53.3% with macros
+     - r07_r08_timing_fix.rst

@@ -7,29 +7,43 @@ fetches and writes back contexts over two streams to the host. It runs at 937.5 
 13 SRAM macros, full scan, memory BIST and a TAP. The block is not signed off: see the table and
 signoff/pending.
 
-![placed block (run r04)](runs/images/r04_place.png)
+![routed block (run r06)](runs/images/r06_final_routing.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | placed WNS -152.3 ps (ideal clocks) | r04, 98610d4 |
-| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, 98610d4 |
-| Hit latency | at most 9 cycles | 8 | bench, 98610d4 |
-| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, 98610d4 |
-| Size | about 49,000 cells | 69,508 cells at 8 miss entries (73,695 at 16) | r03d and r01 |
-| Utilization | 54% | 53.3% | r04, 98610d4 |
-| Aspect ratio | about 4:3 | 1.332 (254.66 x 191.16 um core) | r04, 98610d4 |
-| SLVT share | at most 32% of cells | 6.4% (before timing closure) | r04, 98610d4 |
-| Hold buffers | under 10% of cell area | 5.1%, trial on the r02 database, hold not closed | r05 |
-| Scan chains | 16, equal within one flop | 16, 763 and 764 flops | r04, 98610d4 |
-| Pins | streams on the north edge in order; ring, TAP, scan, clocks, reset south | as specified | r04, floorplan check |
-| Routing layers | signals M1-M7, power M8-M9 | global route only (trial), no overflow | r05 |
-| Static IR drop | 2.4% at the workload's power | not run | |
-| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | not run past placement | |
+| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | routed: setup -66.8 ps, 165 endpoints (sign-off) | r06, fd50e7b |
+| | placed within 5% of the period (>= -53 ps) | placed: -41.5 ps, TNS -0.36 ns (ideal clocks) | r08, 83ce0a6 |
+| Hold, fast corner | >= 0 | +2.0 ps (sign-off) | r06, fd50e7b |
+| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, 83ce0a6 |
+| Hit latency | at most 9 cycles | 8 | bench, 83ce0a6 |
+| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, 83ce0a6 |
+| Size | about 49,000 cells | 70,435 cells after synthesis at 8 miss entries | r08, 83ce0a6 |
+| Utilization | 54% | 53.3% placed, 56.0% final | r06, fd50e7b |
+| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r06 |
+| SLVT share | at most 32% of cells | 8.0% | r06, check-final |
+| Hold buffers | under 10% of cell area | 5.49% (8,764 buffers) | r06, check-final |
+| Scan chains | 16, equal within one flop | 16 of 763 and 764 flops, shift simulation passes (r06); 783 and 784 placed (r08) | r06, gatesim-scan; r08 |
+| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r06, gatesim-mbist |
+| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r06, check-final |
+| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid, fed from the bumps | r06, check-final |
+| Static IR drop | at most 2.4% at the workload's power | 2.77% VDD, 2.63% VSS at 50.1 mW | r06, sign-off |
+| DRC, LVS, antennas | clean | clean | r06, sign-off |
+| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | open: slack, clocks, electrical, ir | r06, sign-off |
 
 Figures that rest on the SRAM macros are estimates, since the fakeram views have a typical corner
-only.
+only. Run r06 carries the RTL of fd50e7b; the RTL has changed since for timing and for the flush
+guarantee, and has been placed (r08) but not yet routed.
+
+## RTL freeze
+
+The RTL is frozen. The outline is a 254.664 x 191.16 um core in a 258.984 x 195.48 um die, and the
+north edge carries the four streams in the transport engine's order: event, rate, miss request and
+fill, each as its valid, its data from bit 0 upward, and its ready (488 pins at a 0.52 um pitch).
+Both are fixed in flow/floorplan.mk and flow/floorplan.tcl and written down in the specification
+(Floorplan and clocking). A later RTL change needs a reason from a report, a review or a failing
+test.
 
 ## Layout of the repository
 
@@ -38,12 +52,13 @@ only.
 | rtl/ | the RTL, one module per file; top module `ccc` |
 | models/ | behavioural models of the two SRAM macros and of the kit cells that the RTL instantiates, for simulation |
 | tb/ | the self-checking testbench, the reference model and the four-state check |
+| gatesim/ | scan shift, four-state and TAP-driven MBIST simulations of a netlist |
 | model/ | Murphi models of the miss, fill and writeback protocol (`make model`) |
 | sdc/ | constraints, one file per mode on a common file |
 | flow/ | the physical flow: ORFS settings by stage and the project's Tcl (floorplan, power grid, scan, clock, ECO, checks) |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
-| runs/ | the table of runs and a record of each run that decided something |
+| runs/ | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
 
 ## Tools
 
@@ -58,5 +73,10 @@ Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
   database and the four-state simulation. `.ci/run` calls it.
 - `make bench`, `make bench-run RUN=workload`, `make xcheck`: the testbench and the four-state run.
 - `make model`: both protocol models (outside CI, about three minutes).
-- `make synth`, `floorplan`, `place`, `cts`, `route`, `final`: the flow stages; `make signoff`
-  rebuilds to GDS and runs the whole sign-off.
+- `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
+  rerun when the content of its scripts or an earlier stage changes. Detailed routing takes about
+  two hours on 8 threads and 35 GB.
+- `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own checks on the
+  final netlist and database (`gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `check-final`), which
+  measure what sign-off does not: scan shift, MBIST through the TAP, utilization, aspect ratio,
+  SLVT share, hold buffer area, chain count and balance, pin edges and order, routing layers.
