@@ -70,3 +70,38 @@ global route                              no overflow, 847,413 um; setup -137.5 
 r07 was not routed in detail: its placed slack was already known to be beyond the target, and r08
 replaced it. What r07 shows is that the tree now costs the gate enables far less than in r06, with
 the enable repair after the gate split in place.
+
+r08 after the tree and global routing
+-------------------------------------
+
+r08 went on through the clock tree and global routing on the same 8 threads while the records
+were written:
+
+========================================= =========================================================
+Stage                                     Result
+========================================= =========================================================
+clock tree                                gated spread 113.3 ps, SRAM clock pins 409 ps against
+                                          the 453 ps mean of the gated flops
+after the tree                            setup -297.6 ps
+after setup and hold repair               setup -20.3 ps, TNS -0.43 ns; hold -12.5 ps with 7,974
+                                          hold buffers (5.05% of cell area)
+global route                              no overflow, 861,474 um, no antenna violation; setup
+                                          -272.6 ps, TNS -29.2 ns, hold +9.3 ps after its repair
+========================================= =========================================================
+
+The loss at global route is not the core logic. Read again with placement estimates, the routed
+guides' database gives -97.1 ps, and every group below -40 ps is a memory-test collar's
+fail-address or fail register in the east banks (``u_bank_ram_5`` to ``u_bank_ram_7`` and
+``u_pend_ram``)::
+
+    -97.1   8  u_bank_ram_7.result_addr[*]
+    -92.7   8  u_bank_ram_6.result_addr[*]
+    -68.4   8  u_pend_ram.result_addr[*]
+    -50.8   8  u_bank_ram_5.result_addr[*]
+    -23.2  40  u_core.up_terms[*]
+
+The path starts at ``u_bank_ram_1.check_expect``: flat synthesis merged the equal expected-data
+registers of all thirteen collars into the one in bank 1, in the west, which then drives the
+compares of every collar across the die through a 280 ps buffer. The fix is one expected-data
+register per collar that synthesis keeps, placed with its macro. It was found after the last
+change of this session and is not made; r08 was not routed in detail.

@@ -89,11 +89,11 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r07_r08_timing_fix.rst
    * - r08
      - 83ce0a6, flow of f470170
-     - placement
-     - -41.5
-     - -0.36
-     - n/a
-     - not run
+     - global route
+     - -41.5 placed, -20.3 after the tree, -272.6 at global route
+     - -0.36 placed
+     - +9.3 (global route)
+     - 0
      - not run
      - 10,494 cells placed, 53.3% with macros
      - r07_r08_timing_fix.rst

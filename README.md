@@ -14,7 +14,7 @@ signoff/pending.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | routed: setup -66.8 ps, 165 endpoints (sign-off) | r06, fd50e7b |
-| | placed within 5% of the period (>= -53 ps) | placed: -41.5 ps, TNS -0.36 ns (ideal clocks) | r08, 83ce0a6 |
+| | placed within 5% of the period (>= -53 ps) | placed: -41.5 ps, TNS -0.36 ns (ideal clocks); -20.3 ps after the tree, -272.6 ps at global route (memory-test collars, see r08) | r08, 83ce0a6 |
 | Hold, fast corner | >= 0 | +2.0 ps (sign-off) | r06, fd50e7b |
 | Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, 83ce0a6 |
 | Hit latency | at most 9 cycles | 8 | bench, 83ce0a6 |
