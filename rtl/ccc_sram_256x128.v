@@ -27,7 +27,9 @@ module ccc_sram_256x128 (
 
   // COLLAR STAGE
   // The controller's broadcast is registered here, next to the macro, so each macro has its own
-  // copy of the test controls instead of one flop fanning out to all thirteen.
+  // copy of the test controls instead of one flop fanning out to all thirteen. The collar and
+  // check registers carry keep, because flat synthesis otherwise merges the equal registers of
+  // all thirteen collars into one set that drives every macro across the die.
   reg        collar_ce;
   reg        collar_we;
   reg [7:0]  collar_addr;
@@ -37,6 +39,7 @@ module ccc_sram_256x128 (
   reg        collar_finish;
   reg        collar_clear;
 
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
       collar_ce <= 1'b0;
@@ -53,6 +56,7 @@ module ccc_sram_256x128 (
     end
   end
 
+  (* keep *)
   always @(posedge clk) begin
     collar_addr <= test_addr;
     collar_data <= test_data;
@@ -88,6 +92,7 @@ module ccc_sram_256x128 (
   reg [7:0]  check_addr;
   reg        check_finish;
 
+  (* keep *)
   always @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
@@ -98,6 +103,7 @@ module ccc_sram_256x128 (
     end
   end
 
+  (* keep *)
   always @(posedge clk) begin
     check_expect <= collar_expect;
     check_addr <= collar_addr;
