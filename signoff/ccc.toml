@@ -160,8 +160,7 @@ reason = "each reset asserts asynchronously and is released by its own synchroni
 
 # POWER
 # Bumps at a 50 um pitch in a 5 x 4 array centred on the die, VDD and VSS
-# alternating, each fed at three points 6 um apart on the M9 strap of its
-# own net under the bump. The points follow flow/pdn.tcl's strap places. The fakeram Liberty already counts
+# alternating. The fakeram Liberty already counts
 # 2.65 mW per macro with the clock running, so the 256x128 macros add
 # 0.35 mW to reach 3.0 mW and the 256x64 macros, above their 1.5 mW
 # already, get no entry.
@@ -171,6 +170,9 @@ from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 mode = "func"
 corner = "SS"
-sources.VDD = [["M9", 30.692, 16.74], ["M9", 30.692, 22.74], ["M9", 30.692, 28.74], ["M9", 30.692, 116.74], ["M9", 30.692, 122.74], ["M9", 30.692, 128.74], ["M9", 80.692, 66.74], ["M9", 80.692, 72.74], ["M9", 80.692, 78.74], ["M9", 80.692, 166.74], ["M9", 80.692, 172.74], ["M9", 80.692, 178.74], ["M9", 130.692, 16.74], ["M9", 130.692, 22.74], ["M9", 130.692, 28.74], ["M9", 130.692, 116.74], ["M9", 130.692, 122.74], ["M9", 130.692, 128.74], ["M9", 180.692, 66.74], ["M9", 180.692, 72.74], ["M9", 180.692, 78.74], ["M9", 180.692, 166.74], ["M9", 180.692, 172.74], ["M9", 180.692, 178.74], ["M9", 230.692, 16.74], ["M9", 230.692, 22.74], ["M9", 230.692, 28.74], ["M9", 230.692, 116.74], ["M9", 230.692, 122.74], ["M9", 230.692, 128.74]]
-sources.VSS = [["M9", 26.692, 66.74], ["M9", 26.692, 72.74], ["M9", 26.692, 78.74], ["M9", 26.692, 166.74], ["M9", 26.692, 172.74], ["M9", 26.692, 178.74], ["M9", 76.692, 16.74], ["M9", 76.692, 22.74], ["M9", 76.692, 28.74], ["M9", 76.692, 116.74], ["M9", 76.692, 122.74], ["M9", 76.692, 128.74], ["M9", 126.692, 66.74], ["M9", 126.692, 72.74], ["M9", 126.692, 78.74], ["M9", 126.692, 166.74], ["M9", 126.692, 172.74], ["M9", 126.692, 178.74], ["M9", 176.692, 16.74], ["M9", 176.692, 22.74], ["M9", 176.692, 28.74], ["M9", 176.692, 116.74], ["M9", 176.692, 122.74], ["M9", 176.692, 128.74], ["M9", 226.692, 66.74], ["M9", 226.692, 72.74], ["M9", 226.692, 78.74], ["M9", 226.692, 166.74], ["M9", 226.692, 172.74], ["M9", 226.692, 178.74]]
+# Bump feed points, as flow/pdn.tcl writes them to ccc_bump_sources.toml in
+# the results folder: three points on each M9 strap of the bump's supply
+# under its 16 um pad
+sources.VDD = [["M9", 23.492, 16.740], ["M9", 23.492, 22.740], ["M9", 23.492, 28.740], ["M9", 31.492, 16.740], ["M9", 31.492, 22.740], ["M9", 31.492, 28.740], ["M9", 23.492, 116.740], ["M9", 23.492, 122.740], ["M9", 23.492, 128.740], ["M9", 31.492, 116.740], ["M9", 31.492, 122.740], ["M9", 31.492, 128.740], ["M9", 73.492, 66.740], ["M9", 73.492, 72.740], ["M9", 73.492, 78.740], ["M9", 81.492, 66.740], ["M9", 81.492, 72.740], ["M9", 81.492, 78.740], ["M9", 73.492, 166.740], ["M9", 73.492, 172.740], ["M9", 73.492, 178.740], ["M9", 81.492, 166.740], ["M9", 81.492, 172.740], ["M9", 81.492, 178.740], ["M9", 123.492, 16.740], ["M9", 123.492, 22.740], ["M9", 123.492, 28.740], ["M9", 131.492, 16.740], ["M9", 131.492, 22.740], ["M9", 131.492, 28.740], ["M9", 123.492, 116.740], ["M9", 123.492, 122.740], ["M9", 123.492, 128.740], ["M9", 131.492, 116.740], ["M9", 131.492, 122.740], ["M9", 131.492, 128.740], ["M9", 173.492, 66.740], ["M9", 173.492, 72.740], ["M9", 173.492, 78.740], ["M9", 181.492, 66.740], ["M9", 181.492, 72.740], ["M9", 181.492, 78.740], ["M9", 173.492, 166.740], ["M9", 173.492, 172.740], ["M9", 173.492, 178.740], ["M9", 181.492, 166.740], ["M9", 181.492, 172.740], ["M9", 181.492, 178.740], ["M9", 223.492, 16.740], ["M9", 223.492, 22.740], ["M9", 223.492, 28.740], ["M9", 231.492, 16.740], ["M9", 231.492, 22.740], ["M9", 231.492, 28.740], ["M9", 223.492, 116.740], ["M9", 223.492, 122.740], ["M9", 223.492, 128.740], ["M9", 231.492, 116.740], ["M9", 231.492, 122.740], ["M9", 231.492, 128.740]]
+sources.VSS = [["M9", 27.492, 66.740], ["M9", 27.492, 72.740], ["M9", 27.492, 78.740], ["M9", 35.492, 66.740], ["M9", 35.492, 72.740], ["M9", 35.492, 78.740], ["M9", 27.492, 166.740], ["M9", 27.492, 172.740], ["M9", 27.492, 178.740], ["M9", 35.492, 166.740], ["M9", 35.492, 172.740], ["M9", 35.492, 178.740], ["M9", 77.492, 16.740], ["M9", 77.492, 22.740], ["M9", 77.492, 28.740], ["M9", 85.492, 16.740], ["M9", 85.492, 22.740], ["M9", 85.492, 28.740], ["M9", 77.492, 116.740], ["M9", 77.492, 122.740], ["M9", 77.492, 128.740], ["M9", 85.492, 116.740], ["M9", 85.492, 122.740], ["M9", 85.492, 128.740], ["M9", 127.492, 66.740], ["M9", 127.492, 72.740], ["M9", 127.492, 78.740], ["M9", 135.492, 66.740], ["M9", 135.492, 72.740], ["M9", 135.492, 78.740], ["M9", 127.492, 166.740], ["M9", 127.492, 172.740], ["M9", 127.492, 178.740], ["M9", 135.492, 166.740], ["M9", 135.492, 172.740], ["M9", 135.492, 178.740], ["M9", 177.492, 16.740], ["M9", 177.492, 22.740], ["M9", 177.492, 28.740], ["M9", 185.492, 16.740], ["M9", 185.492, 22.740], ["M9", 185.492, 28.740], ["M9", 177.492, 116.740], ["M9", 177.492, 122.740], ["M9", 177.492, 128.740], ["M9", 185.492, 116.740], ["M9", 185.492, 122.740], ["M9", 185.492, 128.740], ["M9", 227.492, 66.740], ["M9", 227.492, 72.740], ["M9", 227.492, 78.740], ["M9", 235.492, 66.740], ["M9", 235.492, 72.740], ["M9", 235.492, 78.740], ["M9", 227.492, 166.740], ["M9", 227.492, 172.740], ["M9", 227.492, 178.740], ["M9", 235.492, 166.740], ["M9", 235.492, 172.740], ["M9", 235.492, 178.740]]
 macro_mw.fakeram_256x128 = 0.35
