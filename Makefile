@@ -4,13 +4,14 @@ SIGNOFF_CONFIG := signoff/ccc.toml
 PLACED := build/flow/results/asap7/ccc/base/3_place.odb
 JOBS ?= 4
 
-.PHONY: all ci ci-function ci-early signoff signoff-own
+.PHONY: all ci ci-function ci-early signoff check-final
 
 all: place
 
 include tb/tb.mk
 include model/model.mk
 include gatesim/gatesim.mk
+include tests/cases/probes.mk
 
 # PHYSICAL FLOW
 FLOW_TARGETS := synth floorplan place cts route final ci-flow check-floorplan report-place outline image
@@ -36,10 +37,21 @@ ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED) -j $(JOBS) --out build/signoff/ci-early
 
 # SIGN-OFF
+# The own checks run whatever sign-off's verdict, so one run gives the whole
+# picture. Each result is kept, and the target fails at the end if any did.
+SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist check-final
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ccc
-	$(MAKE) signoff-own
+	mkdir -p build/signoff
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ccc; echo $$? > build/signoff/ccc.status
+	for check in $(SIGNOFF_OWN); do \
+	  $(MAKE) $$check > build/signoff/$$check.log 2>&1; echo $$? > build/signoff/$$check.status; \
+	done
+	@failed=0; \
+	for check in ccc $(SIGNOFF_OWN); do \
+	  status=$$(cat build/signoff/$$check.status); \
+	  if [ "$$status" = 0 ]; then echo "PASS  $$check"; else echo "FAIL  $$check (exit $$status)"; failed=1; fi; \
+	done; \
+	exit $$failed
 
-signoff-own: xcheck check-floorplan
-	$(MAKE) gatesim-scan gatesim-x gatesim-mbist
+check-final:
 	$(MAKE) -C flow check-final

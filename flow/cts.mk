@@ -7,6 +7,11 @@ export POST_CTS_TCL           = $(CCC_FLOW)/clock_post.tcl
 # One buffer size for the whole tree, so levels match across branches
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# Leaf nets are kept small. In r06 a 14-flop leaf 42 um across ran partly
+# on thin metal and reached 217.7 ps of slew at typical (limit 60).
+export CTS_CLUSTER_SIZE       = 10
+export CTS_CLUSTER_DIAMETER   = 24
+
 # Largest flop group that one clock gate drives; larger gates are cloned
 # and resized
 export CCC_GATE_SINKS         = 24

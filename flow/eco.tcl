@@ -7,9 +7,9 @@ set block [ord::get_db_block]
 # repair sees the slack that sign-off reported. Without it the routed
 # database is extracted here, one rule set for both corners.
 set spef_dir [expr {[info exists ::env(CCC_ECO_SPEF)] ? $::env(CCC_ECO_SPEF) : ""}]
-if {$spef_dir ne "" && [file exists [file join $spef_dir slow.spef]]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $spef_dir $corner.spef]
+if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]]} {
+  foreach {corner name} {slow SS fast FF} {
+    read_spef -corner $corner [file join $spef_dir $name.spef]
   }
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -6,16 +6,18 @@ design = "design.json"
 patience = 3
 
 # The layout checks read the final database; -D stage=3_place reads the
-# placed one while the later stages are built, and -D work=build/NAME the
-# results of a flow run made with WORK=build/NAME.
+# placed one while the later stages are built, -D work=build/NAME the
+# results of a flow run made with WORK=build/NAME, and -D variant=eco the
+# database after the ECO round.
 [vars]
 stage = "6_final"
 work = "build/flow"
+variant = "base"
 
 [files]
 synth = "$work/results/asap7/ccc/base/1_2_yosys.v"
-odb = "$work/results/asap7/ccc/base/$stage.odb"
-gds = "$work/results/asap7/ccc/base/6_final.gds"
+odb = "$work/results/asap7/ccc/$variant/$stage.odb"
+gds = "$work/results/asap7/ccc/$variant/6_final.gds"
 
 # MODES
 [[mode]]
