@@ -232,7 +232,8 @@ expected word. Capture-DR loads the results only while the synchronized done is 
 all zeros otherwise.
 
 A test starts when the start level rises while the core is out of reset, and runs while the level
-stays high. It takes 2,560 cycles of ``clk`` (2.73 us at 937.5 MHz), and the synchronized done is
+stays high. It takes 2,566 cycles of ``clk`` (2.74 us at 937.5 MHz) from the first edge that
+samples the level, and the synchronized done is
 high within 3 us of the Update-DR that set the level. Results and done hold until the next start
 or core reset. Clearing the level before done stops the test and leaves done low. A level that is
 still high when a core reset ends does not start a test, so a new test needs the level written to 0

@@ -541,8 +541,8 @@ Scan
 ~~~~
 
 - Full scan with 16 chains, stitched by placement, equal in length within one flop. Lockup latches
-  go where a chain crosses clock domains or distant branches of a tree. The TAP and the reset
-  synchronizers are not scanned.
+  go where a chain crosses clock domains or distant branches of a tree. The TAP, the reset
+  synchronizers and both stages of every level synchronizer are not scanned.
 - Clock gates are ICG cells with the test enable on ``scan_en``.
 - Scan mode is set through the TAP (SCAN_CONFIG). In scan mode the test clock multiplexer clocks the
   ring domain from ``clk``, so shift runs on the core clock pin. The ring node keeps at most a few
@@ -572,8 +572,9 @@ Memory test
 
 The memory test runs March C- on all 13 macros in parallel at the core clock: up (w0);
 up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). The words are solid backgrounds
-of all zeros or all ones. The test takes 2,560 cycles and ends on all zeros, which is a valid empty
-tag word.
+of all zeros or all ones. The test makes 2,560 accesses to each macro, and done rises 2,566 cycles
+after the first clock edge that samples the start level. It ends on all zeros, which is a valid
+empty tag word.
 
 - The controller broadcasts one access per cycle. Each macro's wrapper registers the broadcast in
   a collar stage next to the macro, so the controller drives 13 loads and not every macro pin. The
