@@ -138,3 +138,4 @@ image-final: $(RESULTS)/6_final.gds
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
+include $(FLOW)/handoff.mk
