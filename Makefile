@@ -14,7 +14,7 @@ include gatesim/gatesim.mk
 include tests/cases/probes.mk
 
 # PHYSICAL FLOW
-FLOW_TARGETS := synth floorplan place cts route final ci-flow check-floorplan report-place outline image
+FLOW_TARGETS := synth floorplan place cts route final ci-flow check-floorplan report-place outline image handoff handoff-check
 
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS):
@@ -39,15 +39,18 @@ ci-early: ci-flow
 # SIGN-OFF
 # The own checks run whatever sign-off's verdict, so one run gives the whole
 # picture. Each result is kept, and the target fails at the end if any did.
-SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist check-final
+# The hand-off views are built first, since sign-off holds the committed
+# LEF and Liberty to them.
+SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist check-final handoff-check
 signoff: final
 	mkdir -p build/signoff
+	$(MAKE) handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ccc; echo $$? > build/signoff/ccc.status
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) $$check > build/signoff/$$check.log 2>&1; echo $$? > build/signoff/$$check.status; \
 	done
 	@failed=0; \
-	for check in ccc $(SIGNOFF_OWN); do \
+	for check in handoff ccc $(SIGNOFF_OWN); do \
 	  status=$$(cat build/signoff/$$check.status); \
 	  if [ "$$status" = 0 ]; then echo "PASS  $$check"; else echo "FAIL  $$check (exit $$status)"; failed=1; fi; \
 	done; \

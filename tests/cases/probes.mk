@@ -1,0 +1,99 @@
+# CHECK PROBES
+# Each probe builds one bad input from a final run and passes only when the
+# check rejects it with the message that names the fault. A check that
+# cannot run fails too, but without that message, so it counts as a miss.
+PROBE_RESULTS ?= build/flow/results/asap7/ccc/base
+PROBE_BUILD   ?= build/probes
+PROBE_CASES   := tests/cases
+PROBE_ROOT     = $(abspath $(PROBE_BUILD))
+PROBE_WORK     = $(PROBE_ROOT)/work
+PROBE_PLACED   = $(PROBE_WORK)/results/asap7/ccc/base/3_place.odb
+PROBE_COLLAR   = $(patsubst +ram_fault=%,%,$(filter +ram_fault=%,$(GATESIM_FAULT)))
+PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist final floorplan
+
+# The flow's checks are single scripts, so one thread is enough.
+PROBE_FLOW  = $(MAKE) --no-print-directory -C flow WORK=$(PROBE_WORK) ORFS_ARGS=NUM_CORES=1
+PROBE_EDIT  = openroad -exit -no_init -threads 1
+
+.PHONY: probe-checks $(addprefix probe-,$(PROBES))
+
+probe-checks:
+	@mkdir -p $(PROBE_BUILD)
+	@missed=0; \
+	for probe in $(PROBES); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory probe-$$probe > $(PROBE_BUILD)/$$probe.log 2>&1; then verdict=rejected; else verdict=MISSED; missed=1; fi; \
+	  printf '%-10s %-8s %5d s  %s\n' $$probe $$verdict $$(( $$(date +%s) - start )) "$$(tail -n 1 $(PROBE_BUILD)/$$probe.log)"; \
+	done; \
+	exit $$missed
+
+# SCAN SHIFT
+probe-scan:
+	mkdir -p $(PROBE_BUILD)/scan
+	tclsh $(PROBE_CASES)/bad_chain.tcl $(PROBE_RESULTS)/6_final.v $(PROBE_RESULTS)/ccc_scan.def $(PROBE_BUILD)/scan/6_final.v
+	! $(MAKE) --no-print-directory gatesim-scan GATESIM_NETLIST=$(PROBE_BUILD)/scan/6_final.v \
+	  GATESIM_SCAN_DEF=$(PROBE_RESULTS)/ccc_scan.def GATESIM_BUILD=$(PROBE_BUILD)/scan > $(PROBE_BUILD)/scan/check.log 2>&1
+	grep -m 1 'ERROR.*chain 3 does not return its input' $(PROBE_BUILD)/scan/check.log
+
+# FOUR-STATE
+probe-x-netlist:
+	mkdir -p $(PROBE_BUILD)/x-netlist
+	tclsh $(PROBE_CASES)/tie_pin.tcl $(PROBE_RESULTS)/6_final.v $(PROBE_BUILD)/x-netlist/6_final.v 'u_tap.tdo_level$$' RESETN "1'b1"
+	! $(MAKE) --no-print-directory gatesim-x GATESIM_NETLIST=$(PROBE_BUILD)/x-netlist/6_final.v \
+	  GATESIM_BUILD=$(PROBE_BUILD)/x-netlist > $(PROBE_BUILD)/x-netlist/check.log 2>&1
+	grep -m 1 'ERROR.*tdo before tck is x' $(PROBE_BUILD)/x-netlist/check.log
+
+# RTL copies with one reset assignment turned into a hold: the SYNC flag of
+# the fill intake (event_ready) and the TAP output register (tdo).
+probe-x-rtl:
+	rm -rf $(PROBE_BUILD)/x-rtl
+	tclsh $(PROBE_CASES)/bad_reset_rtl.tcl rtl $(PROBE_BUILD)/x-rtl/rtl ccc_fill_intake.v answered
+	! $(MAKE) --no-print-directory xcheck TB_RTL="$$(echo $(PROBE_BUILD)/x-rtl/rtl/*.v)" \
+	  TB_BUILD=$(PROBE_BUILD)/x-rtl > $(PROBE_BUILD)/x-rtl/check.log 2>&1
+	grep -m 1 'ERROR.*event_ready is x' $(PROBE_BUILD)/x-rtl/check.log
+
+probe-x-tdo:
+	rm -rf $(PROBE_BUILD)/x-tdo
+	tclsh $(PROBE_CASES)/bad_reset_rtl.tcl rtl $(PROBE_BUILD)/x-tdo/rtl ccc_tap.v tdo_level
+	! $(MAKE) --no-print-directory xcheck TB_RTL="$$(echo $(PROBE_BUILD)/x-tdo/rtl/*.v)" \
+	  TB_BUILD=$(PROBE_BUILD)/x-tdo > $(PROBE_BUILD)/x-tdo/check.log 2>&1
+	grep -m 1 'ERROR.*tdo before tck is x' $(PROBE_BUILD)/x-tdo/check.log
+
+# The init walk flag reaches event_ready only once the SYNC is answered.
+probe-x-walk:
+	rm -rf $(PROBE_BUILD)/x-walk
+	tclsh $(PROBE_CASES)/bad_reset_rtl.tcl rtl $(PROBE_BUILD)/x-walk/rtl ccc_init_walk.v walking
+	! $(MAKE) --no-print-directory xcheck TB_RTL="$$(echo $(PROBE_BUILD)/x-walk/rtl/*.v)" \
+	  TB_BUILD=$(PROBE_BUILD)/x-walk > $(PROBE_BUILD)/x-walk/check.log 2>&1
+	grep -m 1 'ERROR.*event_ready is x' $(PROBE_BUILD)/x-walk/check.log
+
+# MEMORY TEST
+# The fail flag of the collar that the fault run plants a stuck cell in is
+# tied to 0. The clean run must still pass and the fault run must fail.
+probe-mbist:
+	test -n "$(PROBE_COLLAR)"
+	mkdir -p $(PROBE_BUILD)/mbist
+	tclsh $(PROBE_CASES)/tie_pin.tcl $(PROBE_RESULTS)/6_final.v $(PROBE_BUILD)/mbist/6_final.v '$(PROBE_COLLAR).result_fail$$' D "1'b0"
+	! $(MAKE) --no-print-directory gatesim-mbist GATESIM_NETLIST=$(PROBE_BUILD)/mbist/6_final.v \
+	  GATESIM_BUILD=$(PROBE_BUILD)/mbist > $(PROBE_BUILD)/mbist/check.log 2>&1
+	grep -q '^GATESIM PASS' $(PROBE_BUILD)/mbist/mbist.log
+	grep -m 1 'ERROR.*reads done 1, fail 0, .* expected done 1, fail 1' $(PROBE_BUILD)/mbist/mbist_fault.log
+
+# FINAL DATABASE
+probe-final:
+	mkdir -p $(PROBE_BUILD)/final
+	cd $(PROBE_BUILD)/final && PROBE_INPUT=$(abspath $(PROBE_RESULTS))/6_final.odb PROBE_OUTPUT=$(PROBE_ROOT)/final/6_final.odb \
+	  $(PROBE_EDIT) $(CURDIR)/$(PROBE_CASES)/bad_pin.tcl > bad_pin.log 2>&1 || { tail -n 5 bad_pin.log; exit 1; }
+	! $(PROBE_FLOW) check-final CCC_CHECK_ODB=$(PROBE_ROOT)/final/6_final.odb > $(PROBE_BUILD)/final/check.log 2>&1
+	grep -m 1 -E '^north_edge +FAIL' $(PROBE_BUILD)/final/check.log
+
+# FLOORPLAN
+# The check reads 3_place.odb from the results folder of its work folder. The
+# file is written there, and -o keeps make from rebuilding it by stages.
+probe-floorplan:
+	mkdir -p $(PROBE_BUILD)/floorplan $(dir $(PROBE_PLACED))
+	rm -f $(PROBE_PLACED)
+	cd $(PROBE_BUILD)/floorplan && PROBE_INPUT=$(abspath $(PROBE_RESULTS))/3_place.odb PROBE_OUTPUT=$(PROBE_PLACED) \
+	  $(PROBE_EDIT) $(CURDIR)/$(PROBE_CASES)/bad_macro.tcl > bad_macro.log 2>&1 || { tail -n 5 bad_macro.log; exit 1; }
+	! $(PROBE_FLOW) check-floorplan -o $(PROBE_PLACED) > $(PROBE_BUILD)/floorplan/check.log 2>&1
+	grep -m 1 -E '^bank_row +FAIL' $(PROBE_BUILD)/floorplan/check.log
