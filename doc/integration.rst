@@ -9,18 +9,33 @@ design in the specification.
 Views
 -----
 
+``make handoff`` builds every view from the final database into ``build/flow/handoff`` (WORK
+selects another run), and ``make handoff-check`` reads each one back with the tools.
+
 ===================== ====================================================================
 View                  Content
 ===================== ====================================================================
-GDS                   the block's layout, 13 fakeram macros as black boxes
-LEF                   abstract with signal pins on M5 and power pins on M9
-Liberty               timing views at the slow, typical and fast corners, one per session
-Verilog netlist       the final netlist, scan inserted
-SPEF                  parasitics extracted from the routed block, one file per corner
-SDC                   one file per mode: ``sdc/func.sdc``, ``shift.sdc``, ``capture.sdc``,
-                      ``mbist.sdc``, all sourcing ``sdc/ccc.tcl``
-Scan-chain definition ``ccc_scan.def``, a DEF SCANCHAINS section
+``ccc.gds``           the block's layout with fill, 13 fakeram macros as black boxes
+``ccc.lef``           abstract: outline, signal pins on M5, obstructions on M1 to M7, VDD
+                      and VSS pins on the M8 and M9 straps
+``ccc_ss.lib``,       timing models in func mode at the slow and fast corners, each written
+``ccc_ff.lib``        in a session of its own from the routed database and its parasitics,
+                      so that port timing includes the clock tree's latency
+``ccc.v``             the final netlist, scan inserted
+``ccc_physical.v``    the same with tap, decap and fill cells, for chip-level LVS
+``ccc_max.spef``,     parasitics of the routed block (one extraction, see below)
+``ccc_min.spef``
+``sdc/``              one file per mode (``func.sdc``, ``shift.sdc``, ``capture.sdc``,
+                      ``mbist.sdc``), all sourcing ``ccc.tcl``
+``ccc_scan.def``,     the scan chains as a DEF SCANCHAINS section and as a table: ports,
+``ccc_scan.txt``      length, flops in shift order, lockup latches and inversions
 ===================== ====================================================================
+
+ASAP7 has one set of extraction rules, so the maximum and minimum RC views are the same
+extraction under two names. The timing models are written from the func SDC with every
+``set_driving_cell`` removed, since the chip-level tools add their own driver and the arcs
+would otherwise count it twice. The reference copies of the LEF and both Liberty files are
+kept under ``handoff/`` in the repository, and sign-off holds them to the views just built.
 
 Every figure that rests on the SRAM macros is an estimate, because the fakeram views have a typical
 corner only. Their delays carry a 10% derate in every mode.
@@ -55,15 +70,17 @@ block belong to its own grid.
 Power
 -----
 
-VDD and VSS straps on M9 run north to south in pairs, one pair under each bump column. The block
-expects flip-chip bumps at a 50 um pitch in a 5 x 4 array centred on the die, VDD and VSS
-alternating like a checkerboard, and each bump lands on the M9 strap of its own net. The first bump
-column is 31.52 um from the west die edge and the first row 24.22 um from the south edge. The grid
-below M9 is the block's own (M8 and M7 straps, M5 and M6 straps, M1 and M2 rails, and M5 straps over
-every SRAM down to its M4 supply rails).
+The block expects flip-chip bumps at a 50 um pitch in a 5 x 4 array centred on the die, VDD and
+VSS alternating like a checkerboard, with pads taken as 16 um square. The first bump column is
+29.49 um from the west die edge and the first row 22.74 um from the south edge, both to the bump
+centre. Each bump column has three VDD and VSS pairs of 1.6 um straps on M9, 4 um apart within a
+pair and 8 um from pair to pair, centred on the column, so that two straps of each supply lie
+under every pad. M8 has a pair every 12.5 um. The grid below is the block's own (M7 straps at
+12.5 um, M5 and M6 straps at 5.4 um, M1 and M2 rails, and M5 straps over every SRAM down to its M4
+supply rails). The LEF gives the M8 and M9 straps as the supply pins.
 
-The static drop inside the block is held to 3% per rail at 1.25 times the sustained hit-and-fill
-workload power. The chip's bump and package drop comes on top of it.
+The static drop inside the block is held to 2.4% per rail at the sustained hit-and-fill
+workload's power (3% at 1.25 times). The chip's bump and package drop comes on top of it.
 
 Clocks and resets
 -----------------

@@ -59,6 +59,7 @@ test.
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
+| tests/cases/ | the bad inputs that each own check must reject (`make probe-checks`) |
 
 ## Tools
 
@@ -76,7 +77,33 @@ Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
   rerun when the content of its scripts or an earlier stage changes. Detailed routing takes about
   two hours on 8 threads and 35 GB.
-- `make signoff` rebuilds to GDS, runs the whole sign-off and then the project's own checks on the
-  final netlist and database (`gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `check-final`), which
-  measure what sign-off does not: scan shift, MBIST through the TAP, utilization, aspect ratio,
-  SLVT share, hold buffer area, chain count and balance, pin edges and order, routing layers.
+- `make signoff` rebuilds to GDS, builds the hand-off views, runs the whole sign-off and then
+  the project's own checks on the final netlist and database (`xcheck`, `check-floorplan`,
+  `gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `check-final`, `handoff-check`), which measure
+  what sign-off does not: scan shift, the four-state run, MBIST through the TAP, utilization,
+  aspect ratio, SLVT share, hold buffer area, chain count and balance, pin edges and order, routing
+  layers and the views. Every check runs whatever the others gave, and the target fails at the
+  end if any failed. Logs and exit codes are in build/signoff.
+- `make -C flow eco CCC_ECO_SPEF=...`: a repair round on the routed database, written as the `eco`
+  variant; sign-off reads it with `-D variant=eco`.
+- `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
+  chain, an untied reset, a masked MBIST fail flag, a moved pin, a lifted macro) and passes only if
+  every check rejects its input (tests/cases/README.rst).
+
+## Hand-off views
+
+`make handoff` builds them from the final database into build/flow/handoff (`WORK=` selects another
+run), and `make handoff-check` reads each one back with OpenROAD, OpenSTA and KLayout:
+
+| View | File |
+|---|---|
+| GDS with fill, as sign-off's DRC and LVS read it | ccc.gds |
+| LEF abstract: outline, pins in the frozen order, obstructions on M1 to M7, supply pins on M8 and M9 | ccc.lef |
+| Liberty in func mode at SS and FF, from the routed database and its parasitics | ccc_ss.lib, ccc_ff.lib |
+| Final netlist, and one with the physical cells for chip-level LVS | ccc.v, ccc_physical.v |
+| SPEF at the maximum and minimum RC corners (ASAP7 has one rule set, so they are equal) | ccc_max.spef, ccc_min.spef |
+| SDC of every mode | sdc/ |
+| Scan chains: DEF SCANCHAINS and a plain table | ccc_scan.def, ccc_scan.txt |
+
+The integration notes (doc/integration.rst) and the test description for the chip test team
+(doc/test.rst) go with them.
