@@ -77,9 +77,12 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_route && $(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
 
+# Detailed routing alone runs on 14 threads, also pinned: it is two hours on
+# 8, and its memory (35 GB in r06) grows with the iterations, not the threads.
+ROUTE_CORES := 14
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
-	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The GDS is streamed from 6_final.def in the results folder, where the
 # generated layer properties look for their LEFs.
