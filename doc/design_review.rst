@@ -60,7 +60,7 @@ First review
      - four-state Icarus run (``make xcheck``), ``trst_n`` pulsed with TCK stopped
    * - 6
      - With the invalid-way search fixed at way 0, flows 0x000000 to 0x0000FF all land in bank C0
-       and hits run at 500 per kcycle.
+       and hits run at 502 per kcycle (256 sets of one bank take 510 cycles).
      - major
      - The invalid-way search starts at ``set[2:0]``; forwarded ops skip the bank read; a write
        to a buffered set replaces that entry.
@@ -84,9 +84,10 @@ First review
    * - 9
      - BIST started in traffic reaches the pipeline, and March C- leaves the pending lists zero.
      - major
-     - The test is started with the block idle, the ports are held low from its start until a core
-       reset, and a core reset reruns the init walk.
-     - ``test=tap`` (MBIST through the TAP, then a core reset and traffic)
+     - The test is started with the block idle or in the init walk, which it stops; the ports are
+       held low from its start until a core reset, and a core reset reruns the init walk.
+     - ``test=tap`` (MBIST through the TAP, then a core reset and traffic; a test started in the
+       init walk leaves STATUS bit 0 low)
    * - 10
      - A stuck tag bit gives a non-zero syndrome on every read, and a replay that reads the tags
        again loops forever.
@@ -199,4 +200,5 @@ specification and the RTL.
        the answer with the block's own tag ends the wait.
      - message model; ``test=sync`` (two resets within one round trip, the stale fill arriving during
        the second reset, its init walk or after it; the first answer is discarded, and so is a copy
-       of the second with flow bits 23:8 set)
+       of the second with flow bits 23:8 set; the first SYNC left unanswered, or answered after the
+       second)

@@ -81,6 +81,12 @@ the SYNC request unchanged (the SYNC tag); a SYNC fill with any other flow field
 ``fill_ready`` is low while the miss request queue cannot take a writeback, and it is low in the
 cycle after every transfer, so the port takes at most one fill every two cycles.
 
+A core reset before the answer supersedes a SYNC request, since the next SYNC carries the next
+tag. The host need not answer a superseded SYNC. An answer to it, sent before or after the answer
+to the newest SYNC, is discarded and counted in ``DROPPED``, and only the answer to the newest SYNC
+ends the wait. The tag repeats after 256 core resets, so the host must not hold an answer back
+over that many.
+
 Collisions
 ~~~~~~~~~~
 
@@ -139,9 +145,12 @@ included, and the master sends it again. The node is free for a REQUEST beat tha
 slot right after its response DATA beat.
 
 A request whose access meets a core reset waits for the reset to end and is then made and answered.
-While ``ring_rst_n`` is low and until the second rising edge of ``ring_clk`` after it rises, the
-node sends IDLE beats and drops every beat on ``ring_in``. It takes beats again from the third
-rising edge. An access in progress at a ring reset gets no response, and its register access may or
+The node drops every beat that it samples while ``ring_rst_n`` is low and on the first two rising
+edges of ``ring_clk`` that sample it high, and takes beats again from the third. Counting the
+``ring_clk`` cycle in which ``ring_rst_n`` falls as cycle 0, ``ring_out`` still carries the beat of
+cycle 0 and is IDLE from cycle 1, after the first rising edge that samples the reset low. It stays
+IDLE until the fourth rising edge that samples ``ring_rst_n`` high, which sends the beat taken at
+the third. An access in progress at a ring reset gets no response, and its register access may or
 may not have been made.
 
 Registers
@@ -238,6 +247,10 @@ high within 3 us of the Update-DR that set the level. Results and done hold unti
 or core reset. Clearing the level before done stops the test and leaves done low. A level that is
 still high when a core reset ends does not start a test, so a new test needs the level written to 0
 and then 1. Test control (scan mode and start level) is cleared in Test-Logic-Reset.
+
+A test may also start during the init walk that follows a core reset. The walk then stops where it
+is and does not resume, so STATUS bit 0 stays 0 until the next core reset, while the test runs and
+reports as from an idle block.
 
 ``trst_n`` resets the TAP asynchronously, without ``tck`` edges, to Test-Logic-Reset with IDCODE
 selected and the test controls cleared. The reset ends on the second rising edge of ``tck`` after

@@ -319,9 +319,23 @@ so a read held in CD by a stall still finds its data. A write to a set already i
 replaces that entry, otherwise it takes the first entry that is free or drains in that cycle. An
 ordinary read of a bank whose buffer holds three or more entries stalls the pipeline until an
 entry drains. The victim read of a fill never waits, and the fourth entry is kept for the write
-that can arrive during it. Hits spread over the ways sustain one event per cycle; hits all on one
-bank run at about one event per two cycles (533 per kcycle on 16 sets of one bank in the
-``order`` bench run).
+that can arrive during it.
+
+Only these ops read a bank at CR: an event that hits and is not forwarded, a pending op after the
+first, the second fill op when its victim way is valid, and a flush op on a valid way. An
+allocating miss, the first pending op and the second fill op of an invalid victim read no bank,
+also when a stall has held them in CR, so their bank can drain in the cycle in which they leave CR.
+A read that is not needed would cost no data but a drain, and with it a bank stall later.
+
+Hits spread over the ways sustain one event per cycle. Hits all on one bank are limited by its
+port, which makes one read or one drain per cycle. Every hit reads, and every write that does not
+replace a buffered set needs a drain in a cycle without a read. In a steady stream of such hits a
+read finds three entries every other cycle and stalls, so drains come only in stalled cycles and
+always from entry 0, while entries 1 and 2 keep the two sets that were written there when the
+buffer first filled. The writes to those two sets replace their entries and need no drain. Hits
+that cycle through n sets of one bank (n of at least 4) therefore take n reads and n - 2 drains,
+2n - 2 cycles for n events. The 16 sets of the ``order`` bench run give 16 events in 30 cycles
+(533 per kcycle), and many sets tend to 500 per kcycle.
 
 The fourth entry closes this case: hits E4, E3, E2, E1 to different sets of bank 0 leave two
 entries after a stall; E1's read and E4's write give three; the fill's first op reads no bank, one
@@ -507,8 +521,7 @@ install stale data.
 The SYNC tag is an 8-bit register that a core reset does not clear and that steps by one at the
 start of every core reset. The block ends its wait only on a SYNC fill carrying its own tag and
 discards other SYNC fills. Without the tag, two core resets within one SYNC round trip let the
-answer to the first SYNC end the second wait. The tag has no reset, so its value after power-up is
-unknown (X in a four-state simulation).
+answer to the first SYNC end the second wait.
 
 Clocks and resets
 -----------------
@@ -525,6 +538,13 @@ The clocks are asynchronous. In scan shift ``clk`` runs at 10 ns. Each domain ha
 synchronizer (asynchronous assert, two-flop synchronous release); core logic uses the synchronous
 reset that it gives. The synchronizers are the only flops with an asynchronous reset besides the
 TAP, and are left off the scan chains.
+
+Two core flops have no reset, because they must keep their value through a core reset: the SYNC
+tag (``u_core.sync_tag``, 8 bits) and the previous level of the core reset (``u_core.reset_last``),
+which finds the start of each reset for the tag's step. Their value after power-up is unknown, so
+the four-state simulations of the RTL and of the netlist give both a value from the seed before
+the first core reset, and answer the SYNC with the tag that they receive. Every other flop without
+a reset holds data or a select that the logic loads before it uses it after a core reset.
 
 Ring requests reach the core over a four-phase request and acknowledge handshake with the address
 and data held until the acknowledge, so every register operation is idempotent if one side is reset
@@ -590,11 +610,14 @@ empty tag word.
 - The all-done flag crosses to ``tck`` through a synchronizer and qualifies the capture of the
   results, which are steady while it is high.
 
-The memory test is started with the block idle. A core-domain flag (STATUS bit 3) is set when it
-starts and keeps ``event_ready`` and ``fill_ready`` low and the issue arbiter idle until the next
-core reset, whether or not the test finishes. A TAP reset in the middle of the test leaves sets of
-all ones, which decode as valid lines with dirty contexts, so no traffic may be taken until the
-init walk has run again.
+The memory test is started with the block idle, or during the init walk after a core reset. A
+core-domain flag (STATUS bit 3) is set when it starts and keeps ``event_ready`` and ``fill_ready``
+low and the issue arbiter idle until the next core reset, whether or not the test finishes. The
+init walk steps only while that flag is low, so a test started during the walk stops it at the
+set that it has reached, and the walk and the collars never write a tag macro in one cycle. The
+walk does not resume after the test, and the next core reset runs it again from set 0. A TAP
+reset in the middle of the test leaves sets of all ones, which decode as valid lines with dirty
+contexts, so no traffic may be taken until the init walk has run again.
 
 Protocol models
 ---------------

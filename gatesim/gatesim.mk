@@ -46,8 +46,16 @@ gatesim-scan: gatesim-map
 	vvp -n $(GATESIM_BUILD)/$@.vvp +test=scan +chains=$(GATESIM_BUILD)/chains.hex | tee $(GATESIM_BUILD)/scan.log
 	grep -q '^GATESIM PASS' $(GATESIM_BUILD)/scan.log
 
+# The flops that a core reset leaves as they are get their power-up value by
+# instance name, one flop cell for each RTL bit, so the four-state run can
+# answer the SYNC with the tag that it receives.
 gatesim-x: gatesim-map
-	iverilog -g2012 -o $(GATESIM_BUILD)/xcheck.vvp -s ccc_xcheck_tb \
+	awk '$$1 ~ /^(DFFHQN|SDFH)x[0-9]_/ && $$2 ~ /^\\u_core\.(sync_tag\[[0-7]\]|reset_last)\$$/ { \
+	       bit = 8; if (match($$2, /\[[0-7]\]/)) bit = substr($$2, RSTART + 1, 1); \
+	       printf "      dut.%s .QN = ~power_up[%d];\n", $$2, bit; count++ } \
+	     END { if (count != 9) exit 1 }' $(GATESIM_BUILD)/netlist.v > $(GATESIM_BUILD)/xcheck_deposit.vh \
+	  || { echo "$(GATESIM_NETLIST): not one flop cell for each of u_core.sync_tag[7:0] and u_core.reset_last"; exit 1; }
+	iverilog -g2012 -DNETLIST -I$(GATESIM_BUILD) -o $(GATESIM_BUILD)/xcheck.vvp -s ccc_xcheck_tb \
 	  tb/ccc_xcheck_tb.v $(GATESIM_BUILD)/netlist.v $(GATESIM_MODELS)
 	vvp -n $(GATESIM_BUILD)/xcheck.vvp $(TB_XCHECK_ARGS) | tee $(GATESIM_BUILD)/xcheck.log
 	grep -q '^PASS' $(GATESIM_BUILD)/xcheck.log
