@@ -202,3 +202,63 @@ specification and the RTL.
        the second reset, its init walk or after it; the first answer is discarded, and so is a copy
        of the second with flow bits 23:8 set; the first SYNC left unanswered, or answered after the
        second)
+
+Closure review
+--------------
+
+The review of the first routed pass (r06) and of the frozen RTL's placement (r08) found the
+following. The fixes are in the flow, the bench and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``make signoff`` stopped when ``signoff run`` failed, so the scan, four-state, MBIST and
+       check-final scripts never ran on a failing database.
+     - major
+     - Every own check runs whatever the verdict, each result is kept in build/signoff, and the
+       target fails at the end if any failed.
+     - the ``signoff`` target; run r09
+   * - C2
+     - The own scripts had never been seen to reject a bad input.
+     - major
+     - Each one gets a bad input made from the final results (swapped chain, untied reset, masked
+       fail flag, moved pin, lifted macro). The four-state RTL run missed an unreset TAP output
+       because ``tck`` fell from X at time 0, and was fixed; check-final has no macro verdict,
+       which check-floorplan holds on the placed database.
+     - ``make probe-checks`` (tests/cases/README.rst)
+   * - C3
+     - The four-state run carried no traffic, because the SYNC tag is not reset and stays X, so a
+       reset bug behind the SYNC wait could hide.
+     - major
+     - The runs give the two unreset flops a value from the seed before the first reset, answer
+       the SYNC, and send a miss, its fill and hits with every control output checked.
+     - ``make xcheck``, ``make gatesim-x``
+   * - C4
+     - The interface left open whether a superseded SYNC must be answered, and when ``ring_out``
+       goes idle in a ring reset.
+     - minor
+     - A superseded SYNC need not be answered and its answer is dropped; ``ring_out`` is idle from
+       the ring cycle after the reset is sampled (interface, Fill stream and Register ring).
+     - ``test=sync`` cases 3 and 4; ``test=ring`` idle window
+   * - C5
+     - Hits on one bank were quoted at about 500 per kcycle and measured at 533, and a mutant that
+       reads the bank for every op (``cr_read_wanted`` held at 1) survived.
+     - minor
+     - Hits over n sets of one bank take 2n - 2 cycles per n events; the bank reads of each op kind
+       are stated (specification, Bank writes).
+     - ``test=order`` (400 events in 750 cycles exactly; every update edge of a hit, miss and hit
+       stream with a stall in CR)
+   * - C6
+     - The placed picture of r08 left the north-west corner above the tag macros and an east
+       strip nearly empty while the logic crowded the centre.
+     - minor
+     - The specification's floorplan section shows the final placement against the data flow;
+       the macros and the north band stay, since no worst path crosses those areas (run r09).
+     - runs r09 and r11

@@ -841,6 +841,11 @@ Clock trees
 - ``ring_clk`` enters beside the ring node and reaches its registers through the mux, so in
   function mode the subtree below the mux is the ring clock's tree.
 - ``tck`` has a small tree of its own for the TAP.
+- Synthesis gives one clock gate to each enable. Before the tree is built, every gate with more
+  than 24 flops is copied until each copy drives one compact group of at most 24, found by
+  halving the group across its longer side, and each copy is placed at its group's middle. The
+  tree builder then gives each copy a small subtree. Leaves hold at most 10 flops within 24 um,
+  because a 14-flop leaf 42 um across reached 217.7 ps of slew at the typical corner in r06.
 - The SRAM clock pins are not given a macro tree. The tree builder would clock them well ahead of
   the flops that exchange data with them. They are taken off the clock net before the tree is
   built and then joined to the input of the nearest leaf buffer of the ungated ``clk`` tree, one
@@ -871,12 +876,16 @@ M1 M2 standard cell rails, 0.018 um, every row
 M5    0.12 um pairs at 5.4 um; over each SRAM 0.12 um pairs at 2.7 um, joined to its M4 rails
 M6    0.288 um pairs at 5.4 um
 M7    0.544 um pairs at 12.5 um
-M8    1.6 um pairs at 25 um, one pair through each bump row and one between
-M9    1.6 um pairs at 50 um, one pair under each bump column
+M8    1.6 um pairs at 12.5 um, one pair through each bump row
+M9    three 1.6 um pairs under each bump column, 4 um apart within a pair
+      and 8 um from pair to pair
 ===== ===================================================================
 
 The bumps are a 5 x 4 array at a 50 um pitch, centred on the die, with VDD and VSS alternating like
-a checkerboard, so each rail has ten bumps and every bump lands on the M9 strap of its own net.
+a checkerboard, so each rail has ten bumps. A bump pad is taken as 16 um square, and two M9 straps
+of its own supply lie under it. With one pair a column (r06) most of the drop was the current
+spreading from the pad along a single strap; the three pairs and the denser M8 took the drop on
+r06's database from 2.77% to 2.09% (run r09).
 Vias between M6 and M7 are cut at a 0.078 um pitch and between M8 and M9 at 0.114 um, because
 pdngen's default arrays break the deck's via spacing there.
 
