@@ -259,6 +259,7 @@ following. The fixes are in the flow, the bench and the documents.
      - The placed picture of r08 left the north-west corner above the tag macros and an east
        strip nearly empty while the logic crowded the centre.
      - minor
-     - The specification's floorplan section shows the final placement against the data flow;
-       the macros and the north band stay, since no worst path crosses those areas (run r09).
+     - The specification's floorplan section shows the final placement against the data flow.
+       The macros and the north band stay: of the 9,250 cells on r09's failing paths at global
+       route, none lies in the north-west corner and 8 lie in the east strip.
      - runs r09 and r11
