@@ -40,12 +40,12 @@ ci-early: ci-flow
 # The own checks run whatever sign-off's verdict, so one run gives the whole
 # picture. Each result is kept, and the target fails at the end if any did.
 # The hand-off views are built first, since sign-off holds the committed
-# LEF and Liberty to them.
+
 SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist check-final handoff-check
 signoff: final
 	mkdir -p build/signoff
 	$(MAKE) handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/ccc; echo $$? > build/signoff/ccc.status
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/ccc; echo $$? > build/signoff/ccc.status
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) $$check > build/signoff/$$check.log 2>&1; echo $$? > build/signoff/$$check.status; \
 	done
