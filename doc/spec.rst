@@ -841,15 +841,11 @@ Clock trees
 - ``ring_clk`` enters beside the ring node and reaches its registers through the mux, so in
   function mode the subtree below the mux is the ring clock's tree.
 - ``tck`` has a small tree of its own for the TAP.
-- The RTL's clock gates each drive one register group. Before the tree is built, every gate with more
+- Synthesis gives one clock gate to each enable. Before the tree is built, every gate with more
   than 24 flops is copied until each copy drives one compact group of at most 24, found by
   halving the group across its longer side, and each copy is placed at its group's middle. The
   tree builder then gives each copy a small subtree. Leaves hold at most 10 flops within 24 um,
   because a 14-flop leaf 42 um across reached 217.7 ps of slew at the typical corner in r06.
-- A gate is clocked ahead of its flops by the subtree below it, so its enable has that much less
-  time than a flop's input. The merger window's entries therefore load by enable on the ungated
-  clock: their load decision waits for the merge rule and missed the gates by 60 to 90 ps after
-  the tree (runs r09 and r11).
 - The SRAM clock pins are not given a macro tree. The tree builder would clock them well ahead of
   the flops that exchange data with them. They are taken off the clock net before the tree is
   built and then joined to the input of the nearest leaf buffer of the ungated ``clk`` tree, one

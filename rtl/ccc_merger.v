@@ -30,6 +30,7 @@ module ccc_merger (
   reg  [2:0]  tail;
   reg  [3:0]  count;
   reg  [ENTRIES:0] out_select;      // one-hot: entry at head, or the port register when empty
+  wire [ENTRIES-1:0] entry_clk;
 
   // OUTPUT SELECT
   reg  [97:0] selected_event;
@@ -190,16 +191,19 @@ module ccc_merger (
     in_event <= event_data;
 
   // WINDOW STORAGE
-  // The entries load by enable, not through a clock gate. A gate is clocked ahead of its flops by
-  // the subtree below it, and the load decision, which waits for the merge rule, came 60 to 90 ps
-  // too late for it after the clock tree (runs r09 and r11).
   generate
     for (slot = 0; slot < ENTRIES; slot = slot + 1) begin : window_entry
+      ccc_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_load[slot]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[slot])
+      );
+
       reg [97:0] event_q;
 
-      always @(posedge clk)
-        if (entry_load[slot])
-          event_q <= combine_hit[slot] ? merged_event[slot] : in_event;
+      always @(posedge entry_clk[slot])
+        event_q <= combine_hit[slot] ? merged_event[slot] : in_event;
 
       assign entry_event[slot] = event_q;
     end
