@@ -14,7 +14,7 @@ include gatesim/gatesim.mk
 include tests/cases/probes.mk
 
 # PHYSICAL FLOW
-FLOW_TARGETS := synth floorplan place cts route final ci-flow check-floorplan report-place outline image handoff handoff-check
+FLOW_TARGETS := synth floorplan place cts route final eco ci-flow check-floorplan report-place outline image handoff handoff-check
 
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS):
@@ -42,10 +42,10 @@ ci-early: ci-flow
 # The hand-off views are built first, since sign-off holds the committed
 
 SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist check-final handoff-check
-signoff: final
+signoff: eco
 	mkdir -p build/signoff
 	$(MAKE) handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record --out build/signoff/ccc; echo $$? > build/signoff/ccc.status
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j 8 --record --out build/signoff/ccc; echo $$? > build/signoff/ccc.status
 	for check in $(SIGNOFF_OWN); do \
 	  $(MAKE) $$check > build/signoff/$$check.log 2>&1; echo $$? > build/signoff/$$check.status; \
 	done

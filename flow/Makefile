@@ -90,14 +90,26 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(RESULTS)/5_route.odb
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_finish && $(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
 
 # ECO
-# A round on the routed database (eco.tcl) is written as the fill stage of
-# its own variant, whose report and GDS are then made as for the base run.
-# CCC_ECO_SPEF names the folder of sign-off's parasitics (CORNER.spef).
+# A round on the routed database (eco.tcl, skew.tcl) is written as the fill
+# stage of its own variant, whose report and GDS are then made as for the
+# base run. The variant is the block's final database. CCC_ECO_SPEF may
+# name a folder of sign-off's parasitics (SS.spef, FF.spef); without it the
+# final stage's extraction is read. The chain definition is unchanged by
+# the round and is copied beside the netlist.
 ECO_RESULTS := $(WORK)/results/asap7/ccc/eco
-eco: $(RESULTS)/6_final.odb
+ECO_INPUTS  := $(call signature,eco,$(FLOW)/eco.tcl $(FLOW)/skew.tcl)
+eco: $(ECO_RESULTS)/6_final.odb
+
+$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ECO_INPUTS)
+	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
-	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco CCC_ECO_RESULTS=$(ECO_RESULTS) CCC_ECO_SPEF=$(CCC_ECO_SPEF)
+	cd $(WORK) && $(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco CCC_ECO_RESULTS=$(ECO_RESULTS) CCC_ECO_SPEF=$(CCC_ECO_SPEF)
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-6_report do-gds
+	cp $(RESULTS)/ccc_scan.def $(ECO_RESULTS)/ccc_scan.def
+
+# The views and the final checks read this variant
+FINAL_VARIANT ?= eco
+FINAL         := $(WORK)/results/asap7/ccc/$(FINAL_VARIANT)
 
 # CHECKS
 # ci-flow runs through global placement, where the chains are stitched, and
@@ -114,7 +126,7 @@ check-floorplan: $(RESULTS)/3_place.odb
 # The final database by default. CCC_CHECK_ODB may name another one, in
 # the results folder or by an absolute path, and nothing is built first.
 .PHONY: check-final
-check-final: CCC_CHECK_ODB ?= 6_final.odb
+check-final: CCC_CHECK_ODB ?= $(FINAL)/6_final.odb
 check-final:
 	mkdir -p $(WORK)
 	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB)

@@ -4,15 +4,18 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # Sign-off's own extraction is read for each corner where it exists, so the
-# repair sees the slack that sign-off reported. Without it the routed
-# database is extracted here, one rule set for both corners.
+# repair sees the slack that sign-off reported. Without it the final stage's
+# extraction is read, made with the same rules. The extraction command alone
+# leaves the timer without parasitics, which read +65 ps on r09.
 set spef_dir [expr {[info exists ::env(CCC_ECO_SPEF)] ? $::env(CCC_ECO_SPEF) : ""}]
 if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]]} {
   foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner [file join $spef_dir $name.spef]
   }
 } else {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -40,9 +43,21 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [ccc_net_pins $net]
 }
 
+# The clock gates and registers that miss setup are clocked later where
+# what they launch has room (skew.tcl); repair then works on the rest.
+source $::env(CCC_FLOW)/skew.tcl
+set ::ccc_skew_count 0
+set skew_cells [ccc_useful_skew BUFx2_ASAP7_75t_R 10.0 4]
+puts "eco: $skew_cells clock delay cells"
+report_worst_slack -max
+report_tns
+
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 
 # Cells that kept their place and master are locked while the new and
 # resized ones are legalised.

@@ -1,24 +1,24 @@
 # HAND-OFF VIEWS
-# The views are made from the final results of WORK into HANDOFF, which is
+# The views are made from the final variant's results of WORK into HANDOFF, which is
 # emptied first. As for check-final, nothing is built ahead: the target
 # stops on a missing or stale result.
 HANDOFF     ?= $(WORK)/handoff
 HANDOFF_SDC := $(addprefix $(ROOT)/sdc/,func.sdc shift.sdc capture.sdc mbist.sdc ccc.tcl)
 
 # Two sessions run side by side, two threads each
-HANDOFF_RUN = cd $(WORK) && $(ORFS) run NUM_CORES=2 CCC_HANDOFF=$(HANDOFF)
+HANDOFF_RUN = cd $(WORK) && $(ORFS) run NUM_CORES=2 FLOW_VARIANT=$(FINAL_VARIANT) CCC_HANDOFF=$(HANDOFF)
 
 .PHONY: handoff handoff-check
 
 handoff:
 	for file in 6_final.gds 6_final.spef; do \
-	  test -f $(RESULTS)/$$file && test ! $(RESULTS)/$$file -ot $(RESULTS)/6_final.odb || \
-	    { echo "handoff: $(RESULTS)/$$file is missing or older than 6_final.odb"; exit 1; }; \
+	  test -f $(FINAL)/$$file && test ! $(FINAL)/$$file -ot $(FINAL)/6_final.odb || \
+	    { echo "handoff: $(FINAL)/$$file is missing or older than 6_final.odb"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/sdc
 
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/ccc.gds
+	cp $(FINAL)/6_final.gds $(HANDOFF)/ccc.gds
 	cp $(HANDOFF_SDC) $(HANDOFF)/sdc/
 
 # ASAP7 has one set of extraction rules (the platform's rcx_patterns.rules,
@@ -26,7 +26,7 @@ handoff:
 # corner from that file, and the flow's 6_final.spef comes from the same
 # rules, equal to it but for the date. The maximum and minimum RC views are
 # therefore one extraction under two names.
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/ccc_max.spef
+	cp $(FINAL)/6_final.spef $(HANDOFF)/ccc_max.spef
 	ln $(HANDOFF)/ccc_max.spef $(HANDOFF)/ccc_min.spef
 
 	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW)/handoff.tcl RUN_LOG_NAME_STEM=handoff
@@ -39,4 +39,4 @@ handoff:
 
 handoff-check:
 	mkdir -p $(WORK)
-	cd $(WORK) && $(ORFS) run NUM_CORES=2 RUN_SCRIPT=$(FLOW)/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check CCC_HANDOFF=$(HANDOFF)
+	cd $(WORK) && $(ORFS) run NUM_CORES=2 FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(FLOW)/handoff_check.tcl RUN_LOG_NAME_STEM=handoff_check CCC_HANDOFF=$(HANDOFF)
