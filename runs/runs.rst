@@ -97,3 +97,43 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - not run
      - 10,494 cells placed, 53.3% with macros
      - r07_r08_timing_fix.rst
+   * - r09
+     - 3383f46 (frozen RTL, collar registers kept), flow of 87b54a2
+     - GDS; ECO round; sign-off in all modes
+     - -74.6 placed, -62.0 after the tree, -70.8 at global route, -49.5 routed
+     - -3.13 placed, -3.68 after the tree, -1.65 routed
+     - +5.3 (global route), -6.4 routed
+     - 0
+     - 0 (detailed route)
+     - 12,068 cells, 56.5% with macros (before the ECO)
+     - r09_closure.rst
+   * - r09b, r10, r10s
+     - r09's placement
+     - clock tree (trials)
+     - -117.4 (stopped), -70.1, -103.1 (stopped)
+     - -4.33 (r10)
+     - -30.7 (r10)
+     - not run
+     - not run
+     - r10: 7,983 hold buffers
+     - r09_closure.rst
+   * - r11
+     - 20451f9 (prefix-adder count sum), taken back
+     - clock tree
+     - -85.5 placed, -80.0 after the tree
+     - -8.2 placed, -4.70 after the tree
+     - -22.4
+     - not run
+     - not run
+     - 68,725 cells; 7,813 hold buffers
+     - r09_closure.rst
+   * - r12
+     - 4a2b3ae (window loaded by enable), taken back
+     - clock tree
+     - -98.5 placed, -76.5 after the tree
+     - -15.6 placed, -40.6 after the tree
+     - -47.4
+     - not run
+     - not run
+     - 71,006 cells; 8,126 hold buffers
+     - r09_closure.rst

@@ -1,22 +1,23 @@
 name,figure,value
 ccc,bench_busy_entries_events_per_kcycle,1000
-ccc,bench_cycles,63209
+ccc,bench_cycles,63168
 ccc,bench_fill_overhead_cycles,2
 ccc,bench_hit_events_per_kcycle,1000
 ccc,bench_hit_latency_cycles,8
 ccc,bench_miss_phase_events_per_kcycle,1000
 ccc,bench_one_bank_events_per_kcycle,533
-ccc,bench_power_from_ns,20776
-ccc,bench_power_to_ns,64114
-ccc,cell_area_um2,11635.5
+ccc,bench_power_from_ns,20893
+ccc,bench_power_to_ns,63940
+ccc,cell_area_um2,11887.7
 ccc,core_area_um2,48681.6
 ccc,die_area_um2,50626.2
-ccc,excepted_endpoints,1800
+ccc,excepted_endpoints,1820
 ccc,exceptions,16
-ccc,hold_slack_ns,0.001955
+ccc,hold_slack_ns,-0.003766
 ccc,max_delays_ns,35.0667
 ccc,period_ns,1.06667
-ccc,setup_slack_ns,-0.066825
-ccc,synth_cells,69495
-ccc,timed_endpoints,108134
-ccc,wire_length_um,650754
+ccc,power_mw,50.44
+ccc,setup_slack_ns,-0.049504
+ccc,synth_cells,68749
+ccc,timed_endpoints,113282
+ccc,wire_length_um,687440

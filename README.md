@@ -7,7 +7,10 @@ fetches and writes back contexts over two streams to the host. It runs at 937.5 
 13 SRAM macros, full scan, memory BIST and a TAP. The block is not signed off: see the table and
 signoff/pending.
 
-![routed block (run r06)](runs/images/r06_final_routing.png)
+![routed block (run r09)](runs/images/r09_final_routing.png)
+
+Release 1.0 is the r09 database (RTL of commit 3383f46, flow of 90ec29f). It is not signed off: `signoff run -D work=build/r09 --record` gave SIGNOFF FAIL with slack (setup -49.5 ps, hold -3.8 ps), clocks, electrical and rtl open, and every other check passing, static IR drop included (signoff/pending, runs/r09_closure.rst). The table below still holds r06 and r08 figures where r09 has none.
+
 
 ## Targets and results
 
@@ -44,6 +47,12 @@ fill, each as its valid, its data from bit 0 upward, and its ready (488 pins at 
 Both are fixed in flow/floorplan.mk and flow/floorplan.tcl and written down in the specification
 (Floorplan and clocking). A later RTL change needs a reason from a report, a review or a failing
 test.
+
+One change was made after the freeze: the memory-test collars' control and check registers carry
+`keep` (commit 3383f46), because flat synthesis had merged the registers of all thirteen collars
+into one set that drove the east macros across the die (r08's global route, -272.6 ps). Two
+timing changes were tried and taken back, since neither was better after the clock tree: the
+merge rule's count sum as a prefix adder (r11) and the merger window loaded by enable (r12).
 
 ## Layout of the repository
 
