@@ -32,9 +32,10 @@ final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 # Each stage is cleaned and rerun when the content of its own scripts or an
 # earlier stage changes. A stage's inputs are summed into a signature file,
 # which is rewritten only when the sum changes, so a fresh checkout over a
-# kept build folder restarts nothing that is unchanged.
+# kept build folder restarts nothing that is unchanged. File names enter the
+# sum relative to the checkout, so a clone elsewhere gives the same sums.
 SIGNATURES := $(WORK)/signatures
-signature = $(shell mkdir -p $(SIGNATURES) && { echo $(2); cat $(2); } | sha1sum > $(SIGNATURES)/$(1).new && \
+signature = $(shell mkdir -p $(SIGNATURES) && { echo $(patsubst $(ROOT)/%,%,$(2)); cat $(2); } | sha1sum > $(SIGNATURES)/$(1).new && \
 	{ cmp -s $(SIGNATURES)/$(1).new $(SIGNATURES)/$(1) && rm $(SIGNATURES)/$(1).new || mv $(SIGNATURES)/$(1).new $(SIGNATURES)/$(1); } && \
 	echo $(SIGNATURES)/$(1))
 
@@ -43,7 +44,7 @@ SYNTH_DB_INPUTS  := $(call signature,synth_db,$(SDC) $(FLOW)/setup.tcl)
 FLOORPLAN_INPUTS := $(call signature,floorplan,$(FLOW)/floorplan.mk $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl)
 PLACE_GP_INPUTS  := $(call signature,place_gp,$(FLOW)/place.mk $(FLOW)/place.tcl $(FLOW)/scan.tcl)
 PLACE_INPUTS     := $(call signature,place,$(FLOW)/connect.tcl)
-CTS_INPUTS       := $(call signature,cts,$(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl)
+CTS_INPUTS       := $(call signature,cts,$(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl $(FLOW)/skew.tcl)
 GRT_INPUTS       := $(call signature,grt,$(FLOW)/route.mk $(FLOW)/route.tcl)
 ROUTE_INPUTS     := $(call signature,route,$(FLOW)/fill.tcl)
 

@@ -215,6 +215,61 @@ dict for {name sram} $srams {
     $name [$tap getName] $distance $latency [expr {$mean_slow - $latency}]]
 }
 
+# TEST CLOCK LEAVES
+# The tree builder left the tck tree without leaf buffers, each leaf net
+# driving about 20 TAP flops across 25 um, and r09 read 120 ps of clock
+# slew at typical there (limit 60). Each leaf is split into groups of
+# CCC_TCK_LEAF_SINKS flops, each behind a buffer at its middle.
+set tck_master [[ord::get_db] findMaster $::env(CCC_TCK_LEAF_BUFFER)]
+set tck_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [ccc_clock_source $net] ne "tck"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![regexp {^(BUF|CLKBUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] <= $::env(CCC_TCK_LEAF_SINKS)} continue
+  foreach group [ccc_split_group $sinks $::env(CCC_TCK_LEAF_SINKS)] {
+    set buffer [odb::dbInst_create $block $tck_master "clkbuf_tck_leaf_$tck_buffers"]
+    set leaf [odb::dbNet_create $block "clknet_tck_leaf_$tck_buffers"]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $leaf
+      incr sx [lindex $sink 1]
+      incr sy [lindex $sink 2]
+    }
+    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr tck_buffers
+  }
+}
+puts "clock: $tck_buffers tck leaf buffers"
+ccc_global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# USEFUL SKEW
+# Clock gates and registers that miss setup are clocked later where what
+# they launch has room (skew.tcl). The delay cells are legalised with the
+# repair below, before global routing.
+source $::env(CCC_FLOW)/skew.tcl
+set ::ccc_skew_count 0
+set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) $::env(CCC_SKEW_MARGIN) 6]
+puts "clock: $skew_cells clock delay cells for useful skew"
+ccc_skew_report
+
 # REPAIR
 ccc_global_connect
 detailed_placement

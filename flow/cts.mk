@@ -13,13 +13,24 @@ export CTS_CLUSTER_SIZE       = 10
 export CTS_CLUSTER_DIAMETER   = 24
 
 # Largest flop group that one clock gate drives; larger gates are cloned
-# and resized
+# and resized. The SLVT gate's enable setup is 34 ps at SS against the
+# RVT gate's 57, and the merger window's enables bind (r09).
 export CCC_GATE_SINKS         = 24
-export CCC_GATE_MASTER        = ICGx1_ASAP7_75t_R
+export CCC_GATE_MASTER        = ICGx1_ASAP7_75t_SL
 
 # SRAM clock pins run this far ahead of the mean flop arrival (ps, slow corner)
 export CCC_SRAM_CLOCK_OFFSET  = 40
 export CCC_SRAM_CLOCK_BUFFER  = BUFx4_ASAP7_75t_L
+
+# The tck tree comes without leaf buffers: each leaf is split into groups
+# of this many TAP flops behind a buffer of their own
+export CCC_TCK_LEAF_SINKS     = 6
+export CCC_TCK_LEAF_BUFFER    = BUFx4_ASAP7_75t_L
+
+# Useful skew: a delay cell at a time on the clock pin of a failing gate or
+# register, while what it launches keeps this slack (ps, placement estimate)
+export CCC_SKEW_CELL          = BUFx2_ASAP7_75t_R
+export CCC_SKEW_MARGIN        = 15
 
 # The routing stages' settings follow the tree's
 include $(CCC_FLOW)/route.mk

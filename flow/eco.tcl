@@ -52,7 +52,7 @@ puts "eco: $skew_cells clock delay cells"
 report_worst_slack -max
 report_tns
 
-repair_design
+repair_design_helper
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 report_worst_slack -max
@@ -104,7 +104,54 @@ dict for {name net} $touched {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+
+# The router can stop in pin access (DRT-1231) at a pin of a cell that the
+# round did not touch, whose new neighbours block its old access points
+# (r09). The wires of every net on that cell are then destroyed too, and
+# the route is run again.
+proc ccc_pin_access_nets {log_file} {
+  set block [ord::get_db_block]
+  set file [open $log_file]
+  set text [read $file]
+  close $file
+  set nets {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name in the block"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $::env(LOG_DIR)/eco_route_$attempt.log
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set blocked [ccc_pin_access_nets $route_log]
+  if {![string match *DRT-1231* $message] || ![dict size $blocked] || $attempt >= 4} {
+    error "eco: detailed route stopped: $message"
+  }
+  puts "eco: attempt $attempt stopped with DRT-1231, [dict size $blocked] nets on the blocked cells to route again"
+  dict for {name net} $blocked {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
 
 # FILL
 filler_placement $::env(FILL_CELLS)

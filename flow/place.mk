@@ -7,3 +7,9 @@ export CCC_SCAN_DEF          = $(RESULTS_DIR)/ccc_scan.def
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
 export POST_DETAIL_PLACE_TCL = $(CCC_FLOW)/connect.tcl
+
+# Slew and load are repaired with margin, here and at global route. The
+# routed r09 read up to 0.381 ns of slew against the SDC's 0.3 at 224 pins,
+# on nets of 40 to 120 um that the placement estimate had passed.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20

@@ -101,6 +101,36 @@ proc ccc_clock_source {iterm} {
   return none
 }
 
+# Whether a flop's clock comes through a clock gate
+proc ccc_scan_gated {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 proc ccc_location {inst} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$inst getBBox]
@@ -120,6 +150,25 @@ proc ccc_serpentine {members} {
   set west [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]]
   set east [lsort -real -decreasing -index 2 [lrange $members $half end]]
   return [list $west $east]
+}
+
+# CHAIN ENDS
+# The first and last flop of a chain are port registers, held to the port
+# skew limit. A flop behind a clock gate is clocked up to 100 ps after the
+# mean (r09: five chain ends at +96 ps against 53 allowed), so each chain
+# begins and ends on the ungated flop nearest its south end.
+proc ccc_scan_end {members position} {
+  set order [expr {$position eq "end" ? [lreverse $members] : $members}]
+  set index 0
+  foreach flop $order {
+    if {![lindex $flop 4]} break
+    incr index
+  }
+  if {$index >= [llength $order]} {
+    return $members
+  }
+  set order [linsert [lreplace $order $index $index] 0 [lindex $order $index]]
+  return [expr {$position eq "end" ? [lreverse $order] : $order}]
 }
 
 proc ccc_scan_order {flops chain_count} {
@@ -144,6 +193,8 @@ proc ccc_scan_order {flops chain_count} {
     }
     lassign [ccc_serpentine $core] west east
     lassign [ccc_serpentine $ring] ring_west ring_east
+    set west [ccc_scan_end $west 0]
+    set east [ccc_scan_end $east end]
     lappend chains [concat $west $ring_west $ring_east $east]
   }
   return $chains
@@ -167,7 +218,7 @@ proc ccc_scan_stitch {} {
     if {$source ni {clk ring}} {
       error "scan: [$inst getName] is clocked from $source, not from clk or the ring clock mux"
     }
-    lappend flops [list $inst $x $y $domain]
+    lappend flops [list $inst $x $y $domain [ccc_scan_gated [$inst findITerm CLK]]]
   }
   if {[llength $flops] < $chain_count} {
     error "scan: [llength $flops] scan flops for $chain_count chains"

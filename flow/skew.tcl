@@ -70,6 +70,8 @@ proc ccc_skew_delay_cell {inst cell} {
   $delay setPlacementStatus PLACED
 }
 
+set ::ccc_skew_groups {}
+
 proc ccc_useful_skew {cell margin passes} {
   set added 0
   set skipped {}
@@ -95,7 +97,14 @@ proc ccc_useful_skew {cell margin passes} {
         dict set skipped $inst_name 1
         continue
       }
+      if {![dict exists $::ccc_skew_groups $inst_name]} {
+        dict set ::ccc_skew_groups $inst_name [dict create master $master cells 0 \
+          slack_before $slack launch_before $launch arrival_before [ccc_skew_arrival $inst_name]]
+      }
       ccc_skew_delay_cell [sta::sta_to_db_inst [get_cells $inst_name]] $cell
+      dict with ::ccc_skew_groups $inst_name {
+        incr cells
+      }
       incr moved
       incr added
       if {[ccc_skew_launch_slack $inst_name $master] < $margin} {
@@ -104,6 +113,43 @@ proc ccc_useful_skew {cell margin passes} {
     }
     puts "skew: pass $pass, $moved delay cells"
     if {!$moved} break
+    estimate_parasitics -placement
   }
   return $added
+}
+
+# Latest clock arrival at a register's clock pin (ps)
+proc ccc_skew_arrival {inst_name} {
+  if {[info commands ::clock_arrival::at_vertex] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $inst_name/CLK] vertices] 0]
+  set latest ""
+  dict for {clock corners} [::clock_arrival::at_vertex $vertex rise] {
+    dict for {corner time} $corners {
+      set time [expr {$time * 1e12}]
+      if {$latest eq "" || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  return $latest
+}
+
+# One line for each delayed gate or register, and the worst path that it
+# or its gated flops launch afterwards
+proc ccc_skew_report {} {
+  puts "skew: instance master cells arrival_shift_ps endpoint_slack_before_ps endpoint_slack_after_ps launch_slack_before_ps launch_slack_after_ps"
+  dict for {inst_name group} $::ccc_skew_groups {
+    dict with group {
+      set arrival_after [ccc_skew_arrival $inst_name]
+      set shift [expr {$arrival_before ne "" && $arrival_after ne "" ? $arrival_after - $arrival_before : "n/a"}]
+      set slack_after [get_property [get_pins $inst_name/[expr {[string match ICG* $master] ? "ENA" : "D"}]] slack_max]
+      set launch_after [ccc_skew_launch_slack $inst_name $master]
+    }
+    puts [format "skew: %-60s %-22s %2d %7s %8.1f %8.1f %8.1f %8.1f" $inst_name $master [dict get $group cells] \
+      [expr {$shift eq "n/a" ? $shift : [format %.1f $shift]}] [dict get $group slack_before] $slack_after \
+      [dict get $group launch_before] $launch_after]
+  }
 }
