@@ -47,8 +47,10 @@ foreach net [$block getNets] {
 # what they launch has room (skew.tcl); repair then works on the rest.
 source $::env(CCC_FLOW)/skew.tcl
 set ::ccc_skew_count 0
-set skew_cells [ccc_useful_skew BUFx2_ASAP7_75t_R 10.0 4]
+set ::ccc_skew_estimate 0
+set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) 10.0 4]
 puts "eco: $skew_cells clock delay cells"
+ccc_skew_report
 report_worst_slack -max
 report_tns
 

@@ -58,6 +58,9 @@ proc ccc_skew_delay_cell {inst cell} {
   set clock_pin [$inst findITerm CLK]
   set net [$clock_pin getNet]
   set index [incr ::ccc_skew_count]
+  while {[$block findInst "skew_delay_$index"] ne "NULL" || [$block findNet "skew_net_$index"] ne "NULL"} {
+    set index [incr ::ccc_skew_count]
+  }
   set delay [odb::dbInst_create $block $master "skew_delay_$index"]
   set delayed [odb::dbNet_create $block "skew_net_$index"]
   $delayed setSigType CLOCK
@@ -71,6 +74,7 @@ proc ccc_skew_delay_cell {inst cell} {
 }
 
 set ::ccc_skew_groups {}
+set ::ccc_skew_estimate 1
 
 proc ccc_useful_skew {cell margin passes} {
   set added 0
@@ -113,7 +117,10 @@ proc ccc_useful_skew {cell margin passes} {
     }
     puts "skew: pass $pass, $moved delay cells"
     if {!$moved} break
-    estimate_parasitics -placement
+    # A routed database keeps its extracted parasitics
+    if {$::ccc_skew_estimate} {
+      estimate_parasitics -placement
+    }
   }
   return $added
 }
