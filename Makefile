@@ -14,7 +14,7 @@ include gatesim/gatesim.mk
 include tests/cases/probes.mk
 
 # PHYSICAL FLOW
-FLOW_TARGETS := synth floorplan place cts route final eco ci-flow check-floorplan report-place outline image handoff handoff-check
+FLOW_TARGETS := synth floorplan place cts route final eco ci-flow check-floorplan report-place outline image handoff handoff-check integration
 
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS):

@@ -40,6 +40,16 @@ kept under ``handoff/`` in the repository, and sign-off holds them to the views 
 Every figure that rests on the SRAM macros is an estimate, because the fakeram views have a typical
 corner only. Their delays carry a 10% derate in every mode.
 
+Measured figures
+----------------
+
+The clock latencies, supply currents, static drop and bump feed points of the routed block are kept
+in Frigate-CCC integration figures. ``make integration`` generates that document from the final
+database and a sign-off run (``CCC_SIGNOFF=build/signoff/NAME``, with ``CCC_CHECK_ODB`` for another
+database), and its first line names both. It times each corner in a session of its own with the
+sign-off parasitics and the func constraints, and stops without writing when an input is missing or
+an interface reaches no register. We regenerate it after each sign-off run rather than edit it.
+
 Outline and pins
 ----------------
 
@@ -70,17 +80,19 @@ block belong to its own grid.
 Power
 -----
 
-The block expects flip-chip bumps at a 50 um pitch in a 5 x 4 array centred on the die, VDD and
-VSS alternating like a checkerboard, with pads taken as 16 um square. The first bump column is
-29.49 um from the west die edge and the first row 22.74 um from the south edge, both to the bump
-centre. Each bump column has three VDD and VSS pairs of 1.6 um straps on M9, 4 um apart within a
+The block expects flip-chip bumps in an array centred on the die, VDD and VSS alternating like a
+checkerboard, with pads taken as 16 um square. The array, its first bump centre, and the feed
+points, bump count and pitch of each rail are given in Frigate-CCC integration figures (Bump feed
+points). Each bump column has three VDD and VSS pairs of 1.6 um straps on M9, 4 um apart within a
 pair and 8 um from pair to pair, centred on the column, so that two straps of each supply lie
 under every pad. M8 has a pair every 12.5 um. The grid below is the block's own (M7 straps at
 12.5 um, M5 and M6 straps at 5.4 um, M1 and M2 rails, and M5 straps over every SRAM down to its M4
 supply rails). The LEF gives the M8 and M9 straps as the supply pins.
 
 The static drop inside the block is held to 2.4% per rail at the sustained hit-and-fill
-workload's power (3% at 1.25 times). The chip's bump and package drop comes on top of it.
+workload's power (3% at 1.25 times). The chip's bump and package drop comes on top of it. The
+current that each rail carries at that power and at 1.25 times it, and the drop that sign-off
+measured, are in Frigate-CCC integration figures (Supply current and static drop).
 
 Clocks and resets
 -----------------
@@ -99,12 +111,17 @@ inside the block by its own synchronizer, so the chip may release it at any time
 bound each reset input and each crossing to one period of the faster clock (``set_max_delay
 -ignore_clock_latency``) and take them out of hold analysis.
 
+The insertion delay of each clock at its registers and at the SRAM clock pins is given for SS, TT
+and FF in Frigate-CCC integration figures (Clock insertion delay).
+
 Constraints
 -----------
 
 The SDCs are in ps and fF. They source the sign-off package's ``sdc.tcl`` and give every port
 budget from the mean clock arrival at the registers (``at_mean_arrival``), so after the chip's
-clock tree is built they must be read again with ``::clock_tree_built`` set.
+clock tree is built they must be read again with ``::clock_tree_built`` set. The latency and skew
+of each interface's port registers, which the chip's budgets should allow for, are in Frigate-CCC
+integration figures (Port register clock latency).
 
 ============================== ========================== ==========================
 Ports                          Max delay (ps)             Clock

@@ -132,6 +132,27 @@ check-final:
 	mkdir -p $(WORK)
 	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB)
 
+# INTEGRATION FIGURES
+# Clock latencies of the final database with a sign-off run's parasitics,
+# then its supply current, static drop and bump feed points, written to
+# doc/integration_figures.rst. CCC_SIGNOFF names the sign-off run folder.
+# Each corner has a session of its own, because corners loaded together
+# mix the clock latencies.
+.PHONY: integration
+integration: CCC_CHECK_ODB ?= $(FINAL)/6_final.odb
+integration: CCC_SIGNOFF ?= build/signoff/ccc
+integration: CCC_FIGURES ?= $(ROOT)/doc/integration_figures.rst
+integration: SIGNOFF_RUN = $(abspath $(if $(filter /%,$(CCC_SIGNOFF)),,$(ROOT)/)$(CCC_SIGNOFF))
+integration:
+	test -f $(SIGNOFF_RUN)/report.json || { echo "integration: no sign-off report at $(SIGNOFF_RUN)/report.json"; exit 1; }
+	mkdir -p $(WORK)/integration
+	for corner in SS TT FF; do \
+	  (cd $(WORK) && $(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(FLOW)/integration.tcl RUN_LOG_NAME_STEM=integration_$$corner \
+	    CCC_CHECK_ODB=$(CCC_CHECK_ODB) CCC_SIGNOFF=$(SIGNOFF_RUN) \
+	    CCC_INTEGRATION=$(WORK)/integration CCC_INTEGRATION_CORNER=$$corner) || exit 1; \
+	done
+	python3 $(FLOW)/integration.py --root $(ROOT) --tables $(WORK)/integration --signoff $(SIGNOFF_RUN) --output $(CCC_FIGURES)
+
 report-place: $(RESULTS)/3_place.odb
 	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/report.tcl RUN_LOG_NAME_STEM=report_place CCC_CHECK_ODB=3_place.odb
 

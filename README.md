@@ -9,7 +9,7 @@ signoff/pending.
 
 ![routed block (run r09)](runs/images/r09_final_routing.png)
 
-Release 1.0 is the r09 database (RTL of commit 3383f46, flow of 90ec29f). It is not signed off: `signoff run -D work=build/r09 --record` gave SIGNOFF FAIL with slack (setup -49.5 ps, hold -3.8 ps), clocks, electrical and rtl open, and every other check passing, static IR drop included (signoff/pending, runs/r09_closure.rst). The table below still holds r06 and r08 figures where r09 has none.
+No release is stated yet: release 1.0 will name the database of the closing `make signoff` run and its verdict.
 
 
 ## Targets and results
