@@ -256,19 +256,6 @@ foreach net [$block getNets] {
   }
 }
 puts "clock: $tck_buffers tck leaf buffers"
-ccc_global_connect
-detailed_placement
-estimate_parasitics -placement
-
-# USEFUL SKEW
-# Clock gates and registers that miss setup are clocked later where what
-# they launch has room (skew.tcl). The delay cells are legalised with the
-# repair below, before global routing.
-source $::env(CCC_FLOW)/skew.tcl
-set ::ccc_skew_count 0
-set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) $::env(CCC_SKEW_MARGIN) 6]
-puts "clock: $skew_cells clock delay cells for useful skew"
-ccc_skew_report
 
 # REPAIR
 ccc_global_connect
@@ -283,6 +270,27 @@ report_tns
 
 # Setup repair can be left out of trial runs on a database that misses
 # timing by far (CCC_SETUP_REPAIR = 0), where it runs for hours.
+if {![info exists ::env(CCC_SETUP_REPAIR)] || $::env(CCC_SETUP_REPAIR)} {
+  repair_timing_helper -setup
+}
+
+# USEFUL SKEW
+# Clock gates and registers that still miss setup after the repair are
+# clocked later where what they launch has room (skew.tcl), and the repair
+# runs again on what is left. Before the repair, with thousands of
+# endpoints failing, the stage added 1,259 cells and reached -188 ps (r13's
+# first tree); after it, 188 cells took TNS from -3.74 to -0.87 ns on r09's
+# tree.
+source $::env(CCC_FLOW)/skew.tcl
+set ::ccc_skew_count 0
+set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) $::env(CCC_SKEW_MARGIN) 4]
+puts "clock: $skew_cells clock delay cells for useful skew"
+ccc_skew_report
+ccc_global_connect
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
 if {![info exists ::env(CCC_SETUP_REPAIR)] || $::env(CCC_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
