@@ -58,18 +58,20 @@ proc ccc_scan_swap {} {
   puts "scan: $swapped flops swapped to SDFH, $kept excluded by name"
 }
 
-# CLOCK DOMAIN OF A FLOP
+# CLOCK DOMAIN AND GATE OF A FLOP
 # The clock net is followed back through buffers, inverters and clock gates.
 # A flop behind the ring clock mux belongs to the ring domain, which shifts
-# on clk through the mux but sits on its own branch of the tree.
+# on clk through the mux but sits on its own branch of the tree. The gate is
+# the clock gate nearest the flop, or root for a flop on the ungated tree.
 proc ccc_clock_source {iterm} {
   set net [$iterm getNet]
+  set gate root
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq "NULL"} {
-      return none
+      return [list none $gate]
     }
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver ""
     foreach other [$net getITerms] {
@@ -79,11 +81,14 @@ proc ccc_clock_source {iterm} {
       }
     }
     if {$driver eq ""} {
-      return none
+      return [list none $gate]
     }
     set inst [$driver getInst]
     if {[string match {*u_ring_clk_mux*} [$inst getName]]} {
-      return ring
+      return [list ring $gate]
+    }
+    if {$gate eq "root" && [string match ICG* [[$inst getMaster] getName]]} {
+      set gate [$inst getName]
     }
     set next ""
     foreach pin {CLK A} {
@@ -94,41 +99,11 @@ proc ccc_clock_source {iterm} {
       }
     }
     if {$next eq ""} {
-      return [$inst getName]
+      return [list [$inst getName] $gate]
     }
     set net [$next getNet]
   }
-  return none
-}
-
-# Whether a flop's clock comes through a clock gate
-proc ccc_scan_gated {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} {
-      return 0
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-        break
-      }
-    }
-    if {$driver eq ""} {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return 1
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
+  return [list none $gate]
 }
 
 proc ccc_location {inst} {
@@ -137,19 +112,113 @@ proc ccc_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# CLOCK GROUPS
+# The clock tree step cuts every gate into copies of at most CCC_GATE_SINKS
+# flops, halving each group across its longer side. The same cut is made
+# here on the placed flops, with the ungated flops as one more group, so
+# that a chain can follow the branches that the tree will build.
+proc ccc_split_group {members limit} {
+  if {[llength $members] <= $limit} {
+    return [list $members]
+  }
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 1]
+    lappend ys [lindex $member 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $members]
+  set groups [expr {([llength $members] + $limit - 1) / $limit}]
+  set half [expr {($groups / 2) * [llength $members] / $groups}]
+  return [concat [ccc_split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [ccc_split_group [lrange $sorted $half end] $limit]]
+}
+
+proc ccc_clock_groups {flops limit} {
+  set by_gate {}
+  foreach flop $flops {
+    dict lappend by_gate [lindex $flop 4] $flop
+  }
+  set grouped {}
+  dict for {gate members} $by_gate {
+    set number 0
+    foreach group [ccc_split_group $members $limit] {
+      foreach flop $group {
+        lappend grouped [linsert $flop end "$gate/$number"]
+      }
+      incr number
+    }
+  }
+  return $grouped
+}
+
 # CHAIN ORDER
 # Flops are cut by x into as many strips as chains, equal in count within
 # one. A chain climbs the west half of its strip and comes down the east
-# half, so it starts and ends near its pin pair on the south edge. The ring
-# domain's flops of a strip sit at the top of the climb, between two lockup
-# latches, so every chain starts and ends in the clk domain and scan_out
-# is never driven from the ring domain.
+# half, so it starts and ends near its pin pair on the south edge. Along
+# the way it takes the strip's flops clock group by group, groups in the
+# order of their centres, so that neighbours on a chain mostly share a
+# branch of the tree and shift paths need little hold repair. The ring
+# domain's flops of a strip sit at the top of the climb, between two
+# lockup latches, so every chain starts and ends in the clk domain and
+# scan_out is never driven from the ring domain.
 proc ccc_serpentine {members} {
-  set members [lsort -real -index 1 $members]
-  set half [expr {[llength $members] / 2}]
-  set west [lsort -real -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set east [lsort -real -decreasing -index 2 [lrange $members $half end]]
-  return [list $west $east]
+  set groups {}
+  foreach member $members {
+    dict lappend groups [lindex $member 5] $member
+  }
+  set centres {}
+  dict for {group flops} $groups {
+    set sx 0.0
+    set sy 0.0
+    foreach flop $flops {
+      set sx [expr {$sx + [lindex $flop 1]}]
+      set sy [expr {$sy + [lindex $flop 2]}]
+    }
+    set count [llength $flops]
+    lappend centres [list $group [expr {$sx / $count}] [expr {$sy / $count}] $count]
+  }
+
+  set west {}
+  set east {}
+  set taken 0
+  foreach centre [lsort -real -index 1 $centres] {
+    if {2 * $taken < [llength $members]} {
+      lappend west $centre
+    } else {
+      lappend east $centre
+    }
+    incr taken [lindex $centre 3]
+  }
+
+  set climb {}
+  foreach centre [lsort -real -index 2 $west] {
+    set climb [ccc_append_group $climb [dict get $groups [lindex $centre 0]]]
+  }
+  set descent {}
+  foreach centre [lsort -real -decreasing -index 2 $east] {
+    set descent [ccc_append_group $descent [dict get $groups [lindex $centre 0]]]
+  }
+  return [list $climb $descent]
+}
+
+# A group is taken up or down, whichever end lies nearer the last flop
+proc ccc_append_group {order flops} {
+  set upward [lsort -real -index 2 $flops]
+  if {![llength $order]} {
+    return $upward
+  }
+  set downward [lreverse $upward]
+  lassign [lrange [lindex $order end] 1 2] x y
+  set low [lindex $upward 0]
+  set high [lindex $downward 0]
+  if {abs([lindex $high 1] - $x) + abs([lindex $high 2] - $y) < abs([lindex $low 1] - $x) + abs([lindex $low 2] - $y)} {
+    return [concat $order $downward]
+  }
+  return [concat $order $upward]
 }
 
 # CHAIN ENDS
@@ -161,7 +230,7 @@ proc ccc_scan_end {members position} {
   set order [expr {$position eq "end" ? [lreverse $members] : $members}]
   set index 0
   foreach flop $order {
-    if {![lindex $flop 4]} break
+    if {[lindex $flop 4] eq "root"} break
     incr index
   }
   if {$index >= [llength $order]} {
@@ -200,6 +269,23 @@ proc ccc_scan_order {flops chain_count} {
   return $chains
 }
 
+# SCAN BUFFERS
+# A flop whose output has little setup slack at global placement drives
+# its chain neighbour through a buffer placed beside it, so that the scan
+# wire does not load the functional path.
+proc ccc_scan_buffer {inst net} {
+  set block [ord::get_db_block]
+  set index [incr ::ccc_scan_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_buffer_$index]
+  set output [odb::dbNet_create $block scan_buffer_${index}_y]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set box [[$inst findITerm QN] getBBox]
+  $buffer setLocation [$box xMax] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # STITCH
 proc ccc_scan_stitch {} {
   set db [ord::get_db]
@@ -213,19 +299,36 @@ proc ccc_scan_stitch {} {
   foreach inst [$block getInsts] {
     if {![string match {SDFH*} [[$inst getMaster] getName]]} continue
     lassign [ccc_location $inst] x y
-    set source [ccc_clock_source [$inst findITerm CLK]]
+    lassign [ccc_clock_source [$inst findITerm CLK]] source gate
     set domain [expr {$source eq "ring" ? "ring" : "clk"}]
     if {$source ni {clk ring}} {
       error "scan: [$inst getName] is clocked from $source, not from clk or the ring clock mux"
     }
-    lappend flops [list $inst $x $y $domain [ccc_scan_gated [$inst findITerm CLK]]]
+    lappend flops [list $inst $x $y $domain $gate]
   }
   if {[llength $flops] < $chain_count} {
     error "scan: [llength $flops] scan flops for $chain_count chains"
   }
 
+  set flops [ccc_clock_groups $flops $::env(CCC_GATE_SINKS)]
   set chains [ccc_scan_order $flops $chain_count]
+
+  # Slack is read before any scan wire exists. The margin is wider than the
+  # skew between gated branches, which moves these paths once the tree is in.
+  set buffer_slack 100.0  ;# ps
+  set critical {}
+  foreach flop $flops {
+    set inst [lindex $flop 0]
+    set slack [get_property [get_pins [$inst getName]/QN] slack_max]
+    if {[string is double -strict $slack] && $slack < $buffer_slack} {
+      dict set critical $inst 1
+    }
+  }
+  set ::ccc_scan_buffers 0
+
   set lockups 0
+  set gate_changes 0
+  set group_changes 0
   set chain_file [open $::env(CCC_SCAN_DEF) w]
   puts $chain_file "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN ccc ;\nSCANCHAINS $chain_count ;"
 
@@ -239,6 +342,12 @@ proc ccc_scan_stitch {} {
       if {$previous ne ""} {
         lassign $previous previous_inst previous_x previous_y previous_domain
         set distance [expr {abs($x - $previous_x) + abs($y - $previous_y)}]
+        if {[lindex $flop 4] ne [lindex $previous 4]} {
+          incr gate_changes
+        }
+        if {[lindex $flop 5] ne [lindex $previous 5]} {
+          incr group_changes
+        }
         if {$domain ne $previous_domain || $distance > $lockup_distance} {
           # Lockup latch, transparent while the launching flop's clock is
           # low, so the next flop sees the bit half a cycle later.
@@ -262,6 +371,9 @@ proc ccc_scan_stitch {} {
         set previous_net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
         [$inst findITerm QN] connect $previous_net
       }
+      if {[dict exists $critical $inst]} {
+        set previous_net [ccc_scan_buffer $inst $previous_net]
+      }
       lappend elements "[$inst getName] ( IN SI ) ( OUT QN )"
       set previous $flop
     }
@@ -282,6 +394,7 @@ proc ccc_scan_stitch {} {
     lappend lengths [llength $order]
   }
   puts "scan: [llength $flops] flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
+  puts "scan: $gate_changes clock gate changes and $group_changes clock group changes along the chains, $::ccc_scan_buffers scan buffers"
 }
 
 # SCAN OUTPUTS
@@ -297,7 +410,7 @@ proc ccc_scan_drive_output {port net} {
     foreach iterm [$port_net getITerms] {
       if {![$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match {BUF*} [[$inst getMaster] getName]] && [[$port_net getITerms] eq $iterm]} {
+      if {[string match {BUF*} [[$inst getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
         set input [$inst findITerm A]
         $input disconnect
         $input connect $net
