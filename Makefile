@@ -41,7 +41,7 @@ ci-early: ci-flow
 # picture. Each result is kept, and the target fails at the end if any did.
 # The hand-off views are built first, since sign-off holds the committed
 
-SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist check-final handoff-check
+SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist lockstep check-final handoff-check
 signoff: eco
 	mkdir -p build/signoff
 	$(MAKE) handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status

@@ -9,7 +9,7 @@ PROBE_ROOT     = $(abspath $(PROBE_BUILD))
 PROBE_WORK     = $(PROBE_ROOT)/work
 PROBE_PLACED   = $(PROBE_WORK)/results/asap7/ccc/base/3_place.odb
 PROBE_COLLAR   = $(patsubst +ram_fault=%,%,$(filter +ram_fault=%,$(GATESIM_FAULT)))
-PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist final floorplan
+PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan
 
 # The flow's checks are single scripts, so one thread is enough.
 PROBE_FLOW  = $(MAKE) --no-print-directory -C flow WORK=$(PROBE_WORK) ORFS_ARGS=NUM_CORES=1
@@ -78,6 +78,18 @@ probe-mbist:
 	  GATESIM_BUILD=$(PROBE_BUILD)/mbist > $(PROBE_BUILD)/mbist/check.log 2>&1
 	grep -q '^GATESIM PASS' $(PROBE_BUILD)/mbist/mbist.log
 	grep -m 1 'ERROR.*reads done 1, fail 0, .* expected done 1, fail 1' $(PROBE_BUILD)/mbist/mbist_fault.log
+
+# LOCKSTEP
+# Bits 0 and 1 of the merger's input event register take each other's D net
+# in the synthesized netlist. The workload run alone is enough to see it.
+probe-lockstep:
+	mkdir -p $(PROBE_BUILD)/lockstep
+	tclsh $(PROBE_CASES)/swap_pins.tcl $(PROBE_RESULTS)/1_2_yosys.v $(PROBE_BUILD)/lockstep/1_2_yosys.v \
+	  'u_core.u_merger.in_event[0]$$' 'u_core.u_merger.in_event[1]$$' D
+	! $(MAKE) --no-print-directory lockstep LOCKSTEP_NETLIST=$(PROBE_BUILD)/lockstep/1_2_yosys.v \
+	  LOCKSTEP_BUILD=$(PROBE_BUILD)/lockstep LOCKSTEP_RUNS=workload > $(PROBE_BUILD)/lockstep/check.log 2>&1
+	grep -q '^LOCKSTEP FAIL' $(PROBE_BUILD)/lockstep/check.log
+	grep -m 1 'LOCKSTEP ERROR.*register u_core.u_merger.in_event\[[01]\] differs' $(PROBE_BUILD)/lockstep/workload.log
 
 # FINAL DATABASE
 probe-final:

@@ -1,0 +1,240 @@
+set netlist_file [lindex $argv 0]
+set wrapper_file [lindex $argv 1]
+
+# RTL BITS THAT SYNTHESIS MERGED
+# Each of these flops samples the same net as the netlist flop named after
+# it, so the RTL bit is compared with that flop.
+set merged {
+  u_core.u_replay.write_base         u_core.replay_pushed_base
+  u_core.u_replay.write_error        u_core.replay_pushed_error
+  u_core.u_pending.push_q            u_core.u_table.write_push
+  u_core.u_pending.cancel_q          u_core.error_q
+  u_core.u_table.write_cancel        u_core.error_q
+  u_core.u_pending.taken_slot_q[7]   u_core.u_pending.push_word_q[105]
+  u_core.u_table.write_slot[7]       u_core.u_pending.push_word_q[105]
+}
+for {set bit 0} {$bit < 7} {incr bit} {
+  lappend merged u_core.u_pending.taken_slot_q\[$bit\] u_core.u_table.write_slot\[$bit\]
+  lappend merged u_core.u_pending.push_word_q\[[expr {98 + $bit}]\] u_core.u_table.write_slot\[$bit\]
+}
+
+# RECODED STATE REGISTERS
+# Synthesis gives these one flop per state. The netlist vector must be
+# one-hot, and each RTL state must keep the hot bit that it first showed.
+set recoded {u_core.fill_state u_ring.state u_tap.state}
+
+# NETLIST PORTS AND FLOPS
+set channel [open $netlist_file]
+set ports {}
+set flops [dict create]
+set in_top 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^module\s+ccc_netlist\M} $line]} {
+    set in_top 1
+  } elseif {$in_top && [regexp {^\s*(input|output)\s+(\[\d+:\d+\]\s+)?(\w+)\s*;} $line -> direction range name]} {
+    lappend ports [list $direction [string trim $range] $name]
+  } elseif {[regexp {^\s*(DFFHQN|DFFASRHQN|SDFH)x\d+_ASAP7_75t_R\s+(\\\S+)} $line -> cell instance]} {
+    regsub {\$_.*$} [string range $instance 1 end] {} register
+    dict set flops $register $instance
+  } elseif {[regexp {^endmodule} $line]} {
+    set in_top 0
+  }
+}
+close $channel
+if {[llength $ports] == 0 || [dict size $flops] == 0} {
+  puts stderr "$netlist_file: no module ccc_netlist with ports and flops"
+  exit 1
+}
+
+# PAIRS
+set pairs {}
+set states [dict create]
+dict for {register instance} $flops {
+  regsub {\[\d+\]$} $register {} vector
+  if {$vector in $recoded} {
+    regexp {\[(\d+)\]$} $register -> bit
+    dict set states $vector $bit $instance
+    continue
+  }
+  lappend pairs $register $instance
+}
+foreach {register kept} $merged {
+  if {![dict exists $flops $kept]} {
+    puts stderr "$netlist_file: no flop $kept, which $register was merged into"
+    exit 1
+  }
+  lappend pairs $register [dict get $flops $kept]
+}
+foreach vector $recoded {
+  if {![dict exists $states $vector]} {
+    puts stderr "$netlist_file: no flops of the state register $vector"
+    exit 1
+  }
+}
+
+# WRAPPER
+set out [open $wrapper_file w]
+puts $out "`timescale 1ns/1ps"
+puts $out ""
+set declarations {}
+foreach port $ports {
+  lassign $port direction range name
+  lappend declarations "  $direction [expr {$range eq {} ? {} : "$range "}]$name"
+}
+puts $out "module ccc (\n[join $declarations ",\n"]\n);"
+puts $out ""
+
+puts $out "  // DESIGNS"
+set rtl_pins {}
+set netlist_pins {}
+foreach port $ports {
+  lassign $port direction range name
+  lappend rtl_pins ".$name\($name\)"
+  if {$direction eq "output"} {
+    puts $out "  wire [expr {$range eq {} ? {} : "$range "}]netlist_$name;"
+    lappend netlist_pins ".$name\(netlist_$name\)"
+  } else {
+    lappend netlist_pins ".$name\($name\)"
+  }
+}
+puts $out ""
+puts $out "  ccc_rtl u_rtl (\n    [join $rtl_pins ",\n    "]\n  );"
+puts $out ""
+puts $out "  ccc_netlist u_netlist (\n    [join $netlist_pins ",\n    "]\n  );"
+puts $out ""
+
+puts $out "  // COUNTS"
+puts $out "  integer cycles = 0;"
+puts $out "  integer register_mismatches = 0;"
+puts $out "  integer output_mismatches = 0;"
+puts $out "  integer reported = 0;"
+puts $out ""
+puts $out "  task automatic mismatch(input string kind, input string name);"
+puts $out "    if (kind == \"output\")"
+puts $out "      output_mismatches = output_mismatches + 1;"
+puts $out "    else"
+puts $out "      register_mismatches = register_mismatches + 1;"
+puts $out "    if (reported < 20)"
+puts $out "      \$display(\"LOCKSTEP ERROR %0.3f ns: %s %s differs\", \$realtime, kind, name);"
+puts $out "    reported = reported + 1;"
+puts $out "  endtask"
+puts $out ""
+
+# Comparison starts once every reset has been asserted, since flops with an
+# asynchronous reset hold no defined value before it.
+puts $out "  // START AFTER THE FIRST RESETS"
+puts $out "  reg core_reset_seen = 1'b0;"
+puts $out "  reg ring_reset_seen = 1'b0;"
+puts $out "  reg tap_reset_seen = 1'b0;"
+puts $out "  always @(negedge rst_n) core_reset_seen <= 1'b1;"
+puts $out "  always @(negedge ring_rst_n) ring_reset_seen <= 1'b1;"
+puts $out "  always @(negedge trst_n) tap_reset_seen <= 1'b1;"
+puts $out "  reg live = 1'b0;"
+puts $out "  always @(posedge clk)"
+puts $out "    if (core_reset_seen && ring_reset_seen && tap_reset_seen && rst_n)"
+puts $out "      live <= 1'b1;"
+puts $out ""
+
+puts $out "  // STATE ENCODINGS"
+set index 0
+dict for {vector bits} $states {
+  set width [expr {[tcl::mathfunc::max {*}[dict keys $bits]] + 1}]
+  set vector_bits {}
+  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+    if {![dict exists $bits $bit]} {
+      puts stderr "$netlist_file: $vector has no flop for bit $bit"
+      exit 1
+    }
+    lappend vector_bits "~u_netlist.[dict get $bits $bit] .QN"
+  }
+  puts $out "  wire \[[expr {$width - 1}]:0\] state_$index = {[join $vector_bits {, }]};"
+  puts $out "  integer hot_bit_$index \[0:31\];"
+  puts $out "  integer state_of_bit_$index \[0:31\];"
+  incr index
+}
+puts $out ""
+puts $out "  integer entry;"
+puts $out "  initial"
+puts $out "    for (entry = 0; entry < 32; entry = entry + 1) begin"
+for {set index 0} {$index < [dict size $states]} {incr index} {
+  puts $out "      hot_bit_$index\[entry\] = -1;"
+  puts $out "      state_of_bit_$index\[entry\] = -1;"
+}
+puts $out "    end"
+puts $out ""
+puts $out "  function automatic integer hot_index(input \[31:0\] value);"
+puts $out "    integer bit_index;"
+puts $out "    hot_index = -1;"
+puts $out "    for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)"
+puts $out "      if (value\[bit_index\])"
+puts $out "        hot_index = bit_index;"
+puts $out "  endfunction"
+puts $out ""
+
+# Bit k of both vectors is pair k, so the concatenations run backwards.
+set rtl_bits {}
+set netlist_bits {}
+set names {}
+set bit 0
+foreach {register instance} $pairs {
+  lappend rtl_bits "    u_rtl.$register"
+  lappend netlist_bits "    u_netlist.$instance .QN"
+  lappend names "    register_name\[$bit\] = \"$register\";"
+  incr bit
+}
+set top [expr {$bit - 1}]
+puts $out "  // REGISTER BITS"
+puts $out "  wire \[$top:0\] rtl_bits = {\n[join [lreverse $rtl_bits] ",\n"]\n  };"
+puts $out ""
+puts $out "  wire \[$top:0\] netlist_bits = ~{\n[join [lreverse $netlist_bits] ",\n"]\n  };"
+puts $out ""
+puts $out "  string register_name \[0:$top\];"
+puts $out "  initial begin\n[join $names "\n"]\n  end"
+puts $out ""
+
+puts $out "  // COMPARISON"
+puts $out "  integer hot;"
+puts $out "  integer code;"
+puts $out "  always @(posedge clk)"
+puts $out "    if (live) begin"
+puts $out "      cycles = cycles + 1;"
+# The flow stitches the scan chains after synthesis, so in a placed netlist
+# scan_out is the last flop of each chain while the RTL ties it to 0.
+set output_count 0
+foreach port $ports {
+  lassign $port direction range name
+  if {$direction eq "output" && $name ne "scan_out"} {
+    puts $out "      if (netlist_$name !== $name) mismatch(\"output\", \"$name\");"
+    incr output_count
+  }
+}
+set register_count [expr {[llength $pairs] / 2}]
+puts $out "      if (rtl_bits !== netlist_bits)"
+puts $out "        for (entry = 0; entry < $register_count; entry = entry + 1)"
+puts $out "          if (rtl_bits\[entry\] !== netlist_bits\[entry\])"
+puts $out "            mismatch(\"register\", register_name\[entry\]);"
+set index 0
+dict for {vector bits} $states {
+  puts $out "      code = u_rtl.$vector;"
+  puts $out "      hot = hot_index(state_$index);"
+  puts $out "      if (!\$onehot(state_$index))"
+  puts $out "        mismatch(\"register\", \"$vector (not one-hot)\");"
+  puts $out "      else if (hot_bit_$index\[code\] < 0 && state_of_bit_$index\[hot\] < 0) begin"
+  puts $out "        hot_bit_$index\[code\] = hot;"
+  puts $out "        state_of_bit_$index\[hot\] = code;"
+  puts $out "      end else if (hot_bit_$index\[code\] != hot)"
+  puts $out "        mismatch(\"register\", \"$vector\");"
+  incr register_count
+  incr index
+}
+puts $out "    end"
+puts $out ""
+
+puts $out "  // VERDICT"
+puts $out "  final"
+puts $out "    \$display(\"LOCKSTEP %s %0d cycles, $register_count registers and $output_count outputs compared, %0d register and %0d output mismatches\","
+puts $out "             (register_mismatches + output_mismatches) == 0 ? \"PASS\" : \"FAIL\", cycles, register_mismatches, output_mismatches);"
+puts $out ""
+puts $out "endmodule"
+close $out
+puts "$wrapper_file: $register_count registers and $output_count outputs compared"
