@@ -263,3 +263,49 @@ following. The fixes are in the flow, the bench and the documents.
        The macros and the north band stay: of the 9,250 cells on r09's failing paths at global
        route, none lies in the north-west corner and 8 lie in the east strip.
      - runs r09 and r11
+   * - C7
+     - Useful skew ran only as a post-route ECO, whose detailed route stopped in pin access
+       (DRT-1231), so ``make signoff`` could not complete.
+     - major
+     - The skew stage runs in the clock tree step after the first setup repair, and its delay
+       cells are legalised before global routing. The ECO route destroys the wires of every net
+       on a cell that DRT-1231 names and routes again.
+     - runs r13 and r14 (clock tree logs, skew lines); the ECO round of r14
+   * - C8
+     - The merger window's clock-gate enables missed setup by 50 ps: the flops behind each gate
+       launch the same loop, so skew cannot help, and the RVT gate's enable setup is 57 ps.
+     - major
+     - Clock gates take the SLVT ICG (34 ps enable setup at SS).
+     - runs r13 and r14: -34.3 and -79.8 ps after the first repair, neither on the window
+   * - C9
+     - The ``tck`` tree had no leaf buffers, and the TAP flops saw 120 ps of clock slew at TT.
+     - major
+     - Each ``tck`` leaf is split into groups of six flops, each behind a buffer of its own.
+     - sign-off ``clocks`` on the closing run
+   * - C10
+     - Five chain ends behind bank write-buffer gates were port registers clocked 98 ps after
+       the mean (limit 53 ps).
+     - major
+     - Every chain begins and ends on an ungated flop.
+     - sign-off ``clocks`` (port skew) on the closing run; doc/integration_figures.rst
+   * - C11
+     - 224 pins on 42 nets broke the 0.3 ns slew limit after routing, all passing at the placement
+       estimate.
+     - major
+     - Slew and load repair with 20% margin at placement and global route, and the ECO's
+       repair_design on the extracted parasitics.
+     - sign-off ``electrical`` on the closing run
+   * - C12
+     - 88% of 10,001 hold buffers sat on scan shift paths between flops of different gated
+       branches, and utilization ended at 56.5%.
+     - major
+     - Chains follow the clock groups, with a buffer beside each timing-critical flop that drives
+       a chain.
+     - runs r13s and r14 (hold buffers at the tree 7,898 to 2,719); check-final on the closing run
+   * - C13
+     - The ``rtl`` item fails while ``equiv`` passes on the same netlist.
+     - major
+     - The check leaves 60 RTL registers unpaired where Yosys merged 21 equal flops and recoded
+       ``fill_state`` one-hot, although either alone proves clean. It stays open as a tool item,
+       and a lockstep simulation of RTL and netlist stands in.
+     - signoff/pending (ccc:rtl); ``make lockstep``
