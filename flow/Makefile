@@ -109,7 +109,7 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb 
 	cp $(RESULTS)/ccc_scan.def $(ECO_RESULTS)/ccc_scan.def
 
 # The views and the final checks read this variant
-FINAL_VARIANT ?= eco
+FINAL_VARIANT ?= base
 FINAL         := $(WORK)/results/asap7/ccc/$(FINAL_VARIANT)
 
 # CHECKS
