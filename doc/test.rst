@@ -5,7 +5,7 @@ The block is tested by full scan over 16 chains and by a memory BIST that runs M
 SRAM macros in parallel. A 4-bit IEEE 1149.1 TAP sets scan mode, starts the memory test and reads
 each macro's result. Scan shift runs at 100 MHz and capture at 937.5 MHz, both on the ``clk`` pin,
 and the memory test runs at 937.5 MHz. Every figure taken from a run names it. The latest
-final netlist is that of run r09, before its ECO round, and the TAP, the memory-test controller
+final netlist is that of run r14, the released database, and the TAP, the memory-test controller
 and the collars have not changed in function since r06.
 
 Test pins
@@ -30,16 +30,16 @@ All of them sit on the south edge. The integration notes (Outline and pins) give
 each.
 
 The constraints give the TAP and scan ports 40% of their period, counted from the mean clock
-arrival at the registers, which was 460 ps for ``clk`` (its ungated and gated registers together)
-and 269 ps for ``tck`` at the slow corner in r09. We place the tester edges inside those windows:
+arrival at the registers, which was 472 ps for ``clk`` (its ungated and gated registers together)
+and 242 ps for ``tck`` at the slow corner in r14. We place the tester edges inside those windows:
 
 =================== ======= ==================================== =================================
-Signals             Period  Tester edge                          Window at the pin (r09, slow)
+Signals             Period  Tester edge                          Window at the pin (r14, slow)
 =================== ======= ==================================== =================================
-``scan_in``         10 ns   driven 2 ns after ``clk`` rises      0.46 to 4.46 ns after the edge
-``scan_out``        10 ns   strobed 9 ns after ``clk`` rises     valid from 6.46 ns to next edge
-``tms``, ``tdi``    20 ns   driven 4 ns after ``tck`` rises      0.27 to 8.27 ns after the edge
-``tdo``             20 ns   strobed 18 ns after ``tck`` rises    valid from 12.27 ns to next edge
+``scan_in``         10 ns   driven 2 ns after ``clk`` rises      0.47 to 4.47 ns after the edge
+``scan_out``        10 ns   strobed 9 ns after ``clk`` rises     valid from 6.47 ns to next edge
+``tms``, ``tdi``    20 ns   driven 4 ns after ``tck`` rises      0.24 to 8.24 ns after the edge
+``tdo``             20 ns   strobed 18 ns after ``tck`` rises    valid from 12.24 ns to next edge
 =================== ======= ==================================== =================================
 
 No mode times a change of ``scan_en``, because every mode holds it constant. It is therefore
@@ -302,26 +302,29 @@ Scan
 ----
 
 Every flop of the block except those listed below is an SDFH scan cell, and the flow stitches the
-cells into 16 chains ordered by placement and equal in length within one cell. The order of every
+cells into 16 chains equal in length within one cell, each taking the flops of its strip clock
+group by clock group and beginning and ending on an ungated flop. The order of every
 chain, its lockup latches and its inverting outputs are in the scan-chain definition
-(``ccc_scan.def``) of the delivered run. Lengths change from run to run. In r09, whose netlist is
-the latest final one, there are 12,860 scan cells and 7 lockup latches:
+(``ccc_scan.def``) of the delivered run. Lengths change from run to run. In r14, the released
+database, there are 12,860 scan cells and 21 lockup latches:
 
 ======== ======= ============= ======== ====================
 Chains   Length  ``scan_out``  Lockups  Ring-domain cells
 ======== ======= ============= ======== ====================
-0 to 3   804     in phase      0        0
-4        804     in phase      1        0
-5 to 9   804     in phase      0        0
+0, 3     804     in phase      2        0
+1, 2     804     in phase      4        0
+4, 6     804     in phase      1        0
+5, 7-9   804     in phase      0        0
 10       804     in phase      2        22
-11       804     in phase      2        81
+11       804     in phase      3        81
 12       803     inverted      2        18
 13 to 15 803     inverted      0        0
 ======== ======= ============= ======== ====================
 
-The r06 netlist had chains of 763 and 764 cells, so patterns must be generated from the netlist
+The r06 netlist had chains of 763 and 764 cells, and r09 had r14's lengths in another order,
+so patterns must be generated from the netlist
 and chain file of the run that is delivered. A load takes as many shifts as the longest chain
-(804 in r09, 8.04 us at 100 MHz), and ATPG pads the shorter chains at the start of each load.
+(804 in r14, 8.04 us at 100 MHz), and ATPG pads the shorter chains at the start of each load.
 
 Scan cells and inversion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +338,7 @@ these rules:
   holds the bit shifted in at ``scan_in`` when k is odd and its inverse when k is even.
 - A bit leaves ``scan_out`` inverted once for each cell it passes. A chain of L cells therefore
   returns its ``scan_in`` stream L shifts later, unchanged for even L and inverted for odd L (in
-  r09, chains 0 to 11 in phase and 12 to 15 inverted).
+  r14, chains 0 to 11 in phase and 12 to 15 inverted).
 - A cell captured in position k reaches ``scan_out`` after L - k further shifts, inverted
   L - k + 1 times.
 - Whether a cell's stored bit equals its RTL register or the inverse depends on the inverters that
@@ -380,7 +383,7 @@ from the r06 netlist:
      - 6
      - Both stages stay plain flops, so no scan multiplexer sits in the settling path.
 
-The block's 456 clock gates (r09) are ICG cells with their test enable on ``scan_en``, so every
+The block's 456 clock gates (r14) are ICG cells with their test enable on ``scan_en``, so every
 gated branch clocks during shift.
 
 Scan procedure
@@ -442,16 +445,16 @@ Simulations
    * - Run
      - Netlist
      - Result
-   * - ``make gatesim-scan GATESIM_RESULTS=build/r09/results/asap7/ccc/base``
-     - r09 final
+   * - ``make gatesim-scan`` in ``make signoff``
+     - r14 final
      - 16 chains of 803 and 804 cells, 1,608 shifts. Every chain returns its input, in phase at
        804 and inverted at 803 (GATESIM PASS).
-   * - ``make gatesim-mbist GATESIM_RESULTS=build/r09/results/asap7/ccc/base``
-     - r09 final
+   * - ``make gatesim-mbist`` in ``make signoff``
+     - r14 final
      - All 13 macros done and passing. A stuck cell in ``u_bank_ram_5`` at address 200 fails
        macro 9 alone, at address 200 (GATESIM PASS).
-   * - ``make gatesim-x GATESIM_RESULTS=build/r09/results/asap7/ccc/base``
-     - r09 final
+   * - ``make gatesim-x`` in ``make signoff``
+     - r14 final
      - 10,386 checks of control outputs after reset, none unknown (PASS).
    * - ``gatesim-mbist`` bench with a ``clk`` edge counter added
      - RTL and r06 final
@@ -465,7 +468,10 @@ Simulations
      - TAP codes, SCAN_CONFIG in use, memory tests with three stuck cells, stopped tests
        (BENCH PASS).
 
-All netlist runs are zero-delay, and the ECO variant of r09 has not been simulated. Capture has
+All netlist runs are zero-delay. The log lines of the r14 runs are ``1608 shifts into 16 chains
+of 803 to 804 flops`` and ``GATESIM PASS`` (scan), ``macro 0 done 1 fail 0`` to ``macro 12`` and
+``GATESIM PASS`` for the passing and the planted-fault runs (memory test), and ``PASS: 10386 checks
+of control outputs, none unknown`` (four-state). Capture has
 not been simulated at gate level, and no ATPG patterns have been generated for the block. The edge
 counter and the cycle-for-cycle bench were run beside the repository's benches and are not part of
 them.

@@ -162,4 +162,86 @@ routed again. The first detailed route stopped after about 25 minutes::
 
 None of the three flops was touched by the round. Their new neighbours block the old access
 points, as in r09's ECO. The round destroyed the wires of the 15 nets on those cells and routed
-again.
+again. The second attempt stopped the same way on two other flops (10 nets). The third passed its
+second iteration, but stood at 8,028 violations in its third after 80 minutes of routing over the
+three attempts, against 134 at the same point of the base route, and it was stopped for lack of
+time. Every attempt restarts detailed routing over the whole die with the ECO's 262 new and 3
+resized cells, so a round costs about as much as the first route.
+
+We therefore sign off r14's routed database without the round (``FINAL_VARIANT = base``). The
+round stays in the flow. What it needs next is to keep new cells off the flops' pin access, for
+example with placement padding on the new cells while they are legalised, and it should be judged
+on a copy of the routed database before it is run at full size again.
+
+Sign-off of r14
+---------------
+
+``make signoff`` ran from a clean clone of commit d4e9633 over the kept build folder, so no stage
+was rebuilt. It gave SIGNOFF OPEN, with 25 checks passing and every own check passing
+(``xcheck``, ``check-floorplan``, ``gatesim-scan``, ``gatesim-x``, ``gatesim-mbist``,
+``lockstep``, ``check-final``, ``handoff-check``). The hand-off views were rebuilt and equal the
+committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r09
+     - r14
+   * - setup, func SS
+     - -49.5 ps, 86 endpoints, TNS -1.60 ns
+     - -38.9 ps, 41 endpoints, TNS -0.41 ns
+   * - hold, FF
+     - -3.8 ps, 8 endpoints
+     - -9.7 ps, 39 endpoints
+   * - clock slew, TT
+     - 120.4 ps at 63 TAP pins
+     - 175.7 ps at 26 pins of one bank write-buffer entry
+   * - port skew, SS
+     - 97.7 ps (limit 53.3)
+     - 47.8 ps, passes
+   * - data slew, SS
+     - 0.381 ns at 224 pins
+     - 0.383 ns at 62 pins
+   * - rtl
+     - open
+     - open, a fault of the command
+   * - static drop
+     - 2.09% (r06's database)
+     - 1.17% VDD, 1.40% VSS, passes
+   * - hold buffers at final
+     - 10,001 (6.14% of cell area)
+     - 3,095 (1.97%)
+   * - utilization at final
+     - 56.5%
+     - 55.7%, passes
+
+The worst setup path runs through the update loop, from the forwarded context flag to the
+context register::
+
+    Startpoint: u_core.cd_forward$_DFFE_PN_
+    Endpoint: u_core.up_context[118]$_DFFE_PN_
+         3    4.9342    0.0727    0.0881    0.5797 ^ u_core.cd_forward$_DFFE_PN_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0318    0.0000    1.5272 v u_core.up_context[118]$_DFFE_PN_/D (SDFHx1_ASAP7_75t_L)
+                                 -0.0212    1.4884   library setup time
+                                           -0.0389   slack (VIOLATED)
+
+The next four are ``up_context[102]``, ``up_context[23]``, ``up_context[115]`` and
+``up_terms[26]``. The worst hold path runs from a bank write-buffer entry to its macro's write
+data (``u_core.g_bank[5].u_buffer.g_entry[0].data[10]`` to ``u_bank_ram_5.u_mem/wd_in[10]``). The
+clock-slew pins hang on one gate copy of a write-buffer entry, which we have not yet read on r14.
+The drop map of VDD is runs/images/r14_ir_vdd.png.
+
+The ``rtl`` item fails as on r09, since the netlist is the same. On that netlist the check leaves
+60 RTL registers unpaired: Yosys merged 21 flops with equal flops, and recoded ``fill_state``
+one-hot. Its outputs item proves all 267 outputs. Synthesized without the recoding, or with any
+one merge group kept apart, the same RTL proves clean, and ``[[retimed]]`` entries for the 60
+registers changed nothing, so we list it as a fault of the command. ``make lockstep`` runs the RTL
+and the synthesized netlist side by side through the 12 bench runs and compares every flop, each
+merged flop against its survivor and each recoded state machine against its one-hot copy on every
+clk edge. It passed on r14 with 755,830 cycles and no mismatch, and it fails on a netlist with two
+register inputs swapped (``make probe-lockstep``). A next synthesis with ``-nofsm`` would also let
+the check pair ``fill_state``, at 849 fewer cells in a trial, but its timing is not known.
+
+Not run on r14: the ECO round to completion, ``make probe-checks`` on r14's results, and a
+simulation of the ECO variant.

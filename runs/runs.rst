@@ -137,3 +137,33 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - not run
      - 71,006 cells; 8,126 hold buffers
      - r09_closure.rst
+   * - r13s
+     - 3383f46, chains by clock group (trial on r09's placement)
+     - clock tree
+     - -76.0 after the tree
+     - -5.12 after the tree
+     - +10.0
+     - not run
+     - not run
+     - 11,435 um2 of cells; 1,981 hold buffers
+     - r13_r14_closure.rst
+   * - r13
+     - 3383f46 (from r09's floorplan)
+     - clock tree (global route stopped for r14)
+     - -75.6 placed, -0.69 after the tree
+     - -3.09 placed, -0.0008 after the tree
+     - +9.6
+     - not run
+     - not run
+     - 11,776.5 um2 of cells; 9,343 hold buffers
+     - r13_r14_closure.rst
+   * - r14
+     - 3383f46 (from r09's floorplan)
+     - routed, signed off without the ECO round (ECO route stopped)
+     - -76.3 placed, -0.28 after the tree, -31.6 at global route, -38.9 routed
+     - -2.70 placed, -1.03 at global route, -0.41 routed
+     - +10.0 at global route, -9.7 routed
+     - 0
+     - 0
+     - 11,325.4 um2 of cells at the tree; 2,719 hold buffers
+     - r13_r14_closure.rst

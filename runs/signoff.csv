@@ -8,16 +8,16 @@ ccc,bench_miss_phase_events_per_kcycle,1000
 ccc,bench_one_bank_events_per_kcycle,533
 ccc,bench_power_from_ns,20893
 ccc,bench_power_to_ns,63940
-ccc,cell_area_um2,11887.7
+ccc,cell_area_um2,11467.3
 ccc,core_area_um2,48681.6
 ccc,die_area_um2,50626.2
 ccc,excepted_endpoints,1820
 ccc,exceptions,16
-ccc,hold_slack_ns,-0.003766
+ccc,hold_slack_ns,-0.00974
 ccc,max_delays_ns,35.0667
 ccc,period_ns,1.06667
-ccc,power_mw,50.44
-ccc,setup_slack_ns,-0.049504
+ccc,power_mw,51.0141
+ccc,setup_slack_ns,-0.03886
 ccc,synth_cells,68749
-ccc,timed_endpoints,113282
-ccc,wire_length_um,687440
+ccc,timed_endpoints,113338
+ccc,wire_length_um,709194

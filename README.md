@@ -4,40 +4,55 @@ Frigate-CCC is the congestion context cache and event merger of an 800 Gb/s RDMA
 congestion events per flow, looks each flow up in an 8-way cache of 2,048 contexts held in SRAM,
 applies a fixed-point ECN rate-control update, sends a rate update to the transmit scheduler, and
 fetches and writes back contexts over two streams to the host. It runs at 937.5 MHz in ASAP7 with
-13 SRAM macros, full scan, memory BIST and a TAP. The block is not signed off: see the table and
-signoff/pending.
+13 SRAM macros, full scan, memory BIST and a TAP.
 
-![routed block (run r09)](runs/images/r09_final_routing.png)
+**The block is not signed off.** Release 1.0 is the routed database of run r14 (RTL 3383f46, flow
+of commit d4e9633), signed off by `make signoff` from a clean checkout of d4e9633: SIGNOFF OPEN,
+with every own check passing. The open items, each in signoff/pending with its attempts, are:
 
-No release is stated yet: release 1.0 will name the database of the closing `make signoff` run and its verdict.
+- setup -38.9 ps at SS in the update loop (41 endpoints, TNS -0.41 ns) and hold -9.7 ps at FF
+  (39 endpoints);
+- clock slew 175.7 ps at TT (limit 60) at 26 flops of one bank write-buffer entry;
+- data slew 0.383 ns at SS (limit 0.3) at 62 pins;
+- the `rtl` item, a fault of the command (`tool:` in signoff/pending): it leaves the flops that
+  synthesis merged and the recoded state machine unpaired. `make lockstep` stands in for it and
+  passes;
+- the ECO round, whose route did not complete on r14, so the base variant is signed off;
+- 68,749 cells after synthesis against the planned 49,000.
 
+![routed block (run r14)](runs/images/r14_final_routing.png)
 
 ## Targets and results
 
+Every figure below comes from the sign-off run of r14 (`make signoff` at d4e9633, runs/signoff.csv)
+or from its own checks, unless the row names another run.
+
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | routed: setup -66.8 ps, 165 endpoints (sign-off) | r06, fd50e7b |
-| | placed within 5% of the period (>= -53 ps) | placed: -41.5 ps, TNS -0.36 ns (ideal clocks); -20.3 ps after the tree, -272.6 ps at global route (memory-test collars, see r08) | r08, 83ce0a6 |
-| Hold, fast corner | >= 0 | +2.0 ps (sign-off) | r06, fd50e7b |
-| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, 83ce0a6 |
-| Hit latency | at most 9 cycles | 8 | bench, 83ce0a6 |
-| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, 83ce0a6 |
-| Size | about 49,000 cells | 70,435 cells after synthesis at 8 miss entries | r08, 83ce0a6 |
-| Utilization | 54% | 53.3% placed, 56.0% final | r06, fd50e7b |
-| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r06 |
-| SLVT share | at most 32% of cells | 8.0% | r06, check-final |
-| Hold buffers | under 10% of cell area | 5.49% (8,764 buffers) | r06, check-final |
-| Scan chains | 16, equal within one flop | 16 of 763 and 764 flops, shift simulation passes (r06); 783 and 784 placed (r08) | r06, gatesim-scan; r08 |
-| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r06, gatesim-mbist |
-| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r06, check-final |
-| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid, fed from the bumps | r06, check-final |
-| Static IR drop | at most 2.4% at the workload's power | 2.77% VDD, 2.63% VSS at 50.1 mW | r06, sign-off |
-| DRC, LVS, antennas | clean | clean | r06, sign-off |
-| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | open: slack, clocks, electrical, ir | r06, sign-off |
+| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | setup -38.9 ps, 41 endpoints, TNS -0.41 ns | r14, d4e9633 |
+| | placed within 5% of the period (>= -53 ps) | -76.3 ps placed (ideal clocks), -0.28 ps after the tree, -31.6 ps at global route | r14 flow logs |
+| Hold, fast corner | >= 0 | -9.7 ps, 39 endpoints | r14, d4e9633 |
+| Clock slew at TT | at most 60 ps | 175.7 ps at 26 pins | r14, d4e9633 |
+| Port skew | within 53.3 ps of the mean | 47.8 ps | r14, d4e9633 |
+| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r14 sign-off |
+| Hit latency | at most 9 cycles | 8 | bench, r14 sign-off |
+| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r14 sign-off |
+| Size | about 49,000 cells | 68,749 cells after synthesis | r14, d4e9633 |
+| Utilization | 54% (band 52 to 56) | 55.7% final | r14, check-final |
+| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r14, check-final |
+| SLVT share | at most 32% of cells | 7.8% | r14, check-final |
+| Hold buffers | under 10% of cell area | 1.97% (3,095 buffers) | r14, check-final |
+| Scan chains | 16, equal within one flop | 16 of 803 and 804 flops, shift simulation passes | r14, gatesim-scan |
+| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r14, gatesim-mbist |
+| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r14, check-final |
+| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r14, check-final |
+| Power | at the workload | 51.0 mW at SS | r14, d4e9633 |
+| Static IR drop | at most 2.4% at the workload's power | 1.17% VDD, 1.40% VSS | r14, d4e9633 |
+| DRC, LVS | clean | clean (no antenna rules in the kit) | r14, d4e9633 |
+| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, rtl | r14, d4e9633 |
 
 Figures that rest on the SRAM macros are estimates, since the fakeram views have a typical corner
-only. Run r06 carries the RTL of fd50e7b; the RTL has changed since for timing and for the flush
-guarantee, and has been placed (r08) but not yet routed.
+only. The run's record is runs/r13_r14_closure.rst, with its drop map in runs/images.
 
 ## RTL freeze
 
@@ -76,6 +91,11 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 the block off. It also uses OpenROAD-flow-scripts (in `$FLOW_HOME`) with OpenROAD, Yosys,
 Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
 
+One item of the command cannot yet serve the design. Its `rtl` check does not pair the flops that
+Yosys merged with equal ones together with the one-hot `fill_state`, although it proves either
+alone, so it stays open with a reason that starts with `tool:`. The project's `make lockstep`
+stands in for it (runs/r13_r14_closure.rst, Sign-off).
+
 ## Use
 
 - `make ci` is the test command: the function checks of sign-off (lock, design, bench, coverage,
@@ -85,16 +105,21 @@ Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
   rerun when the content of its scripts or an earlier stage changes. Detailed routing takes about
-  two hours on 8 threads and 35 GB.
+  75 minutes on 14 threads and 39 GB (r14).
 - `make signoff` rebuilds to GDS, builds the hand-off views, runs the whole sign-off and then
   the project's own checks on the final netlist and database (`xcheck`, `check-floorplan`,
-  `gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `check-final`, `handoff-check`), which measure
+  `gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `lockstep`, `check-final`, `handoff-check`), which measure
   what sign-off does not: scan shift, the four-state run, MBIST through the TAP, utilization,
   aspect ratio, SLVT share, hold buffer area, chain count and balance, pin edges and order, routing
   layers and the views. Every check runs whatever the others gave, and the target fails at the
   end if any failed. Logs and exit codes are in build/signoff.
 - `make -C flow eco CCC_ECO_SPEF=...`: a repair round on the routed database, written as the `eco`
-  variant; sign-off reads it with `-D variant=eco`.
+  variant; `make signoff FINAL_VARIANT=eco` signs it off. Its route did not complete on r14, so
+  the default is the base variant.
+- `make lockstep`: the RTL and the synthesized netlist side by side under the bench, every flop
+  compared each cycle. It stands in for sign-off's `rtl` item.
+- `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
+  (doc/integration_figures.rst) from the final database and a sign-off run.
 - `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
   chain, an untied reset, a masked MBIST fail flag, a moved pin, a lifted macro) and passes only if
   every check rejects its input (tests/cases/README.rst).
