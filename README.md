@@ -4,10 +4,10 @@ Frigate-CCC is the congestion context cache and event merger of an 800 Gb/s RDMA
 congestion events per flow, looks each flow up in an 8-way cache of 2,048 contexts held in SRAM,
 applies a fixed-point ECN rate-control update, sends a rate update to the transmit scheduler, and
 fetches and writes back contexts over two streams to the host. It runs at 937.5 MHz in ASAP7 with
-13 SRAM macros, full scan, memory BIST and a TAP.
+13 SRAM macros, full scan, memory BIST and a TAP. **The block is not signed off.**
 
-**The block is not signed off.** Release 1.0 is the routed database of run r14 (RTL 3383f46, flow
-of commit d4e9633), signed off by `make signoff` from a clean checkout of d4e9633: SIGNOFF OPEN,
+Release 1.0 is the routed database of run r14 (RTL 3383f46, flow
+of commit d4e9633), judged by `make signoff` from a clean checkout of d4e9633: SIGNOFF OPEN,
 with every own check passing. The open items, each in signoff/pending with its attempts, are:
 
 - setup -38.9 ps at SS in the update loop (41 endpoints, TNS -0.41 ns) and hold -9.7 ps at FF
