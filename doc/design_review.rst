@@ -305,7 +305,8 @@ following. The fixes are in the flow, the bench and the documents.
    * - C13
      - The ``rtl`` item fails while ``equiv`` passes on the same netlist.
      - major
-     - The check leaves 60 RTL registers unpaired where Yosys merged 21 equal flops and recoded
-       ``fill_state`` one-hot, although either alone proves clean. It stays open as a tool item,
-       and a lockstep simulation of RTL and netlist stands in.
-     - signoff/pending (ccc:rtl); ``make lockstep``
+     - The check left 60 RTL registers unpaired where Yosys merged 21 equal flops and recoded
+       ``fill_state`` one-hot, although either alone proves clean. Synthesis now keeps the RTL's
+       state encoding (``-nofsm``), and a lockstep simulation of RTL and netlist compares every
+       flop.
+     - ``signoff run --only rtl,equiv`` on r15's netlist (both pass); ``make lockstep`` on r15

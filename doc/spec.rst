@@ -866,6 +866,58 @@ at the top of the climb between two lockup latches (DLLx1), so every chain start
 ``clk`` domain. A lockup latch is also put between two neighbours of a chain more than 60 um
 apart.
 
+Timing closure
+~~~~~~~~~~~~~~
+
+Each repair works on an estimate of the wires, and the slack it leaves is read again on sign-off's
+extraction after routing. We measured the loss (estimated slack less extracted slack) on r14's
+databases at the 1,000 worst setup endpoints (slow corner) and the 1,000 worst hold endpoints (fast
+corner) of its sign-off timing. Every endpoint kept its name through the stages.
+
+============================ ============ ============ ========== ==========
+Loss (ps)                    Setup, tree  Setup, GRT   Hold, tree Hold, GRT
+============================ ============ ============ ========== ==========
+Median, 1,000 worst          -6.8         -16.4        3.8        4.3
+95th percentile, 1,000 worst 124.8        20.2         15.0       13.4
+95th percentile, 100 worst   172.5        48.4         22.3       18.2
+Largest                      223.0        66.9         63.3       20.1
+============================ ============ ============ ========== ==========
+
+GRT is global route.
+
+- The setup tail at the tree is one bus. The 89 ``up_context`` endpoints lose 131 ps (median) at the
+  tree and 20 ps at global route, because their nets are routed 2 to 3.6 times their Steiner length
+  through the north channels. Without them the 95th percentile is 51.5 ps at the tree and 6.4 ps at
+  global route. Global route sees the detour, so that repair carries it.
+- Against the extraction, the placement estimate's signal wires need 0.187 fF/um and 33.3 ohm/um
+  (the platform gives 0.173 and 32.3). The built tree's wires extract 1.18 times the M5 resistance at
+  the median and about 1.4 times on the leaves, which run on M2 and M3. The hold loss at the tree
+  came from that clock resistance.
+- After the tree is built the estimate takes these fitted figures (37.9 ohm/um and 0.169 fF/um for
+  the clock). On r14's databases that leaves a tree-stage setup loss of 40.1 ps at the 95th
+  percentile without ``up_context``, and a hold loss of 10.5 ps at the 95th percentile of the 100
+  worst.
+
+The repair margins follow from the loss that is left. They apply to repair only, so the SDC's
+uncertainty and the sign-off limits stay as they are.
+
+============== ====== ====== ================================================================
+Repair         Setup  Hold   Basis
+============== ====== ====== ================================================================
+After the tree 40 ps  10 ps  95th percentile with the fitted wire estimate, ``up_context`` left
+                             to global route
+Global route   20 ps  20 ps  setup the 95th percentile of the 1,000 worst, hold the largest
+                             loss of the 100 worst
+============== ====== ====== ================================================================
+
+Slew is lost in the same way on long leaves. The routed r14 read 175.7 ps of clock slew at TT at a
+leaf 42.8 x 28.9 um across, while every leaf no wider than 38 um stayed at 44.8 ps or under. Leaves
+over 30 um on either side are therefore halved after the tree is built, each new part driven by a
+copy of the leaf buffer on the same input net. The scan enable is built as a tree at stitching,
+with at most 16 SE pins within 24 um behind each BUFx4, because r14's repair left last-level
+buffers driving up to 95 SE pins and two of them routed above 0.3 ns at SS. Every sign-off mode
+holds ``scan_en`` constant, so the flow's own constraints time no setup path from it.
+
 Power grid
 ~~~~~~~~~~
 

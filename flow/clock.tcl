@@ -28,30 +28,10 @@ puts "clock: [llength $::ccc_sram_clocks] SRAM clock pins held back from the tre
 # group, found by halving the group across its longer side, and each copy
 # is placed at the middle of its group. Copy and original take the size
 # CCC_GATE_MASTER, strong enough to drive the group without a subtree.
+source $::env(CCC_FLOW)/groups.tcl
 set block [ord::get_db_block]
 set gate_limit $::env(CCC_GATE_SINKS)
 set gate_master [[ord::get_db] findMaster $::env(CCC_GATE_MASTER)]
-
-proc ccc_split_group {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lassign [lrange $sink 1 2] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $sinks]
-  set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
-  set half [expr {($groups / 2) * [llength $sinks] / $groups}]
-  return [concat [ccc_split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [ccc_split_group [lrange $sorted $half end] $limit]]
-}
 
 set gates {}
 foreach inst [$block getInsts] {
@@ -89,21 +69,9 @@ foreach gate $gates {
       set net [odb::dbNet_create $block "[$gated getName]_split_$number"]
       $net setSigType CLOCK
       [$copy findITerm GCLK] connect $net
-      foreach sink $group {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $net
-      }
       incr clone_count
     }
-    set sx 0
-    set sy 0
-    foreach sink $group {
-      incr sx [lindex $sink 1]
-      incr sy [lindex $sink 2]
-    }
-    $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    $copy setPlacementStatus PLACED
+    ccc_move_group $group $net $copy
     incr number
   }
 }

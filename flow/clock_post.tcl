@@ -1,3 +1,4 @@
+source $::env(CCC_FLOW)/groups.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -90,7 +91,60 @@ proc ccc_report_tree {} {
 # they join the tree.
 set ::clock_tree_built 1
 read_sdc $::env(CCC_FLOW_SDC)
+
+# WIRE ESTIMATE
+# Fitted to sign-off's extraction of r14 per Steiner um: signal wires
+# carry 8% more capacitance than the platform's figure, and the built
+# tree's wires twice the resistance of M5, since its leaves run on M2 and
+# M3. The tree was built with the M5 figure, which steers its buffering.
+set_wire_rc -signal -resistance 3.33e-02 -capacitance 1.87e-01
+set_wire_rc -clock -resistance 3.79e-02 -capacitance 1.69e-01
 estimate_parasitics -placement
+
+# LONG LEAVES
+# The tree builder clusters the flops of a small gated net by count, and
+# some of its leaves spread 43 by 29 um. Routed, one read 175.7 ps of clock
+# slew at typical (r14, limit 60). Each leaf wider or taller than
+# CCC_LEAF_SPAN is halved until every part fits, and each new part gets a
+# copy of the leaf buffer on the same input net, so its level count stays.
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [ccc_clock_source $net] eq "tck"} continue
+  set driver ""
+  set sinks {}
+  set inner 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[regexp {^(BUF|CLKBUF|HB|INV|ICG)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+      set inner 1
+    } else {
+      lassign [ccc_center $iterm] x y
+      lappend sinks [list $iterm [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+    }
+  }
+  if {$inner || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+  lappend leaves [list $net $driver $sinks]
+}
+set leaf_copies 0
+foreach leaf $leaves {
+  lassign $leaf net driver sinks
+  set groups [ccc_split_group $sinks [llength $sinks] $::env(CCC_LEAF_SPAN)]
+  if {[llength $groups] < 2} continue
+  set input [[$driver findITerm A] getNet]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_copy_$leaf_copies"]
+    set part [odb::dbNet_create $block "clknet_leaf_copy_$leaf_copies"]
+    $part setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $part
+    ccc_move_group $group $part $copy
+    incr leaf_copies
+  }
+  ccc_move_group [lindex $groups 0] $net $driver
+}
+puts "clock: [llength $leaves] leaves, $leaf_copies leaf buffer copies at $::env(CCC_LEAF_SPAN) um"
 
 # REGISTER TREE TAPS
 # A tap is the output net of a buffer on the ungated clk tree that drives
@@ -241,17 +295,7 @@ foreach net [$block getNets] {
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $leaf
-    set sx 0
-    set sy 0
-    foreach sink $group {
-      set iterm [lindex $sink 0]
-      $iterm disconnect
-      $iterm connect $leaf
-      incr sx [lindex $sink 1]
-      incr sy [lindex $sink 2]
-    }
-    $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    $buffer setPlacementStatus PLACED
+    ccc_move_group $group $leaf $buffer
     incr tck_buffers
   }
 }
@@ -268,6 +312,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+set ::env(SETUP_SLACK_MARGIN) $::env(CCC_TREE_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CCC_TREE_HOLD_MARGIN)
+
 # Setup repair can be left out of trial runs on a database that misses
 # timing by far (CCC_SETUP_REPAIR = 0), where it runs for hours.
 if {![info exists ::env(CCC_SETUP_REPAIR)] || $::env(CCC_SETUP_REPAIR)} {
@@ -283,7 +330,7 @@ if {![info exists ::env(CCC_SETUP_REPAIR)] || $::env(CCC_SETUP_REPAIR)} {
 # tree.
 source $::env(CCC_FLOW)/skew.tcl
 set ::ccc_skew_count 0
-set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) $::env(CCC_SKEW_MARGIN) 4]
+set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) $::env(CCC_SKEW_MARGIN) 8]
 puts "clock: $skew_cells clock delay cells for useful skew"
 ccc_skew_report
 ccc_global_connect

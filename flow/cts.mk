@@ -32,5 +32,13 @@ export CCC_TCK_LEAF_BUFFER    = BUFx4_ASAP7_75t_L
 export CCC_SKEW_CELL          = BUFx2_ASAP7_75t_R
 export CCC_SKEW_MARGIN        = 15
 
+# Repair margins (ps) on the placement estimate, derived from r14's loss
+# between the tree and sign-off's extraction (specification, Timing closure)
+export CCC_TREE_SETUP_MARGIN  = 40
+export CCC_TREE_HOLD_MARGIN   = 10
+
+# Leaves wider or taller than this (um) get a copy of their buffer
+export CCC_LEAF_SPAN          = 30
+
 # The routing stages' settings follow the tree's
 include $(CCC_FLOW)/route.mk

@@ -4,8 +4,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(CCC_FLOW)/place.tcl
 export CCC_SCAN_CHAINS       = 16
 export CCC_SCAN_DEF          = $(RESULTS_DIR)/ccc_scan.def
-export SETUP_SLACK_MARGIN    = 0
-export HOLD_SLACK_MARGIN     = 10
+export CCC_SCAN_EN_SINKS     = 16
+export CCC_SCAN_EN_SPAN      = 24
+export CCC_SCAN_EN_BUFFER    = BUFx4_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(CCC_FLOW)/connect.tcl
 
 # Slew and load are repaired with margin, here and at global route. The

@@ -5,6 +5,12 @@
 export POST_GLOBAL_ROUTE_TCL = $(CCC_FLOW)/route.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
+# Repair margins (ps) on the global-route estimate, derived from r14's loss
+# between global route and sign-off's extraction (specification, Timing
+# closure). The ECO round repairs hold with the same margin.
+export SETUP_SLACK_MARGIN    = 20
+export HOLD_SLACK_MARGIN     = 20
+
 # ANTENNAS
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,3 +1,5 @@
+source $::env(CCC_FLOW)/groups.tcl
+
 proc ccc_scan_excluded {name} {
   foreach pattern $::env(CCC_SCAN_EXCLUDE) {
     if {[string match $pattern $name]} {
@@ -117,26 +119,6 @@ proc ccc_location {inst} {
 # flops, halving each group across its longer side. The same cut is made
 # here on the placed flops, with the ungated flops as one more group, so
 # that a chain can follow the branches that the tree will build.
-proc ccc_split_group {members limit} {
-  if {[llength $members] <= $limit} {
-    return [list $members]
-  }
-  set xs {}
-  set ys {}
-  foreach member $members {
-    lappend xs [lindex $member 1]
-    lappend ys [lindex $member 2]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $index $members]
-  set groups [expr {([llength $members] + $limit - 1) / $limit}]
-  set half [expr {($groups / 2) * [llength $members] / $groups}]
-  return [concat [ccc_split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [ccc_split_group [lrange $sorted $half end] $limit]]
-}
-
 proc ccc_clock_groups {flops limit} {
   set by_gate {}
   foreach flop $flops {
@@ -395,6 +377,62 @@ proc ccc_scan_stitch {} {
   }
   puts "scan: [llength $flops] flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths], $lockups lockup latches"
   puts "scan: $gate_changes clock gate changes and $group_changes clock group changes along the chains, $::ccc_scan_buffers scan buffers"
+}
+
+# SCAN ENABLE TREE
+# Every scan flop and clock gate has its SE pin on scan_en, behind the
+# buffers that timing-driven placement has put in. The pins are cut by
+# place into groups of at most CCC_SCAN_EN_SINKS within CCC_SCAN_EN_SPAN um,
+# each behind a buffer of its own at its middle fed from the port, and the
+# repair after placement buffers the port's net out to those buffers. Left
+# to repair alone, one buffer drove 65 SE pins over 50 by 81 um, which
+# routed read 0.383 ns of slew at SS against 0.3 (r14).
+proc ccc_scan_enable_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      set pins [concat $pins [ccc_scan_enable_pins [[$inst findITerm Y] getNet]]]
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+proc ccc_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set root [ccc_port_net scan_en]
+  set master [[ord::get_db] findMaster $::env(CCC_SCAN_EN_BUFFER)]
+  set sinks {}
+  foreach iterm [ccc_scan_enable_pins $root] {
+    lassign [ccc_location [$iterm getInst]] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} {
+    error "scan: no SE pin behind scan_en"
+  }
+  set count 0
+  foreach group [ccc_split_group $sinks $::env(CCC_SCAN_EN_SINKS) $::env(CCC_SCAN_EN_SPAN)] {
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_$count]
+    set net [odb::dbNet_create $block scan_en_leaf_$count]
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    ccc_move_group $group $net $buffer
+    incr count
+  }
+  ccc_sweep_ties
+  set empty {}
+  foreach net [$block getNets] {
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
+      lappend empty $net
+    }
+  }
+  foreach net $empty {
+    odb::dbNet_destroy $net
+  }
+  puts "scan: [llength $sinks] scan enable pins behind $count buffers"
 }
 
 # SCAN OUTPUTS

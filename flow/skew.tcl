@@ -30,12 +30,28 @@ proc ccc_skew_gated_flops {inst_name} {
 }
 
 # Worst setup slack of the paths that a register, or the flops behind a
-# gate, launch
+# gate, launch. A gated flop whose output reaches the gate's own enable is
+# left out, since a delay moves both ends of that loop: the window gates'
+# first copies hold the count bits of their own entry, which kept them
+# from any delay in r15's first tree (-143.5 ps). Its other paths are left
+# to the repair that follows.
 proc ccc_skew_launch_slack {inst_name master} {
+  set flops [list $inst_name]
   if {[string match ICG* $master]} {
-    set flops [ccc_skew_gated_flops $inst_name]
-  } else {
-    set flops [list $inst_name]
+    set enable [get_pins $inst_name/ENA]
+    set flops {}
+    foreach flop [ccc_skew_gated_flops $inst_name] {
+      set ends [get_fanout -from [get_pins -quiet [list $flop/QN $flop/Q]] -endpoints_only -flat]
+      set loop 0
+      foreach end $ends {
+        if {$end eq $enable} {
+          set loop 1
+        }
+      }
+      if {!$loop} {
+        lappend flops $flop
+      }
+    }
   }
   set worst 1e9
   foreach flop $flops {

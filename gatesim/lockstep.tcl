@@ -18,11 +18,6 @@ for {set bit 0} {$bit < 7} {incr bit} {
   lappend merged u_core.u_pending.push_word_q\[[expr {98 + $bit}]\] u_core.u_table.write_slot\[$bit\]
 }
 
-# RECODED STATE REGISTERS
-# Synthesis gives these one flop per state. The netlist vector must be
-# one-hot, and each RTL state must keep the hot bit that it first showed.
-set recoded {u_core.fill_state u_ring.state u_tap.state}
-
 # NETLIST PORTS AND FLOPS
 set channel [open $netlist_file]
 set ports {}
@@ -48,14 +43,7 @@ if {[llength $ports] == 0 || [dict size $flops] == 0} {
 
 # PAIRS
 set pairs {}
-set states [dict create]
 dict for {register instance} $flops {
-  regsub {\[\d+\]$} $register {} vector
-  if {$vector in $recoded} {
-    regexp {\[(\d+)\]$} $register -> bit
-    dict set states $vector $bit $instance
-    continue
-  }
   lappend pairs $register $instance
 }
 foreach {register kept} $merged {
@@ -65,13 +53,6 @@ foreach {register kept} $merged {
   }
   lappend pairs $register [dict get $flops $kept]
 }
-foreach vector $recoded {
-  if {![dict exists $states $vector]} {
-    puts stderr "$netlist_file: no flops of the state register $vector"
-    exit 1
-  }
-}
-
 # WRAPPER
 set out [open $wrapper_file w]
 puts $out "`timescale 1ns/1ps"
@@ -135,42 +116,6 @@ puts $out "    if (core_reset_seen && ring_reset_seen && tap_reset_seen && rst_n
 puts $out "      live <= 1'b1;"
 puts $out ""
 
-puts $out "  // STATE ENCODINGS"
-set index 0
-dict for {vector bits} $states {
-  set width [expr {[tcl::mathfunc::max {*}[dict keys $bits]] + 1}]
-  set vector_bits {}
-  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
-    if {![dict exists $bits $bit]} {
-      puts stderr "$netlist_file: $vector has no flop for bit $bit"
-      exit 1
-    }
-    lappend vector_bits "~u_netlist.[dict get $bits $bit] .QN"
-  }
-  puts $out "  wire \[[expr {$width - 1}]:0\] state_$index = {[join $vector_bits {, }]};"
-  puts $out "  integer hot_bit_$index \[0:31\];"
-  puts $out "  integer state_of_bit_$index \[0:31\];"
-  incr index
-}
-puts $out ""
-puts $out "  integer entry;"
-puts $out "  initial"
-puts $out "    for (entry = 0; entry < 32; entry = entry + 1) begin"
-for {set index 0} {$index < [dict size $states]} {incr index} {
-  puts $out "      hot_bit_$index\[entry\] = -1;"
-  puts $out "      state_of_bit_$index\[entry\] = -1;"
-}
-puts $out "    end"
-puts $out ""
-puts $out "  function automatic integer hot_index(input \[31:0\] value);"
-puts $out "    integer bit_index;"
-puts $out "    hot_index = -1;"
-puts $out "    for (bit_index = 0; bit_index < 32; bit_index = bit_index + 1)"
-puts $out "      if (value\[bit_index\])"
-puts $out "        hot_index = bit_index;"
-puts $out "  endfunction"
-puts $out ""
-
 # Bit k of both vectors is pair k, so the concatenations run backwards.
 set rtl_bits {}
 set netlist_bits {}
@@ -193,8 +138,7 @@ puts $out "  initial begin\n[join $names "\n"]\n  end"
 puts $out ""
 
 puts $out "  // COMPARISON"
-puts $out "  integer hot;"
-puts $out "  integer code;"
+puts $out "  integer entry;"
 puts $out "  always @(posedge clk)"
 puts $out "    if (live) begin"
 puts $out "      cycles = cycles + 1;"
@@ -213,20 +157,6 @@ puts $out "      if (rtl_bits !== netlist_bits)"
 puts $out "        for (entry = 0; entry < $register_count; entry = entry + 1)"
 puts $out "          if (rtl_bits\[entry\] !== netlist_bits\[entry\])"
 puts $out "            mismatch(\"register\", register_name\[entry\]);"
-set index 0
-dict for {vector bits} $states {
-  puts $out "      code = u_rtl.$vector;"
-  puts $out "      hot = hot_index(state_$index);"
-  puts $out "      if (!\$onehot(state_$index))"
-  puts $out "        mismatch(\"register\", \"$vector (not one-hot)\");"
-  puts $out "      else if (hot_bit_$index\[code\] < 0 && state_of_bit_$index\[hot\] < 0) begin"
-  puts $out "        hot_bit_$index\[code\] = hot;"
-  puts $out "        state_of_bit_$index\[hot\] = code;"
-  puts $out "      end else if (hot_bit_$index\[code\] != hot)"
-  puts $out "        mismatch(\"register\", \"$vector\");"
-  incr register_count
-  incr index
-}
 puts $out "    end"
 puts $out ""
 

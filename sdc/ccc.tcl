@@ -52,6 +52,11 @@ switch $ccc_mode {
     # ring domain closes at the core period as capture needs, and the ring
     # flops never see both clocks at once through the mux.
     set_case_analysis 1 $scan_mode_pin ;# flow: clk clocks the ring domain
+    # Every sign-off mode below holds scan_en constant, so no check times a
+    # setup path from it. Left in, those paths led r14's global-route repair
+    # (-103.5 ps at a clock gate's SE) and sized the scan enable net for
+    # delay. Hold from scan_en stays timed.
+    set_false_path -setup -from [get_ports scan_en]
   }
   func {
     set_case_analysis 0 $scan_mode_pin ;# functional mode: test clock mux passes ring_clk

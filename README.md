@@ -14,11 +14,13 @@ with every own check passing. The open items, each in signoff/pending with its a
   (39 endpoints);
 - clock slew 175.7 ps at TT (limit 60) at 26 flops of one bank write-buffer entry;
 - data slew 0.383 ns at SS (limit 0.3) at 62 pins;
-- the `rtl` item, a fault of the command (`tool:` in signoff/pending): it leaves the flops that
-  synthesis merged and the recoded state machine unpaired. `make lockstep` stands in for it and
-  passes;
+- the `rtl` item on r14's netlist, where synthesis had recoded `fill_state` one-hot. Synthesis
+  keeps the RTL's encoding since r15, and the item passes on r15's netlist;
 - the ECO round, whose route did not complete on r14, so the base variant is signed off;
 - 68,749 cells after synthesis against the planned 49,000.
+
+The flow on main is that of run r15 (runs/r15_closure.rst), which is not routed: its clock tree
+reads -62.6 ps, led by a loop in the merger window, so release 1.0 is rebuilt from commit d4e9633.
 
 ![routed block (run r14)](runs/images/r14_final_routing.png)
 
@@ -91,10 +93,10 @@ The project needs the machine's `signoff` command, which is its sign-off: only S
 the block off. It also uses OpenROAD-flow-scripts (in `$FLOW_HOME`) with OpenROAD, Yosys,
 Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
 
-One item of the command cannot yet serve the design. Its `rtl` check does not pair the flops that
-Yosys merged with equal ones together with the one-hot `fill_state`, although it proves either
-alone, so it stays open with a reason that starts with `tool:`. The project's `make lockstep`
-stands in for it (runs/r13_r14_closure.rst, Sign-off).
+Synthesis keeps the RTL's own state encoding (`-nofsm`) since run r15. With the one-hot recoding of
+`fill_state`, the command's `rtl` item could not pair the recoded register together with the flops
+that Yosys merges, and r14's row for it was marked `tool:`. On r15's netlist both `rtl` and `equiv`
+pass (`signoff run --only rtl,equiv`), so no item of the command stands open as a tool fault.
 
 ## Use
 
@@ -105,7 +107,8 @@ stands in for it (runs/r13_r14_closure.rst, Sign-off).
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
   rerun when the content of its scripts or an earlier stage changes. Detailed routing takes about
-  75 minutes on 14 threads and 39 GB (r14).
+  75 minutes on 14 threads and 39 GB (r14). A whole `make signoff` from an empty build folder took
+  3 h 55 min on 15 cores for r14, 1 h 48 min of it in routing at a peak of 39.5 GB.
 - `make signoff` rebuilds to GDS, builds the hand-off views, runs the whole sign-off and then
   the project's own checks on the final netlist and database (`xcheck`, `check-floorplan`,
   `gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `lockstep`, `check-final`, `handoff-check`), which measure
@@ -117,7 +120,7 @@ stands in for it (runs/r13_r14_closure.rst, Sign-off).
   variant; `make signoff FINAL_VARIANT=eco` signs it off. Its route did not complete on r14, so
   the default is the base variant.
 - `make lockstep`: the RTL and the synthesized netlist side by side under the bench, every flop
-  compared each cycle. It stands in for sign-off's `rtl` item.
+  and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
   (doc/integration_figures.rst) from the final database and a sign-off run.
 - `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
