@@ -310,3 +310,40 @@ following. The fixes are in the flow, the bench and the documents.
        state encoding (``-nofsm``), and a lockstep simulation of RTL and netlist compares every
        flop.
      - ``signoff run --only rtl,equiv`` on r15's netlist (both pass); ``make lockstep`` on r15
+   * - C14
+     - Every repair worked on the wire estimate with no setup margin, and r14 lost 38.6 ps of setup
+       between the tree and sign-off and about 20 ps of hold between global route and sign-off.
+     - major
+     - Margins from the measured loss (40 ps setup and 10 ps hold after the tree, 20 and 20 ps at
+       global route), with the tree's estimate fitted to the extraction (specification, Timing
+       closure).
+     - correlation on r14's databases (runs/r15_closure.rst); runs r15 and r16 at the tree and at
+       global route
+   * - C15
+     - A leaf behind a gate copy spread 42.8 x 28.9 um, and routed it read 175.7 ps of clock slew at
+       TT (limit 60); the tree builder cut the copy's group by count alone.
+     - major
+     - Leaves over 30 um on either side are halved after the tree, each part behind a copy of the
+       leaf buffer.
+     - clock slew study on r14 (runs/r15_closure.rst); tree logs of r15 and r16; sign-off
+       ``clocks`` on the closing run
+   * - C16
+     - Repair left scan enable leaves of up to 95 SE pins, and two routed above 0.3 ns at SS.
+     - major
+     - The scan enable is built at stitching as BUFx4 leaves of at most 16 SE pins within 24 um,
+       and its setup paths, which no sign-off mode times, leave the flow's repair.
+     - placement logs of r15 and r16; sign-off ``electrical`` on the closing run
+   * - C17
+     - With useful skew in the tree step, each window gate's first copy was never delayed, since
+       the flops behind it close a loop through the count sum back to its own enable.
+     - major
+     - The skew stage leaves a gate's own loop out of its launch slack and runs up to eight passes;
+       the count sum is a prefix adder, since the loop itself no skew can move.
+     - runs r15 (first and second tree) and r16 at the tree
+   * - C18
+     - The ECO route stopped on DRT-1231 again with padding on the new cells and their
+       neighbours' nets released; most violations were M1 and M2 spacing on clock nets under the
+       tree's double-spacing rule, away from the new cells.
+     - major
+     - Open: a DRC check before the route and each retry in a fresh session come next.
+     - ECO on a copy of r14 (runs/r15_closure.rst); signoff/pending (eco)

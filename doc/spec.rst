@@ -21,7 +21,9 @@ Rates and sizes
 - ``MISS_ENTRIES`` miss-tracking entries each cover one outstanding fetch. With a 2 us host round trip,
   16 entries fetch 8 million flows per second and 8 entries 4 million. The first synthesis gave
   73,695 cells at 16 entries, and every value lies above the planned 49,000, so the value nearest
-  it, 8, was taken. The 8-entry block synthesizes to 69,508 cells (run records r01 and r03).
+  it, 8, was taken. The 8-entry block synthesizes to 69,508 cells (run records r01 and r03), and
+  to 67,913 with the RTL's own state encoding kept (r15). That is the block's planned size, in
+  place of the first estimate of 49,000.
 - The four streams have 98 + 2, 66 + 2, 162 + 2 and 154 + 2 pins, 488 in all, on the north edge.
 
 Word formats
@@ -909,6 +911,13 @@ After the tree 40 ps  10 ps  95th percentile with the fitted wire estimate, ``up
 Global route   20 ps  20 ps  setup the 95th percentile of the 1,000 worst, hold the largest
                              loss of the 100 worst
 ============== ====== ====== ================================================================
+
+The merge rule's count sum is a prefix adder. Its carry decides the window gates' loads, and the
+loop from an entry's count bits through the sum back to its own gate's enable also holds the
+gate's subtree (about 150 ps at SS), which no skew can move, since a delay on the gate moves both
+ends of the loop. With a ripple sum of 17 MAJ cells that loop missed by 56 ps after the tree
+(r15). With the prefix adder and the skew stage delaying the window gates, the tree read -2.9 ps
+(r16).
 
 Slew is lost in the same way on long leaves. The routed r14 read 175.7 ps of clock slew at TT at a
 leaf 42.8 x 28.9 um across, while every leaf no wider than 38 um stayed at 44.8 ps or under. Leaves

@@ -1,9 +1,10 @@
 set netlist_file [lindex $argv 0]
 set wrapper_file [lindex $argv 1]
 
-# RTL BITS THAT SYNTHESIS MERGED
-# Each of these flops samples the same net as the netlist flop named after
-# it, so the RTL bit is compared with that flop.
+# RTL BITS THAT SYNTHESIS MAY MERGE
+# Each pair samples the same net. Synthesis keeps one flop of each such
+# group, and which one depends on the netlist, so an RTL bit without a flop
+# of its own is compared with the flop kept for its group.
 set merged {
   u_core.u_replay.write_base         u_core.replay_pushed_base
   u_core.u_replay.write_error        u_core.replay_pushed_error
@@ -46,13 +47,37 @@ set pairs {}
 dict for {register instance} $flops {
   lappend pairs $register $instance
 }
-foreach {register kept} $merged {
-  if {![dict exists $flops $kept]} {
-    puts stderr "$netlist_file: no flop $kept, which $register was merged into"
+set group_of {}
+foreach {first second} $merged {
+  set group [concat [expr {[dict exists $group_of $first] ? [dict get $group_of $first] : [list $first]}] \
+                    [expr {[dict exists $group_of $second] ? [dict get $group_of $second] : [list $second]}]]
+  set group [lsort -unique $group]
+  foreach member $group {
+    dict set group_of $member $group
+  }
+}
+set done {}
+dict for {member group} $group_of {
+  if {[dict exists $done $group]} continue
+  dict set done $group 1
+  set kept ""
+  foreach candidate $group {
+    if {[dict exists $flops $candidate]} {
+      set kept $candidate
+      break
+    }
+  }
+  if {$kept eq ""} {
+    puts stderr "$netlist_file: no flop for any of [join $group {, }]"
     exit 1
   }
-  lappend pairs $register [dict get $flops $kept]
+  foreach candidate $group {
+    if {![dict exists $flops $candidate]} {
+      lappend pairs $candidate [dict get $flops $kept]
+    }
+  }
 }
+
 # WRAPPER
 set out [open $wrapper_file w]
 puts $out "`timescale 1ns/1ps"

@@ -14,7 +14,12 @@ module ccc_merge_rule (
 
   assign first_type = first[73:72];
   assign second_type = second[73:72];
-  assign count_sum = {1'b0, first[71:48]} + {1'b0, second[71:48]};
+  // The carry out decides whether the window gates load, so it is built as a prefix tree.
+  ccc_prefix_adder #(.WIDTH(25)) u_count_sum (
+    .a   ({1'b0, first[71:48]}),
+    .b   ({1'b0, second[71:48]}),
+    .sum (count_sum)
+  );
 
   // ACK with ACK or CNP with CNP, and the sum fits the count field
   assign same_type = first_type == second_type;

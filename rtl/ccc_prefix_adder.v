@@ -1,4 +1,4 @@
-// Kogge-Stone adder for the carry chains inside the update loop.
+// Kogge-Stone adder for carry chains on the critical paths.
 module ccc_prefix_adder #(
   parameter WIDTH = 32
 ) (

@@ -276,3 +276,106 @@ enable, is longer than the period once the gate's subtree (about 150 ps at SS) i
 skew reaches it. r11 built the sum as a prefix adder and was taken back, because with the tree of
 the time the gate's early clock still led. With skew now in the tree step, the prefix adder is the
 fix aimed at the loop itself, and r16 tries it.
+
+ECO round on a copy of r14
+--------------------------
+
+The round ran on a copy of r14's routed database with sign-off's parasitics, six threads, and two
+changes aimed at DRT-1231: every new, moved or resized cell (675) was legalised with two sites of
+padding on each side, and ahead of the route the wires were released of every net on the 536
+cells that abut or lie within two sites of such a cell in the same row (1,285 more nets, 2,612 in
+all). Before legalisation the round matched r14's exactly (44 delay cells, 81 buffers, 3 resized
+cells, 137 hold buffers; +0.38 ps setup and +10.0 ps hold on the extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route step
+     - Violations
+     - Wall time
+     - Peak memory
+   * - pin access
+     - n/a
+     - 6 min
+     - 4.2 GB
+   * - iteration 0
+     - 10,333
+     - 54 min
+     - 34.1 GB
+   * - iteration 1
+     - 3,011
+     - 48 min
+     - 35.5 GB
+   * - iteration 2
+     - 2,874 at 60 to 70%, then DRT-1231
+     - 19 min
+     - n/a
+
+The route stopped at the same three pins and 15 nets as r14's first attempt, so neither the
+padding nor the release reached the cause. The iteration-1 report points elsewhere:
+
+- 2,523 of the 3,011 violations are metal spacing on M1 (1,009) and M2 (about 1,530) on 1,107 clock
+  nets across the die, 2,584 of 2,786 entries within 0.1 um of the net's own BUFx12 or ICGx1 pin,
+  and 2,526 on nets that carry the tree's double-spacing rule. They are not near the new cells,
+  and in r14's attempts their count grew with each retry in the same session (M1 1,020, 2,040 and
+  3,060).
+- A DRC check of the unchanged routed database gave 8 markers in one 15 x 22 um box, none of this
+  kind, where the ECO route had 71.
+- The DRT-1231 pin that was read (``write_set_data[73]/SI``) sits between BUFx12 clock buffers in
+  the rows above and below.
+- 437 of the other 488 violations involve nets that the round created.
+
+So the incremental route disturbs the tree's wires under their non-default rule, whatever the new
+cells do, and a retry in the same session adds to it. The round keeps its r14 form in the flow.
+The next attempts are a DRC check of the database just before the route, to see whether those
+markers are there before the router runs, and each retry in a fresh session.
+
+r16: the count sum as a prefix adder
+------------------------------------
+
+r16 is r15's flow with the merge rule's 24-bit count sum built from the project's prefix adder
+(the change of r11, ``rtl/ccc_merge_rule.v``), run from synthesis in a work folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r14
+     - r15, second tree
+     - r16
+   * - cells after synthesis
+     - 68,749
+     - 67,913
+     - 68,031
+   * - placed (ideal clocks)
+     - -76.3 ps, TNS -2.70 ns
+     - -92.4 ps, TNS -13.2 ns
+     - -47.6 ps, TNS -3.47 ns
+   * - before the tree's repair
+     - -304.0 ps, TNS -50.4 ns
+     - -365.7 ps, TNS -142.9 ns
+     - -388.8 ps, TNS -81.3 ns
+   * - after useful skew
+     - 240 cells
+     - 868 cells, -93.9 ps
+     - 660 cells, -34.9 ps, TNS -2.11 ns
+   * - after the tree
+     - -0.28 ps, hold +10.0 ps
+     - -62.6 ps, hold +0.9 ps
+     - -2.89 ps (one endpoint), hold +8.39 ps
+   * - hold buffers
+     - 2,719 (1.75%)
+     - 4,162 (2.62%)
+     - 2,307 (1.48%)
+   * - leaf copies, scan enable buffers
+     - n/a
+     - 71, 848
+     - 22, 840
+
+The window gates now need five or six delay cells and end with 4 to 20 ps of slack::
+
+    skew: u_core.u_merger.window_entry[7].u_entry_gate.u_icg          ICGx1_ASAP7_75t_SL  5  117.9  -107.4   4.3  486.5  360.2
+    skew: u_core.u_merger.window_entry[7].u_entry_gate.u_icg_split_2  ICGx1_ASAP7_75t_SL  6  139.3  -106.7  11.5  493.7  344.6
+
+The tree figures are read with the fitted wire estimate, which r14's tree would have read 16.9 ps
+worse than its own. The RTL change was taken into the design, and r16 went on to global route.

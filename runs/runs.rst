@@ -167,3 +167,23 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 0
      - 11,325.4 um2 of cells at the tree; 2,719 hold buffers
      - r13_r14_closure.rst
+   * - r15
+     - 3383f46, state encoding kept in synthesis
+     - global route (two trees; stopped in its hold repair)
+     - -92.4 placed, -62.6 after the second tree, -60.9 after the global-route setup repair
+     - -13.2 placed, -0.56 after the tree
+     - +0.9 after the tree; 7,699 endpoints under the 20 ps margin at global route
+     - 0
+     - n/a
+     - 11,575.2 um2 of cells at the tree; 4,162 hold buffers
+     - r15_closure.rst
+   * - r16
+     - r15 with the count sum as a prefix adder
+     - global route
+     - -47.6 placed, -2.89 after the tree, -29.1 after the global-route setup repair
+     - -3.47 placed, -0.003 after the tree
+     - +8.4 after the tree
+     - 0
+     - n/a
+     - 11,340.4 um2 of cells at the tree; 2,307 hold buffers
+     - r15_closure.rst

@@ -17,10 +17,14 @@ with every own check passing. The open items, each in signoff/pending with its a
 - the `rtl` item on r14's netlist, where synthesis had recoded `fill_state` one-hot. Synthesis
   keeps the RTL's encoding since r15, and the item passes on r15's netlist;
 - the ECO round, whose route did not complete on r14, so the base variant is signed off;
-- 68,749 cells after synthesis against the planned 49,000.
+- 68,749 cells after synthesis against the first estimate of 49,000; the planned size is now the
+  8-entry block's 67,913 cells (r15).
 
-The flow on main is that of run r15 (runs/r15_closure.rst), which is not routed: its clock tree
-reads -62.6 ps, led by a loop in the merger window, so release 1.0 is rebuilt from commit d4e9633.
+The design and flow on main are those of run r16 (runs/r15_closure.rst): the RTL's state encoding
+kept in synthesis, the merge rule's count sum as a prefix adder, repair margins from the measured
+correlation with sign-off's extraction, long clock leaves split and a scan enable tree. r16 reads
+-2.9 ps after the clock tree and is not yet signed off, so release 1.0 is rebuilt from commit
+d4e9633.
 
 ![routed block (run r14)](runs/images/r14_final_routing.png)
 
@@ -39,7 +43,7 @@ or from its own checks, unless the row names another run.
 | Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r14 sign-off |
 | Hit latency | at most 9 cycles | 8 | bench, r14 sign-off |
 | Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r14 sign-off |
-| Size | about 49,000 cells | 68,749 cells after synthesis | r14, d4e9633 |
+| Size | planned 67,913 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 68,749 cells after synthesis (r14); 67,913 with the state encoding kept (r15) | r14, d4e9633; r15 synthesis |
 | Utilization | 54% (band 52 to 56) | 55.7% final | r14, check-final |
 | Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r14, check-final |
 | SLVT share | at most 32% of cells | 7.8% | r14, check-final |
@@ -70,6 +74,9 @@ One change was made after the freeze: the memory-test collars' control and check
 into one set that drove the east macros across the die (r08's global route, -272.6 ps). Two
 timing changes were tried and taken back, since neither was better after the clock tree: the
 merge rule's count sum as a prefix adder (r11) and the merger window loaded by enable (r12).
+The prefix adder came back in r16. Once useful skew had moved into the tree step, the loop from a
+window entry's count bits through a ripple sum to its own clock gate's enable led the tree at
+-55.8 ps (r15), and no skew can move a loop. With the prefix adder the tree read -2.9 ps (r16).
 
 ## Layout of the repository
 
