@@ -22,8 +22,8 @@ Rates and sizes
   16 entries fetch 8 million flows per second and 8 entries 4 million. The first synthesis gave
   73,695 cells at 16 entries, and every value lies above the planned 49,000, so the value nearest
   it, 8, was taken. The 8-entry block synthesizes to 69,508 cells (run records r01 and r03), and
-  to 67,913 with the RTL's own state encoding kept (r15). That is the block's planned size, in
-  place of the first estimate of 49,000.
+  to 67,913 with the RTL's own state encoding kept (r15) and 68,031 with the count sum as a prefix
+  adder (r16). The last is the block's planned size, in place of the first estimate of 49,000.
 - The four streams have 98 + 2, 66 + 2, 162 + 2 and 154 + 2 pins, 488 in all, on the north edge.
 
 Word formats

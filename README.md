@@ -18,7 +18,7 @@ with every own check passing. The open items, each in signoff/pending with its a
   keeps the RTL's encoding since r15, and the item passes on r15's netlist;
 - the ECO round, whose route did not complete on r14, so the base variant is signed off;
 - 68,749 cells after synthesis against the first estimate of 49,000; the planned size is now the
-  8-entry block's 67,913 cells (r15).
+  8-entry block's 68,031 cells (r16).
 
 The design and flow on main are those of run r16 (runs/r15_closure.rst): the RTL's state encoding
 kept in synthesis, the merge rule's count sum as a prefix adder, repair margins from the measured
@@ -43,7 +43,7 @@ or from its own checks, unless the row names another run.
 | Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r14 sign-off |
 | Hit latency | at most 9 cycles | 8 | bench, r14 sign-off |
 | Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r14 sign-off |
-| Size | planned 67,913 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 68,749 cells after synthesis (r14); 67,913 with the state encoding kept (r15) | r14, d4e9633; r15 synthesis |
+| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 68,749 cells after synthesis (r14); 68,031 (r16) | r14, d4e9633; r16 synthesis |
 | Utilization | 54% (band 52 to 56) | 55.7% final | r14, check-final |
 | Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r14, check-final |
 | SLVT share | at most 32% of cells | 7.8% | r14, check-final |
