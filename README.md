@@ -102,7 +102,7 @@ Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
 
 Synthesis keeps the RTL's own state encoding (`-nofsm`) since run r15. With the one-hot recoding of
 `fill_state`, the command's `rtl` item could not pair the recoded register together with the flops
-that Yosys merges, and r14's row for it was marked `tool:`. On r15's netlist both `rtl` and `equiv`
+that Yosys merges, and r14's row for it was marked `tool:`. On the netlists of r15 and r16 both `rtl` and `equiv`
 pass (`signoff run --only rtl,equiv`), so no item of the command stands open as a tool fault.
 
 ## Use
