@@ -379,3 +379,47 @@ The window gates now need five or six delay cells and end with 4 to 20 ps of sla
 
 The tree figures are read with the fitted wire estimate, which r14's tree would have read 16.9 ps
 worse than its own. The RTL change was taken into the design, and r16 went on to global route.
+
+Global route of r15 and r16
+---------------------------
+
+Both global routes ended with no overflow (r16: 840,392 um, 20.9% of the resources in use).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r14 (margins 0 and 10 ps)
+     - r15 (margins 20 and 20 ps)
+     - r16 (margins 20 and 20 ps)
+   * - before the repair
+     - -103.5 ps (a gate's SE on scan_en), 549 endpoints
+     - -77.3 ps, 300 endpoints within the margin
+     - 360 endpoints within the margin
+   * - after the setup repair
+     - -29.8 ps
+     - -60.9 ps (the window loop)
+     - -29.1 ps, 93 endpoints
+   * - hold repair
+     - 337 buffers, 569 s with setup
+     - 7,699 endpoints under the margin; stopped after 3,600 moves at -4.4 ps
+     - 7,571 endpoints under the margin, 2,914 buffers, about 55 minutes
+   * - after global route
+     - -31.6 ps, TNS -1.03 ns, hold +10.0 ps
+     - n/a (stopped)
+     - -34.7 ps, TNS -0.41 ns, hold +16.5 ps
+
+r15 was stopped in its hold repair, since r16 had replaced it. r16's setup misses at global route
+are three groups::
+
+    u_regs.byte_step[*] -> u_core.up_terms[*]                                     36  -18.5  -262.3
+    u_core.g_loop_select[*].up_loop -> u_core.result_context[*]                   12  -18.5  -113.8
+    window_entry[*].event_q[*] -> window_entry[*].u_entry_gate.u_icg/ENA           1  -34.7   -34.7
+
+The hold margin of 20 ps held the repair on nearly every scan shift path (the worst, an SI pin of
+a bank write-buffer flop, stayed at -12.4 ps for most of the run), and its 2,914 buffers cost 5.6 ps
+of setup (-29.1 to -34.7 ps). Setup is not within 10 ps of zero, so r16 was not routed, and the
+leaf and scan enable changes are not yet measured on a routed database. Next are the
+configuration register ``byte_step``, which still launches late into ``up_terms``, the one window
+gate whose loop is left, and a hold margin that spares the shift paths, whose loss the correlation
+did not single out.

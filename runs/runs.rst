@@ -179,10 +179,10 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r15_closure.rst
    * - r16
      - r15 with the count sum as a prefix adder
-     - global route
-     - -47.6 placed, -2.89 after the tree, -29.1 after the global-route setup repair
-     - -3.47 placed, -0.003 after the tree
-     - +8.4 after the tree
+     - global route (not routed: setup not within 10 ps)
+     - -47.6 placed, -2.89 after the tree, -34.7 at global route
+     - -3.47 placed, -0.003 after the tree, -0.41 at global route
+     - +8.4 after the tree, +16.5 at global route (2,914 more buffers)
      - 0
      - n/a
      - 11,340.4 um2 of cells at the tree; 2,307 hold buffers

@@ -23,8 +23,8 @@ with every own check passing. The open items, each in signoff/pending with its a
 The design and flow on main are those of run r16 (runs/r15_closure.rst): the RTL's state encoding
 kept in synthesis, the merge rule's count sum as a prefix adder, repair margins from the measured
 correlation with sign-off's extraction, long clock leaves split and a scan enable tree. r16 reads
--2.9 ps after the clock tree and is not yet signed off, so release 1.0 is rebuilt from commit
-d4e9633.
+-2.9 ps after the clock tree and -34.7 ps at global route (hold +16.5 ps, no overflow), and was not
+routed, so release 1.0 is rebuilt from commit d4e9633.
 
 ![routed block (run r14)](runs/images/r14_final_routing.png)
 
