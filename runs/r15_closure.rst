@@ -423,3 +423,10 @@ leaf and scan enable changes are not yet measured on a routed database. Next are
 configuration register ``byte_step``, which still launches late into ``up_terms``, the one window
 gate whose loop is left, and a hold margin that spares the shift paths, whose loss the correlation
 did not single out.
+
+The same global route of r16 with a 10 ps hold margin (a copy, r16h) found 403 endpoints under
+the margin in place of 7,571, inserted 7 hold buffers and ended at -32.6 ps (TNS -0.41 ns) and
++4.2 ps of hold in about 15 minutes. Between 10 and 20 ps of hold slack lie some 7,000 endpoints,
+nearly all scan shift paths at the tree's own 10 ps margin, while the correlation put the hold
+loss on the register branch's clock against the SRAM inputs (41 of the 100 worst at
+``u_bank_ram_5``). A margin on those endpoints alone, rather than on all, is the next step.

@@ -187,3 +187,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - n/a
      - 11,340.4 um2 of cells at the tree; 2,307 hold buffers
      - r15_closure.rst
+   * - r16h
+     - r16
+     - global route only, hold margin 10 ps
+     - -32.6 at global route
+     - -0.41 at global route
+     - +4.2 at global route (7 more buffers)
+     - 0
+     - n/a
+     - as r16 at the tree
+     - r15_closure.rst
