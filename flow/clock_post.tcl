@@ -101,6 +101,17 @@ set_wire_rc -signal -resistance 3.33e-02 -capacitance 1.87e-01
 set_wire_rc -clock -resistance 3.79e-02 -capacitance 1.69e-01
 estimate_parasitics -placement
 
+# A new clock buffer on input drives the group's pins from the group's middle
+proc ccc_clock_buffer {group master input buffer_name net_name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  ccc_move_group $group $net $buffer
+}
+
 # LONG LEAVES
 # The tree builder clusters the flops of a small gated net by count, and
 # some of its leaves spread 43 by 29 um. Routed, one read 175.7 ps of clock
@@ -134,12 +145,7 @@ foreach leaf $leaves {
   if {[llength $groups] < 2} continue
   set input [[$driver findITerm A] getNet]
   foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$driver getMaster] "clkbuf_leaf_copy_$leaf_copies"]
-    set part [odb::dbNet_create $block "clknet_leaf_copy_$leaf_copies"]
-    $part setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $part
-    ccc_move_group $group $part $copy
+    ccc_clock_buffer $group [$driver getMaster] $input clkbuf_leaf_copy_$leaf_copies clknet_leaf_copy_$leaf_copies
     incr leaf_copies
   }
   ccc_move_group [lindex $groups 0] $net $driver
@@ -290,12 +296,7 @@ foreach net [$block getNets] {
   }
   if {$driver eq "" || [llength $sinks] <= $::env(CCC_TCK_LEAF_SINKS)} continue
   foreach group [ccc_split_group $sinks $::env(CCC_TCK_LEAF_SINKS)] {
-    set buffer [odb::dbInst_create $block $tck_master "clkbuf_tck_leaf_$tck_buffers"]
-    set leaf [odb::dbNet_create $block "clknet_tck_leaf_$tck_buffers"]
-    $leaf setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $leaf
-    ccc_move_group $group $leaf $buffer
+    ccc_clock_buffer $group $tck_master $net clkbuf_tck_leaf_$tck_buffers clknet_tck_leaf_$tck_buffers
     incr tck_buffers
   }
 }
