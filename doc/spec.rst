@@ -159,7 +159,10 @@ current rate.
 ``RATE_AI`` and ``BYTE_SHIFT`` enter only through these event-only terms, one stage before UP, so
 an op uses the values of the cycle it spends in CD, and one value of each. The core register file
 keeps min(``BYTE_SHIFT``, 9) in a flop of its own, written with ``BYTE_SHIFT``, so the clamp is not
-on the path of the terms; ``BYTE_SHIFT`` still reads back as written.
+on the path of the terms; ``BYTE_SHIFT`` still reads back as written. That flop is loaded by enable
+on the ungated clock, while the other constants sit behind one clock gate, because its path through
+the shift and the multiply into the terms is the longest from a constant and the gate and its two
+buffer stages launched it late (r16 at global route: 25 ps after the capture, -18.5 ps).
 
 Core registers
 --------------
@@ -908,9 +911,15 @@ Repair         Setup  Hold   Basis
 ============== ====== ====== ================================================================
 After the tree 40 ps  10 ps  95th percentile with the fitted wire estimate, ``up_context`` left
                              to global route
-Global route   20 ps  20 ps  setup the 95th percentile of the 1,000 worst, hold the largest
-                             loss of the 100 worst
+Global route   20 ps  10 ps  setup the 95th percentile of the 1,000 worst; hold the largest
+                             loss of the 100 worst (20.1 ps) at the SRAM inputs, which carry
+                             10 ps more hold uncertainty on their clock pins, and 10 ps elsewhere
 ============== ====== ====== ================================================================
+
+With 20 ps of hold margin on every endpoint at global route, r16's repair took 55 minutes and 2,914
+buffers, mostly on scan shift paths, while the loss at the SRAM write-data inputs, where the
+register branch's clock meets the data, was the one that reached 20 ps (41 of the 100 worst hold
+endpoints at ``u_bank_ram_5`` in r14).
 
 The merge rule's count sum is a prefix adder. Its carry decides the window gates' loads, and the
 loop from an entry's count bits through the sum back to its own gate's enable also holds the

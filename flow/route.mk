@@ -7,9 +7,12 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 
 # Repair margins (ps) on the global-route estimate, derived from r14's loss
 # between global route and sign-off's extraction (specification, Timing
-# closure). The ECO round repairs hold with the same margin.
+# closure). The ECO round repairs hold with the same margin. Hold takes 10 ps
+# here and the SRAM inputs 10 ps more through the flow SDC's uncertainty on
+# their clock pins: with 20 ps everywhere, r16's repair took 55 minutes and
+# 2,914 buffers, mostly on scan shift paths, and with 10 ps (r16h) 7 buffers.
 export SETUP_SLACK_MARGIN    = 20
-export HOLD_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN     = 10
 
 # ANTENNAS
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

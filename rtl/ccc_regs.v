@@ -138,7 +138,6 @@ module ccc_regs (
       alpha_init <= 10'd1023;
       alpha_shift <= 4'd4;
       byte_shift <= 4'd5;
-      byte_step <= 4'd5;
       injection <= 1'b0;
       injection_double <= 1'b0;
       injection_macro <= 2'd0;
@@ -157,8 +156,6 @@ module ccc_regs (
         alpha_shift <= write_data[3:0];
       if (access_write && select_byte_shift)
         byte_shift <= write_data[3:0];
-      if (access_write && select_byte_shift)
-        byte_step <= (write_data[3:0] > 4'd9) ? 4'd9 : write_data[3:0];
       if (access_write && select_inject) begin
         injection <= write_data[31];
         injection_double <= write_data[30];
@@ -167,6 +164,18 @@ module ccc_regs (
         injection_bit <= write_data[5:0];
       end
     end
+  end
+
+  // The clamped byte step feeds the event-only terms of the update stage (the multiply into
+  // up_terms), the longest path that starts at a constant. It is loaded by enable on the ungated
+  // clock, so it launches with the flops of the update stage and not one gate and two buffer
+  // stages behind them on the constants' gated branch (r16 at global route: launch 25 ps after
+  // the capture at up_terms, -18.5 ps). It loads on the same edges as the gated constants.
+  always @(posedge clk) begin
+    if (!rst_n)
+      byte_step <= 4'd5;
+    else if (access_write && select_byte_shift)
+      byte_step <= (write_data[3:0] > 4'd9) ? 4'd9 : write_data[3:0];
   end
 
   assign cfg_rate_max = rate_max;

@@ -57,6 +57,12 @@ switch $ccc_mode {
     # (-103.5 ps at a clock gate's SE) and sized the scan enable net for
     # delay. Hold from scan_en stays timed.
     set_false_path -setup -from [get_ports scan_en]
+    # Hold at the SRAM inputs lost up to 20 ps from the global-route estimate
+    # to sign-off's extraction on r14, where the register branch's clock
+    # meets the write data (specification, Timing closure), about twice the
+    # loss elsewhere. Their clock pins carry 10 ps more hold uncertainty in
+    # the flow's timing, on top of the repair margin that every endpoint gets.
+    set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
   }
   func {
     set_case_analysis 0 $scan_mode_pin ;# functional mode: test clock mux passes ring_clk
