@@ -91,20 +91,31 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(RESULTS)/5_route.odb
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_finish && $(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
 
 # ECO
-# A round on the routed database (eco.tcl, skew.tcl) is written as the fill
-# stage of its own variant, whose report and GDS are then made as for the
-# base run. The variant is the block's final database. CCC_ECO_SPEF may
-# name a folder of sign-off's parasitics (SS.spef, FF.spef); without it the
-# final stage's extraction is read. The chain definition is unchanged by
-# the round and is copied beside the netlist.
-ECO_RESULTS := $(WORK)/results/asap7/ccc/eco
-ECO_INPUTS  := $(call signature,eco,$(FLOW)/eco.tcl $(FLOW)/skew.tcl)
+# A round on the routed database, written as the fill stage of its own
+# variant, whose report and GDS are then made as for the base run. The
+# variant is the block's final database. The edits (eco.tcl, skew.tcl) save
+# a database with the touched nets' wires taken out; each route attempt
+# (eco_route.tcl) is a fresh process from that database, and an attempt that
+# stops in pin access releases the nets on the blocked cells for the next,
+# up to ECO_ATTEMPTS. CCC_ECO_SPEF may name a folder of sign-off's
+# parasitics (SS.spef, FF.spef); without it the final stage's extraction is
+# read. The chain definition is unchanged by the round and is copied beside
+# the netlist.
+ECO_RESULTS  := $(WORK)/results/asap7/ccc/eco
+ECO_LOGS     := $(WORK)/logs/asap7/ccc/eco
+ECO_REPORTS  := $(WORK)/reports/asap7/ccc/eco
+ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/skew.tcl)
+ECO_ATTEMPTS := 4
 eco: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ECO_INPUTS)
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	cd $(WORK) && $(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco CCC_ECO_RESULTS=$(ECO_RESULTS) CCC_ECO_SPEF=$(CCC_ECO_SPEF)
+	cd $(WORK) && for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  if $(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt CCC_ECO_ATTEMPT=$$attempt; then break; fi; \
+	  if [ ! -e $(ECO_RESULTS)/eco_retry ] || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then echo "eco: route failed in attempt $$attempt"; exit 1; fi; \
+	done
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-6_report do-gds
 	cp $(RESULTS)/ccc_scan.def $(ECO_RESULTS)/ccc_scan.def
 

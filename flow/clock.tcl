@@ -28,9 +28,16 @@ puts "clock: [llength $::ccc_sram_clocks] SRAM clock pins held back from the tre
 # group, found by halving the group across its longer side, and each copy
 # is placed at the middle of its group. Copy and original take the size
 # CCC_GATE_MASTER, strong enough to drive the group without a subtree.
+# A group is also no wider or taller than CCC_GATE_SPAN: a write-buffer
+# entry's flops lie in the two channels either side of a bank macro pair,
+# and a group taken from both put its gate's middle inside the macros. The
+# gate was legalised to one side, and the leaf on the other side ran 43 um
+# to its flops: 452 ps of clock slew and -76.7 ps of hold at global route
+# (r17's first tree).
 source $::env(CCC_FLOW)/groups.tcl
 set block [ord::get_db_block]
 set gate_limit $::env(CCC_GATE_SINKS)
+set gate_span [expr {$::env(CCC_GATE_SPAN) * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster $::env(CCC_GATE_MASTER)]
 
 set gates {}
@@ -51,9 +58,9 @@ foreach gate $gates {
     lassign [[$iterm getInst] getLocation] x y
     lappend sinks [list $iterm $x $y]
   }
-  if {[llength $sinks] <= $gate_limit} continue
+  if {[llength [ccc_split_group $sinks $gate_limit $gate_span]] < 2} continue
 
-  set groups [ccc_split_group $sinks $gate_limit]
+  set groups [ccc_split_group $sinks $gate_limit $gate_span]
   set master $gate_master
   $gate swapMaster $master
   set number 0
@@ -79,8 +86,53 @@ puts "clock: [llength $gates] clock gates, $clone_count copies added at $gate_li
 ccc_global_connect
 detailed_placement
 
+# SCAN INPUT BUFFERS
+# The chains are stitched after the platform has buffered the ports, so a
+# scan_in could reach its first flop's SI with nothing between, which
+# sign-off's port buffer check fails (r16: 6 of 16 ports). Each scan_in
+# without a buffer gets one beside its pin, legalised below.
+set scan_in_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set scan_in_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  set buffered 0
+  foreach iterm $loads {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered || ![llength $loads]} continue
+  set buffer [odb::dbInst_create $block $scan_in_master scan_in_buffer_$scan_in_buffers]
+  set buffered_net [odb::dbNet_create $block scan_in_net_$scan_in_buffers]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr scan_in_buffers
+}
+puts "clock: $scan_in_buffers scan_in buffers"
+ccc_global_connect
+detailed_placement
+
 # The enables now drive several gates, so their slew and load are repaired
-# before the tree is timed.
+# before the tree is timed. The wrapper buffers' input nets are held only
+# for the placer's repair (setup.tcl), so they are released for this one:
+# held to the end, u_tap.scan_level ran 120 um from an INVx1 to the scan
+# mode buffer and read 486 ps of slew at SS (r16, limit 300). A later
+# stage holds the short net that is left.
+foreach inst [ccc_wrapper_buffers] {
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL"} {
+    $input setDoNotTouch 0
+  }
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -279,7 +279,11 @@ dict for {name sram} $srams {
 # The tree builder left the tck tree without leaf buffers, each leaf net
 # driving about 20 TAP flops across 25 um, and r09 read 120 ps of clock
 # slew at typical there (limit 60). Each leaf is split into groups of
-# CCC_TCK_LEAF_SINKS flops, each behind a buffer at its middle.
+# CCC_TCK_LEAF_SINKS flops, no wider or taller than CCC_LEAF_SPAN, each
+# behind a buffer at its middle. Split by count alone, one group held four
+# TAP flops and the reset synchronizer's second stage 100 um away in the
+# die's corner, and read 126.5 ps of clock slew at typical (r16).
+set tck_span [expr {$::env(CCC_LEAF_SPAN) * $micron}]
 set tck_master [[ord::get_db] findMaster $::env(CCC_TCK_LEAF_BUFFER)]
 set tck_buffers 0
 foreach net [$block getNets] {
@@ -294,8 +298,10 @@ foreach net [$block getNets] {
       lappend sinks [list $iterm $x $y]
     }
   }
-  if {$driver eq "" || [llength $sinks] <= $::env(CCC_TCK_LEAF_SINKS)} continue
-  foreach group [ccc_split_group $sinks $::env(CCC_TCK_LEAF_SINKS)] {
+  if {$driver eq ""} continue
+  set groups [ccc_split_group $sinks $::env(CCC_TCK_LEAF_SINKS) $tck_span]
+  if {[llength $groups] < 2} continue
+  foreach group $groups {
     ccc_clock_buffer $group $tck_master $net clkbuf_tck_leaf_$tck_buffers clknet_tck_leaf_$tck_buffers
     incr tck_buffers
   }
@@ -337,6 +343,14 @@ ccc_skew_report
 ccc_global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# The port budgets are measured again, now that the stage has delayed its
+# gates and registers, as sign-off measures them on the final tree. In r16
+# the register nearest the mean after the tree sat behind a window gate that
+# the stage then delayed, so the flow timed every input later than sign-off
+# did, and sign-off found 83 input hold misses at SS (fill_data, event_data
+# and scan_in, -44.2 ps). Reading the SDC again replaces each budget.
+read_sdc $::env(CCC_FLOW_SDC)
 report_worst_slack -max
 report_tns
 if {![info exists ::env(CCC_SETUP_REPAIR)] || $::env(CCC_SETUP_REPAIR)} {

@@ -16,6 +16,9 @@ export CTS_CLUSTER_DIAMETER   = 24
 # and resized. The SLVT gate's enable setup is 34 ps at SS against the
 # RVT gate's 57, and the merger window's enables bind (r09).
 export CCC_GATE_SINKS         = 24
+# and no group wider or taller than this (um), less than a bank macro pair
+# with its channel, so no gate's middle falls inside the macros
+export CCC_GATE_SPAN          = 30
 export CCC_GATE_MASTER        = ICGx1_ASAP7_75t_SL
 
 # SRAM clock pins run this far ahead of the mean flop arrival (ps, slow corner)

@@ -1,6 +1,12 @@
+# ECO ROUND, EDITS
+# The routed database is repaired on extracted parasitics and written with
+# the wires of every touched net taken out (6_eco_edit.odb). The route runs
+# in a process of its own (eco_route.tcl), so that each retry starts from
+# this saved database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set block [ord::get_db_block]
+set out $::env(CCC_ECO_RESULTS)
 
 # PARASITICS
 # Sign-off's own extraction is read for each corner where it exists, so the
@@ -12,20 +18,22 @@ if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]]} {
   foreach {corner name} {slow SS fast FF} {
     read_spef -corner $corner [file join $spef_dir $name.spef]
   }
+  puts "eco: parasitics from $spef_dir"
 } else {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
+  puts "eco: parasitics from 6_final.spef"
 }
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+proc ccc_eco_slack {label} {
+  puts [format "eco: %-28s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps" $label \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+ccc_eco_slack "read"
 
-# EDITS
 # Every cell's place and master, and every net's pins, are noted first, so
-# that only what the repair touched is rerouted afterwards.
-remove_fillers
-global_route -start_incremental
+# that only what the round touched is legalised and rerouted afterwards.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -43,31 +51,166 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [ccc_net_pins $net]
 }
 
-# The clock gates and registers that miss setup are clocked later where
-# what they launch has room (skew.tcl); repair then works on the rest.
+# Two masters share a layout when outline and every pin's shapes agree, as
+# ASAP7's L, R and SL cells of one function and drive do. A swap between
+# them leaves every wire where it was.
+proc ccc_pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set shapes [$mterm getName] [lsort $boxes]
+  }
+  return $shapes
+}
+proc ccc_same_layout {name_a name_b} {
+  set db [ord::get_db]
+  set a [$db findMaster $name_a]
+  set b [$db findMaster $name_b]
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  return [expr {[ccc_pin_shapes $a] eq [ccc_pin_shapes $b]}]
+}
+
+# Each new cell is tagged with the step that made it.
+set ::ccc_new_by_step {}
+proc ccc_tag_new_cells {step} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::before $name] && ![dict exists $::ccc_new_by_step $name]} {
+      dict set ::ccc_new_by_step $name $step
+    }
+  }
+}
+
+# MOVES IN PLACE
+# Vt swaps first: they leave placement and wires alone. The same pass may
+# size a cell or swap the pins of one; those are legalised and rerouted
+# below like every other changed cell.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -sequence vt_swap
+ccc_tag_new_cells "new cell from the Vt swap pass"
+ccc_eco_slack "after Vt swaps"
+
+# SLEW AND LOAD
+# Repair of the pins over the SDC's limits on the extracted wires. The
+# wrapper buffers' input nets are released for it, as at the tree
+# (clock.tcl); r16 was built while they were held to the end.
+foreach inst [ccc_wrapper_buffers] {
+  set input [[$inst findITerm A] getNet]
+  if {$input ne "NULL"} {
+    $input setDoNotTouch 0
+  }
+}
+repair_design
+ccc_tag_new_cells "slew or load buffer"
+ccc_eco_slack "after slew and load repair"
+
+# CLOCK DELAY CELLS, REPAIR AND HOLD BUFFERS
+# The clock gates and registers that still miss setup are clocked later
+# where what they launch has room (skew.tcl); the repair then works on the
+# rest, and hold is repaired last with the flow's margin.
 source $::env(CCC_FLOW)/skew.tcl
 set ::ccc_skew_count 0
 set ::ccc_skew_estimate 0
-set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) 10.0 4]
+set skew_cells 0
+if {[sta::worst_slack_cmd max] < 0} {
+  set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) 10.0 4]
+  ccc_skew_report
+}
+ccc_tag_new_cells "clock delay cell"
 puts "eco: $skew_cells clock delay cells"
-ccc_skew_report
-report_worst_slack -max
-report_tns
-
-repair_design_helper
-repair_timing -setup -setup_margin 0
+ccc_eco_slack "after clock delay cells"
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0
+  ccc_tag_new_cells "new cell from setup repair"
+  ccc_eco_slack "after setup repair"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+ccc_tag_new_cells "hold buffer"
+ccc_eco_slack "after hold repair"
 
-# Cells that kept their place and master are locked while the new and
-# resized ones are legalised.
-set held {}
+# MOVES BY KIND
+# A cell that kept its place and changed to a master of the same layout is
+# a swap in place. Every other changed or new cell is legalised below.
+set swaps {}
+set moved {}
+set kinds {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
-  if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] location old_master
+    if {$old_master eq $master && $location eq [$inst getLocation]} continue
+    if {$location eq [$inst getLocation] && [ccc_same_layout $old_master $master]} {
+      lappend swaps $inst
+      dict incr kinds "swap in place (same layout)"
+      continue
+    }
+    lappend moved $inst
+    dict incr kinds [expr {$old_master ne $master ? "resized to another layout" : "moved"}]
+  } else {
+    lappend moved $inst
+    dict incr kinds [dict get $::ccc_new_by_step $name]
+  }
+}
+set removed 0
+dict for {name entry} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+dict set kinds "removed" $removed
+dict for {kind count} $kinds {
+  puts [format "eco: move %-30s %6d" $kind $count]
+}
+
+# LEGALISATION IN THE FILLERS' GAPS
+# Every cell that the round did not move is locked, so the new and resized
+# cells can only take sites that fillers held. The fillers within 8 um
+# across and 0.6 um up or down of such a cell are taken out first; once the
+# cells are placed, any filler still under one goes too, and the gaps that
+# are left are filled again.
+proc ccc_fillers_near {inst dx dy} {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $dx}]
+  set x1 [expr {[$box xMax] + $dx}]
+  set y0 [expr {[$box yMin] - $dy}]
+  set y1 [expr {[$box yMax] + $dy}]
+  set found {}
+  foreach other [[ord::get_db_block] getInsts] {
+    if {![[$other getMaster] isFiller]} continue
+    set b [$other getBBox]
+    if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+proc ccc_remove_fillers_near {insts dx dy} {
+  set count 0
+  set seen {}
+  foreach inst $insts {
+    foreach filler [ccc_fillers_near $inst $dx $dy] {
+      set name [$filler getName]
+      if {[dict exists $seen $name]} continue
+      dict set seen $name 1
+      odb::dbInst_destroy $filler
+      incr count
+    }
+  }
+  return $count
+}
+set dbu [$block getDbUnitsPerMicron]
+puts "eco: [ccc_remove_fillers_near $moved [expr {8 * $dbu}] [expr {round(0.6 * $dbu)}]] fillers taken out around [llength $moved] cells"
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -76,14 +219,16 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+puts "eco: [ccc_remove_fillers_near $moved 0 0] fillers under placed cells taken out"
+filler_placement $::env(FILL_CELLS)
+check_placement
+ccc_global_connect
 
-# REROUTE
+# NETS TO ROUTE AGAIN
 # The wires of every net whose pins changed, or whose cells moved or were
-# resized, are destroyed, and only those nets are routed again.
+# resized to another layout, are destroyed. A swap in place keeps its wires.
 set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} continue
+foreach inst $moved {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -98,67 +243,21 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+set clock_nets 0
 dict for {name net} $touched {
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: [dict size $touched] nets to route again, $clock_nets of them clock nets"
 global_route -end_incremental
 
-# The router can stop in pin access (DRT-1231) at a pin of a cell that the
-# round did not touch, whose new neighbours block its old access points
-# (r09). The wires of every net on that cell are then destroyed too, and
-# the route is run again.
-proc ccc_pin_access_nets {log_file} {
-  set block [ord::get_db_block]
-  set file [open $log_file]
-  set text [read $file]
-  close $file
-  set nets {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: no instance $inst_name in the block"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return $nets
-}
-
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $::env(LOG_DIR)/eco_route_$attempt.log
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set blocked [ccc_pin_access_nets $route_log]
-  if {![string match *DRT-1231* $message] || ![dict size $blocked] || $attempt >= 4} {
-    error "eco: detailed route stopped: $message"
-  }
-  puts "eco: attempt $attempt stopped with DRT-1231, [dict size $blocked] nets on the blocked cells to route again"
-  dict for {name net} $blocked {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-ccc_global_connect
-
-write_db $::env(CCC_ECO_RESULTS)/6_1_fill.odb
-write_sdc -no_timestamp $::env(CCC_ECO_RESULTS)/6_1_fill.sdc
+set file [open $out/eco_nets.txt w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+write_db $out/6_eco_edit.odb
+write_sdc -no_timestamp $out/6_eco_edit.sdc
