@@ -25,6 +25,11 @@ if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]]} {
   }
   puts "eco: parasitics from 6_final.spef"
 }
+# The port budgets are measured again on the extracted tree, as sign-off
+# measures them; the database's SDC holds those of the tree stage.
+set ::clock_tree_built 1
+read_sdc $::env(CCC_FLOW_SDC)
+
 proc ccc_eco_slack {label} {
   puts [format "eco: %-28s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps" $label \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
@@ -98,18 +103,10 @@ ccc_tag_new_cells "new cell from the Vt swap pass"
 ccc_eco_slack "after Vt swaps"
 
 # SLEW AND LOAD
-# Repair of the pins over the SDC's limits on the extracted wires. The
-# wrapper buffers' input nets are released for it, as at the tree
-# (clock.tcl); r16 was built while they were held to the end.
-foreach inst [ccc_wrapper_buffers] {
-  set input [[$inst findITerm A] getNet]
-  if {$input ne "NULL"} {
-    $input setDoNotTouch 0
-  }
-}
-repair_design
-ccc_tag_new_cells "slew or load buffer"
-ccc_eco_slack "after slew and load repair"
+# Not repaired here: on r16's routed database repair_design stopped with
+# RSZ-0074 (the stored global route of net10203 reached one of its four
+# pins) once the round had begun its incremental global route, so the
+# flow repairs slew and load before the route (clock.tcl, global route).
 
 # CLOCK DELAY CELLS, REPAIR AND HOLD BUFFERS
 # The clock gates and registers that still miss setup are clocked later

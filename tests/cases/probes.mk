@@ -9,7 +9,7 @@ PROBE_ROOT     = $(abspath $(PROBE_BUILD))
 PROBE_WORK     = $(PROBE_ROOT)/work
 PROBE_PLACED   = $(PROBE_WORK)/results/asap7/ccc/base/3_place.odb
 PROBE_COLLAR   = $(patsubst +ram_fault=%,%,$(filter +ram_fault=%,$(GATESIM_FAULT)))
-PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan
+PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc
 
 # The flow's checks are single scripts, so one thread is enough.
 PROBE_FLOW  = $(MAKE) --no-print-directory -C flow WORK=$(PROBE_WORK) ORFS_ARGS=NUM_CORES=1
@@ -109,3 +109,11 @@ probe-floorplan:
 	  $(PROBE_EDIT) $(CURDIR)/$(PROBE_CASES)/bad_macro.tcl > bad_macro.log 2>&1 || { tail -n 5 bad_macro.log; exit 1; }
 	! $(PROBE_FLOW) check-floorplan -o $(PROBE_PLACED) > $(PROBE_BUILD)/floorplan/check.log 2>&1
 	grep -m 1 -E '^bank_row +FAIL' $(PROBE_BUILD)/floorplan/check.log
+
+# ECO ROUTE REPORT
+# The router's report with a marker cut short, read by the ECO route's
+# marker count, which must refuse it.
+probe-eco-drc:
+	mkdir -p $(PROBE_BUILD)/eco-drc
+	! CCC_PROBE_DIR=$(PROBE_ROOT)/eco-drc $(PROBE_EDIT) $(PROBE_CASES)/eco_drc_report.tcl > $(PROBE_BUILD)/eco-drc/check.log 2>&1
+	grep -m 1 'ERROR.*bad_drc.rpt has 2 markers, 1 of them parsed' $(PROBE_BUILD)/eco-drc/check.log
