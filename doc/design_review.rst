@@ -345,5 +345,54 @@ following. The fixes are in the flow, the bench and the documents.
        neighbours' nets released; most violations were M1 and M2 spacing on clock nets under the
        tree's double-spacing rule, away from the new cells.
      - major
-     - Open: a DRC check before the route and each retry in a fresh session come next.
-     - ECO on a copy of r14 (runs/r15_closure.rst); signoff/pending (eco)
+     - The round's edits are saved, each route attempt is a fresh process from that database with
+       the router's own check run before it, Vt swaps come first and new cells go only into the
+       fillers' gaps. On r16's copy the markers came back on nearly every clock net under the
+       non-default rule (all above the leaves), so the ECO route now takes the rule off.
+     - ECO on copies of r14 (runs/r15_closure.rst) and r16 (runs/r16_r17_closure.rst);
+       signoff/pending (eco)
+   * - C19
+     - ``u_regs.byte_step`` to ``up_terms``: the clamped byte step launched 25 ps after the
+       capture at ``up_terms``, behind the constants' clock gate and two buffer stages (r16 at
+       global route, -18.5 ps at 36 endpoints; -8.6 ps at 19 routed).
+     - major
+     - The byte step loads by enable on the ungated clock (RTL). It then hung on a late leaf of
+       the register tree in r17 (launch 32 ps after the capture, -10.1 ps at 15 endpoints at
+       global route), and the path through the shift and multiply is about 35 cells deep.
+     - runs r16 (routed) and r17 (global route); runs/r16_r17_closure.rst
+   * - C20
+     - ``g_loop_select[*].up_loop`` to ``result_context``, the one-cycle update loop (r16 routed,
+       -13.6 ps at 10 endpoints).
+     - major
+     - No RTL change: the path is the loop's select fan-out and about 36 cells of update logic,
+       with no one stage to move. On r16's copy the ECO's Vt swaps closed it.
+     - r16 routed sign-off; ECO edits on r16's copy (runs/r16_r17_closure.rst)
+   * - C21
+     - One window gate loop, ``event_q`` to its own ``u_entry_gate.u_icg/ENA`` (r16 routed,
+       -13.1 ps, one endpoint).
+     - minor
+     - No change beyond the prefix adder: closed by the ECO's Vt swaps on r16's copy, and gone
+       from r17's global route.
+     - r16 routed sign-off; r17 at global route (runs/r16_r17_closure.rst)
+   * - C22
+     - Every input's hold budget counted from a register that the skew stage delayed after the
+       flow had picked it, so sign-off found 82 to 152 input hold misses (r16, -44.2 ps).
+     - major
+     - The SDC is read again after the skew stage, and the ECO reads it again on the extracted
+       tree.
+     - r16's sign-off and ECO edits; r17's sign-off (runs/r16_r17_closure.rst)
+   * - C23
+     - A gate copy's group spanned the two channels beside a bank macro pair, its middle fell in
+       the macros, and the leaf on the far side ran 43 um (452 ps of clock slew, -76.7 ps hold at
+       global route, r17a). A tck leaf reached the reset synchronizer 100 um away (126.5 ps at
+       TT, r16).
+     - major
+     - Gate groups and tck leaves no wider or taller than 30 um.
+     - r17's tree log (0 long leaves) and sign-off ``clocks``
+   * - C24
+     - Six ``scan_in`` ports met a flop's SI with no buffer, and ``u_tap.scan_level`` ran 120 um
+       from an INVx1 under a do-not-touch that no repair could lift (486 ps at SS), r16.
+     - major
+     - A buffer on each unbuffered ``scan_in`` before the tree; the wrapper buffers' input nets
+       are released for the tree stage's slew repair.
+     - r17's tree log (12 buffers) and sign-off ``electrical``

@@ -104,6 +104,21 @@ foreach name $released {
 }
 puts "eco: attempt $attempt, [llength $released] nets released by earlier attempts"
 
+# The tree's non-default rule (double spacing) is taken off every net for
+# this route; the tree's wires keep the spacing they were drawn with. On
+# r16's copy, iteration 1 of the first attempt put 2,191 of its 2,585
+# markers on M1 and M2 between those nets and the supply rails at their
+# own BUFx12 and ICG pins, on nearly every net that carried the rule and on
+# 29 of the 2,242 that did not; only 10 markers touched a net of the round.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "eco: non-default rule taken off $ndr_nets nets"
+
 if {![grt::have_routes]} {
   error "eco: the edit database holds no global routes"
 }

@@ -178,15 +178,15 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 11,575.2 um2 of cells at the tree; 4,162 hold buffers
      - r15_closure.rst
    * - r16
-     - r15 with the count sum as a prefix adder
-     - global route (not routed: setup not within 10 ps)
-     - -47.6 placed, -2.89 after the tree, -34.7 at global route
-     - -3.47 placed, -0.003 after the tree, -0.41 at global route
-     - +8.4 after the tree, +16.5 at global route (2,914 more buffers)
+     - r15 with the count sum as a prefix adder (commit 7177f45)
+     - routed and signed off (SIGNOFF FAIL: slack, clocks, electrical open)
+     - -47.6 placed, -2.89 after the tree, -34.7 at global route, -13.6 routed
+     - -3.47 placed, -0.003 after the tree, -0.41 at global route, -0.127 routed
+     - +8.4 after the tree, +16.5 at global route (2,914 more buffers), -44.2 routed (input ports)
      - 0
-     - n/a
-     - 11,340.4 um2 of cells at the tree; 2,307 hold buffers
-     - r15_closure.rst
+     - 0
+     - 11,968 um2 of cells routed; 2,307 hold buffers at the tree
+     - r15_closure.rst, r16_r17_closure.rst
    * - r16h
      - r16
      - global route only, hold margin 10 ps
@@ -197,3 +197,24 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - n/a
      - as r16 at the tree
      - r15_closure.rst
+   * - r16 ECO
+     - r16's routed database (copy), flow of dc62bc1
+     - ECO edits; route attempt 1 stopped on DRT-1231 in iteration 2, attempt 2 stopped by hand
+     - -13.6 read, +0.20 after 14 Vt swaps (flow SDC, final SPEF)
+     - -0.127 read, 0 after the swaps
+     - -43.8 read, +10.1 after 204 hold buffers
+     - n/a
+     - 1,005 router markers before the route; 2,914 and 2,585 in iterations 0 and 1
+     - 406 nets to route again
+     - r16_r17_closure.rst
+   * - r17a
+     - 54931a3 (byte step on the ungated clock), first tree
+     - global route (stopped: a 43 um leaf, hold -76.7 ps)
+     - -31.7 placed, +22.4 after the tree, +9.35 at global route
+     - -1.17 placed, 0 after the tree and at global route
+     - +9.8 after the tree, -76.7 at global route
+     - 0
+     - n/a
+     - 69,800 cells after synthesis
+     - r16_r17_closure.rst
+
