@@ -27,6 +27,8 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
       set word [lindex $args $index]
       if {$word eq "-of_objects"} {
         return [::original_COMMAND {*}$args]
+      } elseif {$word eq "-filter"} {
+        lappend flags $word [lindex $args [incr index]]
       } elseif {[string match -* $word]} {
         lappend flags $word
       } else {
