@@ -8,9 +8,9 @@ JOBS ?= 4
 
 all: place
 
-# The final database. The ECO round (FINAL_VARIANT=eco) did not finish its
-# route on r14: three attempts stopped in pin access (DRT-1231) or ran out
-# of time, so the routed database without the round is signed off.
+# The final database. The ECO round (FINAL_VARIANT=eco) has not finished its
+# route on r14's or r16's copy (pin access, DRT-1231), so the routed
+# database without the round is signed off.
 FINAL_VARIANT ?= base
 export FINAL_VARIANT
 GATESIM_RESULTS ?= build/flow/results/asap7/ccc/$(FINAL_VARIANT)

@@ -239,3 +239,49 @@ not r17.
 ``signoff run --only rtl,equiv -D work=... -D stage=1_synth`` passes on r17's netlist, and
 ``make lockstep`` passes on it (12 runs, 755,830 cycles, 13,035 registers, no mismatch). The
 function items (lock, design, bench, coverage, mutants) pass on the RTL.
+
+r17 routed
+~~~~~~~~~~
+
+Detailed routing took 93 minutes at 14 threads (31,738, 5,035, 3,738, 109, 5, 1, 1 and 0
+violations) at a peak of 39.3 GB, with 738,905 um of wire. ``signoff run signoff/ccc.toml -D
+variant=base -D work=...`` ran on it from main after ``make handoff WORK=...``:
+
+- Setup -45.5 ps at func SS (82 endpoints, TNS -1.10 ns). Global route had read -10.1 ps, so 35 ps
+  were lost in routing, against 21 in r16 (-34.7 to -13.6 ps, where global route read worse). The
+  misses are new groups: ``cd_valid`` into the bank macros' ``wd_in`` and ``addr_in`` (44
+  endpoints over five macros) and the write buffers' ``lookup_match`` into ``wd_in`` and
+  ``up_context`` (34). On the worst path ``cd_valid`` launches at 479 ps, the macro's clock arrives
+  at 382 ps (the planned SRAM offset ahead of the mean, and more), and the last gate before the
+  macro drives 16.8 fF at 0.26 ns of slew. The ``byte_step`` group no longer misses at sign-off.
+- Hold -12.7 ps at FF (86 endpoints): ``writeback_context`` and ``result_context`` into the write
+  buffers' data (77) and scan paths between write-buffer flops (8); -2.1 ps at SS at one
+  ``scan_in``. The input-port misses of r16 are gone.
+- Clock slew at TT: 67.3 ps at two lockup latches, every flop at 39.7 ps or less (r16: 126.5 ps at
+  13 pins, r14: 175.7 ps at 26).
+- Data slew at SS: 0.406 ns at 55 pins, led by the inputs of two repair buffers on one net
+  (``place12571``, ``place12572``) and the inputs of the leaf buffers ``clkbuf_leaf_132`` to
+  ``_138`` of the clk tree (0.36 ns). The ``scan_level`` net and the ``scan_in`` ports pass.
+- Equivalence, LVS, crossings, bench, coverage, macros, parasitics, corners and power pass; the
+  rest of the run is in the table of runs.
+
+Worst clock slew per clock-pin master at TT (``flow/clock_slew.py``):
+
+=========================== ====== ========== ======== ==========================================
+Master                      Pins   Worst (ps) Over 60  Worst pin
+=========================== ====== ========== ======== ==========================================
+DLLx1_ASAP7_75t_L           22     67.3       2        ``scan_lockup_0_0/CLK``
+fakeram_256x128             9      44.6       0        ``u_bank_ram_1.u_mem/clk``
+fakeram_256x64              4      43.4       0        ``u_tag_ram_1.u_mem/clk``
+SDFHx1_ASAP7_75t_L          12,854 39.7       0        ``u_bank_ram_1.collar_addr[7]/CLK``
+DFFASRHQNx1_ASAP7_75t_L     152    21.2       0        ``u_tap.data_shift[81]/CLK``
+DFFHQNx1_ASAP7_75t_L        8      14.1       0        ``u_tap.u_done_sync.first_stage/CLK``
+=========================== ====== ========== ======== ==========================================
+
+So r17 is better than r16 in hold, clock slew and the port and scan fixes, and worse in setup and
+in data slew. Neither is better than r14 in every class, so there is no release 1.1.
+
+The ECO round on a copy of r17 (flow of 8b4304a) read -44.7 ps and -12.7 ps with the flow's SDC on
+the final SPEF. 29 Vt swaps in place took setup to +0.1 ps; 275 hold buffers (19,704 fillers taken
+out around them and put back) took hold to -2.6 ps, where the repair stopped; 552 nets were to be
+routed again, none a clock net. Its route took the non-default rule off 1,273 nets.

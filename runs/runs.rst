@@ -217,4 +217,14 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - n/a
      - 69,800 cells after synthesis
      - r16_r17_closure.rst
+   * - r17
+     - 54931a3 (byte step on the ungated clock), flow of 1e688a3
+     - routed and signed off (SIGNOFF not passed: slack, electrical open; see the record)
+     - -31.7 placed, +10.9 after the tree, -10.1 at global route, -45.5 routed
+     - -1.17 placed, 0 after the tree, -0.112 at global route, -1.10 routed
+     - +9.8 after the tree, +9.25 at global route (359 more buffers), -12.7 routed (FF)
+     - 0
+     - 0
+     - 69,800 cells after synthesis; 2,920 hold buffers at the tree
+     - r16_r17_closure.rst
 

@@ -20,11 +20,28 @@ with every own check passing. The open items, each in signoff/pending with its a
 - 68,749 cells after synthesis against the first estimate of 49,000; the planned size is now the
   8-entry block's 68,031 cells (r16).
 
-The design and flow on main are those of run r16 (runs/r15_closure.rst): the RTL's state encoding
-kept in synthesis, the merge rule's count sum as a prefix adder, repair margins from the measured
-correlation with sign-off's extraction, long clock leaves split and a scan enable tree. r16 reads
--2.9 ps after the clock tree and -34.7 ps at global route (hold +16.5 ps, no overflow), and was not
-routed, so release 1.0 is rebuilt from commit d4e9633.
+The design and flow on main are those of run r17 (runs/r16_r17_closure.rst): the byte step of the
+rate update loaded on the ungated clock, hold margin at global route where the loss is (the SRAM
+inputs), gate copies and tck leaves no wider than 30 um, port budgets measured after the skew stage,
+scan_in buffers, and an ECO round whose route attempts each start from its saved edits. r16 and r17
+were both routed and run through `signoff run` (not a clean-checkout `make signoff`); neither is
+signed off, and neither is better than r14 in every class, so there is no release 1.1:
+
+| Class (sign-off, func unless named) | r14 routed (release 1.0) | r16 routed (7177f45) | r17 routed (1e688a3) |
+|---|---|---|---|
+| Setup, SS | -38.9 ps, 41 endpoints | -13.6 ps, 30 endpoints | -45.5 ps, 82 endpoints |
+| Hold | -9.7 ps FF, 39 endpoints | -44.2 ps SS, input ports | -12.7 ps FF, 86 endpoints |
+| Clock slew, TT | 175.7 ps at 26 pins | 126.5 ps at 13 pins | 67.3 ps at 2 lockup latches; flops 39.7 ps or less |
+| Data slew, SS | 0.383 ns at 62 pins | 0.486 ns at 2 pins | 0.406 ns at 55 pins |
+| Port skew, SS | 47.8 ps | 73.9 ps (a skewed port register) | see the record |
+| DRC, LVS, IR drop | clean, 1.17% | clean, 1.18% | clean, 1.39% |
+
+The ECO round's edits close setup and most of hold on both copies (r16: +0.2 ps and +10.1 ps with
+14 Vt swaps and 204 hold buffers; r17: +0.1 ps and -2.6 ps with 29 swaps and 275 buffers, in the
+flow's timing on the final SPEF). Its route has not yet completed on any database: on r16's copy
+the first attempt stopped on DRT-1231 in its third iteration, with most markers on clock nets under
+the tree's spacing rule, which the route now takes off. Release 1.0 is therefore still r14,
+rebuilt from commit d4e9633.
 
 ![routed block (run r14)](runs/images/r14_final_routing.png)
 
@@ -43,7 +60,7 @@ or from its own checks, unless the row names another run.
 | Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r14 sign-off |
 | Hit latency | at most 9 cycles | 8 | bench, r14 sign-off |
 | Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r14 sign-off |
-| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 68,749 cells after synthesis (r14); 68,031 (r16) | r14, d4e9633; r16 synthesis |
+| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 68,749 cells after synthesis (r14); 68,031 (r16); 69,800 (r17) | r14, d4e9633; r16 and r17 synthesis |
 | Utilization | 54% (band 52 to 56) | 55.7% final | r14, check-final |
 | Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r14, check-final |
 | SLVT share | at most 32% of cells | 7.8% | r14, check-final |
@@ -102,7 +119,7 @@ Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
 
 Synthesis keeps the RTL's own state encoding (`-nofsm`) since run r15. With the one-hot recoding of
 `fill_state`, the command's `rtl` item could not pair the recoded register together with the flops
-that Yosys merges, and r14's row for it was marked `tool:`. On the netlists of r15 and r16 both `rtl` and `equiv`
+that Yosys merges, and r14's row for it was marked `tool:`. On the netlists of r15, r16 and r17 both `rtl` and `equiv`
 pass (`signoff run --only rtl,equiv`), so no item of the command stands open as a tool fault.
 
 ## Use
@@ -113,8 +130,8 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 - `make bench`, `make bench-run RUN=workload`, `make xcheck`: the testbench and the four-state run.
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
-  rerun when the content of its scripts or an earlier stage changes. Detailed routing takes about
-  75 minutes on 14 threads and 39 GB (r14). A whole `make signoff` from an empty build folder took
+  rerun when the content of its scripts or an earlier stage changes. Detailed routing takes 75 to
+  95 minutes on 14 threads at a peak of about 40 GB (r14, r16, r17). A whole `make signoff` from an empty build folder took
   3 h 55 min on 15 cores for r14, 1 h 48 min of it in routing at a peak of 39.5 GB.
 - `make signoff` rebuilds to GDS, builds the hand-off views, runs the whole sign-off and then
   the project's own checks on the final netlist and database (`xcheck`, `check-floorplan`,
@@ -124,8 +141,9 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   layers and the views. Every check runs whatever the others gave, and the target fails at the
   end if any failed. Logs and exit codes are in build/signoff.
 - `make -C flow eco CCC_ECO_SPEF=...`: a repair round on the routed database, written as the `eco`
-  variant; `make signoff FINAL_VARIANT=eco` signs it off. Its route did not complete on r14, so
-  the default is the base variant.
+  variant; `make signoff FINAL_VARIANT=eco` signs it off. The edits are saved first, and each route
+  attempt (up to four) is a fresh process from them, run after the router's own check. Its route
+  has not completed on r14's or r16's copy (DRT-1231), so the default is the base variant.
 - `make lockstep`: the RTL and the synthesized netlist side by side under the bench, every flop
   and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
