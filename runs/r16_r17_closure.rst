@@ -262,8 +262,11 @@ variant=base -D work=...`` ran on it from main after ``make handoff WORK=...``:
 - Data slew at SS: 0.406 ns at 55 pins, led by the inputs of two repair buffers on one net
   (``place12571``, ``place12572``) and the inputs of the leaf buffers ``clkbuf_leaf_132`` to
   ``_138`` of the clk tree (0.36 ns). The ``scan_level`` net and the ``scan_in`` ports pass.
-- Equivalence, LVS, crossings, bench, coverage, macros, parasitics, corners and power pass; the
-  rest of the run is in the table of runs.
+- Port skew 55.1 ps at SS (limit 53.3) at one register, ``u_bank_ram_5.collar_expect``.
+- DRC, LVS, IR (1.39% VDD, 1.43% VSS; runs/images/r17_ir_vdd.png), equivalence, rtl, crossings,
+  bench, coverage, mutants, gatesim, macros, parasitics, corners, power, routing, sdc and
+  constrained pass. ``rebuilt`` and ``record`` fail because the committed views and recorded
+  figures are r14's. The layout is runs/images/r17_final_routing.png.
 
 Worst clock slew per clock-pin master at TT (``flow/clock_slew.py``):
 
@@ -284,4 +287,8 @@ in data slew. Neither is better than r14 in every class, so there is no release 
 The ECO round on a copy of r17 (flow of 8b4304a) read -44.7 ps and -12.7 ps with the flow's SDC on
 the final SPEF. 29 Vt swaps in place took setup to +0.1 ps; 275 hold buffers (19,704 fillers taken
 out around them and put back) took hold to -2.6 ps, where the repair stopped; 552 nets were to be
-routed again, none a clock net. Its route took the non-default rule off 1,273 nets.
+routed again, none a clock net. Its route took the non-default rule off 1,273 nets. The router's
+check before the route found 877 markers (M2 395 signal and 10 clock, M3 353 and 10, M4 71, M5 24,
+M6 12, M1 2). Attempt 1 stopped on DRT-1231 in iteration 0, after 7 minutes, at
+``u_core.u_table.g_entry[1].held[17]/D``; attempt 2 started from the saved edits with the 5 nets
+of that cell released. At the time of this record attempt 2 was still running.

@@ -33,7 +33,7 @@ signed off, and neither is better than r14 in every class, so there is no releas
 | Hold | -9.7 ps FF, 39 endpoints | -44.2 ps SS, input ports | -12.7 ps FF, 86 endpoints |
 | Clock slew, TT | 175.7 ps at 26 pins | 126.5 ps at 13 pins | 67.3 ps at 2 lockup latches; flops 39.7 ps or less |
 | Data slew, SS | 0.383 ns at 62 pins | 0.486 ns at 2 pins | 0.406 ns at 55 pins |
-| Port skew, SS | 47.8 ps | 73.9 ps (a skewed port register) | see the record |
+| Port skew, SS | 47.8 ps | 73.9 ps (a skewed port register) | 55.1 ps at one collar register |
 | DRC, LVS, IR drop | clean, 1.17% | clean, 1.18% | clean, 1.39% |
 
 The ECO round's edits close setup and most of hold on both copies (r16: +0.2 ps and +10.1 ps with
