@@ -8,9 +8,9 @@ JOBS ?= 4
 
 all: place
 
-# The final database. The ECO round (FINAL_VARIANT=eco) has not finished its
-# route on r14's or r16's copy (pin access, DRT-1231), so the routed
-# database without the round is signed off.
+# The final database. The ECO round (FINAL_VARIANT=eco) routed on r17's copy
+# in its second attempt, but no clean-checkout run has yet judged it, so
+# the routed database without the round stays the default.
 FINAL_VARIANT ?= base
 export FINAL_VARIANT
 GATESIM_RESULTS ?= build/flow/results/asap7/ccc/$(FINAL_VARIANT)

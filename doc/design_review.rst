@@ -348,8 +348,9 @@ following. The fixes are in the flow, the bench and the documents.
      - The round's edits are saved, each route attempt is a fresh process from that database with
        the router's own check run before it, Vt swaps come first and new cells go only into the
        fillers' gaps. On r16's copy the markers came back on nearly every clock net under the
-       non-default rule (all above the leaves), so the ECO route now takes the rule off.
-     - ECO on copies of r14 (runs/r15_closure.rst) and r16 (runs/r16_r17_closure.rst);
+       non-default rule (all above the leaves), so the ECO route now takes the rule off. On r17's
+       copy the second attempt routed to zero violations, DRC and LVS clean at sign-off.
+     - ECO on copies of r14 (runs/r15_closure.rst), r16 and r17 (runs/r16_r17_closure.rst);
        signoff/pending (eco)
    * - C19
      - ``u_regs.byte_step`` to ``up_terms``: the clamped byte step launched 25 ps after the

@@ -282,7 +282,7 @@ DFFHQNx1_ASAP7_75t_L        8      14.1       0        ``u_tap.u_done_sync.first
 =========================== ====== ========== ======== ==========================================
 
 So r17 is better than r16 in hold, clock slew and the port and scan fixes, and worse in setup and
-in data slew. Neither is better than r14 in every class, so there is no release 1.1.
+in data slew. Neither is better than r14 in every class.
 
 The ECO round on a copy of r17 (flow of 8b4304a) read -44.7 ps and -12.7 ps with the flow's SDC on
 the final SPEF. 29 Vt swaps in place took setup to +0.1 ps; 275 hold buffers (19,704 fillers taken
@@ -291,4 +291,41 @@ routed again, none a clock net. Its route took the non-default rule off 1,273 ne
 check before the route found 877 markers (M2 395 signal and 10 clock, M3 353 and 10, M4 71, M5 24,
 M6 12, M1 2). Attempt 1 stopped on DRT-1231 in iteration 0, after 7 minutes, at
 ``u_core.u_table.g_entry[1].held[17]/D``; attempt 2 started from the saved edits with the 5 nets
-of that cell released. At the time of this record attempt 2 was still running.
+of that cell released (one of them the cell's clock leaf net). Attempt 2 routed: 2,255, 114, 55
+and 0 violations in four iterations (14 minutes after 3 minutes of pin access, peak 37.0 GB), with
+0 antenna violations. Its markers by layer and class:
+
+=========== ====================================================================================
+Iteration   Markers
+=========== ====================================================================================
+1 (114)     M2 signal 55, M3 signal 19, M3 supply 16, M4 signal 6, M4 clock 4, M4 supply 1,
+            V3 to V6 signal 11, M5 signal 2
+2 (55)      M2 signal 30, M3 signal 6, M3 supply 9, M4 clock 4, M5 signal 2, V4 and V5 signal 4
+3 (0)       none
+=========== ====================================================================================
+
+Against r16's copy, where iteration 1 left 2,191 markers between clock nets under the rule and
+the supply rails on M1 and M2, no marker of that kind remained: taking the rule off was the cure.
+The report, 6_report and GDS of the ``eco`` variant followed, and ``signoff run -D variant=eco``
+read:
+
+================================ ============================= =============================
+Class                            r17 base                      r17 with the ECO round
+================================ ============================= =============================
+Setup, SS                        -45.5 ps, 82 endpoints,       -32.7 ps, 35 endpoints,
+                                 TNS -1.10 ns                  TNS -0.48 ns
+Hold                             -12.7 ps FF, 86 endpoints     -0.74 ps FF, 2 endpoints
+Clock slew, TT                   67.3 ps, 2 lockup latches     67.3 ps, 2 lockup latches
+Port skew, SS                    55.1 ps                       57.7 ps
+Data slew, SS                    0.406 ns, 55 pins             0.404 ns, 51 pins
+DRC, LVS                         clean                         clean
+================================ ============================= =============================
+
+The round's own timing, with the flow's SDC on the final SPEF before the route, had read +0.1 ps
+after the swaps. Sign-off reads -32.7 ps after the route, the misses being ``cd_valid`` into the bank
+macros' ``wd_in`` and ``addr_in`` (32 endpoints) and ``lookup_match`` into ``up_context``. We have
+not yet read why the round's view and sign-off's part there; the hold buffers that the round put on
+the SRAM inputs, under the flow SDC's extra 10 ps of hold uncertainty there, are one candidate.
+The ECO variant is better than r14 in setup, hold and clock slew and in the count of slow data
+pins, and worse in port skew (57.7 against 47.8 ps) and in the worst data slew (0.404 against
+0.383 ns), so it is no release either.

@@ -227,4 +227,14 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 0
      - 69,800 cells after synthesis; 2,920 hold buffers at the tree
      - r16_r17_closure.rst
+   * - r17 ECO
+     - r17's routed database (copy), flow of 8b4304a
+     - ECO routed in its second attempt and signed off (DRC and LVS clean; slack, clocks, electrical open)
+     - -44.7 read, +0.1 after 29 Vt swaps (flow SDC), -32.7 routed
+     - -0.36 read, 0 after the swaps, -0.48 routed
+     - -12.7 read, -2.6 after 275 hold buffers, -0.74 routed (FF, 2 endpoints)
+     - n/a
+     - 877 router markers before; 2,255, 114, 55, 0
+     - 552 nets to route again
+     - r16_r17_closure.rst
 

@@ -27,20 +27,22 @@ scan_in buffers, and an ECO round whose route attempts each start from its saved
 were both routed and run through `signoff run` (not a clean-checkout `make signoff`); neither is
 signed off, and neither is better than r14 in every class, so there is no release 1.1:
 
-| Class (sign-off, func unless named) | r14 routed (release 1.0) | r16 routed (7177f45) | r17 routed (1e688a3) |
-|---|---|---|---|
-| Setup, SS | -38.9 ps, 41 endpoints | -13.6 ps, 30 endpoints | -45.5 ps, 82 endpoints |
-| Hold | -9.7 ps FF, 39 endpoints | -44.2 ps SS, input ports | -12.7 ps FF, 86 endpoints |
-| Clock slew, TT | 175.7 ps at 26 pins | 126.5 ps at 13 pins | 67.3 ps at 2 lockup latches; flops 39.7 ps or less |
-| Data slew, SS | 0.383 ns at 62 pins | 0.486 ns at 2 pins | 0.406 ns at 55 pins |
-| Port skew, SS | 47.8 ps | 73.9 ps (a skewed port register) | 55.1 ps at one collar register |
-| DRC, LVS, IR drop | clean, 1.17% | clean, 1.18% | clean, 1.39% |
+| Class (sign-off, func unless named) | r14 routed (release 1.0) | r16 routed (7177f45) | r17 routed (1e688a3) | r17 with the ECO round |
+|---|---|---|---|---|
+| Setup, SS | -38.9 ps, 41 endpoints | -13.6 ps, 30 endpoints | -45.5 ps, 82 endpoints | -32.7 ps, 35 endpoints |
+| Hold | -9.7 ps FF, 39 endpoints | -44.2 ps SS, input ports | -12.7 ps FF, 86 endpoints | -0.74 ps FF, 2 endpoints |
+| Clock slew, TT | 175.7 ps at 26 pins | 126.5 ps at 13 pins | 67.3 ps at 2 lockup latches; flops 39.7 ps or less | 67.3 ps at 2 lockup latches |
+| Data slew, SS | 0.383 ns at 62 pins | 0.486 ns at 2 pins | 0.406 ns at 55 pins | 0.404 ns at 51 pins |
+| Port skew, SS | 47.8 ps | 73.9 ps (a skewed port register) | 55.1 ps at one collar register | 57.7 ps at the same register |
+| DRC, LVS, IR drop (VDD) | clean, 1.17% | clean, 1.18% | clean, 1.39% | clean, 1.40% |
 
-The ECO round's edits close setup and most of hold on both copies (r16: +0.2 ps and +10.1 ps with
-14 Vt swaps and 204 hold buffers; r17: +0.1 ps and -2.6 ps with 29 swaps and 275 buffers, in the
-flow's timing on the final SPEF). Its route has not yet completed on any database: on r16's copy
-the first attempt stopped on DRT-1231 in its third iteration, with most markers on clock nets under
-the tree's spacing rule, which the route now takes off. Release 1.0 is therefore still r14,
+The ECO round now routes. Its edits are saved, and each route attempt is a fresh process from them
+that runs the router's own check first and routes with the clock tree's spacing rule taken off. On
+r17's copy (29 Vt swaps, 275 hold buffers in the fillers' gaps, 552 nets) the first attempt stopped
+on DRT-1231 and the second, with that cell's five nets released, routed to zero violations, and
+`signoff run -D variant=eco` found DRC and LVS clean. No round has been run inside a clean-checkout
+`make signoff FINAL_VARIANT=eco`, and no run is better than r14 in every class (port skew and the
+worst data slew are not), so there is no release 1.1. Release 1.0 is therefore still r14,
 rebuilt from commit d4e9633.
 
 ![routed block (run r14)](runs/images/r14_final_routing.png)
@@ -142,8 +144,9 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   end if any failed. Logs and exit codes are in build/signoff.
 - `make -C flow eco CCC_ECO_SPEF=...`: a repair round on the routed database, written as the `eco`
   variant; `make signoff FINAL_VARIANT=eco` signs it off. The edits are saved first, and each route
-  attempt (up to four) is a fresh process from them, run after the router's own check. Its route
-  has not completed on r14's or r16's copy (DRT-1231), so the default is the base variant.
+  attempt (up to four) is a fresh process from them, run after the router's own check. It routed
+  on r17's copy in its second attempt; the default is still the base variant, because no
+  clean-checkout `make signoff` has yet judged the round.
 - `make lockstep`: the RTL and the synthesized netlist side by side under the bench, every flop
   and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
