@@ -328,4 +328,5 @@ not yet read why the round's view and sign-off's part there; the hold buffers th
 the SRAM inputs, under the flow SDC's extra 10 ps of hold uncertainty there, are one candidate.
 The ECO variant is better than r14 in setup, hold and clock slew and in the count of slow data
 pins, and worse in port skew (57.7 against 47.8 ps) and in the worst data slew (0.404 against
-0.383 ns), so it is no release either.
+0.383 ns), so it is no release either. Its layout is runs/images/r17_eco_final_routing.png and
+its drop map (1.40% VDD) runs/images/r17_eco_ir_vdd.png.
