@@ -91,32 +91,43 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(RESULTS)/5_route.odb
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_finish && $(ORFS) SKIP_REPORT_METRICS=1 do-finish do-gds
 
 # ECO
-# A round on the routed database, written as the fill stage of its own
-# variant, whose report and GDS are then made as for the base run. The
-# variant is the block's final database. The edits (eco.tcl, skew.tcl) save
-# a database with the touched nets' wires taken out; each route attempt
-# (eco_route.tcl) is a fresh process from that database, and an attempt that
-# stops in pin access releases the nets on the blocked cells for the next,
-# up to ECO_ATTEMPTS. CCC_ECO_SPEF may name a folder of sign-off's
-# parasitics (SS.spef, FF.spef); without it the final stage's extraction is
-# read. The chain definition is unchanged by the round and is copied beside
-# the netlist.
+# Passes on the routed database, written as the fill stage of a variant of
+# their own, whose report and GDS are then made as for the base run. The
+# variant is the block's final database. Each pass edits (eco.tcl,
+# eco_view.tcl) the last routed database on its own extraction and saves
+# the edits with the touched nets' wires taken out; each route attempt
+# (eco_route.tcl) is a fresh process from that database, and an attempt
+# that stops in pin access releases the nets on the blocked cells for the
+# next. The final stage's report then extracts the pass's routed database
+# for the next pass. The round stops once a pass's view passes, or after
+# ECO_PASSES (eco.mk). The chain definition is unchanged by the round and
+# is copied beside the netlist.
+include $(FLOW)/eco.mk
 ECO_RESULTS  := $(WORK)/results/asap7/ccc/eco
 ECO_LOGS     := $(WORK)/logs/asap7/ccc/eco
 ECO_REPORTS  := $(WORK)/reports/asap7/ccc/eco
-ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.tcl $(FLOW)/eco_route.tcl $(FLOW)/skew.tcl)
-ECO_ATTEMPTS := 4
+ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.mk $(FLOW)/eco.tcl $(FLOW)/eco_view.tcl $(FLOW)/eco_route.tcl)
 eco: $(ECO_RESULTS)/6_final.odb
 
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ECO_INPUTS)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cd $(WORK) && $(ORFS) run NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco CCC_ECO_RESULTS=$(ECO_RESULTS) CCC_ECO_SPEF=$(CCC_ECO_SPEF)
-	cd $(WORK) && for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	  if $(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$$attempt CCC_ECO_ATTEMPT=$$attempt; then break; fi; \
-	  if [ ! -e $(ECO_RESULTS)/eco_retry ] || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then echo "eco: route failed in attempt $$attempt"; exit 1; fi; \
+	cd $(WORK) && for pass in $$(seq $(ECO_PASSES)); do \
+	  if [ $$pass -eq 1 ]; then variant=base; sdc=6_final.sdc; else variant=eco; sdc=6_1_fill.sdc; fi; \
+	  $(ORFS) run FLOW_VARIANT=$$variant LOG_DIR=$(ECO_LOGS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_$$pass \
+	    CCC_ECO_PASS=$$pass CCC_ECO_SDC=$$sdc CCC_ECO_RESULTS=$(ECO_RESULTS) $(ECO_ARGS) || exit 1; \
+	  if [ -e $(ECO_RESULTS)/eco_done ]; then echo "eco: stopped before the edits of pass $$pass"; break; fi; \
+	  rm -f $(ECO_RESULTS)/eco_release.txt; \
+	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    if $(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$${pass}_$$attempt \
+	      CCC_ECO_PASS=$$pass CCC_ECO_ATTEMPT=$$attempt; then break; fi; \
+	    if [ ! -e $(ECO_RESULTS)/eco_retry ] || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then echo "eco: route failed in pass $$pass, attempt $$attempt"; exit 1; fi; \
+	  done; \
+	  $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-6_report || exit 1; \
+	  cp $(ECO_LOGS)/6_report.log $(ECO_LOGS)/6_report_$$pass.log; \
 	done
-	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-6_report do-gds
+	test -e $(ECO_RESULTS)/6_final.odb || { echo "eco: pass 1 found nothing to edit; the base database stands"; exit 1; }
+	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-gds
 	cp $(RESULTS)/ccc_scan.def $(ECO_RESULTS)/ccc_scan.def
 
 # The views and the final checks read this variant

@@ -1,34 +1,27 @@
-# ECO ROUND, EDITS
-# The routed database is repaired on extracted parasitics and written with
+# ECO PASS, EDITS
+# One pass of the round on a routed database: pass 1 reads the base run's
+# final database, each later pass the last pass's routed and extracted one.
+# The edits are timed on that database's own extraction and written with
 # the wires of every touched net taken out (6_eco_edit.odb). The route runs
 # in a process of its own (eco_route.tcl), so that each retry starts from
-# this saved database.
+# this saved database. A pass whose view already passes, or that finds
+# nothing to move, leaves eco_done and no edit database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 6_final.odb $::env(CCC_ECO_SDC)
 set block [ord::get_db_block]
 set out $::env(CCC_ECO_RESULTS)
+set pass $::env(CCC_ECO_PASS)
+file delete $out/eco_done
+puts "eco: pass $pass reads $::env(RESULTS_DIR)/6_final.odb"
 
-# PARASITICS
-# Sign-off's own extraction is read for each corner where it exists, so the
-# repair sees the slack that sign-off reported. Without it the final stage's
-# extraction is read, made with the same rules. The extraction command alone
-# leaves the timer without parasitics, which read +65 ps on r09.
-set spef_dir [expr {[info exists ::env(CCC_ECO_SPEF)] ? $::env(CCC_ECO_SPEF) : ""}]
-if {$spef_dir ne "" && [file exists [file join $spef_dir SS.spef]]} {
-  foreach {corner name} {slow SS fast FF} {
-    read_spef -corner $corner [file join $spef_dir $name.spef]
-  }
-  puts "eco: parasitics from $spef_dir"
-} else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
-  }
-  puts "eco: parasitics from 6_final.spef"
-}
-# The port budgets are measured again on the extracted tree, as sign-off
-# measures them; the database's SDC holds those of the tree stage.
-set ::clock_tree_built 1
-read_sdc $::env(CCC_FLOW_SDC)
+# TIMING VIEW
+# The database's own extraction at both corners (the final stage's, made
+# with the rules and via resistances that sign-off's extraction uses: the
+# two files of r17's ECO round differed only in their date line), the flow
+# SDC with the port budgets measured again on the extracted tree, and the
+# SRAM clock pins' setup uncertainty put back (see flow/eco_view.tcl).
+source $::env(CCC_FLOW)/eco_view.tcl
+ccc_eco_view $::env(RESULTS_DIR)/6_final.spef
 
 proc ccc_eco_slack {label} {
   puts [format "eco: %-28s setup %8.2f ps  tns %9.2f ps  hold %8.2f ps" $label \
@@ -36,6 +29,13 @@ proc ccc_eco_slack {label} {
     [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
 ccc_eco_slack "read"
+set findings [ccc_eco_findings]
+puts "eco: view of pass $pass input: $findings"
+if {[dict get $findings passes]} {
+  close [open $out/eco_done w]
+  puts "eco: the view passes; no edits in pass $pass"
+  exit 0
+}
 
 # Every cell's place and master, and every net's pins, are noted first, so
 # that only what the round touched is legalised and rerouted afterwards.
@@ -93,44 +93,43 @@ proc ccc_tag_new_cells {step} {
   }
 }
 
-# MOVES IN PLACE
-# Vt swaps first: they leave placement and wires alone. The same pass may
-# size a cell or swap the pins of one; those are legalised and rerouted
-# below like every other changed cell.
+# CLOCK MOVES
+# Port registers whose clock arrival stands off the mean by more than the
+# port-skew limit less CCC_ECO_PORT_MARGIN are moved to a nearby leaf net
+# nearer the mean, and clock pins whose slew is over CCC_ECO_CLOCK_SLEW get
+# a buffer of their own (flow/eco_view.tcl). Both come first, since they
+# move clock arrivals that the timing repair then sees.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -sequence vt_swap
+set port_moves [ccc_eco_port_moves]
+set clock_buffers [ccc_eco_slew_buffers clock]
+ccc_tag_new_cells "clock slew buffer"
+ccc_eco_slack "after clock moves"
+
+# SLEW
+# repair_design stops with RSZ-0074 once the incremental global route is
+# open (r16), so a net with a pin over the limit less CCC_ECO_SLEW_MARGIN
+# at either corner gets a repeater between its driver and those pins.
+set data_buffers [ccc_eco_slew_buffers data]
+ccc_tag_new_cells "slew repeater"
+ccc_eco_slack "after slew repeaters"
+
+# VT SWAPS, SETUP AND HOLD
+# Vt swaps first: they leave placement and wires alone. Setup repair then
+# works with CCC_ECO_SETUP_MARGIN, for the wires of the nets that it
+# touches, which are estimated until the route; hold repair comes last,
+# with the flow's margin.
+repair_timing -setup -setup_margin $::env(CCC_ECO_SETUP_MARGIN) -sequence vt_swap
 ccc_tag_new_cells "new cell from the Vt swap pass"
 ccc_eco_slack "after Vt swaps"
-
-# SLEW AND LOAD
-# Not repaired here: on r16's routed database repair_design stopped with
-# RSZ-0074 (the stored global route of net10203 reached one of its four
-# pins) once the round had begun its incremental global route, so the
-# flow repairs slew and load before the route (clock.tcl, global route).
-
-# CLOCK DELAY CELLS, REPAIR AND HOLD BUFFERS
-# The clock gates and registers that still miss setup are clocked later
-# where what they launch has room (skew.tcl); the repair then works on the
-# rest, and hold is repaired last with the flow's margin.
-source $::env(CCC_FLOW)/skew.tcl
-set ::ccc_skew_count 0
-set ::ccc_skew_estimate 0
-set skew_cells 0
-if {[sta::worst_slack_cmd max] < 0} {
-  set skew_cells [ccc_useful_skew $::env(CCC_SKEW_CELL) 10.0 4]
-  ccc_skew_report
-}
-ccc_tag_new_cells "clock delay cell"
-puts "eco: $skew_cells clock delay cells"
-ccc_eco_slack "after clock delay cells"
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0
+if {[sta::worst_slack_cmd max] < $::env(CCC_ECO_SETUP_MARGIN) * 1e-12} {
+  repair_timing -setup -setup_margin $::env(CCC_ECO_SETUP_MARGIN)
   ccc_tag_new_cells "new cell from setup repair"
   ccc_eco_slack "after setup repair"
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 ccc_tag_new_cells "hold buffer"
 ccc_eco_slack "after hold repair"
+puts "eco: pass $pass: $port_moves port registers moved, $clock_buffers clock slew buffers, $data_buffers slew repeaters"
 
 # MOVES BY KIND
 # A cell that kept its place and changed to a master of the same layout is
@@ -165,6 +164,11 @@ dict for {name entry} $before {
 dict set kinds "removed" $removed
 dict for {kind count} $kinds {
   puts [format "eco: move %-30s %6d" $kind $count]
+}
+if {![llength $moved] && ![llength $swaps]} {
+  close [open $out/eco_done w]
+  puts "eco: pass $pass found nothing to move"
+  exit 0
 }
 
 # LEGALISATION IN THE FILLERS' GAPS

@@ -9,6 +9,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_edit.odb 6_eco_edit.sdc
 set block [ord::get_db_block]
 set attempt $::env(CCC_ECO_ATTEMPT)
+# Reports and logs are named by pass and attempt
+set tag $::env(CCC_ECO_PASS)_$attempt
 set release_file $::env(RESULTS_DIR)/eco_release.txt
 file delete $::env(RESULTS_DIR)/eco_retry
 
@@ -102,7 +104,7 @@ foreach name $released {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: attempt $attempt, [llength $released] nets released by earlier attempts"
+puts "eco: pass $::env(CCC_ECO_PASS), attempt $attempt, [llength $released] nets released by earlier attempts"
 
 # The tree's non-default rule (double spacing) is taken off every net for
 # this route; the tree's wires keep the spacing they were drawn with. On
@@ -153,12 +155,12 @@ proc ccc_check_drc_tiled {report} {
   close $file
   puts "eco: router check in $tiles tiles"
 }
-set before_report $::env(REPORTS_DIR)/eco_drc_before_$attempt.rpt
+set before_report $::env(REPORTS_DIR)/eco_drc_before_$tag.rpt
 ccc_check_drc_tiled $before_report
 ccc_drc_summary "before route" $before_report
 
-set route_report $::env(REPORTS_DIR)/eco_route_drc_$attempt.rpt
-set route_log $::env(LOG_DIR)/eco_route_detail_$attempt.log
+set route_report $::env(REPORTS_DIR)/eco_route_drc_$tag.rpt
+set route_log $::env(LOG_DIR)/eco_route_detail_$tag.log
 utl::teeFileBegin $route_log
 set failed [catch {detailed_route -output_drc $route_report -drc_report_iter_step 1 -verbose 1} message]
 utl::teeFileEnd
