@@ -24,12 +24,10 @@ proc ccc_eco_view {spef} {
 
 # Pins over a slew limit at either corner, from the timer's own check:
 # {pin {slew limit}}, in ps. The limit is set for the query and put back.
-proc ccc_eco_slew_report {design_limit clock_limit} {
-  set_max_transition $design_limit [current_design]
-  set_max_transition -clock_path $clock_limit [all_clocks]
+proc ccc_eco_slew_report {limit} {
+  set_max_transition $limit [current_design]
   with_output_to_variable text { report_check_types -max_slew -violators -digits 3 }
   set_max_transition 300 [current_design]
-  set_max_transition -clock_path 300 [all_clocks]
   set found {}
   set rows 0
   foreach line [split $text \n] {
@@ -51,6 +49,23 @@ proc ccc_eco_db_inst {pin_name} {
 }
 proc ccc_eco_db_iterm {pin_name} {
   return [[ccc_eco_db_inst $pin_name] findITerm [lindex [split $pin_name /] end]]
+}
+
+# Clock sinks over a slew limit at either corner: {pin {slew limit}}, in
+# ps. The timer's check takes no limit of its own for clock paths here
+# (set_max_transition -clock_path left r17's lockup latches, 73 ps at the
+# slow corner, unreported at 52), so each sink's slew is read directly.
+proc ccc_eco_clock_sink_slews {limit} {
+  set found {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![ccc_eco_is_clock_sink $name]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      dict set found $name [list $slew $limit]
+    }
+  }
+  return $found
 }
 
 # A clock sink: the clock pin of a register, latch or clock gate
@@ -106,14 +121,10 @@ proc ccc_eco_port_offsets {} {
 proc ccc_eco_findings {} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
-  set slew [ccc_eco_slew_report 300 300]
+  set slew [ccc_eco_slew_report 300]
   set clock_over 0
   set data_over 0
-  foreach pin [dict keys [ccc_eco_slew_report 300 $::env(CCC_ECO_CLOCK_SLEW)]] {
-    if {[ccc_eco_is_clock_sink $pin]} {
-      incr clock_over
-    }
-  }
+  set clock_over [dict size [ccc_eco_clock_sink_slews $::env(CCC_ECO_CLOCK_SLEW)]]
   foreach pin [dict keys $slew] {
     if {![ccc_eco_is_clock_sink $pin]} {
       incr data_over
@@ -227,18 +238,18 @@ proc ccc_eco_port_moves {} {
 # Pins over the limit less a margin, grouped by net, get one buffer that
 # drives them, placed halfway from the driver to their centre. kind clock
 # takes clock sinks over CCC_ECO_CLOCK_SLEW less its margin, and kind data
-# every other pin over 300 ps less CCC_ECO_SLEW_MARGIN; a buffer on a tree
-# net is a clock buffer.
+# every other pin over 300 ps less CCC_ECO_SLEW_MARGIN. On a tree net the
+# buffer is a copy of the net's own driver (below).
 set ::ccc_eco_buffers 0
 proc ccc_eco_slew_buffers {kind} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {$kind eq "clock"} {
-    set over [ccc_eco_slew_report 300 [expr {$::env(CCC_ECO_CLOCK_SLEW) - $::env(CCC_ECO_CLOCK_SLEW_MARGIN)}]]
+    set over [ccc_eco_clock_sink_slews [expr {$::env(CCC_ECO_CLOCK_SLEW) - $::env(CCC_ECO_CLOCK_SLEW_MARGIN)}]]
     set cell $::env(CCC_ECO_CLOCK_BUFFER)
   } else {
     set limit [expr {300 - $::env(CCC_ECO_SLEW_MARGIN)}]
-    set over [ccc_eco_slew_report $limit $limit]
+    set over [ccc_eco_slew_report $limit]
   }
   set by_net {}
   foreach pin [lsort [dict keys $over]] {
@@ -279,12 +290,35 @@ proc ccc_eco_slew_buffers {kind} {
     set x [expr {($dx + 0.5 * ($sx / $n - $dx)) / double($dbu)}]
     set y [expr {($dy + 0.5 * ($sy / $n - $dy)) / double($dbu)}]
     set index [incr ::ccc_eco_buffers]
-    while {[$block findInst "eco_${kind}_slew_$index"] ne "NULL"} {
+    while {[$block findInst "eco_${kind}_slew_$index"] ne "NULL" || [$block findInst "eco_${kind}_copy_$index"] ne "NULL"} {
       set index [incr ::ccc_eco_buffers]
     }
     set worst 0
     foreach pin $pins {
       set worst [expr {max($worst, [lindex [dict get $over $pin] 0])}]
+    }
+    # A tree net driven by a buffer gets a copy of that buffer, fed from
+    # the same net, so the pins keep their place in the tree: a repeater
+    # would clock them one buffer later (on r17's pass 1, a repeater on
+    # clknet_4_2__leaf_clk took hold from -37.9 to -81.4 ps).
+    if {[$net getSigType] eq "CLOCK" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+      set source [[$driver findITerm A] getNet]
+      set copy [odb::dbInst_create $block [$driver getMaster] eco_${kind}_copy_$index]
+      set copy_net [odb::dbNet_create $block eco_${kind}_copy_net_$index]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $source
+      [$copy findITerm Y] connect $copy_net
+      foreach pin $pins {
+        set iterm [ccc_eco_db_iterm $pin]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $copy setPlacementStatus PLACED
+      incr added
+      puts [format "eco: %s slew on %s: copy %s of %s (%s) for %d pins (worst %.1f ps) at %.2f %.2f" $kind $net_name \
+        eco_${kind}_copy_$index [$driver getName] [[$driver getMaster] getName] $n $worst $x $y]
+      continue
     }
     if {[catch {insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins -location [list $x $y] \
           -buffer_name eco_${kind}_slew_$index -net_name eco_${kind}_slew_net_$index} message]} {
