@@ -8,10 +8,9 @@ JOBS ?= 4
 
 all: place
 
-# The final database. The ECO round (FINAL_VARIANT=eco) routed on r17's copy
-# in its second attempt, but no clean-checkout run has yet judged it, so
-# the routed database without the round stays the default.
-FINAL_VARIANT ?= base
+# The final database: the ECO passes on the routed base database
+# (flow/Makefile, eco.mk). FINAL_VARIANT=base judges the base route alone.
+FINAL_VARIANT ?= eco
 export FINAL_VARIANT
 GATESIM_RESULTS ?= build/flow/results/asap7/ccc/$(FINAL_VARIANT)
 

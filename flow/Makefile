@@ -154,6 +154,23 @@ check-final:
 	mkdir -p $(WORK)
 	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB)
 
+# TIMING VIEWS BY MODE
+# The final database timed in each sign-off mode at each corner, one
+# session each, four at a time (mode_view.tcl), and a table of their worst
+# slacks; with CCC_SIGNOFF naming a sign-off run folder, beside its own.
+.PHONY: mode-view
+mode-view: CCC_VIEW_ODB ?= $(FINAL)/6_final.odb
+mode-view: CCC_VIEW_SPEF ?= $(FINAL)/6_final.spef
+mode-view: CCC_VIEW_DIR ?= $(WORK)/mode_view
+mode-view:
+	rm -f $(CCC_VIEW_DIR)/*.tsv
+	mkdir -p $(CCC_VIEW_DIR)
+	for mode in func shift capture mbist; do for corner in SS TT FF; do echo "$$mode $$corner"; done; done | \
+	  xargs -P 4 -L 1 sh -c 'CCC_ROOT=$(ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_VIEW_LIBDIR=$(WORK)/mode_view_libs \
+	    CCC_VIEW_MODE=$$0 CCC_VIEW_CORNER=$$1 CCC_VIEW_ODB=$(CCC_VIEW_ODB) CCC_VIEW_SPEF=$(CCC_VIEW_SPEF) CCC_VIEW_OUT=$(CCC_VIEW_DIR)/$$0_$$1.tsv \
+	    openroad -exit -no_init -threads 2 $(FLOW)/mode_view.tcl > $(CCC_VIEW_DIR)/$$0_$$1.log 2>&1 || { echo "mode-view: $$0 $$1 failed"; exit 255; }'
+	python3 $(FLOW)/mode_view.py $(CCC_VIEW_DIR) $(CCC_SIGNOFF)
+
 # INTEGRATION FIGURES
 # Clock latencies of the final database with a sign-off run's parasitics,
 # then its supply current, static drop and bump feed points, written to

@@ -2,14 +2,14 @@
 # Each probe builds one bad input from a final run and passes only when the
 # check rejects it with the message that names the fault. A check that
 # cannot run fails too, but without that message, so it counts as a miss.
-PROBE_RESULTS ?= build/flow/results/asap7/ccc/base
+PROBE_RESULTS ?= build/flow/results/asap7/ccc/$(FINAL_VARIANT)
 PROBE_BUILD   ?= build/probes
 PROBE_CASES   := tests/cases
 PROBE_ROOT     = $(abspath $(PROBE_BUILD))
 PROBE_WORK     = $(PROBE_ROOT)/work
 PROBE_PLACED   = $(PROBE_WORK)/results/asap7/ccc/base/3_place.odb
 PROBE_COLLAR   = $(patsubst +ram_fault=%,%,$(filter +ram_fault=%,$(GATESIM_FAULT)))
-PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc
+PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc mode-view
 
 # The flow's checks are single scripts, so one thread is enough.
 PROBE_FLOW  = $(MAKE) --no-print-directory -C flow WORK=$(PROBE_WORK) ORFS_ARGS=NUM_CORES=1
@@ -117,3 +117,15 @@ probe-eco-drc:
 	mkdir -p $(PROBE_BUILD)/eco-drc
 	! CCC_PROBE_DIR=$(PROBE_ROOT)/eco-drc $(PROBE_EDIT) $(PROBE_CASES)/eco_drc_report.tcl > $(PROBE_BUILD)/eco-drc/check.log 2>&1
 	grep -m 1 'ERROR.*bad_drc.rpt has 2 markers, 1 of them parsed' $(PROBE_BUILD)/eco-drc/check.log
+
+# TIMING VIEW TABLE
+# One of the twelve mode and corner files of the ECO round's view is cut
+# short; the table must stop on it rather than print a row.
+probe-mode-view:
+	mkdir -p $(PROBE_BUILD)/mode-view
+	for mode in func shift capture mbist; do for corner in SS TT FF; do \
+	  printf '%s\t%s\t1.00\t0.00\t0\t1.00\t0.00\t0\n' $$mode $$corner > $(PROBE_BUILD)/mode-view/$${mode}_$$corner.tsv; \
+	done; done
+	printf 'func\tSS\t1.00\n' > $(PROBE_BUILD)/mode-view/func_SS.tsv
+	! python3 flow/mode_view.py $(PROBE_BUILD)/mode-view > $(PROBE_BUILD)/mode-view/check.log 2>&1
+	grep -m 1 'func_SS.tsv does not hold one line of 8 fields' $(PROBE_BUILD)/mode-view/check.log
