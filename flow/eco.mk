@@ -5,8 +5,10 @@ ECO_PASSES   := 3
 # Route attempts per pass; an attempt that stops in pin access releases the
 # nets on the blocked cells for the next.
 ECO_ATTEMPTS := 4
+# The setup margin is the loss from a pass's view before its route to the
+# routed database (about 25 ps in pass 1 of r18a and r18b, eco.tcl).
 ECO_ARGS := \
-	CCC_ECO_SETUP_MARGIN=5 \
+	CCC_ECO_SETUP_MARGIN=25 \
 	CCC_ECO_PORT_MARGIN=6 \
 	CCC_ECO_PORT_RADIUS=20 \
 	CCC_ECO_CLOCK_SLEW=60 \

@@ -115,20 +115,28 @@ ccc_eco_slack "after slew repeaters"
 
 # VT SWAPS, SETUP AND HOLD
 # Vt swaps first: they leave placement and wires alone. Setup repair then
-# works with CCC_ECO_SETUP_MARGIN, for the wires of the nets that it
-# touches, which are estimated until the route; hold repair comes last,
-# with the flow's margin.
-repair_timing -setup -setup_margin $::env(CCC_ECO_SETUP_MARGIN) -sequence vt_swap
+# works with CCC_ECO_SETUP_MARGIN, the loss measured from a pass's view
+# before its route to the routed database (r18a and r18b, pass 1: +5.54 ps
+# before, -19.38 and -21.68 ps after, on paths through the pass's new
+# nets, whose wires are estimated until the route). Hold repair comes
+# last, with the flow's margin, and keeps that setup margin on the paths
+# that it buffers. From pass 2 on, the view is the routed database's, so
+# hold is repaired only where it misses: r18b's pass 2 put 71 buffers on
+# endpoints at +3.7 ps to reach the margin again.
+set setup_margin $::env(CCC_ECO_SETUP_MARGIN)
+repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
 ccc_tag_new_cells "new cell from the Vt swap pass"
 ccc_eco_slack "after Vt swaps"
-if {[sta::worst_slack_cmd max] < $::env(CCC_ECO_SETUP_MARGIN) * 1e-12} {
-  repair_timing -setup -setup_margin $::env(CCC_ECO_SETUP_MARGIN)
+if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+  repair_timing -setup -setup_margin $setup_margin
   ccc_tag_new_cells "new cell from setup repair"
   ccc_eco_slack "after setup repair"
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
-ccc_tag_new_cells "hold buffer"
-ccc_eco_slack "after hold repair"
+if {$pass == 1 || [sta::worst_slack_cmd min] < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -max_buffer_percent 10
+  ccc_tag_new_cells "hold buffer"
+  ccc_eco_slack "after hold repair"
+}
 puts "eco: pass $pass: $port_moves port registers moved, $clock_buffers clock slew buffers, $data_buffers slew repeaters"
 
 # MOVES BY KIND

@@ -146,17 +146,40 @@ proc ccc_eco_findings {} {
     port_over $port_over passes $passes]
 }
 
+# The instance that drives a database net, or ""
+proc ccc_eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A copy of a tree buffer, fed from the buffer's own input net and placed
+# at x y (database units), that drives the given pins on a net of its own
+proc ccc_eco_copy_driver {driver iterms x y name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {round($x)}] [expr {round($y)}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
 # The first cell up a clock net's chain of buffers that is not a buffer
 # (a clock gate, the mux, a port): two nets with the same such root carry
 # the same clock, gated alike.
 proc ccc_eco_clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [ccc_eco_driver $net]
     if {$driver eq ""} {
       return "port:[$net getName]"
     }
@@ -176,6 +199,7 @@ proc ccc_eco_port_moves {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set limit [expr {0.05 * [get_property [get_clocks clk] period] - $::env(CCC_ECO_PORT_MARGIN)}]
+  set slew_limit [expr {$::env(CCC_ECO_CLOCK_SLEW) - $::env(CCC_ECO_CLOCK_SLEW_MARGIN)}]
   set radius [expr {$::env(CCC_ECO_PORT_RADIUS) * $dbu}]
   lassign [ccc_eco_port_offsets] mean arrival offsets
   set moves 0
@@ -187,7 +211,10 @@ proc ccc_eco_port_moves {} {
     set old_net [$clock_pin getNet]
     set root [ccc_eco_clock_root $old_net]
     lassign [$inst getLocation] x y
-    # Leaf nets of clk's registers near this one, each with its nearest register's offset
+    # Leaf nets of clk's registers near this one whose clock pins keep
+    # under the clock slew limit less its margin, each with its nearest
+    # register's offset. r18b's pass 1 hung a register on the net above
+    # its leaf, and its clock pin read 170 ps of slew after the route.
     set best ""
     set best_offset $offset
     foreach other [$block getInsts] {
@@ -197,39 +224,45 @@ proc ccc_eco_port_moves {} {
       if {abs($ox - $x) > $radius || abs($oy - $y) > $radius} continue
       set net [[$other findITerm CLK] getNet]
       if {$net eq $old_net || [ccc_eco_clock_root $net] ne $root} continue
+      set other_pin [get_pins -quiet "$other_name/CLK"]
+      if {$other_pin eq "" || [get_property $other_pin slew_max] > $slew_limit} continue
       set candidate [dict get $arrival $other_name]
       if {abs($candidate) < abs($best_offset) - 0.001 || (abs(abs($candidate) - abs($best_offset)) <= 0.001 && $best ne "" && [$net getName] < [$best getName])} {
         set best $net
         set best_offset $candidate
       }
     }
-    # The net above the register's own leaf buffer, clocked earlier by
-    # that buffer's delay
-    set leaf ""
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf [$iterm getInst]
-      }
+    if {$best ne "" && abs($best_offset) <= $limit - 5} {
+      $clock_pin disconnect
+      $clock_pin connect $best
+      incr moves
+      puts [format "eco: port register %s at %+.1f ps moved from %s to %s (%+.1f ps)" $inst_name $offset [$old_net getName] [$best getName] $best_offset]
+      continue
     }
+    # Else the register gets a copy of the buffer one level above its leaf
+    # beside it, clocked about as that buffer's output is.
+    set leaf [ccc_eco_driver $old_net]
+    set parent ""
     if {$leaf ne "" && [regexp {^(BUF|HB)} [[$leaf getMaster] getName]]} {
-      set parent [[$leaf findITerm A] getNet]
-      set times [::clock_arrival::at_vertex [lindex [[get_pins [$leaf getName]/A] vertices] 0] rise]
+      set parent [ccc_eco_driver [[$leaf findITerm A] getNet]]
+    }
+    if {$parent ne "" && [regexp {^(BUF|HB)} [[$parent getMaster] getName]]} {
+      set times [::clock_arrival::at_vertex [lindex [[get_pins [$parent getName]/Y] vertices] 0] rise]
       if {[dict exists $times clk slow]} {
-        set candidate [expr {([dict get $times clk slow] * 1e12 - $mean)}]
-        if {abs($candidate) < abs($best_offset) - 0.001} {
-          set best $parent
-          set best_offset $candidate
+        set candidate [expr {[dict get $times clk slow] * 1e12 - $mean}]
+        if {abs($candidate) < abs($offset) && abs($candidate) <= $limit - 5} {
+          set index [incr ::ccc_eco_buffers]
+          while {[$block findInst eco_port_copy_$index] ne "NULL"} {
+            set index [incr ::ccc_eco_buffers]
+          }
+          ccc_eco_copy_driver $parent [list $clock_pin] $x $y eco_port_copy_$index
+          incr moves
+          puts [format "eco: port register %s at %+.1f ps given eco_port_copy_%d, a copy of %s (%+.1f ps at its output)" $inst_name $offset $index [$parent getName] $candidate]
+          continue
         }
       }
     }
-    if {$best eq "" || abs($best_offset) > $limit - 5} {
-      puts [format "eco: port register %s at %+.1f ps from the mean: no leaf net within reach" $inst_name $offset]
-      continue
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    incr moves
-    puts [format "eco: port register %s at %+.1f ps moved from %s to %s (%+.1f ps)" $inst_name $offset [$old_net getName] [$best getName] $best_offset]
+    puts [format "eco: port register %s at %+.1f ps from the mean: no leaf net or copy within reach" $inst_name $offset]
   }
   return $moves
 }
@@ -268,12 +301,7 @@ proc ccc_eco_slew_buffers {kind} {
     if {$kind eq "data"} {
       set cell [expr {[$net getSigType] eq "CLOCK" ? $::env(CCC_ECO_CLOCK_BUFFER) : $::env(CCC_ECO_SLEW_BUFFER)}]
     }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
+    set driver [ccc_eco_driver $net]
     if {$driver eq ""} {
       puts "eco: $kind slew on $net_name left: no cell drives it"
       continue
@@ -300,21 +328,24 @@ proc ccc_eco_slew_buffers {kind} {
     # A tree net driven by a buffer gets a copy of that buffer, fed from
     # the same net, so the pins keep their place in the tree: a repeater
     # would clock them one buffer later (on r17's pass 1, a repeater on
-    # clknet_4_2__leaf_clk took hold from -37.9 to -81.4 ps).
+    # clknet_4_2__leaf_clk took hold from -37.9 to -81.4 ps). Where every
+    # load of the net is over, the buffer itself moves there instead, so
+    # that no buffer is left driving nothing.
     if {[$net getSigType] eq "CLOCK" && [regexp {^BUF} [[$driver getMaster] getName]]} {
-      set source [[$driver findITerm A] getNet]
-      set copy [odb::dbInst_create $block [$driver getMaster] eco_${kind}_copy_$index]
-      set copy_net [odb::dbNet_create $block eco_${kind}_copy_net_$index]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect $source
-      [$copy findITerm Y] connect $copy_net
-      foreach pin $pins {
-        set iterm [ccc_eco_db_iterm $pin]
-        $iterm disconnect
-        $iterm connect $copy_net
+      set loads [expr {[llength [$net getITerms]] - 1}]
+      if {$loads == $n} {
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $driver setPlacementStatus PLACED
+        incr added
+        puts [format "eco: %s slew on %s: %s (%s) moved for its %d pins (worst %.1f ps) to %.2f %.2f" $kind $net_name \
+          [$driver getName] [[$driver getMaster] getName] $n $worst $x $y]
+        continue
       }
-      $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-      $copy setPlacementStatus PLACED
+      set iterms {}
+      foreach pin $pins {
+        lappend iterms [ccc_eco_db_iterm $pin]
+      }
+      ccc_eco_copy_driver $driver $iterms [expr {$x * $dbu}] [expr {$y * $dbu}] eco_${kind}_copy_$index
       incr added
       puts [format "eco: %s slew on %s: copy %s of %s (%s) for %d pins (worst %.1f ps) at %.2f %.2f" $kind $net_name \
         eco_${kind}_copy_$index [$driver getName] [[$driver getMaster] getName] $n $worst $x $y]
