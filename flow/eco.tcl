@@ -224,7 +224,28 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
-detailed_placement
+# Where a cell finds no gap (r18b's pass 2: a BUFx12 copy and a hold
+# buffer, DPL-0036), the fillers in a wider window around every moved cell
+# are taken out too, up to twice.
+set windows {{20 1.5} {40 3.0}}
+while {[catch {detailed_placement} message]} {
+  if {![llength $windows]} {
+    error "eco: legalisation failed with the widest window: $message"
+  }
+  lassign [lindex $windows 0] dx dy
+  set windows [lrange $windows 1 end]
+  set freed 0
+  foreach inst $moved {
+    foreach filler [ccc_fillers_near $inst [expr {$dx * $dbu}] [expr {round($dy * $dbu)}]] {
+      if {[$filler getPlacementStatus] eq "LOCKED"} {
+        set held [lsearch -all -inline -not -exact $held $filler]
+      }
+      odb::dbInst_destroy $filler
+      incr freed
+    }
+  }
+  puts "eco: legalisation failed ($message); $freed fillers taken out within $dx um and $dy um of the moved cells"
+}
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
