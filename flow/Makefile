@@ -206,6 +206,14 @@ image: $(RESULTS)/3_place.odb
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_LAYOUT=$(WORK)/images/3_place.def CCC_IMAGE=$(WORK)/images/place.png \
 		klayout -zz -r $(FLOW)/render.py
 
+# The floorplan of the final database: die, standard-cell area, macros and
+# the port groups' pins (floorplan_image.tcl, floorplan_image.py).
+.PHONY: image-floorplan
+image-floorplan: $(FINAL)/6_final.odb
+	mkdir -p $(WORK)/images
+	CCC_IMAGE_ODB=$(FINAL)/6_final.odb CCC_IMAGE_FACTS=$(WORK)/images/floorplan.txt openroad -exit -no_init $(FLOW)/floorplan_image.tcl
+	CCC_IMAGE_FACTS=$(WORK)/images/floorplan.txt CCC_IMAGE=$(WORK)/images/floorplan.png klayout -zz -r $(FLOW)/floorplan_image.py
+
 # The picture of the routed block, from its GDS.
 image-final: $(RESULTS)/6_final.gds
 	mkdir -p $(WORK)/images
