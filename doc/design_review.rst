@@ -397,3 +397,38 @@ following. The fixes are in the flow, the bench and the documents.
      - A buffer on each unbuffered ``scan_in`` before the tree; the wrapper buffers' input nets
        are released for the tree stage's slew repair.
      - r17's tree log (12 buffers) and sign-off ``electrical``
+   * - C25
+     - The ECO round's own view read +0.1 ps before its route and sign-off -32.7 ps after it
+       (r17's ECO round). The flow SDC's hold uncertainty on the SRAM clock pins had replaced
+       their setup uncertainty, so every flow stage since r17 timed the SRAM inputs 32 ps short,
+       and the round's new nets cost about 25 ps once routed.
+     - major
+     - The round's view puts the SRAM pins' setup uncertainty back, reads the routed database's
+       own extraction, and carries the measured 25 ps as setup margin; each pass is routed and
+       extracted before the next. By mode and corner the view equals sign-off within 0.01 ps on
+       r17's ECO database. The flow SDC itself waits for the next base run.
+     - ``make -C flow mode-view`` on r17's ECO database against its sign-off run; run r18
+       (runs/r18_eco.rst)
+   * - C26
+     - A port register, ``u_bank_ram_5.collar_expect``, was clocked 55.1 to 57.7 ps after the
+       mean (limit 53.3): its leaf buffer sat at the far end of a long net (r17, r17's ECO round).
+     - major
+     - Each ECO pass measures the port registers against the mean as the port budgets do and moves
+       one beyond the limit less 6 ps to a nearby leaf net nearer the mean whose clock pins stay
+       under the slew limit, or gives it a copy of the buffer above its leaf.
+     - run r18, sign-off ``clocks`` (runs/r18_eco.rst)
+   * - C27
+     - Data slew at the clk tree's leaf buffers ``clkbuf_leaf_132`` to ``_138`` (0.36 ns), on one
+       52 x 59 um tree net, and at two repair buffers on one long net (0.40 ns), r17.
+     - major
+     - Each ECO pass buffers a net with a pin over 275 ps at either corner halfway to those pins;
+       a tree buffer whose every load is over moves to them instead, so the leaves keep their
+       place in the tree.
+     - run r18, sign-off ``electrical`` (runs/r18_eco.rst)
+   * - C28
+     - Two lockup latches hung directly on tree nets above the leaves, 67.3 ps of clock slew at TT
+       (limit 60), r17.
+     - minor
+     - Each ECO pass reads every clock sink's slew and gives those over 52 ps at either corner a
+       copy of their net's driver beside them.
+     - run r18, sign-off ``clocks`` (runs/r18_eco.rst)
