@@ -936,6 +936,22 @@ with at most 16 SE pins within 24 um behind each BUFx4, because r14's repair lef
 buffers driving up to 95 SE pins and two of them routed above 0.3 ns at SS. Every sign-off mode
 holds ``scan_en`` constant, so the flow's own constraints time no setup path from it.
 
+The last picoseconds are closed after routing, in ECO passes on the routed database
+(``flow/eco.tcl``, ``flow/eco_view.tcl``, settings in ``flow/eco.mk``). Each pass times the
+database on its own extraction, which is the file that sign-off extracts, with the flow SDC and
+the SRAM clock pins' setup uncertainty put back; by mode and corner that view equals sign-off's
+worst setup and hold within 0.01 ps (r17's earlier ECO round and r18). A pass moves port registers
+that stand more than the port-skew limit less 6 ps from the mean, gives clock sinks over 52 ps of
+slew a copy of their driver, buffers data pins over 275 ps, swaps Vt and repairs setup with 25 ps
+of margin (the loss from a pass's view before its route to the routed database), and repairs hold
+with the flow's 10 ps; it is routed and extracted before the next pass, and the round stops when
+its view passes. In r18 two passes closed every class, and the third found the view passing.
+
+The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty as a pin entry, and OpenSTA keeps
+one uncertainty entry per pin, so that entry leaves those pins with no setup uncertainty in every
+base stage: the SRAM inputs are timed 32 ps short of sign-off before the ECO passes. The passes put
+it back; the SDC line is to be corrected with the next base run.
+
 Power grid
 ~~~~~~~~~~
 

@@ -238,3 +238,37 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 552 nets to route again
      - r16_r17_closure.rst
 
+   * - r18a
+     - r17's routed database (build reused), flow of 21c1cdc
+     - ECO pass 1 routed (attempt 2); stopped in pass 2's route
+     - -45.47 read, +5.54 before the route, -19.38 routed (SRAM setup uncertainty put back)
+     - -1.096 read, -0.033 routed
+     - -12.72 read, +10.03 after 355 hold buffers, +6.31 routed
+     - n/a
+     - 880 router markers before; attempt 1 DRT-1231; attempt 2 3,466, 244, 95, 2, 2, 0
+     - 749 nets to route again
+     - r18_eco.rst
+   * - r18b
+     - as r18a, flow of dca8f5c
+     - ECO pass 1 routed (attempt 2); pass 2 stopped on DPL-0036
+     - -45.47 read, +5.54 before the route, -21.68 routed
+     - -0.035 routed
+     - +10.03 after 717 hold buffers, +3.70 routed
+     - n/a
+     - attempt 2 4,321, 306, 194, 14, ..., 0
+     - 1,474 nets to route again
+     - r18_eco.rst
+   * - r18
+     - as r18a, flow of feb9a86
+     - ECO passes 1 and 2 routed, pass 3 found the view passing; signed off (``make signoff`` from
+       clean checkouts of feb9a86 and b175900)
+     - -45.47 read; +25.13, -12.19 routed (pass 1); +25.01, +16.53 routed (pass 2); sign-off
+       +16.5 (func SS)
+     - 0 after pass 2
+     - -12.72 read; -2.58, -68.37 routed (pass 1); +10.03, +8.48 routed (pass 2); sign-off +8.5
+       (func FF)
+     - n/a
+     - pass 1 attempt 2 4,933, 271, 147, 0; pass 2 1,236, 66, 35, 6, 6, 0; sign-off DRC and LVS
+       clean
+     - 11,758 (79,726 cells placed); 640 and 203 nets routed again
+     - r18_eco.rst

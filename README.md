@@ -4,80 +4,74 @@ Frigate-CCC is the congestion context cache and event merger of an 800 Gb/s RDMA
 congestion events per flow, looks each flow up in an 8-way cache of 2,048 contexts held in SRAM,
 applies a fixed-point ECN rate-control update, sends a rate update to the transmit scheduler, and
 fetches and writes back contexts over two streams to the host. It runs at 937.5 MHz in ASAP7 with
-13 SRAM macros, full scan, memory BIST and a TAP. **The block is not signed off.**
+13 SRAM macros, full scan, memory BIST and a TAP. **The block is not signed off as a whole and not
+released: the sign-off command gives SIGNOFF PASS in func, shift, capture and mbist (run r18,
+commit b175900), but the project's own `check-final` fails on utilization (56.3% of the core,
+band 52 to 56), and a release needs every own check to pass.** Release 1.0 therefore stays the
+routed database of run r14 (commit d4e9633), SIGNOFF OPEN.
 
-Release 1.0 is the routed database of run r14 (RTL 3383f46, flow
-of commit d4e9633), judged by `make signoff` from a clean checkout of d4e9633: SIGNOFF OPEN,
-with every own check passing. The open items, each in signoff/pending with its attempts, are:
+The final database on main is that of run r18 (runs/r18_eco.rst): r17's routed base database
+(RTL 54931a3, base flow 1e688a3) with two ECO passes, each edited on the routed database's own
+extraction, routed in fresh processes and extracted before the next; a third pass found its view
+passing and stopped. `make signoff` from a clean checkout of b175900, with r17's build folder
+whose stage signatures equal main's (only the ECO passes and everything after them ran), gave
+SIGNOFF PASS with every item of every check passing or not applicable; of the own checks, all but
+`check-final` pass. The open items, each in signoff/pending:
 
-- setup -38.9 ps at SS in the update loop (41 endpoints, TNS -0.41 ns) and hold -9.7 ps at FF
-  (39 endpoints);
-- clock slew 175.7 ps at TT (limit 60) at 26 flops of one bank write-buffer entry;
-- data slew 0.383 ns at SS (limit 0.3) at 62 pins;
-- the `rtl` item on r14's netlist, where synthesis had recoded `fill_state` one-hot. Synthesis
-  keeps the RTL's encoding since r15, and the item passes on r15's netlist;
-- the ECO round, whose route did not complete on r14, so the base variant is signed off;
-- 68,749 cells after synthesis against the first estimate of 49,000; the planned size is now the
-  8-entry block's 68,031 cells (r16).
+- utilization 56.3% against the specification's 54% with 2 points of tolerance: r17's base route
+  already read 56.0% after synthesis grew by 1,769 cells, and the ECO passes added 386 hold
+  buffers, 36 repeaters and 4 clock buffer copies;
+- the flow SDC's hold uncertainty on the SRAM clock pins, which leaves them with no setup
+  uncertainty in every base stage (32 ps short of sign-off); the ECO's view puts it back, and the
+  SDC waits for the next base run, since changing it rebuilds the block from synthesis;
+- 69,787 cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16).
 
-The design and flow on main are those of run r17 (runs/r16_r17_closure.rst): the byte step of the
-rate update loaded on the ungated clock, hold margin at global route where the loss is (the SRAM
-inputs), gate copies and tck leaves no wider than 30 um, port budgets measured after the skew stage,
-scan_in buffers, and an ECO round whose route attempts each start from its saved edits. r16 and r17
-were both routed and run through `signoff run` (not a clean-checkout `make signoff`); neither is
-signed off, and neither is better than r14 in every class, so there is no release 1.1:
-
-| Class (sign-off, func unless named) | r14 routed (release 1.0) | r16 routed (7177f45) | r17 routed (1e688a3) | r17 with the ECO round |
+| Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r17 with the earlier ECO round | r18 (r17 with the ECO passes) |
 |---|---|---|---|---|
-| Setup, SS | -38.9 ps, 41 endpoints | -13.6 ps, 30 endpoints | -45.5 ps, 82 endpoints | -32.7 ps, 35 endpoints |
-| Hold | -9.7 ps FF, 39 endpoints | -44.2 ps SS, input ports | -12.7 ps FF, 86 endpoints | -0.74 ps FF, 2 endpoints |
-| Clock slew, TT | 175.7 ps at 26 pins | 126.5 ps at 13 pins | 67.3 ps at 2 lockup latches; flops 39.7 ps or less | 67.3 ps at 2 lockup latches |
-| Data slew, SS | 0.383 ns at 62 pins | 0.486 ns at 2 pins | 0.406 ns at 55 pins | 0.404 ns at 51 pins |
-| Port skew, SS | 47.8 ps | 73.9 ps (a skewed port register) | 55.1 ps at one collar register | 57.7 ps at the same register |
-| DRC, LVS, IR drop (VDD) | clean, 1.17% | clean, 1.18% | clean, 1.39% | clean, 1.40% |
+| Setup, SS | -38.9 ps, 41 endpoints | -45.5 ps, 82 endpoints | -32.7 ps, 35 endpoints | +16.5 ps |
+| Hold | -9.7 ps FF, 39 endpoints | -12.7 ps FF, 86 endpoints | -0.74 ps FF, 2 endpoints | +8.5 ps FF |
+| Clock slew, TT | 175.7 ps at 26 pins | 67.3 ps at 2 lockup latches | 67.3 ps at 2 lockup latches | 35.7 ps (limit 60) |
+| Data slew | 0.383 ns SS at 62 pins | 0.406 ns SS at 55 pins | 0.404 ns SS at 51 pins | 0.271 ns FF (limit 0.3), 0 pins over |
+| Port skew, SS | 47.8 ps | 55.1 ps at one collar register | 57.7 ps at the same register | 46.4 ps (limit 53.3) |
+| DRC, LVS, IR drop (VDD / VSS) | clean, 1.17% | clean, 1.39% | clean, 1.40% | clean, 1.40% / 1.43% |
+| Own checks | all pass | not run as `make signoff` | not run as `make signoff` | all pass but `check-final` (utilization) |
 
-The ECO round now routes. Its edits are saved, and each route attempt is a fresh process from them
-that runs the router's own check first and routes with the clock tree's spacing rule taken off. On
-r17's copy (29 Vt swaps, 275 hold buffers in the fillers' gaps, 552 nets) the first attempt stopped
-on DRT-1231 and the second, with that cell's five nets released, routed to zero violations, and
-`signoff run -D variant=eco` found DRC and LVS clean. No round has been run inside a clean-checkout
-`make signoff FINAL_VARIANT=eco`, and no run is better than r14 in every class (port skew and the
-worst data slew are not), so there is no release 1.1. Release 1.0 is therefore still r14,
-rebuilt from commit d4e9633.
+![floorplan of the final database (run r18)](runs/images/r18_floorplan.png)
 
-![routed block (run r14)](runs/images/r14_final_routing.png)
+The routed layout and the VDD drop map of r18 are runs/images/r18_final_routing.png and
+runs/images/r18_ir_vdd.png; the worst setup and hold paths are in runs/r18_worst_paths.txt.
 
 ## Targets and results
 
-Every figure below comes from the sign-off run of r14 (`make signoff` at d4e9633, runs/signoff.csv)
-or from its own checks, unless the row names another run.
+Every figure below comes from the sign-off run of r18 (`make signoff` from a clean checkout of
+b175900; runs/signoff.csv) or from its own checks, unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | setup -38.9 ps, 41 endpoints, TNS -0.41 ns | r14, d4e9633 |
-| | placed within 5% of the period (>= -53 ps) | -76.3 ps placed (ideal clocks), -0.28 ps after the tree, -31.6 ps at global route | r14 flow logs |
-| Hold, fast corner | >= 0 | -9.7 ps, 39 endpoints | r14, d4e9633 |
-| Clock slew at TT | at most 60 ps | 175.7 ps at 26 pins | r14, d4e9633 |
-| Port skew | within 53.3 ps of the mean | 47.8 ps | r14, d4e9633 |
-| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r14 sign-off |
-| Hit latency | at most 9 cycles | 8 | bench, r14 sign-off |
-| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r14 sign-off |
-| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 68,749 cells after synthesis (r14); 68,031 (r16); 69,800 (r17) | r14, d4e9633; r16 and r17 synthesis |
-| Utilization | 54% (band 52 to 56) | 55.7% final | r14, check-final |
-| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r14, check-final |
-| SLVT share | at most 32% of cells | 7.8% | r14, check-final |
-| Hold buffers | under 10% of cell area | 1.97% (3,095 buffers) | r14, check-final |
-| Scan chains | 16, equal within one flop | 16 of 803 and 804 flops, shift simulation passes | r14, gatesim-scan |
-| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r14, gatesim-mbist |
-| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r14, check-final |
-| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r14, check-final |
-| Power | at the workload | 51.0 mW at SS | r14, d4e9633 |
-| Static IR drop | at most 2.4% at the workload's power | 1.17% VDD, 1.40% VSS | r14, d4e9633 |
-| DRC, LVS | clean | clean (no antenna rules in the kit) | r14, d4e9633 |
-| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF OPEN: slack, clocks, electrical, rtl | r14, d4e9633 |
+| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | setup +16.5 ps (capture and func SS; mbist +20.9) | r18, b175900 |
+| Hold, every corner | >= 0 | +8.5 ps (FF), +10.7 ps (TT), +12.9 ps (SS) | r18, b175900 |
+| Clock slew at TT | at most 60 ps | 35.7 ps, 0 of 13,036 pins over | r18, b175900 |
+| Port skew | within 53.3 ps of the mean | 46.1 ps SS in func (595 port registers), 46.4 ps in capture (665) | r18, b175900 |
+| Data slew | at most 0.3 ns | 0.269 ns SS, 0.261 TT, 0.271 FF; no pin over | r18, b175900 |
+| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r18 sign-off |
+| Hit latency | at most 9 cycles | 8 | bench, r18 sign-off |
+| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r18 sign-off |
+| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 69,787 cells after synthesis (r17's netlist); 79,726 placed | r18, b175900 |
+| Utilization | 54% (band 52 to 56) | **56.3% final (fails)** | r18, check-final |
+| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r18, check-final |
+| SLVT share | at most 32% of cells | 9.4% | r18, check-final |
+| Hold buffers | under 10% of cell area | 2.55% (3,955 buffers) | r18, check-final |
+| Scan chains | 16, equal within one flop | 16 of 803 and 804 flops, shift simulation passes | r18, gatesim-scan |
+| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r18, gatesim-mbist |
+| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r18, check-final |
+| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r18, check-final |
+| Power | at the workload | 52.1 mW at SS | r18, b175900 |
+| Static IR drop | at most 2.4% at the workload's power | 1.40% VDD, 1.43% VSS | r18, b175900 |
+| DRC, LVS | clean | clean (no antenna rules in the kit) | r18, b175900 |
+| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF PASS | r18, b175900 |
 
 Figures that rest on the SRAM macros are estimates, since the fakeram views have a typical corner
-only. The run's record is runs/r13_r14_closure.rst, with its drop map in runs/images.
+only. The run's record is runs/r18_eco.rst.
 
 ## RTL freeze
 
@@ -121,7 +115,7 @@ Verilator, Icarus Verilog, KLayout and, for `make model` only, rumur.
 
 Synthesis keeps the RTL's own state encoding (`-nofsm`) since run r15. With the one-hot recoding of
 `fill_state`, the command's `rtl` item could not pair the recoded register together with the flops
-that Yosys merges, and r14's row for it was marked `tool:`. On the netlists of r15, r16 and r17 both `rtl` and `equiv`
+that Yosys merges, and r14's row for it was marked `tool:`. On the netlists of r15, r16, r17 and r18 both `rtl` and `equiv`
 pass (`signoff run --only rtl,equiv`), so no item of the command stands open as a tool fault.
 
 ## Use
@@ -134,7 +128,9 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
   rerun when the content of its scripts or an earlier stage changes. Detailed routing takes 75 to
   95 minutes on 14 threads at a peak of about 40 GB (r14, r16, r17). A whole `make signoff` from an empty build folder took
-  3 h 55 min on 15 cores for r14, 1 h 48 min of it in routing at a peak of 39.5 GB.
+  3 h 55 min on 15 cores for r14, 1 h 48 min of it in routing at a peak of 39.5 GB. From a clean
+  checkout over r17's build folder, `make signoff` (the ECO passes, the views, sign-off and the own
+  checks) took 1 h 37 min for r18.
 - `make signoff` rebuilds to GDS, builds the hand-off views, runs the whole sign-off and then
   the project's own checks on the final netlist and database (`xcheck`, `check-floorplan`,
   `gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `lockstep`, `check-final`, `handoff-check`), which measure
@@ -142,11 +138,15 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   aspect ratio, SLVT share, hold buffer area, chain count and balance, pin edges and order, routing
   layers and the views. Every check runs whatever the others gave, and the target fails at the
   end if any failed. Logs and exit codes are in build/signoff.
-- `make -C flow eco CCC_ECO_SPEF=...`: a repair round on the routed database, written as the `eco`
-  variant; `make signoff FINAL_VARIANT=eco` signs it off. The edits are saved first, and each route
-  attempt (up to four) is a fresh process from them, run after the router's own check. It routed
-  on r17's copy in its second attempt; the default is still the base variant, because no
-  clean-checkout `make signoff` has yet judged the round.
+- `make eco`: the ECO passes on the routed database, written as the `eco` variant, which is the
+  final database (`FINAL_VARIANT=base` judges the base route alone). Each pass reads the last
+  routed database with its own extraction, edits, saves, routes in fresh processes (up to four
+  attempts; an attempt that stops in pin access releases the blocked cells' nets) and extracts;
+  the round stops when its view passes, after at most three passes (flow/eco.mk). r18's two passes
+  and the stopping third took about 75 minutes.
+- `make -C flow mode-view [CCC_SIGNOFF=build/signoff/ccc]`: the final database timed in each
+  sign-off mode at each corner in sessions of their own, as a table beside a sign-off run's.
+- `make -C flow image-floorplan`: the floorplan picture of the final database.
 - `make lockstep`: the RTL and the synthesized netlist side by side under the bench, every flop
   and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
