@@ -3,6 +3,8 @@
 # check rejects it with the message that names the fault. A check that
 # cannot run fails too, but without that message, so it counts as a miss.
 PROBE_RESULTS ?= build/flow/results/asap7/ccc/$(FINAL_VARIANT)
+# The synthesized netlist and the placed database exist only in the base run
+PROBE_BASE    ?= build/flow/results/asap7/ccc/base
 PROBE_BUILD   ?= build/probes
 PROBE_CASES   := tests/cases
 PROBE_ROOT     = $(abspath $(PROBE_BUILD))
@@ -84,7 +86,7 @@ probe-mbist:
 # in the synthesized netlist. The workload run alone is enough to see it.
 probe-lockstep:
 	mkdir -p $(PROBE_BUILD)/lockstep
-	tclsh $(PROBE_CASES)/swap_pins.tcl $(PROBE_RESULTS)/1_2_yosys.v $(PROBE_BUILD)/lockstep/1_2_yosys.v \
+	tclsh $(PROBE_CASES)/swap_pins.tcl $(PROBE_BASE)/1_2_yosys.v $(PROBE_BUILD)/lockstep/1_2_yosys.v \
 	  'u_core.u_merger.in_event[0]$$' 'u_core.u_merger.in_event[1]$$' D
 	! $(MAKE) --no-print-directory lockstep LOCKSTEP_NETLIST=$(PROBE_BUILD)/lockstep/1_2_yosys.v \
 	  LOCKSTEP_BUILD=$(PROBE_BUILD)/lockstep LOCKSTEP_RUNS=workload > $(PROBE_BUILD)/lockstep/check.log 2>&1
@@ -105,7 +107,7 @@ probe-final:
 probe-floorplan:
 	mkdir -p $(PROBE_BUILD)/floorplan $(dir $(PROBE_PLACED))
 	rm -f $(PROBE_PLACED)
-	cd $(PROBE_BUILD)/floorplan && PROBE_INPUT=$(abspath $(PROBE_RESULTS))/3_place.odb PROBE_OUTPUT=$(PROBE_PLACED) \
+	cd $(PROBE_BUILD)/floorplan && PROBE_INPUT=$(abspath $(PROBE_BASE))/3_place.odb PROBE_OUTPUT=$(PROBE_PLACED) \
 	  $(PROBE_EDIT) $(CURDIR)/$(PROBE_CASES)/bad_macro.tcl > bad_macro.log 2>&1 || { tail -n 5 bad_macro.log; exit 1; }
 	! $(PROBE_FLOW) check-floorplan -o $(PROBE_PLACED) > $(PROBE_BUILD)/floorplan/check.log 2>&1
 	grep -m 1 -E '^bank_row +FAIL' $(PROBE_BUILD)/floorplan/check.log
