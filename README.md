@@ -16,7 +16,8 @@ extraction, routed in fresh processes and extracted before the next; a third pas
 passing and stopped. `make signoff` from a clean checkout of b175900, with r17's build folder
 whose stage signatures equal main's (only the ECO passes and everything after them ran), gave
 SIGNOFF PASS with every item of every check passing or not applicable; of the own checks, all but
-`check-final` pass. The open items, each in signoff/pending:
+`check-final` pass, and `make probe-checks` on r18's results rejects all 11 bad inputs (commit
+8bfff3e). The open items, each in signoff/pending:
 
 - utilization 56.3% against the specification's 54% with 2 points of tolerance: r17's base route
   already read 56.0% after synthesis grew by 1,769 cells, and the ECO passes added 386 hold
