@@ -15,7 +15,9 @@ The final database on main is that of run r18 (runs/r18_eco.rst): r17's routed b
 extraction, routed in fresh processes and extracted before the next; a third pass found its view
 passing and stopped. `make signoff` from a clean checkout of b175900, with r17's build folder
 whose stage signatures equal main's (only the ECO passes and everything after them ran), gave
-SIGNOFF PASS with every item of every check passing or not applicable; of the own checks, all but
+SIGNOFF PASS with every item of every check passing or not applicable, and `signoff run
+signoff/ccc.toml --release` on the same checkout passed its release bars too (30 checks passed, the
+record compared); of the own checks, all but
 `check-final` pass, and `make probe-checks` on r18's results rejects all 11 bad inputs (commit
 8bfff3e). The open items, each in signoff/pending:
 
