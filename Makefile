@@ -8,9 +8,10 @@ JOBS ?= 4
 
 all: place
 
-# The final database: the ECO passes on the routed base database
-# (flow/Makefile, eco.mk). FINAL_VARIANT=base judges the base route alone.
-FINAL_VARIANT ?= eco
+# The final database: the area pass and the ECO passes on the routed base
+# database (flow/Makefile, eco.mk, area.mk). FINAL_VARIANT=eco judges the
+# ECO round without the area pass, and base the base route alone.
+FINAL_VARIANT ?= area
 export FINAL_VARIANT
 GATESIM_RESULTS ?= build/flow/results/asap7/ccc/$(FINAL_VARIANT)
 
@@ -20,7 +21,7 @@ include gatesim/gatesim.mk
 include tests/cases/probes.mk
 
 # PHYSICAL FLOW
-FLOW_TARGETS := synth floorplan place cts route final eco ci-flow check-floorplan report-place outline image handoff handoff-check integration
+FLOW_TARGETS := synth floorplan place cts route final eco area ci-flow check-floorplan report-place outline image handoff handoff-check integration
 
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS):
@@ -48,7 +49,7 @@ ci-early: ci-flow
 # The hand-off views are built first, since sign-off holds the committed
 
 SIGNOFF_OWN := xcheck check-floorplan gatesim-scan gatesim-x gatesim-mbist lockstep check-final handoff-check
-signoff: $(if $(filter eco,$(FINAL_VARIANT)),eco,final)
+signoff: $(if $(filter base,$(FINAL_VARIANT)),final,$(FINAL_VARIANT))
 	mkdir -p build/signoff
 	$(MAKE) handoff > build/signoff/handoff.log 2>&1; echo $$? > build/signoff/handoff.status
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FINAL_VARIANT) -j 8 --record --out build/signoff/ccc; echo $$? > build/signoff/ccc.status

@@ -18,7 +18,7 @@ RTL       = $(if $(CCC_RTL),$(CCC_RTL),$(sort $(wildcard $(ROOT)/rtl/*.v)))
 SDC       = $(FLOW)/ccc.sdc $(ROOT)/sdc/ccc.tcl
 export CCC_RTL
 
-.PHONY: synth floorplan place cts grt route final eco ci-flow check-floorplan report-place outline image image-final clean-flow
+.PHONY: synth floorplan place cts grt route final eco area ci-flow check-floorplan report-place outline image image-final clean-flow
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -109,6 +109,19 @@ ECO_REPORTS  := $(WORK)/reports/asap7/ccc/eco
 ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.mk $(FLOW)/eco.tcl $(FLOW)/eco_view.tcl $(FLOW)/eco_route.tcl)
 eco: $(ECO_RESULTS)/6_final.odb
 
+# A pass's route attempts and report, in variant $(1) for pass $(2) (a
+# shell word), with the variant's logs in $(3)
+define eco_route_pass
+	  rm -f $(WORK)/results/asap7/ccc/$(1)/eco_release.txt; \
+	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	    if $(ORFS) run FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$(2)_$$attempt \
+	      CCC_ECO_PASS=$(2) CCC_ECO_ATTEMPT=$$attempt; then break; fi; \
+	    if [ ! -e $(WORK)/results/asap7/ccc/$(1)/eco_retry ] || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then echo "$(1): route failed in pass $(2), attempt $$attempt"; exit 1; fi; \
+	  done; \
+	  $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=$(1) do-6_report || exit 1; \
+	  cp $(3)/6_report.log $(3)/6_report_$(2).log;
+endef
+
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ECO_INPUTS)
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
@@ -117,18 +130,39 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb 
 	  $(ORFS) run FLOW_VARIANT=$$variant LOG_DIR=$(ECO_LOGS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_$$pass \
 	    CCC_ECO_PASS=$$pass CCC_ECO_SDC=$$sdc CCC_ECO_RESULTS=$(ECO_RESULTS) $(ECO_ARGS) || exit 1; \
 	  if [ -e $(ECO_RESULTS)/eco_done ]; then echo "eco: stopped before the edits of pass $$pass"; break; fi; \
-	  rm -f $(ECO_RESULTS)/eco_release.txt; \
-	  for attempt in $$(seq $(ECO_ATTEMPTS)); do \
-	    if $(ORFS) run FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco_route.tcl RUN_LOG_NAME_STEM=eco_route_$${pass}_$$attempt \
-	      CCC_ECO_PASS=$$pass CCC_ECO_ATTEMPT=$$attempt; then break; fi; \
-	    if [ ! -e $(ECO_RESULTS)/eco_retry ] || [ $$attempt -eq $(ECO_ATTEMPTS) ]; then echo "eco: route failed in pass $$pass, attempt $$attempt"; exit 1; fi; \
-	  done; \
-	  $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-6_report || exit 1; \
-	  cp $(ECO_LOGS)/6_report.log $(ECO_LOGS)/6_report_$$pass.log; \
+	$(call eco_route_pass,eco,$${pass},$(ECO_LOGS)) \
 	done
 	test -e $(ECO_RESULTS)/6_final.odb || { echo "eco: pass 1 found nothing to edit; the base database stands"; exit 1; }
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=eco do-gds
 	cp $(RESULTS)/ccc_scan.def $(ECO_RESULTS)/ccc_scan.def
+
+# AREA RECOVERY
+# One pass on the ECO round's final database takes standard-cell area back
+# (area.tcl) and is routed and extracted as an ECO pass, in a variant of
+# its own. While that variant's view misses, ECO passes (eco.tcl) follow
+# on it, up to AREA_TIMING_PASSES (area.mk).
+include $(FLOW)/area.mk
+AREA_RESULTS := $(WORK)/results/asap7/ccc/area
+AREA_LOGS    := $(WORK)/logs/asap7/ccc/area
+AREA_REPORTS := $(WORK)/reports/asap7/ccc/area
+AREA_INPUTS  := $(call signature,area,$(FLOW)/area.mk $(FLOW)/area.tcl)
+area: $(AREA_RESULTS)/6_final.odb
+
+$(AREA_RESULTS)/6_final.odb $(AREA_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(AREA_INPUTS)
+	rm -rf $(AREA_RESULTS) $(AREA_LOGS) $(AREA_REPORTS)
+	mkdir -p $(AREA_RESULTS) $(AREA_LOGS) $(AREA_REPORTS)
+	cd $(WORK) && $(ORFS) run FLOW_VARIANT=eco LOG_DIR=$(AREA_LOGS) REPORTS_DIR=$(AREA_REPORTS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/area.tcl RUN_LOG_NAME_STEM=area \
+	  CCC_AREA_RESULTS=$(AREA_RESULTS) $(ECO_ARGS) $(AREA_ARGS)
+	cd $(WORK) && pass=area; \
+	$(call eco_route_pass,area,$${pass},$(AREA_LOGS)) \
+	for pass in $$(seq 2 $$(($(AREA_TIMING_PASSES) + 1))); do \
+	  $(ORFS) run FLOW_VARIANT=area NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_$$pass \
+	    CCC_ECO_PASS=$$pass CCC_ECO_SDC=6_1_fill.sdc CCC_ECO_RESULTS=$(AREA_RESULTS) $(ECO_ARGS) || exit 1; \
+	  if [ -e $(AREA_RESULTS)/eco_done ]; then echo "area: stopped before the edits of timing pass $$pass"; break; fi; \
+	$(call eco_route_pass,area,$${pass},$(AREA_LOGS)) \
+	done
+	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 FLOW_VARIANT=area do-gds
+	cp $(RESULTS)/ccc_scan.def $(AREA_RESULTS)/ccc_scan.def
 
 # The views and the final checks read this variant
 FINAL_VARIANT ?= base
