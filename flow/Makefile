@@ -205,6 +205,26 @@ mode-view:
 	    openroad -exit -no_init -threads 2 $(FLOW)/mode_view.tcl > $(CCC_VIEW_DIR)/$$0_$$1.log 2>&1 || { echo "mode-view: $$0 $$1 failed"; exit 255; }'
 	python3 $(FLOW)/mode_view.py $(CCC_VIEW_DIR) $(CCC_SIGNOFF)
 
+# AREA BY CELL KIND
+# The final database's standard cells by kind, with the part of each kind
+# that could be sized down or removed inside the setup and hold margins
+# (area_table.py), from one session per mode at SS and FF (area_table.tcl).
+# Three run at a time, since each holds about 2.3 GB.
+.PHONY: area-table
+area-table: CCC_VIEW_ODB ?= $(FINAL)/6_final.odb
+area-table: CCC_VIEW_SPEF ?= $(FINAL)/6_final.spef
+area-table: CCC_TABLE_DIR ?= $(WORK)/area_table
+area-table:
+	rm -f $(CCC_TABLE_DIR)/*.tsv
+	mkdir -p $(CCC_TABLE_DIR)
+	for mode in func shift capture mbist; do for corner in SS FF; do echo "$$mode $$corner"; done; done | \
+	  xargs -P 3 -L 1 sh -c 'CCC_ROOT=$(ROOT) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_VIEW_LIBDIR=$(WORK)/mode_view_libs \
+	    CCC_VIEW_MODE=$$0 CCC_VIEW_CORNER=$$1 CCC_VIEW_ODB=$(CCC_VIEW_ODB) CCC_VIEW_SPEF=$(CCC_VIEW_SPEF) \
+	    CCC_TABLE_NETLIST=$(RESULTS)/1_2_yosys.v CCC_TABLE_OUT=$(CCC_TABLE_DIR)/$$0_$$1.tsv \
+	    openroad -exit -no_init -threads 1 $(FLOW)/area_table.tcl > $(CCC_TABLE_DIR)/$$0_$$1.log 2>&1 || { echo "area-table: $$0 $$1 failed"; exit 255; }'
+	python3 $(FLOW)/area_table.py $(CCC_TABLE_DIR) > $(CCC_TABLE_DIR)/area_table.rst
+	cat $(CCC_TABLE_DIR)/area_table.rst
+
 # INTEGRATION FIGURES
 # Clock latencies of the final database with a sign-off run's parasitics,
 # then its supply current, static drop and bump feed points, written to
