@@ -165,7 +165,7 @@ $(AREA_RESULTS)/6_final.odb $(AREA_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_fina
 	cp $(RESULTS)/ccc_scan.def $(AREA_RESULTS)/ccc_scan.def
 
 # The views and the final checks read this variant
-FINAL_VARIANT ?= base
+FINAL_VARIANT ?= area
 FINAL         := $(WORK)/results/asap7/ccc/$(FINAL_VARIANT)
 
 # CHECKS

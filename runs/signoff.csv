@@ -8,16 +8,16 @@ ccc,bench_miss_phase_events_per_kcycle,1000
 ccc,bench_one_bank_events_per_kcycle,533
 ccc,bench_power_from_ns,20893
 ccc,bench_power_to_ns,63940
-ccc,cell_area_um2,11758.3
+ccc,cell_area_um2,11502.9
 ccc,core_area_um2,48681.6
 ccc,die_area_um2,50626.2
 ccc,excepted_endpoints,1816
 ccc,exceptions,16
-ccc,hold_slack_ns,0.008476
+ccc,hold_slack_ns,0.004877
 ccc,max_delays_ns,35.0667
 ccc,period_ns,1.06667
-ccc,power_mw,52.0975
-ccc,setup_slack_ns,0.016526
+ccc,power_mw,51.9456
+ccc,setup_slack_ns,0.006191
 ccc,synth_cells,69787
 ccc,timed_endpoints,114038
-ccc,wire_length_um,738032
+ccc,wire_length_um,734604
