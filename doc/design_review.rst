@@ -432,3 +432,23 @@ following. The fixes are in the flow, the bench and the documents.
      - Each ECO pass reads every clock sink's slew and gives those over 52 ps at either corner a
        copy of their net's driver beside them.
      - run r18, sign-off ``clocks`` (runs/r18_eco.rst)
+   * - C29
+     - Utilization 56.3% against 54% with 2 points of tolerance (r18's final database): r17's
+       synthesis grew by 1,769 cells when ABC received the same logic in another input order, and
+       r18's ECO passes added 386 hold buffers.
+     - major
+     - An area pass on the routed database takes out hold buffers whose endpoints keep the hold
+       margin without them and gives buffers and logic cells the smallest size that keeps the
+       setup margin and the slew limit, followed by ECO passes while its view misses
+       (flow/area.tcl). The table of area by kind (``make -C flow area-table``) decided where.
+     - run r18c, ``check-final`` 55.7% and sign-off (the record of run r18c)
+   * - C30
+     - r18's pass 2 read hold -68.37 ps on its input where pass 1's edits had left -2.58 ps: pass
+       1's data slew step moved the tree buffer ``clkbuf_4_2__f_clk`` 41 um, and its view, which
+       keeps the input extraction on moved cells' nets, saw none of the 74 ps that its registers
+       then clocked earlier. Scan hops between two leaf groups lost about 90 ps.
+     - minor
+     - Read endpoint by endpoint on a rebuilt pass 2 input. Pass 2 closed it, and the area pass
+       touches no clock net; the ECO round's data slew step still treats tree nets as data, which
+       stands as a weakness of the round.
+     - run r18 rebuilt, run r18c (the record of run r18c)

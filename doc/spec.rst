@@ -947,6 +947,14 @@ of margin (the loss from a pass's view before its route to the routed database),
 with the flow's 10 ps; it is routed and extracted before the next pass, and the round stops when
 its view passes. In r18 two passes closed every class, and the third found the view passing.
 
+Standard-cell area is then taken back in an area pass on the ECO round's database
+(``flow/area.tcl``, ``flow/area.mk``), so that utilization stays in its band. In the same view, it
+takes out hold buffers whose endpoints keep the 10 ps hold margin at the fast corner without them,
+and gives buffers and logic cells the smallest size that keeps 25 ps of setup margin and 275 ps of
+data slew. It touches no clock net, clock gate, flop or latch. It is routed and extracted like an
+ECO pass, and ECO passes follow while its view misses. In r18c it took 257 um2 back (56.3% to
+55.7%), and one ECO pass closed the 34 ps of setup that its route cost.
+
 The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty as a pin entry, and OpenSTA keeps
 one uncertainty entry per pin, so that entry leaves those pins with no setup uncertainty in every
 base stage: the SRAM inputs are timed 32 ps short of sign-off before the ECO passes. The passes put

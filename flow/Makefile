@@ -269,9 +269,9 @@ image-floorplan: $(FINAL)/6_final.odb
 	CCC_IMAGE_FACTS=$(WORK)/images/floorplan.txt CCC_IMAGE=$(WORK)/images/floorplan.png klayout -zz -r $(FLOW)/floorplan_image.py
 
 # The picture of the routed block, from its GDS.
-image-final: $(RESULTS)/6_final.gds
+image-final: $(FINAL)/6_final.gds
 	mkdir -p $(WORK)/images
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_LAYOUT=$(RESULTS)/6_final.gds CCC_IMAGE=$(WORK)/images/final.png \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_LAYOUT=$(FINAL)/6_final.gds CCC_IMAGE=$(WORK)/images/final.png \
 		klayout -zz -r $(FLOW)/render.py
 
 clean-flow:

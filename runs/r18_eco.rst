@@ -152,8 +152,9 @@ Three runs of the round were made, each from a clean checkout with r17's build f
      -
      -
 
-The hold reading of pass 2's input (-68.37 ps, against -2.58 ps before pass 1's route) was not
-read path by path; pass 2's hold repair closed it, and the routed result holds +8.48 ps.
+Pass 2's hold repair closed the hold reading of its input (-68.37 ps, against -2.58 ps before pass
+1's route), and the routed result holds +8.48 ps. Its cause, pass 1's move of a tree buffer, was
+read later on a rebuilt input (record of run r18c, Pass 2's hold reading in r18).
 
 Sign-off
 --------

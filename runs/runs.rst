@@ -272,3 +272,25 @@ table give the reports, the diagnosis and the fix of each run that decided somet
        clean
      - 11,758 (79,726 cells placed); 640 and 203 nets routed again
      - r18_eco.rst
+   * - r18c area pass
+     - as r18, flow of 8696f9f; r18's final database (build reused)
+     - area pass routed (attempt 1)
+     - +16.53 read, +16.34 before the route, -17.41 routed (164 endpoints)
+     - -0.083 routed
+     - +8.48 read and before the route, +7.01 routed
+     - n/a
+     - 585 router markers before; 34,456, 2,493, 1,274, 33, 3, 3, 0
+     - 11,939 read, 11,682 after 1,069 hold buffers removed and 3,568 smaller cells; 6,122 nets
+       routed again
+     - r18c_area.rst
+   * - r18c pass 2
+     - as r18c area pass
+     - ECO pass 2 routed (attempt 2); pass 3 found the view passing
+     - -17.41 read, +25.01 after 114 Vt swaps, +6.19 routed; sign-off +6.2 (SS)
+     - 0 after the Vt swaps
+     - +7.01 read, +4.91 before the route, +4.88 routed; sign-off +4.9 (FF)
+     - n/a
+     - 952 markers before; attempt 1 DRT-1231 at ``u_core.u_table.g_entry[3].held[11]/SE``;
+       attempt 2 2,564, 73, 19, 0; sign-off DRC and LVS clean
+     - 11,683 (12 slew repeaters); 24 nets routed again
+     - r18c_area.rst

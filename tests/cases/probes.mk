@@ -11,7 +11,7 @@ PROBE_ROOT     = $(abspath $(PROBE_BUILD))
 PROBE_WORK     = $(PROBE_ROOT)/work
 PROBE_PLACED   = $(PROBE_WORK)/results/asap7/ccc/base/3_place.odb
 PROBE_COLLAR   = $(patsubst +ram_fault=%,%,$(filter +ram_fault=%,$(GATESIM_FAULT)))
-PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc mode-view
+PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc mode-view area-table
 
 # The flow's checks are single scripts, so one thread is enough.
 PROBE_FLOW  = $(MAKE) --no-print-directory -C flow WORK=$(PROBE_WORK) ORFS_ARGS=NUM_CORES=1
@@ -131,3 +131,13 @@ probe-mode-view:
 	printf 'func\tSS\t1.00\n' > $(PROBE_BUILD)/mode-view/func_SS.tsv
 	! python3 flow/mode_view.py $(PROBE_BUILD)/mode-view > $(PROBE_BUILD)/mode-view/check.log 2>&1
 	grep -m 1 'func_SS.tsv does not hold one line of 8 fields' $(PROBE_BUILD)/mode-view/check.log
+
+# AREA TABLE
+# Session tables cut short after three fields
+probe-area-table:
+	mkdir -p $(PROBE_BUILD)/area-table
+	for mode in func shift capture mbist; do for corner in SS FF; do \
+	  printf 'hold1\tBUFx2_ASAP7_75t_R\thold buffer\n' > $(PROBE_BUILD)/area-table/$${mode}_$$corner.tsv; \
+	done; done
+	! python3 flow/area_table.py $(PROBE_BUILD)/area-table > $(PROBE_BUILD)/area-table/check.log 2>&1
+	grep -m 1 'has a line of 3 fields, not 14' $(PROBE_BUILD)/area-table/check.log

@@ -4,77 +4,75 @@ Frigate-CCC is the congestion context cache and event merger of an 800 Gb/s RDMA
 congestion events per flow, looks each flow up in an 8-way cache of 2,048 contexts held in SRAM,
 applies a fixed-point ECN rate-control update, sends a rate update to the transmit scheduler, and
 fetches and writes back contexts over two streams to the host. It runs at 937.5 MHz in ASAP7 with
-13 SRAM macros, full scan, memory BIST and a TAP. **The block is not signed off as a whole and not
-released: the sign-off command gives SIGNOFF PASS in func, shift, capture and mbist (run r18,
-commit b175900), but the project's own `check-final` fails on utilization (56.3% of the core,
-band 52 to 56), and a release needs every own check to pass.** Release 1.0 therefore stays the
-routed database of run r14 (commit d4e9633), SIGNOFF OPEN.
+13 SRAM macros, full scan, memory BIST and a TAP. **The block is signed off but not yet released:
+run r18c (commit 110820e) gives SIGNOFF PASS in func, shift, capture and mbist, every own check
+passes, `check-final` included (utilization 55.7%, band 52 to 56), and `make probe-checks` rejects
+every bad input made from its results. Release 1.1 is stated only once `make signoff` has repeated
+this from a clean checkout with an empty build folder, which was not run yet.** Release 1.0 stays
+the routed database of run r14 (commit d4e9633), SIGNOFF OPEN.
 
-The final database on main is that of run r18 (runs/r18_eco.rst): r17's routed base database
-(RTL 54931a3, base flow 1e688a3) with two ECO passes, each edited on the routed database's own
-extraction, routed in fresh processes and extracted before the next; a third pass found its view
-passing and stopped. `make signoff` from a clean checkout of b175900, with r17's build folder
-whose stage signatures equal main's (only the ECO passes and everything after them ran), gave
-SIGNOFF PASS with every item of every check passing or not applicable, and `signoff run
-signoff/ccc.toml --release` on the same checkout passed its release bars too (30 checks passed, the
-record compared); of the own checks, all but
-`check-final` pass, and `make probe-checks` on r18's results rejects all 11 bad inputs (commit
-8bfff3e). The open items, each in signoff/pending:
+The final database on main is that of run r18c (runs/r18c_area.rst): r18's database (r17's
+routed base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass
+and one ECO pass after it. The area pass took out 1,069 hold buffers whose endpoints keep the hold
+margin without them and gave 3,568 buffers and logic cells the smallest size that keeps the setup
+margin and the slew limit, 257 um2 in all; its route lost setup (-17.4 ps), and the ECO pass
+after it closed that with 114 Vt swaps and 12 slew repeaters. `make signoff` from a clean checkout
+of 110820e, over r18's build folder whose stage signatures equal main's (only the area pass and
+everything after it ran), gave SIGNOFF PASS with every item of every check passing or not
+applicable. The open items, each in signoff/pending:
 
-- utilization 56.3% against the specification's 54% with 2 points of tolerance: r17's base route
-  already read 56.0% after synthesis grew by 1,769 cells, and the ECO passes added 386 hold
-  buffers, 36 repeaters and 4 clock buffer copies;
 - the flow SDC's hold uncertainty on the SRAM clock pins, which leaves them with no setup
   uncertainty in every base stage (32 ps short of sign-off); the ECO's view puts it back, and the
   SDC waits for the next base run, since changing it rebuilds the block from synthesis;
 - 69,787 cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16).
 
-| Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r17 with the earlier ECO round | r18 (r17 with the ECO passes) |
+| Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) |
 |---|---|---|---|---|
-| Setup, SS | -38.9 ps, 41 endpoints | -45.5 ps, 82 endpoints | -32.7 ps, 35 endpoints | +16.5 ps |
-| Hold | -9.7 ps FF, 39 endpoints | -12.7 ps FF, 86 endpoints | -0.74 ps FF, 2 endpoints | +8.5 ps FF |
-| Clock slew, TT | 175.7 ps at 26 pins | 67.3 ps at 2 lockup latches | 67.3 ps at 2 lockup latches | 35.7 ps (limit 60) |
-| Data slew | 0.383 ns SS at 62 pins | 0.406 ns SS at 55 pins | 0.404 ns SS at 51 pins | 0.271 ns FF (limit 0.3), 0 pins over |
-| Port skew, SS | 47.8 ps | 55.1 ps at one collar register | 57.7 ps at the same register | 46.4 ps (limit 53.3) |
-| DRC, LVS, IR drop (VDD / VSS) | clean, 1.17% | clean, 1.39% | clean, 1.40% | clean, 1.40% / 1.43% |
-| Own checks | all pass | not run as `make signoff` | not run as `make signoff` | all pass but `check-final` (utilization) |
+| Setup, SS | -38.9 ps, 41 endpoints | -45.5 ps, 82 endpoints | +16.5 ps | +6.2 ps |
+| Hold | -9.7 ps FF, 39 endpoints | -12.7 ps FF, 86 endpoints | +8.5 ps FF | +4.9 ps FF |
+| Clock slew, TT | 175.7 ps at 26 pins | 67.3 ps at 2 lockup latches | 35.7 ps | 35.3 ps (limit 60) |
+| Data slew | 0.383 ns SS at 62 pins | 0.406 ns SS at 55 pins | 0.271 ns FF, 0 pins over | 0.2993 ns SS (limit 0.3), 0 pins over |
+| Port skew, SS | 47.8 ps | 55.1 ps at one collar register | 46.4 ps | 45.0 ps (limit 53.3) |
+| DRC, LVS, IR drop (VDD / VSS) | clean, 1.17% | clean, 1.39% | clean, 1.40% / 1.43% | clean, 1.39% / 1.43% |
+| Standard-cell area, utilization (check-final) | 55.7% | 56.0% | 11,939 um2, 56.3% | 11,683 um2, 55.7% |
+| Own checks | all pass | not run as `make signoff` | all pass but `check-final` (utilization) | all pass |
 
-![floorplan of the final database (run r18)](runs/images/r18_floorplan.png)
+![floorplan of the final database (run r18c)](runs/images/r18c_floorplan.png)
 
-The routed layout and the VDD drop map of r18 are runs/images/r18_final_routing.png and
-runs/images/r18_ir_vdd.png; the worst setup and hold paths are in runs/r18_worst_paths.txt.
+The routed layout and the VDD drop map of r18c are runs/images/r18c_final_routing.png and
+runs/images/r18c_ir_vdd.png; the worst setup and hold paths are in runs/r18c_worst_paths.txt.
 
 ## Targets and results
 
-Every figure below comes from the sign-off run of r18 (`make signoff` from a clean checkout of
-b175900; runs/signoff.csv) or from its own checks, unless the row names another run.
+Every figure below comes from the sign-off run of r18c (`make signoff` from a clean checkout of
+110820e; runs/signoff.csv) or from its own checks, unless the row names another run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | setup +16.5 ps (capture and func SS; mbist +20.9) | r18, b175900 |
-| Hold, every corner | >= 0 | +8.5 ps (FF), +10.7 ps (TT), +12.9 ps (SS) | r18, b175900 |
-| Clock slew at TT | at most 60 ps | 35.7 ps, 0 of 13,036 pins over | r18, b175900 |
-| Port skew | within 53.3 ps of the mean | 46.1 ps SS in func (595 port registers), 46.4 ps in capture (665) | r18, b175900 |
-| Data slew | at most 0.3 ns | 0.269 ns SS, 0.261 TT, 0.271 FF; no pin over | r18, b175900 |
-| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r18 sign-off |
-| Hit latency | at most 9 cycles | 8 | bench, r18 sign-off |
-| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r18 sign-off |
-| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 69,787 cells after synthesis (r17's netlist); 79,726 placed | r18, b175900 |
-| Utilization | 54% (band 52 to 56) | **56.3% final (fails)** | r18, check-final |
-| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r18, check-final |
-| SLVT share | at most 32% of cells | 9.4% | r18, check-final |
-| Hold buffers | under 10% of cell area | 2.55% (3,955 buffers) | r18, check-final |
-| Scan chains | 16, equal within one flop | 16 of 803 and 804 flops, shift simulation passes | r18, gatesim-scan |
-| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r18, gatesim-mbist |
-| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r18, check-final |
-| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r18, check-final |
-| Power | at the workload | 52.1 mW at SS | r18, b175900 |
-| Static IR drop | at most 2.4% at the workload's power | 1.40% VDD, 1.43% VSS | r18, b175900 |
-| DRC, LVS | clean | clean (no antenna rules in the kit) | r18, b175900 |
-| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF PASS | r18, b175900 |
+| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | setup +6.2 ps (func, capture and mbist SS) | r18c, 110820e |
+| Hold, every corner | >= 0 | +4.9 ps (FF), +9.5 ps (TT), +10.6 ps (SS) | r18c, 110820e |
+| Clock slew at TT | at most 60 ps | 35.3 ps, 0 of 13,036 pins over | r18c, 110820e |
+| Port skew | within 53.3 ps of the mean | 44.8 ps SS in func (595 port registers), 45.0 ps in capture (665) | r18c, 110820e |
+| Data slew | at most 0.3 ns | 0.2993 ns SS (at `place11951/Y`, which the area pass made smaller), 0.262 TT, 0.263 FF; no pin over | r18c, 110820e |
+| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r18c sign-off |
+| Hit latency | at most 9 cycles | 8 | bench, r18c sign-off |
+| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r18c sign-off |
+| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 69,787 cells after synthesis (r17's netlist); 78,669 placed | r18c, 110820e |
+| Utilization | 54% (band 52 to 56) | 55.7% final (cells 11,683 um2, macros 15,449 um2) | r18c, check-final |
+| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r18c, check-final |
+| SLVT share | at most 32% of cells | 9.7% | r18c, check-final |
+| Hold buffers | under 10% of cell area | 1.88% (2,864 buffers) | r18c, check-final |
+| Scan chains | 16, equal within one flop | 16 of 803 and 804 flops, shift simulation passes | r18c, gatesim-scan |
+| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r18c, gatesim-mbist |
+| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r18c, check-final |
+| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r18c, check-final |
+| Power | at the workload | 51.9 mW at SS | r18c, 110820e |
+| Static IR drop | at most 2.4% at the workload's power | 1.39% VDD, 1.43% VSS | r18c, 110820e |
+| DRC, LVS | clean | clean (no antenna rules in the kit) | r18c, 110820e |
+| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF PASS | r18c, 110820e |
 
 Figures that rest on the SRAM macros are estimates, since the fakeram views have a typical corner
-only. The run's record is runs/r18_eco.rst.
+only. The run's record is runs/r18c_area.rst.
 
 ## RTL freeze
 
@@ -141,12 +139,19 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   aspect ratio, SLVT share, hold buffer area, chain count and balance, pin edges and order, routing
   layers and the views. Every check runs whatever the others gave, and the target fails at the
   end if any failed. Logs and exit codes are in build/signoff.
-- `make eco`: the ECO passes on the routed database, written as the `eco` variant, which is the
-  final database (`FINAL_VARIANT=base` judges the base route alone). Each pass reads the last
+- `make eco`: the ECO passes on the routed database, written as the `eco` variant, on which the
+  area pass runs (`FINAL_VARIANT=base` judges the base route alone). Each pass reads the last
   routed database with its own extraction, edits, saves, routes in fresh processes (up to four
   attempts; an attempt that stops in pin access releases the blocked cells' nets) and extracts;
   the round stops when its view passes, after at most three passes (flow/eco.mk). r18's two passes
   and the stopping third took about 75 minutes.
+- `make area`: the area pass on the ECO round's final database, written as the `area` variant,
+  which is the final database (`FINAL_VARIANT=eco` judges the ECO round without it). It takes out
+  hold buffers and sizes cells down inside the setup, hold and slew margins, routes and extracts as
+  an ECO pass, and runs ECO passes after it while its view misses (at most two, flow/area.mk).
+  r18c's area pass, its ECO pass and the stopping check took 1 h 17 min.
+- `make -C flow area-table`: the final database's standard-cell area by kind, with the part of
+  each kind that could be sized down or removed inside the margins (about five minutes).
 - `make -C flow mode-view [CCC_SIGNOFF=build/signoff/ccc]`: the final database timed in each
   sign-off mode at each corner in sessions of their own, as a table beside a sign-off run's.
 - `make -C flow image-floorplan`: the floorplan picture of the final database.
