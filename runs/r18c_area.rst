@@ -329,14 +329,42 @@ the route; the ECO scripts are not changed here, since every change to them reru
 area pass leaves every clock net alone and did not meet such a swing (hold +8.48 ps before its
 route, +7.01 ps after it).
 
+r18d: repair buffers taken out as well (not adopted)
+----------------------------------------------------
+
+A second form of the pass was run on a copy of r18's build folder, to reach the 55.5% aimed at and
+to close the slew gap at ``place11951``. It was not committed to main. Beside r18c's edits it took
+out placement, long-wire, slew and setup repair buffers whose two nets lie within 15 um (half the
+perimeter around every pin), where the drivers kept 25 ps of setup and the slew limit without
+them, with the same undo as for hold buffers, and every slew check also read the cell's own
+output pins.
+
+- Edits: 1,069 hold buffers (81.34 um2) and 1,248 repair buffers (100.54 um2) out, 77 removals
+  undone, 3,419 cells smaller (173.30 um2); 11,583.65 um2 (55.5%) with setup +16.34 ps, hold
+  +7.19 ps and no slew pin over in the view; 6,791 nets to route.
+- Route: 35,278, 2,574, 1,201, 36, 6, 6 and 0 violations, 25 min at a peak of 37.0 GB. The routed
+  database read setup -72.71 ps (TNS -4,526 ps), hold +7.49 ps and 19 data pins over 300 ps.
+- ECO pass 2: 13 repeaters, 526 Vt swaps (setup -9.05 ps), setup repair (85 cells to another size,
+  2 new; +25.18 ps), 74 hold buffers (+10.00 ps); 462 nets to route (6 of them clock nets). Its
+  first route attempt stopped with DRT-1231 at ``u_core.u_table.g_entry[3].held[11]/SE``, as in
+  r18c; the second routed (6,071, 253, 105, 1, 0 violations). Pass 3 read setup +2.84 ps and
+  hold +8.92 ps with no slew or port register over, and the round stopped at 11,595 um2 (55.6%,
+  ``check-final``). Sign-off was not run on it.
+
+The view had no wire for the loads that a removed buffer's driver took over, so the route cost
+89 ps instead of 34 ps, and closing it took 526 Vt swaps and 85 larger cells. The gain over r18c
+(88 um2, 0.1 points, at 3.4 ps less setup slack in the view) did not justify a change that had not
+been through sign-off, so r18c's pass stands, and the release rebuild is to repeat it.
+
 What is left
 ------------
 
 - The downsizing's slew check misses the cell's own output pin (``place11951/Y`` at 0.2993 ns).
 - The route of the area pass lost 34 ps of setup, more than the 25 ps margin; ECO pass 2 closed
   it, but the loss was not read path by path.
-- Repair buffers that no longer carry a fix are not taken out: the table counts 1,289 removals
-  (99.7 um2) on r18c, and a removal changes a net's wire, which the pass's view cannot estimate.
+- Repair buffers that no longer carry a fix are not taken out by the pass on main: the table
+  counts 1,289 removals (99.7 um2) on r18c. r18d took out 1,248 on short nets, and its route cost
+  89 ps, since the view has no wire for the loads that a driver takes over.
 - The ECO round's data slew step can move a tree buffer (pass 2's hold reading in r18, above).
 - The clock tree (649 um2, BUFx12 throughout) is the largest kind that no pass sizes.
 - The rebuild from an empty build folder, the release run, was not made.

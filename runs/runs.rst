@@ -294,3 +294,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
        attempt 2 2,564, 73, 19, 0; sign-off DRC and LVS clean
      - 11,683 (12 slew repeaters); 24 nets routed again
      - r18c_area.rst
+   * - r18d
+     - as r18c, area pass with repair buffers on short nets taken out too (not on main)
+     - area pass routed, ECO pass 2 routed (attempt 2), pass 3 found the view passing; no sign-off
+     - +16.34 before the route, -72.71 routed; +25.18 after pass 2's repair, +2.84 routed
+     - -4.526 routed after the area pass, 0 after pass 2
+     - +7.19 before the route, +7.49 routed; +10.00, +8.92 routed (pass 2)
+     - n/a
+     - area pass 35,278, 2,574, 1,201, 36, 6, 6, 0; pass 2 attempt 2 6,071, 253, 105, 1, 0
+     - 11,584 after the area pass, 11,595 final (55.6%); 6,791 and 462 nets routed again
+     - r18c_area.rst
