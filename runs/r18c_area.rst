@@ -129,12 +129,12 @@ Why repair_timing -recover_power stopped
      5# rsz::Resizer::replaceCell(sta::Instance*, sta::LibertyCell const*, bool)
      6# rsz::RecoverPower::downsizeDrvr(...)
 
-The swap of the port buffer ``input467`` calls the global router's callback, which marks the
-buffer's nets dirty, and the router holds no routes in that session: the session had loaded the
-routed database without opening an incremental global route. The chosen master is also one that
-the platform bars (``*xp*``), since the session had not set the flow's do-not-use list. The area
-pass therefore opens the incremental global route before any edit, as the ECO passes do, and picks
-its own masters from the allowed ones. The resizer's ``remove_buffers`` then stopped on the routed
+The swap of the port buffer ``input467`` died in the global router's callback, which marks the
+buffer's nets dirty. That session had loaded the routed database without opening an incremental
+global route; with one open, as the ECO passes and the area pass open it, the area pass made 3,568
+swaps without a fault. The chosen master is also one that the platform bars (``*xp*``), since the
+session had not set the flow's do-not-use list. The area pass therefore opens the incremental
+global route before any edit and picks its own masters from the allowed ones. The resizer's ``remove_buffers`` then stopped on the routed
 database with GRT-0703 (no routing segment at the pin while merging the two nets' global routes),
 so the pass joins the nets in the database itself.
 
