@@ -229,6 +229,17 @@ check reads the pins that a cell drives and the pins that those cells drive, but
 output pin, where the slew is highest on a long net; it was within the limit by 0.7 ps. The check
 is not changed in this run, so that the rebuild from an empty build folder repeats this database.
 
+The clock tree's cells are the same in r18 and r18c (2,673 drivers of clock nets, same masters
+and places), yet sign-off's mean clk latency at SS rose from 435.4 to 450.6 ps, ring_clk's from
+197.8 to 205.1 ps and tck's from 261.3 to 270.1 ps, with skew and port skew about equal (45.0 ps
+against 46.4 ps). The extraction shows why: the clock nets' capacitance rose from 7.21 to 7.30 pF,
+most of it on the top of the trees (``clk`` 17.9 to 20.6 fF, ``clknet_1_0_0_clk`` 6.7 to 9.7 fF,
+``clknet_0_ring_clock`` 7.7 to 9.9 fF). The ECO route takes the tree's non-default rule (double
+spacing) off every net for its run, so signal wires of the 6,146 rerouted nets could be drawn at
+the minimum spacing beside the trunks; this was not checked shape by shape. Internal paths see
+both ends move together, and the port budgets follow the tree, so timing held, but the integration
+figures (regenerated from r18c) carry the later latency.
+
 The mode view of the final database (``make -C flow mode-view``) against sign-off (ps; every
 count of failing endpoints is 0 on both sides):
 
@@ -367,4 +378,6 @@ What is left
   89 ps, since the view has no wire for the loads that a driver takes over.
 - The ECO round's data slew step can move a tree buffer (pass 2's hold reading in r18, above).
 - The clock tree (649 um2, BUFx12 throughout) is the largest kind that no pass sizes.
+- The ECO route runs without the tree's non-default rule, and the trunks gained coupling: clock
+  latency rose 15 ps at SS in r18c with no clock cell changed.
 - The rebuild from an empty build folder, the release run, was not made.
