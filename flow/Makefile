@@ -274,6 +274,23 @@ image-final: $(FINAL)/6_final.gds
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CCC_LAYOUT=$(FINAL)/6_final.gds CCC_IMAGE=$(WORK)/images/final.png \
 		klayout -zz -r $(FLOW)/render.py
 
+# STAGE DIGESTS
+# SHA-256 of each stage's results in base, eco and area, with the GDS dates
+# and the checkout path that the databases and the synthesized netlist keep
+# left out (stage_digest.py), so that two builds of one commit can be compared
+# stage by stage. DIGEST_ROOT is the checkout that synthesized the build.
+# Nothing is built: a missing result fails.
+DIGEST_ROOT ?= $(ROOT)/
+DIGEST_FILES := base/1_2_yosys.v base/1_synth.odb base/2_floorplan.odb base/3_place.odb base/4_cts.odb \
+	base/5_1_grt.odb base/5_route.odb base/6_final.odb base/6_final.v base/6_final.def base/6_final.gds \
+	eco/6_final.odb eco/6_final.v eco/6_final.def eco/6_final.gds \
+	area/6_final.odb area/6_final.v area/6_final.def area/6_final.gds
+.PHONY: stage-digests
+stage-digests:
+	cd $(WORK)/results/asap7/ccc && python3 $(FLOW)/stage_digest.py --root $(DIGEST_ROOT) \
+	  --text base/1_2_yosys.v $(DIGEST_FILES) > $(WORK)/stage_digests.txt
+	cat $(WORK)/stage_digests.txt
+
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects
 include $(FLOW)/handoff.mk

@@ -11,7 +11,7 @@ PROBE_ROOT     = $(abspath $(PROBE_BUILD))
 PROBE_WORK     = $(PROBE_ROOT)/work
 PROBE_PLACED   = $(PROBE_WORK)/results/asap7/ccc/base/3_place.odb
 PROBE_COLLAR   = $(patsubst +ram_fault=%,%,$(filter +ram_fault=%,$(GATESIM_FAULT)))
-PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc mode-view area-table
+PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc mode-view area-table stage-digest
 
 # The flow's checks are single scripts, so one thread is enough.
 PROBE_FLOW  = $(MAKE) --no-print-directory -C flow WORK=$(PROBE_WORK) ORFS_ARGS=NUM_CORES=1
@@ -141,3 +141,19 @@ probe-area-table:
 	done; done
 	! python3 flow/area_table.py $(PROBE_BUILD)/area-table > $(PROBE_BUILD)/area-table/check.log 2>&1
 	grep -m 1 'has a line of 3 fields, not 14' $(PROBE_BUILD)/area-table/check.log
+
+# STAGE DIGEST
+# The final GDS with other dates must keep its digest; with one coordinate
+# byte changed it must not; cut in half, and the synthesized database with a
+# wrong length in front of a checkout path, it must be refused.
+probe-stage-digest:
+	mkdir -p $(PROBE_BUILD)/stage-digest
+	python3 $(PROBE_CASES)/bad_stage_files.py $(PROBE_RESULTS)/6_final.gds $(PROBE_BASE)/1_synth.odb $(CURDIR)/ $(PROBE_BUILD)/stage-digest
+	python3 flow/stage_digest.py --root $(CURDIR)/ $(PROBE_RESULTS)/6_final.gds $(PROBE_BUILD)/stage-digest/redated.gds \
+	  $(PROBE_BUILD)/stage-digest/moved.gds > $(PROBE_BUILD)/stage-digest/digests.txt
+	test $$(cut -c1-64 $(PROBE_BUILD)/stage-digest/digests.txt | sort -u | wc -l) -eq 2
+	test "$$(sed -n 1p $(PROBE_BUILD)/stage-digest/digests.txt | cut -c1-64)" = "$$(sed -n 2p $(PROBE_BUILD)/stage-digest/digests.txt | cut -c1-64)"
+	! python3 flow/stage_digest.py --root $(CURDIR)/ $(PROBE_BUILD)/stage-digest/badlen.odb > $(PROBE_BUILD)/stage-digest/odb.log 2>&1
+	grep -m 1 'has length prefix' $(PROBE_BUILD)/stage-digest/odb.log
+	! python3 flow/stage_digest.py --root $(CURDIR)/ $(PROBE_BUILD)/stage-digest/cut.gds > $(PROBE_BUILD)/stage-digest/check.log 2>&1
+	grep -m 1 'cut.gds: record at byte [0-9]* runs past the end' $(PROBE_BUILD)/stage-digest/check.log
