@@ -304,3 +304,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - area pass 35,278, 2,574, 1,201, 36, 6, 6, 0; pass 2 attempt 2 6,071, 253, 105, 1, 0
      - 11,584 after the area pass, 11,595 final (55.6%); 6,791 and 462 nets routed again
      - r18c_area.rst
+   * - r18c rebuild (release 1.1)
+     - as r18c; clean checkout of b19903f, empty build folder
+     - base stages and ECO round equal r18c's; area pass running when recorded
+     - as r18c (the same databases)
+     - as r18c
+     - as r18c
+     - as r18c
+     - as r18c
+     - as r18c
+     - release_1_1.rst

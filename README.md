@@ -8,8 +8,11 @@ fetches and writes back contexts over two streams to the host. It runs at 937.5 
 run r18c (commit 110820e) gives SIGNOFF PASS in func, shift, capture and mbist, every own check
 passes, `check-final` included (utilization 55.7%, band 52 to 56), and `make probe-checks` rejects
 every bad input made from its results. Release 1.1 is stated only once `make signoff` has repeated
-this from a clean checkout with an empty build folder, which was not run yet.** Release 1.0 stays
-the routed database of run r14 (commit d4e9633), SIGNOFF OPEN.
+this from a clean checkout with an empty build folder.** That rebuild (a clean checkout of
+b19903f, runs/release_1_1.rst) has repeated r18c's base stages and ECO round result for result,
+with the checkout path and the GDS dates left out; its area pass, sign-off and the release run
+had not ended when it was recorded. Release 1.0 stays the routed database of run r14 (commit
+d4e9633), SIGNOFF OPEN.
 
 The final database on main is that of run r18c (runs/r18c_area.rst): r18's database (r17's
 routed base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass
