@@ -6,9 +6,17 @@ every stage before the area pass, so it did not show that the committed files al
 signed-off database. This run is that rebuild: a clean clone of main at commit b19903f (the head
 that holds r18c's flow and records), its ``build`` a link to a new, empty folder under
 /var/cache, and ``make signoff`` at the flow's pinned thread count (8 for every stage, as
-flow/Makefile sets it), started at 02:10:48 UTC with nothing else routing beside it. It runs every
+flow/Makefile sets it), started at 02:10:48 UTC with nothing else routing beside it. It ran every
 stage: synthesis, the base flow, the ECO round, the area pass and its ECO passes, the hand-off
 views, sign-off and the own checks.
+
+The work was stopped once, in the area pass's first route. ``make signoff`` then went on from a
+second clean clone, of main at 3212d00, with its ``build`` linked to the same folder, from 08:35:41
+UTC. The commits after b19903f add the stage digests, a probe and records, and no stage input:
+``make -n`` with a copy of the folder's signature files left every signature unchanged, so the
+base stages and the ECO round were kept and the area pass restarted whole. The base stages and the
+ECO round were thus built at b19903f, and the area pass, the hand-off views, sign-off, the own
+checks, the probes and the release run at 3212d00.
 
 How the stages were compared
 ----------------------------
@@ -31,8 +39,8 @@ the XOR would have seen a change. The probe ``stage-digest`` (tests/cases) shows
 date keeps the digest, a changed coordinate changes it, and a cut GDS or a wrong length in a
 database is refused.
 
-Comparison so far
------------------
+Comparison
+----------
 
 =========================== ======================= =====================================
 Result                      Compared                Rebuild against r18c
@@ -50,7 +58,9 @@ base/6_final.gds            dates left out          equal
 eco/6_final.odb             path left out           equal
 eco/6_final.v, 6_final.def  as they are             equal (plain SHA-256 as in r18c's list)
 eco/6_final.gds             dates left out          equal
-area/*                      not yet written         n/a
+area/6_final.odb            path left out           equal
+area/6_final.v, 6_final.def as they are             equal (plain SHA-256 as in r18c's list)
+area/6_final.gds            dates left out          equal
 =========================== ======================= =====================================
 
 The base stages
@@ -86,6 +96,16 @@ first route attempt stopped with DRT-1231 and released 5 nets, the second routed
 the first attempt, and pass 3 found the view passing. The round's final database, netlist, DEF and
 GDS equal r18c's (eco variant) with the checkout path and the dates left out.
 
+The area pass
+-------------
+
+The area pass ran from 08:35:41 to 10:24:50 (1 h 49 min). Its edit step's log equals r18c's but
+for paths and times (1,069 hold buffers removed, 22 removals undone, 3,568 cells made smaller),
+and its route gave r18c's violation counts by iteration (34,456, 2,493, 1,274, 33, 3, 3, 0). Timing
+pass 2 followed r18c's too: its first route attempt stopped with DRT-1231 and the second routed
+(2,564, 73, 19, 0), and pass 3 found the view passing. The final database, its netlist, DEF and
+GDS equal r18c's with the checkout path and the dates left out.
+
 Stage times
 -----------
 
@@ -112,20 +132,66 @@ ECO round              pass 2 edits                   06:25:41  7:42       n/a
 ECO round              pass 2 route                   06:50:22  24:41      n/a
 ECO round              pass 2 report                  06:55:23  4:51       3.6
 ECO round              pass 3 (view passes), GDS      06:58:31  3:08       0.9
-area pass              edits                          07:12:24  13:53      n/a
-area pass              route                          running   n/a        n/a
+area pass              edits                          08:51:29  15:48      n/a
+area pass              route                          09:32:28  40:59      n/a
+area pass              report                         09:37:13  4:45       3.6
+area pass              timing pass 2 edits            09:40:35  3:22       n/a
+area pass              pass 2 route, attempt 1        09:52:29  11:54      n/a
+area pass              pass 2 route, attempt 2        10:18:56  26:27      n/a
+area pass              pass 2 report                  10:22:43  3:47       3.6
+area pass              pass 3 (view passes), GDS      10:24:50  2:07       0.9
+sign-off               hand-off views                 10:26:17  1:27       n/a
+sign-off               ``signoff run`` (-j 8)         11:00:11  33:54      n/a
+sign-off               own checks                     11:10:32  10:21      n/a
 ====================== ============================== ========= ========== ============
 
-Base 3 h 15 min 47 s and ECO round 1 h 31 min 57 s in all.
+Base 3 h 15 min 47 s, ECO round 1 h 31 min 57 s, area pass 1 h 49 min 9 s and sign-off with the
+own checks 45 min 42 s: 7 h 22 min 35 s of work. The first area pass, from 06:58:31 until the stop
+in its route, is not counted. The area pass's first edit step began at 08:35:41; its rows count
+from there, and the machine's used memory peaked at 40.6 GB at 10:07:22, in pass 2's second route.
 
-Where the rebuild stands
-------------------------
+Sign-off
+--------
 
-When this record was written the area pass was routing, in the build folder
-/var/cache/ccc-build/rel11 of a clean checkout of b19903f. Its edit step's log equals r18c's but
-for paths and times (the same 1,069 hold buffers removed and 3,568 cells made smaller), and its
-route's first iterations gave the same violation counts (34,456, 2,493, 1,274). The area pass,
-the hand-off views, sign-off and the own checks had not run, nor ``make probe-checks`` and the
-release run, so release 1.1 is not stated. ``make signoff`` in that checkout with the same build
-folder goes on from the area pass, since the stage signatures find the base stages and the ECO
-round unchanged; the area pass restarts whole, because its results are written only at its end.
+``make signoff`` ended with every item passing: the hand-off views, ``signoff run`` (SIGNOFF PASS,
+29 items passed; frozen, antenna, levels, faults and record not applicable) and the own checks
+``xcheck``, ``check-floorplan``, ``gatesim-scan``, ``gatesim-x``, ``gatesim-mbist``, ``lockstep``,
+``check-final`` and ``handoff-check``. Its ``--record`` rewrote runs/signoff.csv with the same 22
+figures, so the file is unchanged. The hand-off views that it built (LEF, Liberty at SS and FF)
+equal the committed ones byte for byte, the worst setup and hold paths of the clk group equal
+runs/r18c_worst_paths.txt line for line, and the VDD drop map drawn from its extraction equals
+runs/images/r18c_ir_vdd.png.
+
+================================== =========================== =============================
+Figure (sign-off)                  r18c                        rebuild
+================================== =========================== =============================
+setup, SS (func, capture, mbist)   +6.2 ps                     +6.191 ps
+hold, FF                           +4.9 ps                     +4.877 ps
+worst data slew, SS                0.2993 ns at place11951/Y   0.299321 ns at place11951/Y
+clock slew, TT                     35.3 ps                     35.304 ps
+port skew, SS                      45.0 ps                     44.99 ps
+IR drop, VSS                       1.43%                       1.426%
+utilization (check-final)          55.7%                       55.73%
+================================== =========================== =============================
+
+The two figures with the least headroom stand as in r18c: the worst data slew is 0.7 ps under the
+0.3 ns limit at ``place11951/Y``, and hold at FF is +4.9 ps. Both pass, so no pending row was
+added. The slew check that let the area pass leave that pin so close reads the loads' slew and not
+the driver's own output pin, a defect of the area pass that is left to the next run's flow.
+
+Probes and release run
+----------------------
+
+In the same checkout and build folder, ``make probe-checks`` ran from 11:13 to 11:25 and every one
+of its 13 probes rejected its bad input (scan, x-netlist, x-rtl, x-tdo, x-walk, mbist, lockstep,
+final, floorplan, eco-drc, mode-view, area-table and stage-digest; exit 0). Beside it,
+``signoff run signoff/ccc.toml --release --out build/signoff/release`` ran from 11:13 to 11:42 and
+gave SIGNOFF PASS, 30 items passed (frozen, antenna, levels and faults not applicable), with
+``record`` comparing its 24 figures with runs/signoff.csv and ``rebuilt`` the hand-off Liberty
+with the committed views; its report marks the run as a release. ``make integration`` on the
+rebuild's sign-off run wrote doc/integration_figures.rst unchanged, and the routed-layout and
+floorplan pictures drawn from its final database equal runs/images/r18c_final_routing.png and
+r18c_floorplan.png, so none of them was renewed.
+
+Release 1.1 is therefore commit 3212d00 (its stage inputs are b19903f's). The one difference from
+r18c's build folder is the global-route database's pin-access lists, which no later stage carries.

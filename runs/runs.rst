@@ -305,12 +305,15 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 11,584 after the area pass, 11,595 final (55.6%); 6,791 and 462 nets routed again
      - r18c_area.rst
    * - r18c rebuild (release 1.1)
-     - as r18c; clean checkout of b19903f, empty build folder
-     - base stages and ECO round equal r18c's; area pass running when recorded
-     - as r18c (the same databases)
+     - as r18c; empty build folder, base stages and ECO round from a clean checkout of b19903f, the
+       area pass, sign-off and release run from one of 3212d00 (equal stage signatures)
+     - sign-off, SIGNOFF PASS, own checks, probes and ``--release`` pass; wall time base 3 h 16 min,
+       ECO round 1 h 32 min, area pass 1 h 49 min, sign-off 46 min; peak 40.6 GB; every stage
+       result equal to r18c's but the global-route database (pin-access lists)
+     - +6.19 (as r18c)
      - as r18c
+     - +4.88 FF (as r18c)
      - as r18c
-     - as r18c
-     - as r18c
-     - as r18c
+     - 0
+     - as r18c (the same database)
      - release_1_1.rst

@@ -4,15 +4,14 @@ Frigate-CCC is the congestion context cache and event merger of an 800 Gb/s RDMA
 congestion events per flow, looks each flow up in an 8-way cache of 2,048 contexts held in SRAM,
 applies a fixed-point ECN rate-control update, sends a rate update to the transmit scheduler, and
 fetches and writes back contexts over two streams to the host. It runs at 937.5 MHz in ASAP7 with
-13 SRAM macros, full scan, memory BIST and a TAP. **The block is signed off but not yet released:
-run r18c (commit 110820e) gives SIGNOFF PASS in func, shift, capture and mbist, every own check
-passes, `check-final` included (utilization 55.7%, band 52 to 56), and `make probe-checks` rejects
-every bad input made from its results. Release 1.1 is stated only once `make signoff` has repeated
-this from a clean checkout with an empty build folder.** That rebuild (a clean checkout of
-b19903f, runs/release_1_1.rst) has repeated r18c's base stages and ECO round result for result,
-with the checkout path and the GDS dates left out; its area pass, sign-off and the release run
-had not ended when it was recorded. Release 1.0 stays the routed database of run r14 (commit
-d4e9633), SIGNOFF OPEN.
+13 SRAM macros, full scan, memory BIST and a TAP. **Release 1.1 is commit 3212d00. A clean
+checkout of it and `make signoff` from an empty build folder build run r18c's final database,
+which gives SIGNOFF PASS in func, shift, capture and mbist; every own check passes, `check-final`
+included (utilization 55.7%, band 52 to 56), `make probe-checks` rejects every bad input made from
+its results, and `signoff run signoff/ccc.toml --release` passes.** That rebuild
+(runs/release_1_1.rst) gave every stage result of r18c's build folder, with the checkout path and
+the GDS dates left out, except the global-route database's pin-access bookkeeping, and the route
+from it is equal. Earlier releases are listed under Releases below.
 
 The final database on main is that of run r18c (runs/r18c_area.rst): r18's database (r17's
 routed base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass
@@ -45,10 +44,18 @@ applicable. The open items, each in signoff/pending:
 The routed layout and the VDD drop map of r18c are runs/images/r18c_final_routing.png and
 runs/images/r18c_ir_vdd.png; the worst setup and hold paths are in runs/r18c_worst_paths.txt.
 
+## Releases
+
+| Release | Commit | Database | Verdict | How to build |
+|---|---|---|---|---|
+| 1.1 | 3212d00 | run r18c: r17's routed base database with r18's ECO passes and the area pass | SIGNOFF PASS in all four modes, every own check passing | a clean checkout of 3212d00, `make signoff` (about 7 h 25 min on this machine's 15 cores, release 1.1's rebuild) |
+| 1.0 | d4e9633 | run r14's routed database | SIGNOFF OPEN (setup -38.9 ps, hold -9.7 ps FF, data slew 0.383 ns) | a clean checkout of d4e9633, `make signoff` (3 h 55 min for r14) |
+
 ## Targets and results
 
 Every figure below comes from the sign-off run of r18c (`make signoff` from a clean checkout of
-110820e; runs/signoff.csv) or from its own checks, unless the row names another run.
+110820e; runs/signoff.csv) or from its own checks, unless the row names another run. Release 1.1's
+rebuild from an empty build folder gave the same figures (runs/release_1_1.rst).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -134,7 +141,9 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   95 minutes on 14 threads at a peak of about 40 GB (r14, r16, r17). A whole `make signoff` from an empty build folder took
   3 h 55 min on 15 cores for r14, 1 h 48 min of it in routing at a peak of 39.5 GB. From a clean
   checkout over r17's build folder, `make signoff` (the ECO passes, the views, sign-off and the own
-  checks) took 1 h 37 min for r18.
+  checks) took 1 h 37 min for r18. Release 1.1's rebuild from an empty folder took 7 h 23 min of
+  work on a slower day: base stages 3 h 16 min (detailed route 1 h 59 min), ECO round 1 h 32 min,
+  area pass 1 h 49 min and sign-off with the own checks 46 min, at a peak of 40.6 GB.
 - `make signoff` rebuilds to GDS, builds the hand-off views, runs the whole sign-off and then
   the project's own checks on the final netlist and database (`xcheck`, `check-floorplan`,
   `gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `lockstep`, `check-final`, `handoff-check`), which measure
