@@ -62,7 +62,11 @@ switch $ccc_mode {
     # meets the write data (specification, Timing closure), about twice the
     # loss elsewhere. Their clock pins carry 10 ps more hold uncertainty in
     # the flow's timing, on top of the repair margin that every endpoint gets.
-    set_clock_uncertainty -hold 18 [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
+    # A pin's uncertainty replaces its clock's for both checks, so the setup
+    # value is set there again.
+    set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "name == clk"]
+    set_clock_uncertainty -setup [expr {0.03 * $clk_period}] $sram_clock_pins
+    set_clock_uncertainty -hold 18 $sram_clock_pins
   }
   func {
     set_case_analysis 0 $scan_mode_pin ;# functional mode: test clock mux passes ring_clk
