@@ -314,3 +314,14 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - as r18c
      - as r18c
      - release_1_1.rst
+   * - r19 select
+     - 4ba5742 (CD select as registered take flags), also with r16's ``ccc_regs`` and with one
+       ring-node always block split
+     - synthesis
+     - n/a (into ``up_context`` +525.3, ideal clocks and no wires)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,972 cells (65,792 and 64,970 in the other input orders)
+     - r19_select.rst
