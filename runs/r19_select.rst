@@ -79,7 +79,9 @@ anywhere in the OR tree.
 Checks on the changed RTL: ``make bench`` passed all 12 runs (BENCH PASS), and ``make xcheck``
 passed (10,386 checks of control outputs, none unknown). A copy of the RTL with a planted fault
 (the bank read-data flag set on a buffer hit too) failed 10 of the 12 testbench runs (workload and
-races passed), so the testbench reaches the new flags.
+races passed), so the testbench reaches the new flags. ``make lockstep`` on the synthesized
+netlist of the r17 order passed 12 of 12 runs (755,830 cycles, 13,075 registers and 8 outputs
+compared, no mismatch).
 
 What is still open
 ------------------
