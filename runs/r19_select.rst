@@ -22,8 +22,8 @@ How it was measured
 Every figure comes from the project's own synthesis, ``make -C flow synth`` with the flow's
 settings, run into a build folder per variant (``WORK`` and ``CCC_RTL`` set on the command line),
 about 2 min 50 s and 0.9 GB each. The r16 and r17 runs before the change gave exactly the cell
-counts of the original r16 and r17 runs. Three input orders were made by changing the
-RTL elsewhere, never the select:
+counts of the original r16 and r17 runs. Three input orders were made by changing the RTL
+elsewhere, never the select:
 
 - r17: the RTL of 54931a3, which the main branch still has.
 - r16: the same with ``ccc_regs`` of 7177f45 (the byte step back on the gated constants).
@@ -50,9 +50,10 @@ split                    8,296         4,436        69,367       64,970
 ======================= ============ ============ ============ ============
 
 Before the change each bit had 53 to 66 cells of its own on average, depending on the order, and
-after it 31 to 32 in every order. The three forms before differ by up to 1,627 cells (21%), the three after by
-120 (2.7%), which is one cell a bit or less. The mapped cells still differ after the change
-(r16's order gives 1,368 OA22x2 and 543 OAI22x1, r17's 966 and 862), but the count barely moves.
+after it 31 to 32 in every order. The three forms before differ by up to 1,627 cells (21%), the
+three after by 120 (2.7%), which is one cell a bit or less. The mapped cells still differ after
+the change (r16's order gives 1,368 OA22x2 and 543 OAI22x1, r17's 966 and 862), but the count
+barely moves.
 The r17 line of ``synth_stat.txt`` before and after::
 
     69800 2.45E+04 cells
@@ -66,12 +67,14 @@ Worst setup slack into ``up_context`` (ps):
 Input order   before                           after
 ============ ================================ ==================================
 r17           +449.5 (from a buffer match)     +525.3 (from bank 1's read data)
-r16           +535.6 (from ``cr_bank``)        +520.4 (from bank 7's read data)
+r16           +535.6 (the stall, ``cr_bank``)  +520.4 (from bank 7's read data)
 split         +439.6 (from a buffer match)     +523.9 (from bank 0's read data)
 ============ ================================ ==================================
 
-Before the change the worst paths started at the select's own flops and ran through 12 to 14
-cells of the priority chain. After it they start at an SRAM output (239.8 ps) and pass 7 cells.
+Before the change the worst paths in the r17 and split orders started at a write buffer's match
+and ran through 16 and 14 cells of the select chain, and in r16's order the worst path was the
+stall (``cr_bank`` through ``bank_stall`` to the hold mux of ``advance``). After it the worst
+paths start at an SRAM output (239.8 ps) and pass 7 cells.
 The SRAM paths alone read +514.0 to +560.3 ps before and +520.4 to +525.3 ps after, a change of
 -35 to +10 ps. ABC takes the SRAM outputs to be as early as flop outputs, so the read data can land
 anywhere in the OR tree.
