@@ -89,6 +89,24 @@ module ccc_core #(
   localparam [1:0] REQUEST_WRITEBACK = 2'd1;
   localparam [1:0] REQUEST_SYNC = 2'd2;
 
+  // STALL SLICES
+  // Each group of enables takes its own registered copy of the stall. The wide registers
+  // have one copy for each 32-bit quarter, from the first slice named.
+  localparam SLICE_ISSUE = 0;           // issue arbiter, TR, tag port, miss table, replay queue
+  localparam SLICE_TC = 1;
+  localparam SLICE_CR = 2;              // CR and the write buffers
+  localparam SLICE_CD = 3;
+  localparam SLICE_UP = 4;
+  localparam SLICE_LOOP = 5;            // pre-terms and loop selects
+  localparam SLICE_OUT = 6;             // OUT, the ports and the next stall
+  localparam SLICE_TR_PAYLOAD = 7;
+  localparam SLICE_TC_PAYLOAD = 11;
+  localparam SLICE_CR_PAYLOAD = 15;
+  localparam SLICE_CD_PAYLOAD = 19;
+  localparam SLICE_UP_CONTEXT = 23;
+  localparam SLICE_RESULT = 27;
+  localparam STALL_SLICES = 31;
+
   // STAGE REGISTERS
   // tr is the issue register; every stage moves together unless the pipeline stalls.
   reg         tr_valid;
@@ -165,14 +183,11 @@ module ccc_core #(
   reg [127:0] result_context;
   reg [127:0] writeback_context;
 
-  wire         stall;
-  wire         advance;
-  wire         tc_event;
-  wire [207:0] corrected_data;
-  reg  [7:0]   sync_tag;         // not cleared by a core reset
-  reg          reset_last;
-
-  assign advance = ~stall;
+  wire [STALL_SLICES-1:0] advance_slice;
+  wire                    tc_event;
+  wire [207:0]            corrected_data;
+  reg  [7:0]              sync_tag;         // not cleared by a core reset
+  reg                     reset_last;
 
   // INIT WALK
   wire       init_active;
@@ -250,7 +265,7 @@ module ccc_core #(
     .rst_n              (rst_n),
     .scan_en            (scan_en),
     .early_flow         (tr_payload[97:74]),
-    .advance            (advance),
+    .advance            (advance_slice[SLICE_ISSUE]),
     .early_held         (entry_early_held),
     .lookup_flow        (tc_payload[97:74]),
     .lookup_match       (entry_match),
@@ -286,7 +301,7 @@ module ccc_core #(
   wire [1:0]   queue_op;
   wire [23:0]  queue_flow;
   wire [127:0] queue_context;
-  wire         queue_full;
+  wire         queue_full_next;
   wire         queue_room;
   wire         queue_empty;
 
@@ -298,7 +313,7 @@ module ccc_core #(
     .push_op      (queue_op),
     .push_flow    (queue_flow),
     .push_context (queue_context),
-    .full         (queue_full),
+    .full_next    (queue_full_next),
     .room         (queue_room),
     .empty        (queue_empty),
     .miss_valid   (miss_valid),
@@ -403,7 +418,7 @@ module ccc_core #(
     .push_starved  (replay_push_starved),
     .push_front    (tc_replay),
     .early_flow    (tr_payload[97:74]),
-    .advance       (advance),
+    .advance       (advance_slice[SLICE_ISSUE]),
     .lookup_flow   (tc_payload[97:74]),
     .lookup_match  (replay_follow),
     .any_starved   (replay_starved),
@@ -512,19 +527,19 @@ module ccc_core #(
                       (~flush_busy | flush_draining) & merger_valid;
   assign pick_any = pick_fill1 | pick_fill2 | pick_drain | pick_held | pick_replay | pick_flush | pick_event;
 
-  assign issue_fill1 = advance & pick_fill1;
-  assign issue_fill2 = advance & pick_fill2;
-  assign issue_drain = advance & pick_drain;
-  assign issue_held = advance & pick_held;
-  assign issue_replay = advance & pick_replay;
-  assign issue_flush = advance & pick_flush;
-  assign issue_event = advance & pick_event;
+  assign issue_fill1 = advance_slice[SLICE_ISSUE] & pick_fill1;
+  assign issue_fill2 = advance_slice[SLICE_ISSUE] & pick_fill2;
+  assign issue_drain = advance_slice[SLICE_ISSUE] & pick_drain;
+  assign issue_held = advance_slice[SLICE_ISSUE] & pick_held;
+  assign issue_replay = advance_slice[SLICE_ISSUE] & pick_replay;
+  assign issue_flush = advance_slice[SLICE_ISSUE] & pick_flush;
+  assign issue_event = advance_slice[SLICE_ISSUE] & pick_event;
 
   assign merger_take = issue_event;
   assign replay_pop = issue_replay;
   assign fill_taken = issue_fill2;
   assign drain_start = issue_fill2;
-  assign drain_hold = ~advance | port_block;
+  assign drain_hold = ~advance_slice[SLICE_ISSUE] | port_block;
   assign mark_draining = issue_fill1;
   assign release_entry = issue_held;
   assign drain_index = (fill_state == FILL_IDLE) ? ready_index : fill_entry;
@@ -607,20 +622,24 @@ module ccc_core #(
   always @(posedge clk) begin
     if (!rst_n)
       tr_valid <= 1'b0;
-    else if (advance)
+    else if (advance_slice[SLICE_ISSUE])
       tr_valid <= pick_any;
   end
 
+  integer tr_quarter;
+
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_ISSUE]) begin
       tr_kind <= issue_kind;
-      tr_payload <= issue_payload;
       tr_set <= issue_set;
       tr_way <= flush_way;
       tr_carried <= pick_replay & replay_carried;
       tr_replay <= pick_replay;
       tr_first <= (pick_drain | pick_held) & fill_first;
     end
+    for (tr_quarter = 0; tr_quarter < 4; tr_quarter = tr_quarter + 1)
+      if (advance_slice[SLICE_TR_PAYLOAD + tr_quarter])
+        tr_payload[32*tr_quarter +: 32] <= issue_payload[32*tr_quarter +: 32];
   end
 
   // SET REGISTER
@@ -634,7 +653,7 @@ module ccc_core #(
   wire         fill_reading;
 
   assign fill_reading = tc_valid & (tc_kind == KIND_FILL1);
-  assign fill_capture = advance & fill_reading;
+  assign fill_capture = advance_slice[SLICE_TC] & fill_reading;
   assign set_capture = (issue_replay & replay_carried) | fill_capture;
 
   ccc_clock_gate u_set_cg (
@@ -670,9 +689,9 @@ module ccc_core #(
   wire [63:0]  inject_mask;
   wire [5:0]   inject_next_bit;
 
-  assign tag_read = advance & tr_valid & ((tr_kind == KIND_EVENT & ~tr_carried) | tr_kind == KIND_FILL1 | tr_kind == KIND_FLUSH);
-  assign tag_scrub = advance & tr_valid & (tr_kind == KIND_EVENT) & tr_carried;
-  assign tag_install = advance & tc_valid & (tc_kind == KIND_FILL2);
+  assign tag_read = advance_slice[SLICE_ISSUE] & tr_valid & ((tr_kind == KIND_EVENT & ~tr_carried) | tr_kind == KIND_FILL1 | tr_kind == KIND_FLUSH);
+  assign tag_scrub = advance_slice[SLICE_ISSUE] & tr_valid & (tr_kind == KIND_EVENT) & tr_carried;
+  assign tag_install = advance_slice[SLICE_TC] & tc_valid & (tc_kind == KIND_FILL2);
   assign tag_write = init_active | tag_scrub | tag_install;
   // The address and data selects leave out the stall, which only gates the enables.
   assign tag_install_slot = tc_valid & (tc_kind == KIND_FILL2);
@@ -785,7 +804,7 @@ module ccc_core #(
   assign early_follows = (tr_payload[97:74] == tc_payload[97:74]) & (table_allocate | table_hold);
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_TC]) begin
       combine_kept_q <= early_combine_kept;
       combine_written_q <= early_combine_written;
       follows_q <= early_follows;
@@ -823,7 +842,7 @@ module ccc_core #(
   assign tc_behind = ~tc_replay & replay_starved;
   assign tc_reads = tc_valid & ((tc_kind == KIND_EVENT & ~tc_carried) | tc_kind == KIND_FILL1 | tc_kind == KIND_FLUSH);
   assign tc_error = ~tc_carried & lookup_error;
-  assign tc_go = advance & tc_event & ~tc_follow;
+  assign tc_go = advance_slice[SLICE_TC] & tc_event & ~tc_follow;
 
   assign tc_needs_entry = ~entry_match;
   assign tc_resources = tc_needs_entry ? (entry_free & slot_free) : (slot_free & push_space);
@@ -843,8 +862,8 @@ module ccc_core #(
     error_q <= tc_error;
   end
 
-  assign replay_push = advance & tc_event & (tc_follow | (~lookup_hit & (miss_draining | miss_starved)));
-  assign replay_error = advance & tc_event & tc_error;
+  assign replay_push = advance_slice[SLICE_TC] & tc_event & (tc_follow | (~lookup_hit & (miss_draining | miss_starved)));
+  assign replay_error = advance_slice[SLICE_TC] & tc_event & tc_error;
   assign replay_push_carried = tc_carried;
   assign replay_push_data = tc_carried ? set_data : corrected_data;
   assign replay_push_starved = tc_starved_now;
@@ -867,9 +886,9 @@ module ccc_core #(
       count_replay_q <= 1'b0;
       count_double_q <= 1'b0;
     end else begin
-      count_hit_q <= advance & tc_event & tc_hit;
-      count_replay_q <= advance & tc_reads & lookup_single;
-      count_double_q <= advance & tc_reads & lookup_double;
+      count_hit_q <= advance_slice[SLICE_TC] & tc_event & tc_hit;
+      count_replay_q <= advance_slice[SLICE_TC] & tc_reads & lookup_single;
+      count_double_q <= advance_slice[SLICE_TC] & tc_reads & lookup_double;
     end
   end
 
@@ -980,14 +999,15 @@ module ccc_core #(
   always @(posedge clk) begin
     if (!rst_n)
       tc_valid <= 1'b0;
-    else if (advance)
+    else if (advance_slice[SLICE_TC])
       tc_valid <= tr_valid;
   end
 
+  integer tc_quarter;
+
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_TC]) begin
       tc_kind <= tr_kind;
-      tc_payload <= tr_payload;
       tc_set <= tr_set;
       tc_way <= tr_way;
       tc_way_onehot <= 8'd1 << tr_way;
@@ -995,16 +1015,20 @@ module ccc_core #(
       tc_replay <= tr_replay;
       tc_first <= tr_first;
     end
+    for (tc_quarter = 0; tc_quarter < 4; tc_quarter = tc_quarter + 1)
+      if (advance_slice[SLICE_TC_PAYLOAD + tc_quarter])
+        tc_payload[32*tc_quarter +: 32] <= tr_payload[32*tc_quarter +: 32];
   end
 
   // CR STAGE
-  wire [7:0] buffer_nearly_full;
-  wire [7:0] buffer_hit;
+  wire [7:0]    buffer_nearly_full_next;
+  wire [7:0]    buffer_hit;
   wire [1023:0] buffer_data;
-  wire       forward_near;
-  wire       forward_far;
-  wire       cr_read;
-  wire       bank_stall;
+  wire          forward_near;
+  wire          forward_far;
+  wire          cr_read;
+  wire          next_cr_cancel;
+  wire [7:0]    next_cr_bank;
 
   // The forwarding compares of the op entering CR are made in TC against the ops then in CR
   // and CD, which move on with it, so the bank stall is decided from flops.
@@ -1017,7 +1041,7 @@ module ccc_core #(
   assign next_forward_far = cd_valid & cd_write & (cd_set == tc_set) & (cd_way == next_cr_way);
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_CR]) begin
       forward_near_q <= next_forward_near;
       forward_far_q <= next_forward_far;
     end
@@ -1027,23 +1051,25 @@ module ccc_core #(
   assign forward_far = forward_far_q;
   assign cr_live = cr_valid & ~cr_cancel;
   assign cr_read = cr_live & cr_read_wanted & ~forward_near & ~forward_far;
-  assign bank_stall = cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full));
+  assign next_cr_cancel = (tc_event & tc_error) | (tc_valid & (tc_kind == KIND_FLUSH) & ~flush_valid);
+  assign next_cr_bank = 8'd1 << next_cr_way;
 
   always @(posedge clk) begin
     if (!rst_n)
       cr_valid <= 1'b0;
-    else if (advance)
+    else if (advance_slice[SLICE_CR])
       cr_valid <= next_cr_valid;
   end
 
+  integer cr_quarter;
+
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_CR]) begin
       cr_kind <= tc_kind;
-      cr_cancel <= (tc_event & tc_error) | (tc_valid & (tc_kind == KIND_FLUSH) & ~flush_valid);
-      cr_payload <= tc_payload;
+      cr_cancel <= next_cr_cancel;
       cr_set <= tc_set;
       cr_way <= next_cr_way;
-      cr_bank <= 8'd1 << next_cr_way;
+      cr_bank <= next_cr_bank;
       cr_write <= next_cr_write;
       cr_read_wanted <= next_cr_read;
       cr_victim <= next_cr_victim;
@@ -1052,20 +1078,24 @@ module ccc_core #(
       cr_line_tag <= next_cr_line_tag;
       cr_first <= tc_first & (tc_kind == KIND_PEND);
     end
+    for (cr_quarter = 0; cr_quarter < 4; cr_quarter = cr_quarter + 1)
+      if (advance_slice[SLICE_CR_PAYLOAD + cr_quarter])
+        cr_payload[32*cr_quarter +: 32] <= tc_payload[32*cr_quarter +: 32];
   end
 
   // CD STAGE
   always @(posedge clk) begin
     if (!rst_n)
       cd_valid <= 1'b0;
-    else if (advance)
+    else if (advance_slice[SLICE_CD])
       cd_valid <= cr_live;
   end
 
+  integer cd_quarter;
+
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_CD]) begin
       cd_kind <= cr_kind;
-      cd_payload <= cr_payload;
       cd_set <= cr_set;
       cd_way <= cr_way;
       cd_bank <= cr_bank;
@@ -1076,6 +1106,9 @@ module ccc_core #(
       cd_line_tag <= cr_line_tag;
       cd_first <= cr_first;
     end
+    for (cd_quarter = 0; cd_quarter < 4; cd_quarter = cd_quarter + 1)
+      if (advance_slice[SLICE_CD_PAYLOAD + cd_quarter])
+        cd_payload[32*cd_quarter +: 32] <= cr_payload[32*cd_quarter +: 32];
   end
 
   // The second fill op carries the fill context; its first pending op picks it up in CD.
@@ -1084,7 +1117,7 @@ module ccc_core #(
 
   ccc_clock_gate u_fill_context_cg (
     .clk         (clk),
-    .enable      (advance & cd_valid & (cd_kind == KIND_FILL2)),
+    .enable      (advance_slice[SLICE_CD] & cd_valid & (cd_kind == KIND_FILL2)),
     .test_enable (scan_en),
     .gated_clk   (fill_context_clk)
   );
@@ -1133,12 +1166,14 @@ module ccc_core #(
   always @(posedge clk) begin
     if (!rst_n)
       up_valid <= 1'b0;
-    else if (advance)
+    else if (advance_slice[SLICE_UP])
       up_valid <= cd_valid;
   end
 
+  integer up_quarter;
+
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_UP]) begin
       up_kind <= cd_kind;
       up_flow_type <= cd_payload[97:72];
       up_count <= cd_payload[71:48];
@@ -1149,9 +1184,12 @@ module ccc_core #(
       up_fetch <= cd_fetch;
       up_line <= cd_line;
       up_line_tag <= cd_line_tag;
-      up_context <= next_up_context;
-      up_terms <= next_up_terms;
     end
+    if (advance_slice[SLICE_LOOP])
+      up_terms <= next_up_terms;
+    for (up_quarter = 0; up_quarter < 4; up_quarter = up_quarter + 1)
+      if (advance_slice[SLICE_UP_CONTEXT + up_quarter])
+        up_context[32*up_quarter +: 32] <= next_up_context[32*up_quarter +: 32];
   end
 
   // UPDATE LOOP
@@ -1168,7 +1206,7 @@ module ccc_core #(
 
       (* keep *)
       always @(posedge clk) begin
-        if (advance)
+        if (advance_slice[SLICE_LOOP])
           up_loop <= next_up_loop;
       end
 
@@ -1190,9 +1228,12 @@ module ccc_core #(
     .ctx_next        (updated_context)
   );
 
+  integer result_quarter;
+
   always @(posedge clk) begin
-    if (advance)
-      result_context <= updated_context;
+    for (result_quarter = 0; result_quarter < 4; result_quarter = result_quarter + 1)
+      if (advance_slice[SLICE_RESULT + result_quarter])
+        result_context[32*result_quarter +: 32] <= updated_context[32*result_quarter +: 32];
   end
 
   // The victim of a fill and a flushed line leave through the writeback register.
@@ -1200,7 +1241,7 @@ module ccc_core #(
 
   ccc_clock_gate u_writeback_cg (
     .clk         (clk),
-    .enable      (advance & up_valid & up_line),
+    .enable      (advance_slice[SLICE_OUT] & up_valid & up_line),
     .test_enable (scan_en),
     .gated_clk   (writeback_clk)
   );
@@ -1210,38 +1251,42 @@ module ccc_core #(
   end
 
   // OUT STAGE
+  wire next_out_writeback;
+
+  assign next_out_writeback = up_line & loop_context[127];
+
   always @(posedge clk) begin
     if (!rst_n)
       out_valid <= 1'b0;
-    else if (advance)
+    else if (advance_slice[SLICE_OUT])
       out_valid <= up_valid;
   end
 
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance_slice[SLICE_OUT]) begin
       out_kind <= up_kind;
       out_flow_type <= up_flow_type;
       out_set <= up_set;
       out_way <= up_way;
       out_write <= up_write;
       out_fetch <= up_fetch;
-      out_writeback <= up_line & loop_context[127];
+      out_writeback <= next_out_writeback;
       out_line_tag <= up_line_tag;
     end
   end
 
   // RATE PORT
-  wire rate_full;
+  wire rate_full_next;
   wire rate_push;
 
-  assign rate_push = advance & out_valid & out_write;
+  assign rate_push = advance_slice[SLICE_OUT] & out_valid & out_write;
 
   ccc_rate_port u_rate_port (
     .clk        (clk),
     .rst_n      (rst_n),
     .push       (rate_push),
     .push_data  ({out_flow_type[25:2], result_context[125:106], result_context[105:86], out_flow_type[1:0]}),
-    .full       (rate_full),
+    .full_next  (rate_full_next),
     .rate_valid (rate_valid),
     .rate_data  (rate_data),
     .rate_ready (rate_ready),
@@ -1263,7 +1308,7 @@ module ccc_core #(
   wire        out_request;
   wire [23:0] line_flow;
 
-  assign out_request = advance & out_valid & (out_fetch | out_writeback);
+  assign out_request = advance_slice[SLICE_OUT] & out_valid & (out_fetch | out_writeback);
   assign line_flow = {out_line_tag, out_set ^ out_line_tag[7:0] ^ out_line_tag[15:8]};
 
   always @(posedge clk) begin
@@ -1287,7 +1332,7 @@ module ccc_core #(
   wire         out_clean;
 
   assign out_clean = out_valid & (out_kind == KIND_FLUSH) & out_writeback;
-  assign buffer_load = advance & (out_valid & out_write | out_clean);
+  assign buffer_load = advance_slice[SLICE_OUT] & (out_valid & out_write | out_clean);
   assign buffer_load_data = out_write ? result_context : {1'b0, writeback_context[126:0]};
 
   genvar bank;
@@ -1295,34 +1340,74 @@ module ccc_core #(
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
       ccc_write_buffer u_buffer (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .scan_en     (scan_en),
-        .load        (buffer_load & (out_way == bank)),
-        .load_set    (out_set),
-        .load_data   (buffer_load_data),
-        .read        (advance & cr_read & cr_bank[bank]),
-        .read_set    (cr_set),
-        .advance     (advance),
-        .lookup      (cd_valid & cd_bank[bank]),
-        .lookup_hit  (buffer_hit[bank]),
-        .lookup_data (buffer_data[128*bank +: 128]),
-        .nearly_full (buffer_nearly_full[bank]),
-        .bank_ce     (bank_ce[bank]),
-        .bank_we     (bank_we[bank]),
-        .bank_addr   (bank_addr[8*bank +: 8]),
-        .bank_wdata  (bank_wdata[128*bank +: 128])
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (scan_en),
+        .load             (buffer_load & (out_way == bank)),
+        .load_set         (out_set),
+        .load_data        (buffer_load_data),
+        .read             (advance_slice[SLICE_CR] & cr_read & cr_bank[bank]),
+        .read_set         (cr_set),
+        .advance          (advance_slice[SLICE_CR]),
+        .lookup           (cd_valid & cd_bank[bank]),
+        .lookup_hit       (buffer_hit[bank]),
+        .lookup_data      (buffer_data[128*bank +: 128]),
+        .nearly_full_next (buffer_nearly_full_next[bank]),
+        .bank_ce          (bank_ce[bank]),
+        .bank_we          (bank_we[bank]),
+        .bank_addr        (bank_addr[8*bank +: 8]),
+        .bank_wdata       (bank_wdata[128*bank +: 128])
       );
     end
   endgenerate
 
   // STALL
-  wire rate_stall;
-  wire queue_stall;
+  // The stall is a function of flops, so the stall of the next cycle is formed from their next
+  // state and registered. It is kept in one copy for each slice of enables, because a single
+  // stall net needs a deep buffer tree to reach the thousand or more enables. Each copy has a
+  // process of its own, since the keep attribute of a process stops synthesis from merging
+  // equal flops and that of a register vector does not.
+  wire next_out_valid;
+  wire next_out_write;
+  wire next_out_request;
+  wire next_rate_stall;
+  wire next_queue_stall;
+  wire moving_bank_stall;
+  wire staying_bank_stall;
+  wire next_bank_stall;
+  wire next_stall;
 
-  assign rate_stall = out_valid & out_write & rate_full;
-  assign queue_stall = out_valid & (out_fetch | out_writeback) & queue_full;
-  assign stall = rate_stall | queue_stall | bank_stall;
+  assign next_out_valid = advance_slice[SLICE_OUT] ? up_valid : out_valid;
+  assign next_out_write = advance_slice[SLICE_OUT] ? up_write : out_write;
+  assign next_out_request = advance_slice[SLICE_OUT] ? up_fetch | next_out_writeback : out_fetch | out_writeback;
+  assign next_rate_stall = next_out_valid & next_out_write & rate_full_next;
+  assign next_queue_stall = next_out_valid & next_out_request & queue_full_next;
+
+  // bank stall of the op entering CR, or of the op held there
+  assign moving_bank_stall = next_cr_valid & ~next_cr_cancel & next_cr_read & ~next_forward_near & ~next_forward_far &
+                             ~next_cr_victim & (|(next_cr_bank & buffer_nearly_full_next));
+  assign staying_bank_stall = cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full_next));
+  assign next_bank_stall = advance_slice[SLICE_OUT] ? moving_bank_stall : staying_bank_stall;
+
+  assign next_stall = next_rate_stall | next_queue_stall | next_bank_stall;
+
+  genvar slice;
+
+  generate
+    for (slice = 0; slice < STALL_SLICES; slice = slice + 1) begin : g_stall
+      reg stall_copy;
+
+      (* keep *)
+      always @(posedge clk) begin
+        if (!rst_n)
+          stall_copy <= 1'b0;
+        else
+          stall_copy <= next_stall;
+      end
+
+      assign advance_slice[slice] = ~stall_copy;
+    end
+  endgenerate
 
   // MERGE COUNT
   // The window and a held event can both combine in one cycle; the second count waits. Both

@@ -9,6 +9,7 @@ module ccc_fifo #(
   input                          in_valid,
   input  [WIDTH-1:0]             in_data,
   output                         in_ready,
+  output                         in_ready_next,    // in_ready of the next cycle
   output                         out_valid,
   output [WIDTH-1:0]             out_data,
   input                          out_ready,
@@ -22,7 +23,7 @@ module ccc_fifo #(
   reg  [DEPTH-1:0]       write_onehot;
   reg  [DEPTH-1:0]       read_onehot;
   reg  [COUNT_WIDTH-1:0] count_q;
-  reg                    in_ready_q;       // registered from the next count, since it feeds the pipeline stall
+  reg                    in_ready_q;       // registered from the next count, like the core's stall
   wire [COUNT_WIDTH-1:0] count_next;
   wire                   push;
   wire                   pop;
@@ -31,6 +32,7 @@ module ccc_fifo #(
   assign pop = out_valid & out_ready;
   assign count_next = count_q + {{(COUNT_WIDTH-1){1'b0}}, push} - {{(COUNT_WIDTH-1){1'b0}}, pop};
   assign in_ready = in_ready_q;
+  assign in_ready_next = ~rst_n | (count_next != FULL);
   assign out_valid = count_q != {COUNT_WIDTH{1'b0}};
   assign count = count_q;
 
@@ -46,7 +48,7 @@ module ccc_fifo #(
       if (pop)
         read_onehot <= {read_onehot[DEPTH-2:0], read_onehot[DEPTH-1]};
       count_q <= count_next;
-      in_ready_q <= count_next != FULL;
+      in_ready_q <= in_ready_next;
     end
   end
 

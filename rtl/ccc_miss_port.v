@@ -10,7 +10,7 @@ module ccc_miss_port #(
   input  [1:0]   push_op,
   input  [23:0]  push_flow,
   input  [127:0] push_context,
-  output         full,             // a push in this cycle would not fit
+  output         full_next,        // a push in the next cycle would not fit
   output         room,             // at least two places free, enough for a fill's writeback
   output         empty,            // nothing queued or at the port
 
@@ -31,6 +31,7 @@ module ccc_miss_port #(
 
   // QUEUE
   wire         queue_in_ready;
+  wire         queue_in_ready_next;
   wire         queue_out_valid;
   wire [161:0] queue_out_data;
   wire         queue_take;
@@ -40,16 +41,17 @@ module ccc_miss_port #(
     .WIDTH (162),
     .DEPTH (DEPTH)
   ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (scan_en),
-    .in_valid  (push),
-    .in_data   ({push_op, sequence_number, push_flow, push_context}),
-    .in_ready  (queue_in_ready),
-    .out_valid (queue_out_valid),
-    .out_data  (queue_out_data),
-    .out_ready (queue_take),
-    .count     (queue_count)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .in_valid      (push),
+    .in_data       ({push_op, sequence_number, push_flow, push_context}),
+    .in_ready      (queue_in_ready),
+    .in_ready_next (queue_in_ready_next),
+    .out_valid     (queue_out_valid),
+    .out_data      (queue_out_data),
+    .out_ready     (queue_take),
+    .count         (queue_count)
   );
 
   // PORT REGISTER
@@ -70,7 +72,7 @@ module ccc_miss_port #(
       port_data <= queue_out_data;
   end
 
-  assign full = ~queue_in_ready;
+  assign full_next = ~queue_in_ready_next;
   assign room = queue_count <= DEPTH - 2;
   assign empty = ~queue_out_valid & ~port_valid;
   assign miss_valid = port_valid;

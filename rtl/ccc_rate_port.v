@@ -5,7 +5,7 @@ module ccc_rate_port (
 
   input         push,
   input  [65:0] push_data,
-  output        full,              // the skid entry is taken, so the pipeline must not push
+  output        full_next,         // the skid entry is taken in the next cycle
 
   output        rate_valid,
   output [65:0] rate_data,
@@ -19,8 +19,10 @@ module ccc_rate_port (
   reg [65:0] skid_data;
 
   wire port_free;
+  wire skid_next;
 
   assign port_free = ~port_valid | rate_ready;
+  assign skid_next = port_free ? skid_valid & push : skid_valid | push;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -29,10 +31,7 @@ module ccc_rate_port (
     end else begin
       if (port_free)
         port_valid <= skid_valid | push;
-      if (port_free)
-        skid_valid <= skid_valid & push;
-      else if (push)
-        skid_valid <= 1'b1;
+      skid_valid <= skid_next;
     end
   end
 
@@ -46,7 +45,7 @@ module ccc_rate_port (
       skid_data <= push_data;
   end
 
-  assign full = skid_valid;
+  assign full_next = rst_n & skid_next;
   assign rate_valid = port_valid;
   assign rate_data = port_data;
   assign sent = port_valid & rate_ready;

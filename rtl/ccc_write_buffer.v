@@ -19,7 +19,7 @@ module ccc_write_buffer (
   output         lookup_hit,
   output [127:0] lookup_data,
 
-  output         nearly_full,      // three or more entries
+  output         nearly_full_next, // three or more entries in the next cycle
 
   // bank port
   output         bank_ce,
@@ -122,22 +122,19 @@ module ccc_write_buffer (
 
   // ENTRY STATE
   // An entry that drains in the cycle it is replaced stays valid with the new data. The
-  // nearly-full flag is registered from the next state, since it feeds the pipeline stall.
+  // nearly-full flag is taken from the next state, since the core registers its stall from it.
   wire [3:0] valid_next;
   wire [2:0] count_next;
-  reg        nearly_full_q;
 
   assign valid_next = (entry_valid & ~({4{drain}} & drain_select)) | load_select;
   assign count_next = {2'b00, valid_next[0]} + {2'b00, valid_next[1]} + {2'b00, valid_next[2]} + {2'b00, valid_next[3]};
+  assign nearly_full_next = rst_n & (count_next >= 3'd3);
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       entry_valid <= 4'b0000;
-      nearly_full_q <= 1'b0;
-    end else begin
+    else
       entry_valid <= valid_next;
-      nearly_full_q <= count_next >= 3'd3;
-    end
   end
 
   generate
@@ -162,8 +159,6 @@ module ccc_write_buffer (
       assign entry_data[128*index +: 128] = data;
     end
   endgenerate
-
-  assign nearly_full = nearly_full_q;
 
   // LOOKUP
   reg [127:0] hit_data;
