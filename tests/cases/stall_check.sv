@@ -1,0 +1,70 @@
+module ccc_stall_check #(
+  parameter SLICES = 1
+) (
+  input       clk,
+  input       rst_n,
+  input       scan_en,
+  input       out_valid,
+  input       out_write,
+  input       out_fetch,
+  input       out_writeback,
+  input       cr_read,
+  input       cr_victim,
+  input [7:0] cr_bank
+);
+
+  // FUNCTIONAL MODE FROM A RESET
+  reg first = 1'b1;
+
+  always @(posedge clk)
+    first <= 1'b0;
+
+  always @(*) begin
+    assume (!scan_en);
+    if (first)
+      assume (!rst_n);
+  end
+
+  // STALL FROM THE FLOPS
+  // The stall table of the specification, read from the flags that the core used to combine:
+  // the rate port's skid register, the request FIFO's ready flag and each write buffer's count.
+  wire [7:0] nearly_full;
+  wire       rate_stall;
+  wire       queue_stall;
+  wire       bank_stall;
+  wire       stall;
+
+  genvar bank;
+
+  generate
+    for (bank = 0; bank < 8; bank = bank + 1) begin : g_count
+      wire [3:0] valid;
+
+      assign valid = g_bank[bank].u_buffer.entry_valid;
+      assign nearly_full[bank] = valid[0] + valid[1] + valid[2] + valid[3] >= 3;
+    end
+  endgenerate
+
+  assign rate_stall = out_valid & out_write & u_rate_port.skid_valid;
+  assign queue_stall = out_valid & (out_fetch | out_writeback) & ~u_miss_port.u_queue.in_ready_q;
+  assign bank_stall = cr_read & ~cr_victim & (|(cr_bank & nearly_full));
+  assign stall = rate_stall | queue_stall | bank_stall;
+
+  // EVERY COPY
+  wire [SLICES-1:0] copies;
+
+  genvar slice;
+
+  generate
+    for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_copy
+      assign copies[slice] = g_stall[slice].stall_copy;
+    end
+  endgenerate
+
+  always @(*)
+    if (!first)
+      assert (copies == {SLICES{stall}});
+
+endmodule
+
+bind ccc_core ccc_stall_check #(.SLICES(STALL_SLICES)) u_stall_check (.*);

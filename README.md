@@ -126,7 +126,7 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 
 - `make ci` is the test command: the function checks of sign-off (lock, design, bench, coverage,
   mutants), the flow through placement with its checks, the early sign-off run on the placed
-  database and the four-state simulation. `.ci/run` calls it.
+  database, the four-state simulation and the stall proof. `.ci/run` calls it.
 - `make bench`, `make bench-run RUN=workload`, `make xcheck`: the testbench and the four-state run.
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
@@ -162,6 +162,9 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
   (doc/integration_figures.rst) from the final database and a sign-off run.
+- `make prove-stall`: the proof that every registered copy of the pipeline stall equals the stall
+  of its cycle, with an RTL copy carrying one wrong next-state term that it must reject
+  (tests/cases/README.rst, about a minute).
 - `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
   chain, an untied reset, a masked MBIST fail flag, a moved pin, a lifted macro) and passes only if
   every check rejects its input (tests/cases/README.rst).
