@@ -232,7 +232,7 @@ that the late tag data in TC and the bank data in CD meet selects that come from
   replay push, which the error turns into a carried push. A flush op whose way is invalid is
   cancelled in CR in the same way.
 
-Every stage stalls together. A stall is decided from flops early in the cycle:
+Every stage stalls together. The stall of a cycle depends on flops only:
 
 =================== ==========================================================================
 Stall               Condition
@@ -242,6 +242,35 @@ miss request queue  the op at OUT queues a request and the four-entry request FI
 bank                the op at CR makes an ordinary read of a bank whose write buffer holds three
                     or four entries
 =================== ==========================================================================
+
+The stall is formed one cycle early from the next state of these flops and registered, so that
+the enables do not wait for its logic. The write buffers, the rate port and the request FIFO give
+the next value of their flags for it, their synchronous reset included. The registered stall is
+kept in 33 copies of equal value, each driving one slice of the enables:
+
+====== =========================================================================
+Copies Enables
+====== =========================================================================
+1      issue arbiter, TR, tag port, miss table and replay queue
+1      TC
+1      CR
+1      write buffer reads and matches
+1      CD
+1      UP, less the count and time
+1      count and time in UP
+1      pre-terms and loop selects
+1      OUT, the rate port and request pushes, and the next stall
+24     one for each 32-bit quarter of ``tr_payload``, ``tc_payload``, ``cr_payload``,
+       ``cd_payload``, ``up_context`` and ``result_context``
+====== =========================================================================
+
+Each copy drives at most about 150 enable pins, so that no slice needs a deep buffer tree. A copy
+is reset to 0, which is the stall after a reset, since no op is then in CR or at OUT.
+
+The ECC error of the op entering CR is the last TC result, so its cancel is left out of the copies.
+A flop of its own records that the registered stall rests on that op's bank read alone, and
+together with ``cr_cancel`` it lifts the stall after the copies, in one gate for each slice. The
+enables of every slice thus see exactly the stall of the table above in every cycle.
 
 In a stalled cycle no op moves or issues, no tag or bank read is made, and the write buffers keep
 draining. The rate port is a port register with a one-entry skid register behind it, so with

@@ -94,18 +94,20 @@ module ccc_core #(
   // have one copy for each 32-bit quarter, from the first slice named.
   localparam SLICE_ISSUE = 0;           // issue arbiter, TR, tag port, miss table, replay queue
   localparam SLICE_TC = 1;
-  localparam SLICE_CR = 2;              // CR and the write buffers
-  localparam SLICE_CD = 3;
-  localparam SLICE_UP = 4;
-  localparam SLICE_LOOP = 5;            // pre-terms and loop selects
-  localparam SLICE_OUT = 6;             // OUT, the ports and the next stall
-  localparam SLICE_TR_PAYLOAD = 7;
-  localparam SLICE_TC_PAYLOAD = 11;
-  localparam SLICE_CR_PAYLOAD = 15;
-  localparam SLICE_CD_PAYLOAD = 19;
-  localparam SLICE_UP_CONTEXT = 23;
-  localparam SLICE_RESULT = 27;
-  localparam STALL_SLICES = 31;
+  localparam SLICE_CR = 2;
+  localparam SLICE_BUFFER = 3;          // write buffer reads and matches
+  localparam SLICE_CD = 4;
+  localparam SLICE_UP = 5;
+  localparam SLICE_OPERANDS = 6;        // count and time of the op in UP
+  localparam SLICE_LOOP = 7;            // pre-terms and loop selects
+  localparam SLICE_OUT = 8;             // OUT, the ports and the next stall
+  localparam SLICE_TR_PAYLOAD = 9;
+  localparam SLICE_TC_PAYLOAD = 13;
+  localparam SLICE_CR_PAYLOAD = 17;
+  localparam SLICE_CD_PAYLOAD = 21;
+  localparam SLICE_UP_CONTEXT = 25;
+  localparam SLICE_RESULT = 29;
+  localparam STALL_SLICES = 33;
 
   // STAGE REGISTERS
   // tr is the issue register; every stage moves together unless the pipeline stalls.
@@ -1027,8 +1029,6 @@ module ccc_core #(
   wire          forward_near;
   wire          forward_far;
   wire          cr_read;
-  wire          next_cr_cancel;
-  wire [7:0]    next_cr_bank;
 
   // The forwarding compares of the op entering CR are made in TC against the ops then in CR
   // and CD, which move on with it, so the bank stall is decided from flops.
@@ -1051,8 +1051,6 @@ module ccc_core #(
   assign forward_far = forward_far_q;
   assign cr_live = cr_valid & ~cr_cancel;
   assign cr_read = cr_live & cr_read_wanted & ~forward_near & ~forward_far;
-  assign next_cr_cancel = (tc_event & tc_error) | (tc_valid & (tc_kind == KIND_FLUSH) & ~flush_valid);
-  assign next_cr_bank = 8'd1 << next_cr_way;
 
   always @(posedge clk) begin
     if (!rst_n)
@@ -1066,10 +1064,10 @@ module ccc_core #(
   always @(posedge clk) begin
     if (advance_slice[SLICE_CR]) begin
       cr_kind <= tc_kind;
-      cr_cancel <= next_cr_cancel;
+      cr_cancel <= (tc_event & tc_error) | (tc_valid & (tc_kind == KIND_FLUSH) & ~flush_valid);
       cr_set <= tc_set;
       cr_way <= next_cr_way;
-      cr_bank <= next_cr_bank;
+      cr_bank <= 8'd1 << next_cr_way;
       cr_write <= next_cr_write;
       cr_read_wanted <= next_cr_read;
       cr_victim <= next_cr_victim;
@@ -1176,14 +1174,16 @@ module ccc_core #(
     if (advance_slice[SLICE_UP]) begin
       up_kind <= cd_kind;
       up_flow_type <= cd_payload[97:72];
-      up_count <= cd_payload[71:48];
-      up_time <= cd_payload[21:0];
       up_set <= cd_set;
       up_way <= cd_way;
       up_write <= cd_write;
       up_fetch <= cd_fetch;
       up_line <= cd_line;
       up_line_tag <= cd_line_tag;
+    end
+    if (advance_slice[SLICE_OPERANDS]) begin
+      up_count <= cd_payload[71:48];
+      up_time <= cd_payload[21:0];
     end
     if (advance_slice[SLICE_LOOP])
       up_terms <= next_up_terms;
@@ -1346,9 +1346,9 @@ module ccc_core #(
         .load             (buffer_load & (out_way == bank)),
         .load_set         (out_set),
         .load_data        (buffer_load_data),
-        .read             (advance_slice[SLICE_CR] & cr_read & cr_bank[bank]),
+        .read             (advance_slice[SLICE_BUFFER] & cr_read & cr_bank[bank]),
         .read_set         (cr_set),
-        .advance          (advance_slice[SLICE_CR]),
+        .advance          (advance_slice[SLICE_BUFFER]),
         .lookup           (cd_valid & cd_bank[bank]),
         .lookup_hit       (buffer_hit[bank]),
         .lookup_data      (buffer_data[128*bank +: 128]),
@@ -1367,15 +1367,20 @@ module ccc_core #(
   // stall net needs a deep buffer tree to reach the thousand or more enables. Each copy has a
   // process of its own, since the keep attribute of a process stops synthesis from merging
   // equal flops and that of a register vector does not.
-  wire next_out_valid;
-  wire next_out_write;
-  wire next_out_request;
-  wire next_rate_stall;
-  wire next_queue_stall;
-  wire moving_bank_stall;
-  wire staying_bank_stall;
-  wire next_bank_stall;
-  wire next_stall;
+  wire       next_out_valid;
+  wire       next_out_write;
+  wire       next_out_request;
+  wire       next_rate_stall;
+  wire       next_queue_stall;
+  wire [7:0] way_stalls;
+  wire [7:0] entering_way;
+  wire       entering_read;
+  wire       moving_bank_stall;
+  wire       staying_bank_stall;
+  wire       next_kept_stall;
+  wire       next_stall;
+  reg        entering_stall;
+  wire       stall_lifted;
 
   assign next_out_valid = advance_slice[SLICE_OUT] ? up_valid : out_valid;
   assign next_out_write = advance_slice[SLICE_OUT] ? up_write : out_write;
@@ -1383,13 +1388,36 @@ module ccc_core #(
   assign next_rate_stall = next_out_valid & next_out_write & rate_full_next;
   assign next_queue_stall = next_out_valid & next_out_request & queue_full_next;
 
-  // bank stall of the op entering CR, or of the op held there
-  assign moving_bank_stall = next_cr_valid & ~next_cr_cancel & next_cr_read & ~next_forward_near & ~next_forward_far &
-                             ~next_cr_victim & (|(next_cr_bank & buffer_nearly_full_next));
-  assign staying_bank_stall = cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full_next));
-  assign next_bank_stall = advance_slice[SLICE_OUT] ? moving_bank_stall : staying_bank_stall;
+  // The bank stall of the op entering CR, before its cancel, is found for each way from flops and
+  // the buffers' next flags, and the way of the op then picks one. The tag outcome thus arrives at
+  // the end of the cone, and the victim choice of the second fill op stays out of it, since the
+  // victim read never stalls.
+  assign way_stalls = buffer_nearly_full_next & ~({8{cr_live & cr_write & (cr_set == tc_set)}} & cr_bank) &
+                      ~({8{cd_valid & cd_write & (cd_set == tc_set)}} & cd_bank);
+  assign entering_way = (tc_kind == KIND_PEND) ? 8'd1 << fill_victim_way :
+                        (tc_kind == KIND_FLUSH) ? tc_way_onehot :
+                        8'd1 << lookup_way;
+  assign entering_read = (tc_event & tc_hit) | (tc_valid & (tc_kind == KIND_PEND) & ~tc_first) |
+                         (tc_valid & (tc_kind == KIND_FLUSH));
+  assign moving_bank_stall = advance_slice[SLICE_OUT] & entering_read & (|(entering_way & way_stalls));
 
-  assign next_stall = next_rate_stall | next_queue_stall | next_bank_stall;
+  // bank stall of the op held in CR
+  assign staying_bank_stall = ~advance_slice[SLICE_OUT] & cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full_next));
+
+  assign next_kept_stall = next_rate_stall | next_queue_stall | staying_bank_stall;
+  assign next_stall = next_kept_stall | moving_bank_stall;
+
+  // The ECC error of the op entering CR is the last TC result, so its cancel is left out of the
+  // copies and lifts them after the flops: a stall that rests on that op's bank read alone is
+  // lifted when the op is cancelled in CR.
+  always @(posedge clk) begin
+    if (!rst_n)
+      entering_stall <= 1'b0;
+    else
+      entering_stall <= moving_bank_stall & ~next_kept_stall;
+  end
+
+  assign stall_lifted = entering_stall & cr_cancel;
 
   genvar slice;
 
@@ -1405,7 +1433,7 @@ module ccc_core #(
           stall_copy <= next_stall;
       end
 
-      assign advance_slice[slice] = ~stall_copy;
+      assign advance_slice[slice] = ~stall_copy | stall_lifted;
     end
   endgenerate
 

@@ -1,16 +1,25 @@
 module ccc_stall_check #(
   parameter SLICES = 1
 ) (
-  input       clk,
-  input       rst_n,
-  input       scan_en,
-  input       out_valid,
-  input       out_write,
-  input       out_fetch,
-  input       out_writeback,
-  input       cr_read,
-  input       cr_victim,
-  input [7:0] cr_bank
+  input              clk,
+  input              rst_n,
+  input              scan_en,
+  input [SLICES-1:0] advance_slice,
+  input              out_valid,
+  input              out_write,
+  input              out_fetch,
+  input              out_writeback,
+  input              tc_valid,
+  input [2:0]        tc_way,
+  input [7:0]        tc_way_onehot,
+  input              cr_valid,
+  input              cr_read,
+  input              cr_victim,
+  input [2:0]        cr_way,
+  input [7:0]        cr_bank,
+  input              cd_valid,
+  input [2:0]        cd_way,
+  input [7:0]        cd_bank
 );
 
   // FUNCTIONAL MODE FROM A RESET
@@ -50,20 +59,24 @@ module ccc_stall_check #(
   assign bank_stall = cr_read & ~cr_victim & (|(cr_bank & nearly_full));
   assign stall = rate_stall | queue_stall | bank_stall;
 
-  // EVERY COPY
-  wire [SLICES-1:0] copies;
-
-  genvar slice;
-
-  generate
-    for (slice = 0; slice < SLICES; slice = slice + 1) begin : g_copy
-      assign copies[slice] = g_stall[slice].stall_copy;
-    end
-  endgenerate
-
+  // EVERY SLICE
+  // Each slice's enable is its registered copy, lifted when the op that entered CR is cancelled.
   always @(*)
     if (!first)
-      assert (copies == {SLICES{stall}});
+      every_slice: assert (advance_slice == ~{SLICES{stall}});
+
+  // ONE-HOT WAYS
+  // The next stall reads the one-hot copies of the stage ways. They are loaded with their ways,
+  // so they agree while the stage holds an op; the induction needs that stated.
+  always @(*)
+    if (!first) begin
+      if (tc_valid)
+        assert (tc_way_onehot == 8'd1 << tc_way);
+      if (cr_valid)
+        assert (cr_bank == 8'd1 << cr_way);
+      if (cd_valid)
+        assert (cd_bank == 8'd1 << cd_way);
+    end
 
 endmodule
 
