@@ -162,8 +162,8 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
   (doc/integration_figures.rst) from the final database and a sign-off run.
-- `make prove-stall`: the proof that every registered copy of the pipeline stall equals the stall
-  of its cycle, with an RTL copy carrying one wrong next-state term that it must reject
+- `make prove-stall`: the proof that every slice of the pipeline's enables sees the stall of its
+  cycle, with an RTL copy carrying one wrong next-state term that it must reject
   (tests/cases/README.rst, about a minute).
 - `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
   chain, an untied reset, a masked MBIST fail flag, a moved pin, a lifted macro) and passes only if
