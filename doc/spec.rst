@@ -268,8 +268,8 @@ Each copy drives at most about 150 enable pins, so that no slice needs a deep bu
 is reset to 0, which is the stall after a reset, since no op is then in CR or at OUT.
 
 The ECC error of the op entering CR is the last TC result, so its cancel is left out of the copies.
-A flop of its own records that the registered stall rests on that op's bank read alone, and
-together with ``cr_cancel`` it lifts the stall after the copies, in one gate for each slice. The
+A flop of its own (``entering_stall``) records that the registered stall rests on that op's bank
+read alone, and together with ``cr_cancel`` it lifts the stall of every slice after the copies. The
 enables of every slice thus see exactly the stall of the table above in every cycle.
 
 In a stalled cycle no op moves or issues, no tag or bank read is made, and the write buffers keep
