@@ -94,19 +94,19 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(RESULTS)/5_route.odb
 # Passes on the routed database, written as the fill stage of a variant of
 # their own, whose report and GDS are then made as for the base run. The
 # variant is the block's final database. Each pass edits (eco.tcl,
-# eco_view.tcl) the last routed database on its own extraction and saves
-# the edits with the touched nets' wires taken out; each route attempt
-# (eco_route.tcl) is a fresh process from that database, and an attempt
-# that stops in pin access releases the nets on the blocked cells for the
-# next. The final stage's report then extracts the pass's routed database
-# for the next pass. The round stops once a pass's view passes, or after
-# ECO_PASSES (eco.mk). The chain definition is unchanged by the round and
-# is copied beside the netlist.
+# eco_view.tcl, edit_lib.tcl) the last routed database on its own
+# extraction and saves the edits with the touched nets' wires taken out;
+# each route attempt (eco_route.tcl) is a fresh process from that
+# database, and an attempt that stops in pin access releases the nets on
+# the blocked cells for the next. The final stage's report then extracts
+# the pass's routed database for the next pass. The round stops once a
+# pass's view passes, or after ECO_PASSES (eco.mk). The chain definition
+# is unchanged by the round and is copied beside the netlist.
 include $(FLOW)/eco.mk
 ECO_RESULTS  := $(WORK)/results/asap7/ccc/eco
 ECO_LOGS     := $(WORK)/logs/asap7/ccc/eco
 ECO_REPORTS  := $(WORK)/reports/asap7/ccc/eco
-ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.mk $(FLOW)/eco.tcl $(FLOW)/eco_view.tcl $(FLOW)/eco_route.tcl)
+ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.mk $(FLOW)/eco.tcl $(FLOW)/eco_view.tcl $(FLOW)/eco_route.tcl $(FLOW)/edit_lib.tcl)
 eco: $(ECO_RESULTS)/6_final.odb
 
 # A pass's route attempts and report, in variant $(1) for pass $(2) (a
@@ -145,7 +145,7 @@ include $(FLOW)/area.mk
 AREA_RESULTS := $(WORK)/results/asap7/ccc/area
 AREA_LOGS    := $(WORK)/logs/asap7/ccc/area
 AREA_REPORTS := $(WORK)/reports/asap7/ccc/area
-AREA_INPUTS  := $(call signature,area,$(FLOW)/area.mk $(FLOW)/area.tcl)
+AREA_INPUTS  := $(call signature,area,$(FLOW)/area.mk $(FLOW)/area.tcl $(FLOW)/edit_lib.tcl)
 area: $(AREA_RESULTS)/6_final.odb
 
 $(AREA_RESULTS)/6_final.odb $(AREA_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(AREA_INPUTS)

@@ -36,22 +36,8 @@ puts "area: view of the input: [ccc_eco_findings]"
 # without them stopped the resizer with signal 11 in addDirtyNet (r18).
 global_route -start_incremental
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc ccc_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [ccc_net_pins $net]
-}
+source $::env(CCC_FLOW)/edit_lib.tcl
+ccc_edit_snapshot
 
 # MARGINS
 # Setup keeps the ECO round's routed-loss margin and hold the flow's, and
@@ -305,26 +291,19 @@ puts "area: view after the edits: [ccc_eco_findings]"
 # place. A buffer put back by an undone removal is legalised in the
 # fillers' gaps, as in the ECO round.
 set moved {}
+set added {}
 set kinds {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location old_master
-    if {$old_master eq $master && $location eq [$inst getLocation]} continue
-    dict incr kinds [expr {$old_master ne $master ? "smaller size" : "moved"}]
-    lappend moved $inst
-  } else {
+foreach change [ccc_edit_changes] {
+  lassign $change inst old_master location
+  lappend moved $inst
+  if {$old_master eq ""} {
+    lappend added $inst
     dict incr kinds "hold buffer put back"
-    lappend moved $inst
+    continue
   }
+  dict incr kinds [expr {$old_master ne [[$inst getMaster] getName] ? "smaller size" : "moved"}]
 }
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
+set removed [ccc_edit_removed]
 dict set kinds "removed" $removed
 dict for {kind count} $kinds {
   puts [format "area: edit %-24s %6d" $kind $count]
@@ -333,89 +312,5 @@ if {![llength $moved] && !$removed} {
   error "area: nothing to recover"
 }
 
-proc ccc_area_fillers_near {inst dx dy} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $dx}]
-  set x1 [expr {[$box xMax] + $dx}]
-  set y0 [expr {[$box yMin] - $dy}]
-  set y1 [expr {[$box yMax] + $dy}]
-  set found {}
-  foreach other [[ord::get_db_block] getInsts] {
-    if {![[$other getMaster] isFiller]} continue
-    set b [$other getBBox]
-    if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
-      lappend found $other
-    }
-  }
-  return $found
-}
-set added {}
-foreach inst $moved {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-  }
-}
-set freed 0
-foreach inst $added {
-  foreach filler [ccc_area_fillers_near $inst [expr {8 * $dbu}] [expr {round(0.6 * $dbu)}]] {
-    odb::dbInst_destroy $filler
-    incr freed
-  }
-}
-puts "area: $freed fillers taken out around [llength $added] buffers put back"
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set under 0
-foreach inst $added {
-  foreach filler [ccc_area_fillers_near $inst 0 0] {
-    odb::dbInst_destroy $filler
-    incr under
-  }
-}
-puts "area: $under fillers under placed cells taken out"
-filler_placement $::env(FILL_CELLS)
-check_placement
-ccc_global_connect
-
-# NETS TO ROUTE AGAIN
-# Every net whose pins changed, or that reaches a cell of another size or
-# a new cell, loses its wires.
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [ccc_net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "area: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-set file [open $out/eco_nets.txt w]
-puts $file [join [lsort [dict keys $touched]] \n]
-close $file
-write_db $out/6_eco_edit.odb
-write_sdc -no_timestamp $out/6_eco_edit.sdc
+ccc_edit_legalise area $added
+ccc_edit_save $out [ccc_edit_release area $moved]

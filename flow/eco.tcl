@@ -37,24 +37,8 @@ if {[dict get $findings passes]} {
   exit 0
 }
 
-# Every cell's place and master, and every net's pins, are noted first, so
-# that only what the round touched is legalised and rerouted afterwards.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc ccc_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [ccc_net_pins $net]
-}
+source $::env(CCC_FLOW)/edit_lib.tcl
+ccc_edit_snapshot
 
 # Two masters share a layout when outline and every pin's shapes agree, as
 # ASAP7's L, R and SL cells of one function and drive do. A swap between
@@ -87,7 +71,7 @@ set ::ccc_new_by_step {}
 proc ccc_tag_new_cells {step} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {![dict exists $::before $name] && ![dict exists $::ccc_new_by_step $name]} {
+    if {[ccc_edit_is_new $name] && ![dict exists $::ccc_new_by_step $name]} {
       dict set ::ccc_new_by_step $name $step
     }
   }
@@ -145,31 +129,23 @@ puts "eco: pass $pass: $port_moves port registers moved, $clock_buffers clock sl
 set swaps {}
 set moved {}
 set kinds {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
+foreach change [ccc_edit_changes] {
+  lassign $change inst old_master location
+  if {$old_master eq ""} {
+    lappend moved $inst
+    dict incr kinds [dict get $::ccc_new_by_step [$inst getName]]
+    continue
+  }
   set master [[$inst getMaster] getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location old_master
-    if {$old_master eq $master && $location eq [$inst getLocation]} continue
-    if {$location eq [$inst getLocation] && [ccc_same_layout $old_master $master]} {
-      lappend swaps $inst
-      dict incr kinds "swap in place (same layout)"
-      continue
-    }
-    lappend moved $inst
-    dict incr kinds [expr {$old_master ne $master ? "resized to another layout" : "moved"}]
-  } else {
-    lappend moved $inst
-    dict incr kinds [dict get $::ccc_new_by_step $name]
+  if {$location eq [$inst getLocation] && [ccc_same_layout $old_master $master]} {
+    lappend swaps $inst
+    dict incr kinds "swap in place (same layout)"
+    continue
   }
+  lappend moved $inst
+  dict incr kinds [expr {$old_master ne $master ? "resized to another layout" : "moved"}]
 }
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
-dict set kinds "removed" $removed
+dict set kinds "removed" [ccc_edit_removed]
 dict for {kind count} $kinds {
   puts [format "eco: move %-30s %6d" $kind $count]
 }
@@ -179,115 +155,7 @@ if {![llength $moved] && ![llength $swaps]} {
   exit 0
 }
 
-# LEGALISATION IN THE FILLERS' GAPS
-# Every cell that the round did not move is locked, so the new and resized
-# cells can only take sites that fillers held. The fillers within 8 um
-# across and 0.6 um up or down of such a cell are taken out first; once the
-# cells are placed, any filler still under one goes too, and the gaps that
-# are left are filled again.
-proc ccc_fillers_near {inst dx dy} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $dx}]
-  set x1 [expr {[$box xMax] + $dx}]
-  set y0 [expr {[$box yMin] - $dy}]
-  set y1 [expr {[$box yMax] + $dy}]
-  set found {}
-  foreach other [[ord::get_db_block] getInsts] {
-    if {![[$other getMaster] isFiller]} continue
-    set b [$other getBBox]
-    if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
-      lappend found $other
-    }
-  }
-  return $found
-}
-proc ccc_remove_fillers_near {insts dx dy} {
-  set count 0
-  set seen {}
-  foreach inst $insts {
-    foreach filler [ccc_fillers_near $inst $dx $dy] {
-      set name [$filler getName]
-      if {[dict exists $seen $name]} continue
-      dict set seen $name 1
-      odb::dbInst_destroy $filler
-      incr count
-    }
-  }
-  return $count
-}
-set dbu [$block getDbUnitsPerMicron]
-puts "eco: [ccc_remove_fillers_near $moved [expr {8 * $dbu}] [expr {round(0.6 * $dbu)}]] fillers taken out around [llength $moved] cells"
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-# Where a cell finds no gap (r18b's pass 2: a BUFx12 copy and a hold
-# buffer, DPL-0036), the fillers in a wider window around every moved cell
-# are taken out too, up to twice.
-set windows {{20 1.5} {40 3.0}}
-while {[catch {detailed_placement} message]} {
-  if {![llength $windows]} {
-    error "eco: legalisation failed with the widest window: $message"
-  }
-  lassign [lindex $windows 0] dx dy
-  set windows [lrange $windows 1 end]
-  set freed 0
-  foreach inst $moved {
-    foreach filler [ccc_fillers_near $inst [expr {$dx * $dbu}] [expr {round($dy * $dbu)}]] {
-      if {[$filler getPlacementStatus] eq "LOCKED"} {
-        set held [lsearch -all -inline -not -exact $held $filler]
-      }
-      odb::dbInst_destroy $filler
-      incr freed
-    }
-  }
-  puts "eco: legalisation failed ($message); $freed fillers taken out within $dx um and $dy um of the moved cells"
-}
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: [ccc_remove_fillers_near $moved 0 0] fillers under placed cells taken out"
-filler_placement $::env(FILL_CELLS)
-check_placement
-ccc_global_connect
+ccc_edit_legalise eco $moved
 
-# NETS TO ROUTE AGAIN
-# The wires of every net whose pins changed, or whose cells moved or were
-# resized to another layout, are destroyed. A swap in place keeps its wires.
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [ccc_net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set clock_nets 0
-dict for {name net} $touched {
-  if {[$net getSigType] eq "CLOCK"} {
-    incr clock_nets
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again, $clock_nets of them clock nets"
-global_route -end_incremental
-
-set file [open $out/eco_nets.txt w]
-puts $file [join [lsort [dict keys $touched]] \n]
-close $file
-write_db $out/6_eco_edit.odb
-write_sdc -no_timestamp $out/6_eco_edit.sdc
+# A swap in place keeps its wires
+ccc_edit_save $out [ccc_edit_release eco $moved]
