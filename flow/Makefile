@@ -182,11 +182,14 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # The final database by default. CCC_CHECK_ODB may name another one, in
 # the results folder or by an absolute path, and nothing is built first.
+# CCC_TREE_ODB names the tree stage's database, which gives the nets that
+# must keep the tree's non-default rule.
 .PHONY: check-final
 check-final: CCC_CHECK_ODB ?= $(FINAL)/6_final.odb
+check-final: CCC_TREE_ODB ?= $(RESULTS)/4_cts.odb
 check-final:
 	mkdir -p $(WORK)
-	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB)
+	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB) CCC_TREE_ODB=$(CCC_TREE_ODB)
 
 # TIMING VIEWS BY MODE
 # The final database timed in each sign-off mode at each corner, one

@@ -250,6 +250,45 @@ foreach net {VDD VSS} {
 }
 verdict power_layers $grid_ok [join $grid_figure ", "]
 
+# CLOCK TREE RULES
+# Every net that the tree builder gave a non-default rule must carry the
+# same rule here. The tree stage's database (CCC_TREE_ODB) names them.
+set expected {}
+set tree_db [odb::dbDatabase_create]
+set tree_file [file join $::env(RESULTS_DIR) $::env(CCC_TREE_ODB)]
+puts "clock_rules: reading $tree_file"
+if {![file readable $tree_file]} {
+  set tree_error "no tree database $tree_file"
+} elseif {[catch {odb::read_db $tree_db $tree_file} message] || [$tree_db getChip] eq "NULL"} {
+  set tree_error "tree database $tree_file not read"
+} else {
+  set tree_error ""
+  foreach net [[[$tree_db getChip] getBlock] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      dict set expected [$net getName] [$rule getName]
+    }
+  }
+}
+odb::dbDatabase_destroy $tree_db
+set missing {}
+set bare {}
+dict for {name rule} $expected {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    lappend missing $name
+  } elseif {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne $rule} {
+    lappend bare $name
+  }
+}
+set kept [expr {[dict size $expected] - [llength $missing] - [llength $bare]}]
+if {$tree_error ne ""} {
+  verdict clock_rules 0 $tree_error
+} else {
+  verdict clock_rules [expr {[dict size $expected] > 0 && $kept == [dict size $expected]}] \
+    "$kept of [dict size $expected] tree nets keep their rule, [llength $bare] without it [join [lrange $bare 0 3] " "], [llength $missing] missing [join [lrange $missing 0 3] " "]"
+}
+
 if {$failures} {
   puts "final check: $failures failed"
   exit 1

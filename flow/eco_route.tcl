@@ -106,20 +106,22 @@ foreach name $released {
 }
 puts "eco: pass $::env(CCC_ECO_PASS), attempt $attempt, [llength $released] nets released by earlier attempts"
 
-# The tree's non-default rule (double spacing) is taken off every net for
-# this route; the tree's wires keep the spacing they were drawn with. On
-# r16's copy, iteration 1 of the first attempt put 2,191 of its 2,585
-# markers on M1 and M2 between those nets and the supply rails at their
-# own BUFx12 and ICG pins, on nearly every net that carried the rule and on
-# 29 of the 2,242 that did not; only 10 markers touched a net of the round.
-set ndr_nets 0
+# Nets under the tree's non-default rule (double spacing) keep it and lose
+# their wires, so that the router draws them again from their global
+# routes, as in the base route. Kept on the old wires (r16's copy), the
+# rule left markers between nearly every such net and the rails at its own
+# pins; taken off (r17 to r18c), it let rerouted signal wires come to the
+# minimum spacing beside the trunks.
+set ruled_nets 0
 foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-    incr ndr_nets
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  incr ruled_nets
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-puts "eco: non-default rule taken off $ndr_nets nets"
+puts "eco: $ruled_nets nets under a non-default rule to be routed again with it"
 
 if {![grt::have_routes]} {
   error "eco: the edit database holds no global routes"

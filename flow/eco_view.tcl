@@ -157,12 +157,17 @@ proc ccc_eco_driver {net} {
 }
 
 # A copy of a tree buffer, fed from the buffer's own input net and placed
-# at x y (database units), that drives the given pins on a net of its own
+# at x y (database units), that drives the given pins on a net of its own.
+# The new net takes the non-default rule of the net that the buffer drives.
 proc ccc_eco_copy_driver {driver iterms x y name} {
   set block [ord::get_db_block]
   set copy [odb::dbInst_create $block [$driver getMaster] $name]
   set copy_net [odb::dbNet_create $block ${name}_net]
   $copy_net setSigType CLOCK
+  set rule [[[$driver findITerm Y] getNet] getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    $copy_net setNonDefaultRule $rule
+  }
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm Y] connect $copy_net
   foreach iterm $iterms {

@@ -11,7 +11,7 @@ PROBE_ROOT     = $(abspath $(PROBE_BUILD))
 PROBE_WORK     = $(PROBE_ROOT)/work
 PROBE_PLACED   = $(PROBE_WORK)/results/asap7/ccc/base/3_place.odb
 PROBE_COLLAR   = $(patsubst +ram_fault=%,%,$(filter +ram_fault=%,$(GATESIM_FAULT)))
-PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final floorplan eco-drc mode-view area-table stage-digest
+PROBES        := scan x-netlist x-rtl x-tdo x-walk mbist lockstep final tree-rule floorplan eco-drc mode-view area-table stage-digest
 
 # The flow's checks are single scripts, so one thread is enough.
 PROBE_FLOW  = $(MAKE) --no-print-directory -C flow WORK=$(PROBE_WORK) ORFS_ARGS=NUM_CORES=1
@@ -98,8 +98,18 @@ probe-final:
 	mkdir -p $(PROBE_BUILD)/final
 	cd $(PROBE_BUILD)/final && PROBE_INPUT=$(abspath $(PROBE_RESULTS))/6_final.odb PROBE_OUTPUT=$(PROBE_ROOT)/final/6_final.odb \
 	  $(PROBE_EDIT) $(CURDIR)/$(PROBE_CASES)/bad_pin.tcl > bad_pin.log 2>&1 || { tail -n 5 bad_pin.log; exit 1; }
-	! $(PROBE_FLOW) check-final CCC_CHECK_ODB=$(PROBE_ROOT)/final/6_final.odb > $(PROBE_BUILD)/final/check.log 2>&1
+	! $(PROBE_FLOW) check-final CCC_CHECK_ODB=$(PROBE_ROOT)/final/6_final.odb CCC_TREE_ODB=$(abspath $(PROBE_BASE))/4_cts.odb \
+	  > $(PROBE_BUILD)/final/check.log 2>&1
 	grep -m 1 -E '^north_edge +FAIL' $(PROBE_BUILD)/final/check.log
+
+# The final database with the tree's non-default rule taken off clk
+probe-tree-rule:
+	mkdir -p $(PROBE_BUILD)/tree-rule
+	cd $(PROBE_BUILD)/tree-rule && PROBE_INPUT=$(abspath $(PROBE_RESULTS))/6_final.odb PROBE_OUTPUT=$(PROBE_ROOT)/tree-rule/6_final.odb \
+	  $(PROBE_EDIT) $(CURDIR)/$(PROBE_CASES)/bad_rule.tcl > bad_rule.log 2>&1 || { tail -n 5 bad_rule.log; exit 1; }
+	! $(PROBE_FLOW) check-final CCC_CHECK_ODB=$(PROBE_ROOT)/tree-rule/6_final.odb CCC_TREE_ODB=$(abspath $(PROBE_BASE))/4_cts.odb \
+	  > $(PROBE_BUILD)/tree-rule/check.log 2>&1
+	grep -m 1 -E '^clock_rules +FAIL .*, 1 without it clk,' $(PROBE_BUILD)/tree-rule/check.log
 
 # FLOORPLAN
 # The check reads 3_place.odb from the results folder of its work folder. The
