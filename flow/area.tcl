@@ -71,9 +71,12 @@ proc ccc_area_pin_slack {pin kind} {
   return $value
 }
 
-# Worst slack over a cell's output pins, and the worst slew at the pins
-# that its outputs drive and at the pins that those cells drive in turn,
-# since a slower edge into a cell also slows the edge out of it
+# Worst slack over a cell's output pins, and the worst slew at those pins,
+# at the pins that they drive, and at the outputs and loads of those cells
+# in turn, since a slower edge into a cell also slows the edge out of it.
+# The output pin itself counts: on a long net its slew can be the highest,
+# as at r18c's place11951/Y (0.2993 ns at sign-off against 0.3 ns), which
+# the check read only through its loads.
 proc ccc_area_output_pins {name} {
   return [get_pins -quiet $name/* -filter "direction == output"]
 }
@@ -84,13 +87,14 @@ proc ccc_area_outputs {name kind} {
   }
   return $worst
 }
-proc ccc_area_load_slew {name {levels 2}} {
+proc ccc_area_slew {name {levels 2}} {
   set worst 0.0
   foreach pin [ccc_area_output_pins $name] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
       set worst [expr {max($worst, [get_property $load slew_max])}]
       if {$levels > 1} {
-        set worst [expr {max($worst, [ccc_area_load_slew [get_full_name [get_cells -of_objects $load]] [expr {$levels - 1}]])}]
+        set worst [expr {max($worst, [ccc_area_slew [get_full_name [get_cells -of_objects $load]] [expr {$levels - 1}]])}]
       }
     }
   }
@@ -112,7 +116,7 @@ proc ccc_area_drivers {name} {
 # A hold buffer goes when the hold slack through it, less its own delay at
 # the fast corner, keeps the margin and the guard. Its loads move to its
 # input net, so the cells that drove it drive them, and their setup slack
-# and load slew are read after the removal; a failing removal is undone by
+# and slew are read after the removal; a failing removal is undone by
 # a buffer of the same master at the same place. Buffers are taken in name
 # order, each on the timing that the earlier removals left. The resizer's
 # remove_buffers stops on the routed database (GRT-0703, merging the two
@@ -156,7 +160,7 @@ foreach name [lsort -dictionary $hold_names] {
   set driver_floor {}
   foreach driver $drivers {
     dict set driver_floor $driver [list [expr {min($setup_margin, [ccc_area_outputs $driver max])}] \
-      [expr {max($slew_limit, [ccc_area_load_slew $driver])}]]
+      [expr {max($slew_limit, [ccc_area_slew $driver])}]]
   }
   set master [$inst getMaster]
   lassign [$inst getLocation] x y
@@ -177,7 +181,7 @@ foreach name [lsort -dictionary $hold_names] {
   }
   dict for {driver floor} $driver_floor {
     lassign $floor setup_floor slew_ceiling
-    if {[ccc_area_outputs $driver max] < $setup_floor || [ccc_area_load_slew $driver] > $slew_ceiling} {
+    if {[ccc_area_outputs $driver max] < $setup_floor || [ccc_area_slew $driver] > $slew_ceiling} {
       set failed 1
     }
   }
@@ -206,8 +210,8 @@ ccc_area_slack "after hold buffers"
 # AND2, OA211 and so on), and a cell keeps its threshold flavor. The
 # platform's barred sizes stay barred. Each cell tries the smaller masters
 # from the smallest up, and keeps the first with which its outputs keep the
-# setup margin, its loads the slew limit, and its outputs and the cells
-# that drive it the hold margin or the hold slack they had.
+# setup margin, its outputs and loads the slew limit, and its outputs and
+# the cells that drive it the hold margin or the hold slack they had.
 proc ccc_area_family {master_name} {
   if {![regexp {^([A-Z0-9]+?)x([0-9]+[a-z]?)_ASAP7_75t_(L|R|SL)$} $master_name -> function drive flavor]} {
     return ""
@@ -256,7 +260,7 @@ foreach name [lsort -dictionary $candidates] {
   set kept ""
   foreach candidate $smaller {
     replace_cell $name $candidate
-    set good [expr {[ccc_area_outputs $name max] >= $setup_margin && [ccc_area_load_slew $name] <= $slew_limit \
+    set good [expr {[ccc_area_outputs $name max] >= $setup_margin && [ccc_area_slew $name] <= $slew_limit \
       && [ccc_area_outputs $name min] >= $hold_floor}]
     if {$good} {
       dict for {driver floor} $driver_floor {

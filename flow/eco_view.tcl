@@ -274,10 +274,11 @@ proc ccc_eco_port_moves {} {
 
 # SLEW
 # Pins over the limit less a margin, grouped by net, get one buffer that
-# drives them, placed halfway from the driver to their centre. kind clock
-# takes clock sinks over CCC_ECO_CLOCK_SLEW less its margin, and kind data
-# every other pin over 300 ps less CCC_ECO_SLEW_MARGIN. On a tree net the
-# buffer is a copy of the net's own driver (below).
+# drives them, placed halfway from the driver to their centre. A driver's
+# own output pin over the limit puts every load of its net in the group.
+# kind clock takes clock sinks over CCC_ECO_CLOCK_SLEW less its margin,
+# and kind data every other pin over 300 ps less CCC_ECO_SLEW_MARGIN. On
+# a tree net the buffer is a copy of the net's own driver (below).
 set ::ccc_eco_buffers 0
 proc ccc_eco_slew_buffers {kind} {
   set block [ord::get_db_block]
@@ -290,14 +291,27 @@ proc ccc_eco_slew_buffers {kind} {
     set over [ccc_eco_slew_report $limit]
   }
   set by_net {}
+  set worst_by_net {}
   foreach pin [lsort [dict keys $over]] {
     if {[ccc_eco_is_clock_sink $pin] != ($kind eq "clock")} continue
     set sta_pin [get_pins -quiet $pin]
-    if {$sta_pin eq "" || [get_property $sta_pin direction] ne "input"} continue
-    dict lappend by_net [get_full_name [get_nets -of_objects $sta_pin]] $pin
+    if {$sta_pin eq ""} continue
+    set net_name [get_full_name [get_nets -of_objects $sta_pin]]
+    if {[get_property $sta_pin direction] eq "input"} {
+      dict set by_net $net_name $pin 1
+    } else {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == input"] {
+        dict set by_net $net_name [get_full_name $load] 1
+      }
+    }
+    set slew [lindex [dict get $over $pin] 0]
+    if {![dict exists $worst_by_net $net_name] || [dict get $worst_by_net $net_name] < $slew} {
+      dict set worst_by_net $net_name $slew
+    }
   }
   set added 0
-  dict for {net_name pins} $by_net {
+  dict for {net_name pin_set} $by_net {
+    set pins [lsort [dict keys $pin_set]]
     set net [[ccc_eco_db_iterm [lindex $pins 0]] getNet]
     if {$net eq "NULL" || [$net isDoNotTouch]} {
       puts "eco: $kind slew on $net_name left: the net is do-not-touch or missing"
@@ -326,10 +340,7 @@ proc ccc_eco_slew_buffers {kind} {
     while {[$block findInst "eco_${kind}_slew_$index"] ne "NULL" || [$block findInst "eco_${kind}_copy_$index"] ne "NULL"} {
       set index [incr ::ccc_eco_buffers]
     }
-    set worst 0
-    foreach pin $pins {
-      set worst [expr {max($worst, [lindex [dict get $over $pin] 0])}]
-    }
+    set worst [dict get $worst_by_net $net_name]
     # A tree net driven by a buffer gets a copy of that buffer, fed from
     # the same net, so the pins keep their place in the tree: a repeater
     # would clock them one buffer later (on r17's pass 1, a repeater on
