@@ -75,6 +75,20 @@ proc ccc_eco_is_clock_sink {pin_name} {
   return [expr {[string match */CLK $pin_name] && ![regexp {^(BUF|INV|HB|CKINV)} $master]}]
 }
 
+# A pin of the clock network: the timer carries a clock through it, or its
+# net is a clock net in the database
+proc ccc_eco_on_tree {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    return 0
+  }
+  if {[sta::is_clock $pin]} {
+    return 1
+  }
+  set net [[ccc_eco_db_iterm $pin_name] getNet]
+  return [expr {$net ne "NULL" && [$net getSigType] eq "CLOCK"}]
+}
+
 # Registers that a data port reaches or that reach an output port, by
 # their names in the database. Clock
 # and reset ports and scan_en are left out; they reach every register.
@@ -116,17 +130,21 @@ proc ccc_eco_port_offsets {} {
   return [list [expr {$mean * 1e12}] $arrival $offsets]
 }
 
-# What the view finds: setup, hold, slew over the limits, port registers
+# What the view finds: setup, hold, slew over the limits (data pins, pins
+# of the clock tree other than its sinks, and clock sinks), port registers
 # over the limit. It passes with none of them.
 proc ccc_eco_findings {} {
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set slew [ccc_eco_slew_report 300]
-  set clock_over 0
   set data_over 0
+  set tree_over 0
   set clock_over [dict size [ccc_eco_clock_sink_slews $::env(CCC_ECO_CLOCK_SLEW)]]
   foreach pin [dict keys $slew] {
-    if {![ccc_eco_is_clock_sink $pin]} {
+    if {[ccc_eco_is_clock_sink $pin]} continue
+    if {[ccc_eco_on_tree $pin]} {
+      incr tree_over
+    } else {
       incr data_over
     }
   }
@@ -140,9 +158,9 @@ proc ccc_eco_findings {} {
       incr port_over
     }
   }
-  set passes [expr {$setup >= 0 && $hold >= 0 && !$clock_over && !$data_over && !$port_over}]
+  set passes [expr {$setup >= 0 && $hold >= 0 && !$clock_over && !$data_over && !$tree_over && !$port_over}]
   return [dict create setup [format %.2f $setup] hold [format %.2f $hold] data_slew_pins $data_over \
-    clock_slew_pins $clock_over port_registers [dict size $offsets] port_worst [format %.2f $port_worst] \
+    tree_slew_pins $tree_over clock_slew_pins $clock_over port_registers [dict size $offsets] port_worst [format %.2f $port_worst] \
     port_over $port_over passes $passes]
 }
 
@@ -277,8 +295,9 @@ proc ccc_eco_port_moves {} {
 # drives them, placed halfway from the driver to their centre. A driver's
 # own output pin over the limit puts every load of its net in the group.
 # kind clock takes clock sinks over CCC_ECO_CLOCK_SLEW less its margin,
-# and kind data every other pin over 300 ps less CCC_ECO_SLEW_MARGIN. On
-# a tree net the buffer is a copy of the net's own driver (below).
+# and kind data every pin off the clock network over 300 ps less
+# CCC_ECO_SLEW_MARGIN. On a tree net the buffer is a copy of the net's own
+# driver (below).
 set ::ccc_eco_buffers 0
 proc ccc_eco_slew_buffers {kind} {
   set block [ord::get_db_block]
@@ -289,6 +308,7 @@ proc ccc_eco_slew_buffers {kind} {
   } else {
     set limit [expr {300 - $::env(CCC_ECO_SLEW_MARGIN)}]
     set over [ccc_eco_slew_report $limit]
+    set cell $::env(CCC_ECO_SLEW_BUFFER)
   }
   set by_net {}
   set worst_by_net {}
@@ -297,6 +317,13 @@ proc ccc_eco_slew_buffers {kind} {
     set sta_pin [get_pins -quiet $pin]
     if {$sta_pin eq ""} continue
     set net_name [get_full_name [get_nets -of_objects $sta_pin]]
+    # The clock network is left to the tree. In r18's pass 1 this step
+    # moved a tree buffer, and 11 leaf groups clocked 74 ps earlier once
+    # routed, which the view could not see.
+    if {$kind eq "data" && [ccc_eco_on_tree $pin]} {
+      puts [format "eco: data slew at %s (%.1f ps) left: a pin of the clock network" $pin [lindex [dict get $over $pin] 0]]
+      continue
+    }
     if {[get_property $sta_pin direction] eq "input"} {
       dict set by_net $net_name $pin 1
     } else {
@@ -316,9 +343,6 @@ proc ccc_eco_slew_buffers {kind} {
     if {$net eq "NULL" || [$net isDoNotTouch]} {
       puts "eco: $kind slew on $net_name left: the net is do-not-touch or missing"
       continue
-    }
-    if {$kind eq "data"} {
-      set cell [expr {[$net getSigType] eq "CLOCK" ? $::env(CCC_ECO_CLOCK_BUFFER) : $::env(CCC_ECO_SLEW_BUFFER)}]
     }
     set driver [ccc_eco_driver $net]
     if {$driver eq ""} {
