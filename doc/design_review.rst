@@ -449,6 +449,31 @@ following. The fixes are in the flow, the bench and the documents.
        then clocked earlier. Scan hops between two leaf groups lost about 90 ps.
      - minor
      - Read endpoint by endpoint on a rebuilt pass 2 input. Pass 2 closed it, and the area pass
-       touches no clock net; the ECO round's data slew step still treats tree nets as data, which
-       stands as a weakness of the round.
+       touches no clock net. The data slew step now leaves the clock network alone (C33).
      - run r18 rebuilt, run r18c (the record of run r18c)
+   * - C31
+     - r18c's clock latency rose 15 ps at SS (clk 435.4 to 450.6 ps) with every clock cell
+       unchanged: the ECO and area routes took the tree's non-default rule off every net, and the
+       trunks' capacitance rose (``clk`` 17.9 to 20.6 fF). No own check saw the rule gone.
+     - major
+     - The routes keep the rule, and every net under it loses its wires and is drawn again under
+       it from its global route, as in the base route. ``check-final`` fails when a net that the
+       tree stage put under a rule lacks it (r18c's final database: 0 of 1,273).
+     - ``check-final`` and probe ``tree-rule`` (the record of run r19); the route with the rule
+       is not yet run
+   * - C32
+     - ``place11951/Y`` at 0.2993 ns against 0.3 ns at sign-off (r18c): the area pass read the
+       slew at the pins a cell drives, never at its own output pin, and the ECO slew step
+       skipped output pins over the limit.
+     - minor
+     - Every slew check of the area pass reads the cell's own output pins as well, and a driver
+       over the limit puts every load of its net under the ECO pass's repeater.
+     - edit steps on r18c's databases (the record of run r19)
+   * - C33
+     - The ECO data slew step took tree buffer inputs for data pins and moved a tree buffer
+       (C30).
+     - minor
+     - The step leaves every pin of the clock network alone, found by the timer's clock network
+       or the database's clock nets. Slew on the tree is counted by the view on its own and left
+       to the tree stage.
+     - edit steps on r18c's databases (the record of run r19)

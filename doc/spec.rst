@@ -946,14 +946,19 @@ slew a copy of their driver, buffers data pins over 275 ps, swaps Vt and repairs
 of margin (the loss from a pass's view before its route to the routed database), and repairs hold
 with the flow's 10 ps; it is routed and extracted before the next pass, and the round stops when
 its view passes. In r18 two passes closed every class, and the third found the view passing.
+A driver's own output pin counts as a data pin. Pins of the clock network other than its sinks are
+not buffered: the view cannot see how a changed tree net clocks its registers until the net is
+routed, so slew on the tree is left to the tree stage and stops the round's view from passing. The
+route keeps the tree's non-default rule, and the nets that carry it are drawn again under it.
 
 Standard-cell area is then taken back in an area pass on the ECO round's database
 (``flow/area.tcl``, ``flow/area.mk``), so that utilization stays in its band. In the same view, it
 takes out hold buffers whose endpoints keep the 10 ps hold margin at the fast corner without them,
 and gives buffers and logic cells the smallest size that keeps 25 ps of setup margin and 275 ps of
-data slew. It touches no clock net, clock gate, flop or latch. It is routed and extracted like an
-ECO pass, and ECO passes follow while its view misses. In r18c it took 257 um2 back (56.3% to
-55.7%), and one ECO pass closed the 34 ps of setup that its route cost.
+data slew, at the cell's own output pins as at its loads. It touches no clock net, clock gate, flop
+or latch. It is routed and extracted like an ECO pass, and ECO passes follow while its view misses.
+In r18c it took 257 um2 back (56.3% to 55.7%), and one ECO pass closed the 34 ps of setup that its
+route cost.
 
 The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty as a pin entry, and OpenSTA keeps
 one uncertainty entry per pin, so that entry leaves those pins with no setup uncertainty in every

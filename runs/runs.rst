@@ -314,3 +314,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - as r18c
      - as r18c
      - release_1_1.rst
+   * - r19 edit steps
+     - as r18c, flow of 590ec2d; r18c's base and ECO databases (copies)
+     - ECO pass 1 and the area pass, edits only; no route
+     - -45.47 read, +25.13 before the route (pass 1); +16.53 read, +16.34 after the area edits
+     - n/a
+     - -12.72 read, -2.58 before the route (pass 1); +8.48 (area)
+     - not run
+     - not run
+     - 11,681.66 after the area edits (``place11951`` kept as BUFx6f); 638 and 6,122 nets to route
+     - r19_eco_fixes.rst

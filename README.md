@@ -27,7 +27,11 @@ applicable. The open items, each in signoff/pending:
 - the flow SDC's hold uncertainty on the SRAM clock pins, which leaves them with no setup
   uncertainty in every base stage (32 ps short of sign-off); the ECO's view puts it back, and the
   SDC waits for the next base run, since changing it rebuilds the block from synthesis;
-- 69,787 cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16).
+- 69,787 cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16);
+- `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
+  non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
+  area routes took the rule off. The routes now keep it (the record of run r19); no route has
+  run with that change yet.
 
 | Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) |
 |---|---|---|---|---|
