@@ -1,8 +1,3 @@
-# EDITS ON A ROUTED DATABASE
-# Procedures shared by the ECO passes (eco.tcl) and the area pass
-# (area.tcl), sourced once the design is loaded. Messages start with the
-# caller's tag.
-
 # The pins of a net, as instance/pin names in order
 proc ccc_net_pins {net} {
   set pins {}
