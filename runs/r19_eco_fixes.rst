@@ -65,6 +65,9 @@ Every other verdict on the final database passed; on the base route utilization 
 as r18's record found. A final database that is missing stops the check with ORD-0007. The probe
 ``tree-rule`` (tests/cases) takes the rule off ``clk`` in a final database.
 
+In pass 1's new edit database (below) all 1,273 nets keep their rule and their wires, and each
+has the global route guides (two at the least) that the route step draws it from.
+
 What is not tested. No route ran with the rule kept. It is not known that the router draws the
 1,273 nets again clean in an ECO route, nor how long that takes (they are long nets, and r18c's area
 route of 6,122 nets took 22 minutes), nor how far the trunks' new wires move the clock arrivals,
