@@ -94,19 +94,19 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(RESULTS)/5_route.odb
 # Passes on the routed database, written as the fill stage of a variant of
 # their own, whose report and GDS are then made as for the base run. The
 # variant is the block's final database. Each pass edits (eco.tcl,
-# eco_view.tcl) the last routed database on its own extraction and saves
-# the edits with the touched nets' wires taken out; each route attempt
-# (eco_route.tcl) is a fresh process from that database, and an attempt
-# that stops in pin access releases the nets on the blocked cells for the
-# next. The final stage's report then extracts the pass's routed database
-# for the next pass. The round stops once a pass's view passes, or after
-# ECO_PASSES (eco.mk). The chain definition is unchanged by the round and
-# is copied beside the netlist.
+# eco_view.tcl, edit_lib.tcl) the last routed database on its own
+# extraction and saves the edits with the touched nets' wires taken out;
+# each route attempt (eco_route.tcl) is a fresh process from that
+# database, and an attempt that stops in pin access releases the nets on
+# the blocked cells for the next. The final stage's report then extracts
+# the pass's routed database for the next pass. The round stops once a
+# pass's view passes, or after ECO_PASSES (eco.mk). The chain definition
+# is unchanged by the round and is copied beside the netlist.
 include $(FLOW)/eco.mk
 ECO_RESULTS  := $(WORK)/results/asap7/ccc/eco
 ECO_LOGS     := $(WORK)/logs/asap7/ccc/eco
 ECO_REPORTS  := $(WORK)/reports/asap7/ccc/eco
-ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.mk $(FLOW)/eco.tcl $(FLOW)/eco_view.tcl $(FLOW)/eco_route.tcl)
+ECO_INPUTS   := $(call signature,eco,$(FLOW)/eco.mk $(FLOW)/eco.tcl $(FLOW)/eco_view.tcl $(FLOW)/eco_route.tcl $(FLOW)/edit_lib.tcl)
 eco: $(ECO_RESULTS)/6_final.odb
 
 # A pass's route attempts and report, in variant $(1) for pass $(2) (a
@@ -145,7 +145,7 @@ include $(FLOW)/area.mk
 AREA_RESULTS := $(WORK)/results/asap7/ccc/area
 AREA_LOGS    := $(WORK)/logs/asap7/ccc/area
 AREA_REPORTS := $(WORK)/reports/asap7/ccc/area
-AREA_INPUTS  := $(call signature,area,$(FLOW)/area.mk $(FLOW)/area.tcl)
+AREA_INPUTS  := $(call signature,area,$(FLOW)/area.mk $(FLOW)/area.tcl $(FLOW)/edit_lib.tcl)
 area: $(AREA_RESULTS)/6_final.odb
 
 $(AREA_RESULTS)/6_final.odb $(AREA_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds $(AREA_INPUTS)
@@ -182,11 +182,14 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # The final database by default. CCC_CHECK_ODB may name another one, in
 # the results folder or by an absolute path, and nothing is built first.
+# CCC_TREE_ODB names the tree stage's database, which gives the nets that
+# must keep the tree's non-default rule.
 .PHONY: check-final
 check-final: CCC_CHECK_ODB ?= $(FINAL)/6_final.odb
+check-final: CCC_TREE_ODB ?= $(RESULTS)/4_cts.odb
 check-final:
 	mkdir -p $(WORK)
-	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB)
+	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/check_final.tcl RUN_LOG_NAME_STEM=check_final CCC_CHECK_ODB=$(CCC_CHECK_ODB) CCC_TREE_ODB=$(CCC_TREE_ODB)
 
 # TIMING VIEWS BY MODE
 # The final database timed in each sign-off mode at each corner, one

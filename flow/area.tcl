@@ -36,22 +36,8 @@ puts "area: view of the input: [ccc_eco_findings]"
 # without them stopped the resizer with signal 11 in addDirtyNet (r18).
 global_route -start_incremental
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-proc ccc_net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set pins_before [$net getName] [ccc_net_pins $net]
-}
+source $::env(CCC_FLOW)/edit_lib.tcl
+ccc_edit_snapshot
 
 # MARGINS
 # Setup keeps the ECO round's routed-loss margin and hold the flow's, and
@@ -85,9 +71,12 @@ proc ccc_area_pin_slack {pin kind} {
   return $value
 }
 
-# Worst slack over a cell's output pins, and the worst slew at the pins
-# that its outputs drive and at the pins that those cells drive in turn,
-# since a slower edge into a cell also slows the edge out of it
+# Worst slack over a cell's output pins, and the worst slew at those pins,
+# at the pins that they drive, and at the outputs and loads of those cells
+# in turn, since a slower edge into a cell also slows the edge out of it.
+# The output pin itself counts: on a long net its slew can be the highest,
+# as at r18c's place11951/Y (0.2993 ns at sign-off against 0.3 ns), which
+# the check read only through its loads.
 proc ccc_area_output_pins {name} {
   return [get_pins -quiet $name/* -filter "direction == output"]
 }
@@ -98,13 +87,14 @@ proc ccc_area_outputs {name kind} {
   }
   return $worst
 }
-proc ccc_area_load_slew {name {levels 2}} {
+proc ccc_area_slew {name {levels 2}} {
   set worst 0.0
   foreach pin [ccc_area_output_pins $name] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
     foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
       set worst [expr {max($worst, [get_property $load slew_max])}]
       if {$levels > 1} {
-        set worst [expr {max($worst, [ccc_area_load_slew [get_full_name [get_cells -of_objects $load]] [expr {$levels - 1}]])}]
+        set worst [expr {max($worst, [ccc_area_slew [get_full_name [get_cells -of_objects $load]] [expr {$levels - 1}]])}]
       }
     }
   }
@@ -126,7 +116,7 @@ proc ccc_area_drivers {name} {
 # A hold buffer goes when the hold slack through it, less its own delay at
 # the fast corner, keeps the margin and the guard. Its loads move to its
 # input net, so the cells that drove it drive them, and their setup slack
-# and load slew are read after the removal; a failing removal is undone by
+# and slew are read after the removal; a failing removal is undone by
 # a buffer of the same master at the same place. Buffers are taken in name
 # order, each on the timing that the earlier removals left. The resizer's
 # remove_buffers stops on the routed database (GRT-0703, merging the two
@@ -170,7 +160,7 @@ foreach name [lsort -dictionary $hold_names] {
   set driver_floor {}
   foreach driver $drivers {
     dict set driver_floor $driver [list [expr {min($setup_margin, [ccc_area_outputs $driver max])}] \
-      [expr {max($slew_limit, [ccc_area_load_slew $driver])}]]
+      [expr {max($slew_limit, [ccc_area_slew $driver])}]]
   }
   set master [$inst getMaster]
   lassign [$inst getLocation] x y
@@ -191,7 +181,7 @@ foreach name [lsort -dictionary $hold_names] {
   }
   dict for {driver floor} $driver_floor {
     lassign $floor setup_floor slew_ceiling
-    if {[ccc_area_outputs $driver max] < $setup_floor || [ccc_area_load_slew $driver] > $slew_ceiling} {
+    if {[ccc_area_outputs $driver max] < $setup_floor || [ccc_area_slew $driver] > $slew_ceiling} {
       set failed 1
     }
   }
@@ -220,8 +210,8 @@ ccc_area_slack "after hold buffers"
 # AND2, OA211 and so on), and a cell keeps its threshold flavor. The
 # platform's barred sizes stay barred. Each cell tries the smaller masters
 # from the smallest up, and keeps the first with which its outputs keep the
-# setup margin, its loads the slew limit, and its outputs and the cells
-# that drive it the hold margin or the hold slack they had.
+# setup margin, its outputs and loads the slew limit, and its outputs and
+# the cells that drive it the hold margin or the hold slack they had.
 proc ccc_area_family {master_name} {
   if {![regexp {^([A-Z0-9]+?)x([0-9]+[a-z]?)_ASAP7_75t_(L|R|SL)$} $master_name -> function drive flavor]} {
     return ""
@@ -270,7 +260,7 @@ foreach name [lsort -dictionary $candidates] {
   set kept ""
   foreach candidate $smaller {
     replace_cell $name $candidate
-    set good [expr {[ccc_area_outputs $name max] >= $setup_margin && [ccc_area_load_slew $name] <= $slew_limit \
+    set good [expr {[ccc_area_outputs $name max] >= $setup_margin && [ccc_area_slew $name] <= $slew_limit \
       && [ccc_area_outputs $name min] >= $hold_floor}]
     if {$good} {
       dict for {driver floor} $driver_floor {
@@ -305,26 +295,19 @@ puts "area: view after the edits: [ccc_eco_findings]"
 # place. A buffer put back by an undone removal is legalised in the
 # fillers' gaps, as in the ECO round.
 set moved {}
+set added {}
 set kinds {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location old_master
-    if {$old_master eq $master && $location eq [$inst getLocation]} continue
-    dict incr kinds [expr {$old_master ne $master ? "smaller size" : "moved"}]
-    lappend moved $inst
-  } else {
+foreach change [ccc_edit_changes] {
+  lassign $change inst old_master location
+  lappend moved $inst
+  if {$old_master eq ""} {
+    lappend added $inst
     dict incr kinds "hold buffer put back"
-    lappend moved $inst
+    continue
   }
+  dict incr kinds [expr {$old_master ne [[$inst getMaster] getName] ? "smaller size" : "moved"}]
 }
-set removed 0
-dict for {name entry} $before {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-  }
-}
+set removed [ccc_edit_removed]
 dict set kinds "removed" $removed
 dict for {kind count} $kinds {
   puts [format "area: edit %-24s %6d" $kind $count]
@@ -333,89 +316,5 @@ if {![llength $moved] && !$removed} {
   error "area: nothing to recover"
 }
 
-proc ccc_area_fillers_near {inst dx dy} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $dx}]
-  set x1 [expr {[$box xMax] + $dx}]
-  set y0 [expr {[$box yMin] - $dy}]
-  set y1 [expr {[$box yMax] + $dy}]
-  set found {}
-  foreach other [[ord::get_db_block] getInsts] {
-    if {![[$other getMaster] isFiller]} continue
-    set b [$other getBBox]
-    if {[$b xMax] > $x0 && [$b xMin] < $x1 && [$b yMax] > $y0 && [$b yMin] < $y1} {
-      lappend found $other
-    }
-  }
-  return $found
-}
-set added {}
-foreach inst $moved {
-  if {![dict exists $before [$inst getName]]} {
-    lappend added $inst
-  }
-}
-set freed 0
-foreach inst $added {
-  foreach filler [ccc_area_fillers_near $inst [expr {8 * $dbu}] [expr {round(0.6 * $dbu)}]] {
-    odb::dbInst_destroy $filler
-    incr freed
-  }
-}
-puts "area: $freed fillers taken out around [llength $added] buffers put back"
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-set under 0
-foreach inst $added {
-  foreach filler [ccc_area_fillers_near $inst 0 0] {
-    odb::dbInst_destroy $filler
-    incr under
-  }
-}
-puts "area: $under fillers under placed cells taken out"
-filler_placement $::env(FILL_CELLS)
-check_placement
-ccc_global_connect
-
-# NETS TO ROUTE AGAIN
-# Every net whose pins changed, or that reaches a cell of another size or
-# a new cell, loses its wires.
-set touched {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [ccc_net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "area: [dict size $touched] nets to route again"
-global_route -end_incremental
-
-set file [open $out/eco_nets.txt w]
-puts $file [join [lsort [dict keys $touched]] \n]
-close $file
-write_db $out/6_eco_edit.odb
-write_sdc -no_timestamp $out/6_eco_edit.sdc
+ccc_edit_legalise area $added
+ccc_edit_save $out [ccc_edit_release area $moved]
