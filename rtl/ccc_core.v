@@ -1373,15 +1373,8 @@ module ccc_core #(
   wire       next_out_request;
   wire       next_rate_stall;
   wire       next_queue_stall;
-  wire [7:0] way_stalls;
-  wire [7:0] entering_way;
-  wire       entering_read;
-  wire       moving_bank_stall;
   wire       staying_bank_stall;
   wire       next_kept_stall;
-  wire       next_stall;
-  reg        entering_stall;
-  wire       stall_lifted;
 
   assign next_out_valid = advance_slice[SLICE_OUT] ? up_valid : out_valid;
   assign next_out_write = advance_slice[SLICE_OUT] ? up_write : out_write;
@@ -1389,37 +1382,40 @@ module ccc_core #(
   assign next_rate_stall = next_out_valid & next_out_write & rate_full_next;
   assign next_queue_stall = next_out_valid & next_out_request & queue_full_next;
 
-  // The bank stall of the op entering CR, before its cancel, is found for each way from flops and
-  // the buffers' next flags, and the way of the op then picks one. The tag outcome thus arrives at
-  // the end of the cone, and the victim choice of the second fill op stays out of it, since the
-  // victim read never stalls.
-  assign way_stalls = buffer_nearly_full_next & ~({8{cr_live & cr_write & (cr_set == tc_set)}} & cr_bank) &
-                      ~({8{cd_valid & cd_write & (cd_set == tc_set)}} & cd_bank);
-  assign entering_way = (tc_kind == KIND_PEND) ? 8'd1 << fill_victim_way :
-                        (tc_kind == KIND_FLUSH) ? tc_way_onehot :
-                        8'd1 << lookup_way;
-  assign entering_read = (tc_event & tc_hit) | (tc_valid & (tc_kind == KIND_PEND) & ~tc_first) |
-                         (tc_valid & (tc_kind == KIND_FLUSH));
-  assign moving_bank_stall = advance_slice[SLICE_OUT] & entering_read & (|(entering_way & way_stalls));
-
   // bank stall of the op held in CR
   assign staying_bank_stall = ~advance_slice[SLICE_OUT] & cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full_next));
 
   assign next_kept_stall = next_rate_stall | next_queue_stall | staying_bank_stall;
-  assign next_stall = next_kept_stall | moving_bank_stall;
 
-  // The ECC error of the op entering CR is the last TC result, so its cancel is left out of the
-  // copies and lifts them after the flops: a stall that rests on that op's bank read alone is
-  // lifted when the op is cancelled in CR.
+  // ENTERING BANK STALL
+  // The bank stall of an op that has just entered CR is applied after the copies, from flops,
+  // so the tag lookup that gives its way stays out of the copies' inputs. The stall of each way
+  // and the ordinary read of the op are registered as it moves, and its own cr_bank and
+  // cr_cancel pick the way and drop the stall of a cancelled op. The victim read never stalls.
+  wire [7:0] way_stalls;
+  wire       entering_read;
+  reg  [7:0] way_stalls_q;
+  reg        entered_read_q;
+  wire       entering_bank_stall;
+
+  assign way_stalls = buffer_nearly_full_next & ~({8{cr_live & cr_write & (cr_set == tc_set)}} & cr_bank) &
+                      ~({8{cd_valid & cd_write & (cd_set == tc_set)}} & cd_bank);
+  assign entering_read = (tc_event & tc_hit) | (tc_valid & (tc_kind == KIND_PEND) & ~tc_first) |
+                         (tc_valid & (tc_kind == KIND_FLUSH));
+
   always @(posedge clk) begin
     if (!rst_n)
-      entering_stall <= 1'b0;
+      entered_read_q <= 1'b0;
     else
-      entering_stall <= moving_bank_stall & ~next_kept_stall;
+      entered_read_q <= advance_slice[SLICE_OUT] & entering_read;
   end
 
-  assign stall_lifted = entering_stall & cr_cancel;
+  always @(posedge clk)
+    way_stalls_q <= way_stalls;
 
+  assign entering_bank_stall = entered_read_q & (|(cr_bank & way_stalls_q)) & ~cr_cancel;
+
+  // STALL COPIES
   genvar slice;
 
   generate
@@ -1431,10 +1427,10 @@ module ccc_core #(
         if (!rst_n)
           stall_copy <= 1'b0;
         else
-          stall_copy <= next_stall;
+          stall_copy <= next_kept_stall;
       end
 
-      assign advance_slice[slice] = ~stall_copy | stall_lifted;
+      assign advance_slice[slice] = ~(stall_copy | entering_bank_stall);
     end
   endgenerate
 

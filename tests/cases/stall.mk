@@ -1,8 +1,8 @@
 # STALL COPIES
 # The proof holds the stall that every slice of enables sees equal to the stall that the flops
-# give, in every cycle after a reset. It must also reject an RTL copy whose next rate stall
-# reads the write flag of the op at OUT in place of the one entering OUT. That copy passes the
-# two cycles from reset and fails the induction step on the same assertion.
+# give, in every cycle after a reset. It must also reject an RTL copy whose late bank stall
+# ignores the cancel of the op that entered CR. That copy passes the two cycles from reset and
+# fails the induction step on the same assertion.
 STALL_BUILD := build/prove-stall
 
 .PHONY: prove-stall
@@ -10,7 +10,7 @@ STALL_BUILD := build/prove-stall
 prove-stall:
 	rm -rf $(STALL_BUILD)
 	mkdir -p $(STALL_BUILD)/rtl
-	sed 's/next_out_valid \& next_out_write \& rate_full_next/next_out_valid \& out_write \& rate_full_next/' \
+	sed 's/(|(cr_bank \& way_stalls_q)) \& ~cr_cancel;/(|(cr_bank \& way_stalls_q));/' \
 	  rtl/ccc_core.v > $(STALL_BUILD)/rtl/ccc_core.v
 	! cmp -s rtl/ccc_core.v $(STALL_BUILD)/rtl/ccc_core.v
 	sby -f -d $(STALL_BUILD)/prove tests/cases/stall.sby prove > $(STALL_BUILD)/prove.log 2>&1; \

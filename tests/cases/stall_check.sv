@@ -12,6 +12,9 @@ module ccc_stall_check #(
   input              tc_valid,
   input [2:0]        tc_way,
   input [7:0]        tc_way_onehot,
+  input [2:0]        tc_kind,
+  input [2:0]        lookup_way,
+  input [2:0]        fill_victim_way,
   input              cr_valid,
   input              cr_read,
   input              cr_victim,
@@ -19,7 +22,8 @@ module ccc_stall_check #(
   input [7:0]        cr_bank,
   input              cd_valid,
   input [2:0]        cd_way,
-  input [7:0]        cd_bank
+  input [7:0]        cd_bank,
+  input              entered_read_q
 );
 
   // FUNCTIONAL MODE FROM A RESET
@@ -60,10 +64,26 @@ module ccc_stall_check #(
   assign stall = rate_stall | queue_stall | bank_stall;
 
   // EVERY SLICE
-  // Each slice's enable is its registered copy, lifted when the op that entered CR is cancelled.
+  // Each slice's enable is its registered copy of the stall, less the bank stall of an op that
+  // has just entered CR, which is applied after the copies.
   always @(*)
     if (!first)
       every_slice: assert (advance_slice == ~{SLICES{stall}});
+
+  // WAY OF THE ENTERED OP
+  // The late bank stall takes the way of an op that moved into CR from cr_bank. It must be the
+  // way that the op had in TC: the fill's victim for a pending op, its own way for a flush op and
+  // the lookup's way for an event.
+  reg [7:0] entered_way;
+
+  always @(posedge clk)
+    entered_way <= (tc_kind == 3'd1) ? 8'd1 << fill_victim_way :
+                   (tc_kind == 3'd4) ? tc_way_onehot :
+                   8'd1 << lookup_way;
+
+  always @(*)
+    if (!first && entered_read_q)
+      entered_bank: assert (cr_bank == entered_way);
 
   // ONE-HOT WAYS
   // The next stall reads the one-hot copies of the stage ways. They are loaded with their ways,
