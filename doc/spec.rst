@@ -269,10 +269,24 @@ Copies Enables
 Each copy drives at most about 150 enable pins, so that no slice needs a deep buffer tree. A copy
 is reset to 0, which is the stall after a reset, since no op is then in CR or at OUT.
 
-The ECC error of the op entering CR is the last TC result, so its cancel is left out of the copies.
-A flop of its own (``entering_stall``) records that the registered stall rests on that op's bank
-read alone, and together with ``cr_cancel`` it lifts the stall of every slice after the copies. The
-enables of every slice thus see exactly the stall of the table above in every cycle.
+The bank stall of an op that enters CR needs that op's way, which comes from the tag lookup at the
+end of TC, and its cancel, which comes from the ECC check. Both are late, so this part of the stall
+is left out of the copies and applied after them. The copies hold the rate port and request FIFO
+stalls and the bank stall of an op that stays in CR. Two registers are loaded beside the copies:
+
+=================== ==========================================================================
+Register            Next value
+=================== ==========================================================================
+``way_stalls_q``    for each way, an ordinary read of that bank by the op in TC would stall,
+                    taking the write buffers' next flags and the forwarding from CR and CD
+``entered_read_q``  the pipeline advances and the op in TC makes an ordinary read in CR
+=================== ==========================================================================
+
+In the next cycle the bank stall of the op that entered CR is ``entered_read_q`` with the bit of
+``way_stalls_q`` that ``cr_bank`` selects, unless ``cr_cancel`` is set. This one flag is combined
+with each copy by a single gate at the root of its slice, so the late part of every enable is two
+levels of logic from flops. The way of the op in CR is the way that it had in TC, so the enables
+of every slice see exactly the stall of the table above in every cycle.
 
 In a stalled cycle no op moves or issues, no tag or bank read is made, and the write buffers keep
 draining. The rate port is a port register with a one-entry skid register behind it, so with
