@@ -302,7 +302,8 @@ module ccc_core #(
   wire [1:0]   queue_op;
   wire [23:0]  queue_flow;
   wire [127:0] queue_context;
-  wire         queue_full_next;
+  wire         queue_full_push;
+  wire         queue_full_idle;
   wire         queue_room;
   wire         queue_empty;
 
@@ -314,7 +315,8 @@ module ccc_core #(
     .push_op      (queue_op),
     .push_flow    (queue_flow),
     .push_context (queue_context),
-    .full_next    (queue_full_next),
+    .full_next_push (queue_full_push),
+    .full_next_idle (queue_full_idle),
     .room         (queue_room),
     .empty        (queue_empty),
     .miss_valid   (miss_valid),
@@ -1022,7 +1024,8 @@ module ccc_core #(
   end
 
   // CR STAGE
-  wire [7:0]    buffer_nearly_full_next;
+  wire [7:0]    buffer_full_moving;
+  wire [7:0]    buffer_full_held;
   wire [7:0]    bank_pick;
   wire [7:0]    bank_take;
   wire [1023:0] buffer_data;
@@ -1276,7 +1279,8 @@ module ccc_core #(
   end
 
   // RATE PORT
-  wire rate_full_next;
+  wire rate_full_push;
+  wire rate_full_idle;
   wire rate_push;
 
   assign rate_push = advance_slice[SLICE_OUT] & out_valid & out_write;
@@ -1286,7 +1290,8 @@ module ccc_core #(
     .rst_n      (rst_n),
     .push       (rate_push),
     .push_data  ({out_flow_type[25:2], result_context[125:106], result_context[105:86], out_flow_type[1:0]}),
-    .full_next  (rate_full_next),
+    .full_next_push (rate_full_push),
+    .full_next_idle (rate_full_idle),
     .rate_valid (rate_valid),
     .rate_data  (rate_data),
     .rate_ready (rate_ready),
@@ -1332,7 +1337,7 @@ module ccc_core #(
   wire         out_clean;
 
   assign out_clean = out_valid & (out_kind == KIND_FLUSH) & out_writeback;
-  assign buffer_load = advance_slice[SLICE_OUT] & (out_valid & out_write | out_clean);
+  assign buffer_load = out_valid & out_write | out_clean;
   assign buffer_load_data = out_write ? result_context : {1'b0, writeback_context[126:0]};
 
   genvar bank;
@@ -1343,17 +1348,18 @@ module ccc_core #(
         .clk              (clk),
         .rst_n            (rst_n),
         .scan_en          (scan_en),
-        .load             (buffer_load & (out_way == bank)),
+        .advance          (advance_slice[SLICE_BUFFER]),
+        .load_request     (buffer_load & (out_way == bank)),
         .load_set         (out_set),
         .load_data        (buffer_load_data),
-        .read             (advance_slice[SLICE_BUFFER] & cr_read & cr_bank[bank]),
+        .read_request     (cr_read & cr_bank[bank]),
         .read_set         (cr_set),
-        .advance          (advance_slice[SLICE_BUFFER]),
         .lookup           (cd_valid & cd_bank[bank]),
         .lookup_pick      (bank_pick[bank]),
         .lookup_data      (buffer_data[128*bank +: 128]),
         .bank_take        (bank_take[bank]),
-        .nearly_full_next (buffer_nearly_full_next[bank]),
+        .nearly_full_moving (buffer_full_moving[bank]),
+        .nearly_full_held (buffer_full_held[bank]),
         .bank_ce          (bank_ce[bank]),
         .bank_we          (bank_we[bank]),
         .bank_addr        (bank_addr[8*bank +: 8]),
@@ -1368,24 +1374,32 @@ module ccc_core #(
   // stall net needs a deep buffer tree to reach the thousand or more enables. Each copy has a
   // process of its own, since the keep attribute of a process stops synthesis from merging
   // equal flops and that of a register vector does not.
-  wire       next_out_valid;
-  wire       next_out_write;
-  wire       next_out_request;
-  wire       next_rate_stall;
-  wire       next_queue_stall;
-  wire       staying_bank_stall;
+  //
+  // The next stall is formed for an advancing and for a stalled pipeline, from the next flags
+  // that the ports and the write buffers give for each case, and the stall of this cycle picks
+  // one last. It then reaches the copies through one select, not through the pushes, reads and
+  // drains that it gates.
+  wire       queue_push_moving;
+  wire       moving_rate_stall;
+  wire       moving_queue_stall;
+  wire       held_rate_stall;
+  wire       held_queue_stall;
+  wire       held_bank_stall;
   wire       next_kept_stall;
 
-  assign next_out_valid = advance_slice[SLICE_OUT] ? up_valid : out_valid;
-  assign next_out_write = advance_slice[SLICE_OUT] ? up_write : out_write;
-  assign next_out_request = advance_slice[SLICE_OUT] ? up_fetch | next_out_writeback : out_fetch | out_writeback;
-  assign next_rate_stall = next_out_valid & next_out_write & rate_full_next;
-  assign next_queue_stall = next_out_valid & next_out_request & queue_full_next;
+  assign queue_push_moving = out_valid & (out_fetch | out_writeback) | sync_owed;
 
-  // bank stall of the op held in CR
-  assign staying_bank_stall = ~advance_slice[SLICE_OUT] & cr_read & ~cr_victim & (|(cr_bank & buffer_nearly_full_next));
+  // pipeline advancing
+  assign moving_rate_stall = up_valid & up_write & (out_valid & out_write ? rate_full_push : rate_full_idle);
+  assign moving_queue_stall = up_valid & (up_fetch | next_out_writeback) & (queue_push_moving ? queue_full_push : queue_full_idle);
 
-  assign next_kept_stall = next_rate_stall | next_queue_stall | staying_bank_stall;
+  // pipeline stalled
+  assign held_rate_stall = out_valid & out_write & rate_full_idle;
+  assign held_queue_stall = out_valid & (out_fetch | out_writeback) & (sync_owed ? queue_full_push : queue_full_idle);
+  assign held_bank_stall = cr_read & ~cr_victim & (|(cr_bank & buffer_full_held));
+
+  assign next_kept_stall = advance_slice[SLICE_OUT] ? moving_rate_stall | moving_queue_stall :
+                                                      held_rate_stall | held_queue_stall | held_bank_stall;
 
   // ENTERING BANK STALL
   // The bank stall of an op that has just entered CR is applied after the copies, from flops,
@@ -1398,7 +1412,7 @@ module ccc_core #(
   reg        entered_read_q;
   wire       entering_bank_stall;
 
-  assign way_stalls = buffer_nearly_full_next & ~({8{cr_live & cr_write & (cr_set == tc_set)}} & cr_bank) &
+  assign way_stalls = buffer_full_moving & ~({8{cr_live & cr_write & (cr_set == tc_set)}} & cr_bank) &
                       ~({8{cd_valid & cd_write & (cd_set == tc_set)}} & cd_bank);
   assign entering_read = (tc_event & tc_hit) | (tc_valid & (tc_kind == KIND_PEND) & ~tc_first) |
                          (tc_valid & (tc_kind == KIND_FLUSH));

@@ -10,7 +10,8 @@ module ccc_miss_port #(
   input  [1:0]   push_op,
   input  [23:0]  push_flow,
   input  [127:0] push_context,
-  output         full_next,        // a push in the next cycle would not fit
+  output         full_next_push,   // a push in the next cycle would not fit, if push is high
+  output         full_next_idle,   // the same if push is low
   output         room,             // at least two places free, enough for a fill's writeback
   output         empty,            // nothing queued or at the port
 
@@ -31,7 +32,6 @@ module ccc_miss_port #(
 
   // QUEUE
   wire         queue_in_ready;
-  wire         queue_in_ready_next;
   wire         queue_out_valid;
   wire [161:0] queue_out_data;
   wire         queue_take;
@@ -47,7 +47,7 @@ module ccc_miss_port #(
     .in_valid      (push),
     .in_data       ({push_op, sequence_number, push_flow, push_context}),
     .in_ready      (queue_in_ready),
-    .in_ready_next (queue_in_ready_next),
+    .in_ready_next (),
     .out_valid     (queue_out_valid),
     .out_data      (queue_out_data),
     .out_ready     (queue_take),
@@ -72,7 +72,13 @@ module ccc_miss_port #(
       port_data <= queue_out_data;
   end
 
-  assign full_next = ~queue_in_ready_next;
+  wire [3:0] count_pushed;
+  wire [3:0] count_idle;
+
+  assign count_pushed = {1'b0, queue_count} + {3'b000, queue_in_ready} - {3'b000, queue_take};
+  assign count_idle = {1'b0, queue_count} - {3'b000, queue_take};
+  assign full_next_push = rst_n & (count_pushed == DEPTH);
+  assign full_next_idle = rst_n & (count_idle == DEPTH);
   assign room = queue_count <= DEPTH - 2;
   assign empty = ~queue_out_valid & ~port_valid;
   assign miss_valid = port_valid;

@@ -5,7 +5,8 @@ module ccc_rate_port (
 
   input         push,
   input  [65:0] push_data,
-  output        full_next,         // the skid entry is taken in the next cycle
+  output        full_next_push,    // the skid entry is taken in the next cycle if push is high
+  output        full_next_idle,    // the same if push is low
 
   output        rate_valid,
   output [65:0] rate_data,
@@ -45,7 +46,8 @@ module ccc_rate_port (
       skid_data <= push_data;
   end
 
-  assign full_next = rst_n & skid_next;
+  assign full_next_push = rst_n & (~port_free | skid_valid);
+  assign full_next_idle = rst_n & ~port_free & skid_valid;
   assign rate_valid = port_valid;
   assign rate_data = port_data;
   assign sent = port_valid & rate_ready;

@@ -4,23 +4,22 @@ module ccc_write_buffer (
   input          rst_n,
   input          scan_en,
 
-  // load from the result register at OUT
-  input          load,
+  // load from the result register at OUT and read at CR, both made only when the pipeline advances
+  input          advance,
+  input          load_request,
   input  [7:0]   load_set,
   input  [127:0] load_data,
-
-  // pipeline read at CR, already qualified by the stall
-  input          read,
+  input          read_request,
   input  [7:0]   read_set,
 
   // lookup at CD, matched at CR; the looked-up set is never drained in that cycle
-  input          advance,
   input          lookup,
   input          lookup_pick,      // the op entering CD takes its context from this bank
   output [127:0] lookup_data,      // zero unless an entry is taken
   output         bank_take,        // the op in CD takes the bank read data
 
-  output         nearly_full_next, // three or more entries in the next cycle
+  output         nearly_full_moving, // three or more entries in the next cycle if the pipeline advances
+  output         nearly_full_held,   // the same if it stalls
 
   // bank port
   output         bank_ce,
@@ -32,6 +31,9 @@ module ccc_write_buffer (
   reg  [3:0]   entry_valid;
   wire [31:0]  entry_set;
   wire [511:0] entry_data;
+  wire         read;
+
+  assign read = advance & read_request;
 
   // ENTRY MATCH
   // The CD lookup is matched while its op is in CR, against the entries as they will stand
@@ -79,8 +81,10 @@ module ccc_write_buffer (
   end
 
   wire drain;
+  wire drain_moving;
 
-  assign drain = ~read & (|drain_candidate);
+  assign drain_moving = ~read_request & (|drain_candidate);
+  assign drain = advance ? drain_moving : (|drain_candidate);
 
   // LOAD SLOT
   // A write to a buffered set replaces that entry, otherwise it takes the first entry that is
@@ -88,7 +92,7 @@ module ccc_write_buffer (
   wire [3:0] load_room;
   reg  [3:0] room_first;
 
-  assign load_room = ~entry_valid | ({4{drain}} & drain_select);
+  assign load_room = ~entry_valid | ({4{drain_moving}} & drain_select);
 
   always @(*) begin
     room_first = 4'b0000;
@@ -102,9 +106,11 @@ module ccc_write_buffer (
       room_first = 4'b1000;
   end
 
+  wire [3:0] load_select_moving;
   wire [3:0] load_select;
 
-  assign load_select = {4{load}} & ((|load_match) ? load_match : room_first);
+  assign load_select_moving = {4{load_request}} & ((|load_match) ? load_match : room_first);
+  assign load_select = {4{advance}} & load_select_moving;
 
   wire load_same;
 
@@ -112,7 +118,7 @@ module ccc_write_buffer (
 
   generate
     for (index = 0; index < 4; index = index + 1) begin : g_lookup
-      assign lookup_next[index] = load_select[index] ? load_same : read_match[index] & ~(drain & drain_select[index]);
+      assign lookup_next[index] = load_select_moving[index] ? load_same : read_match[index] & ~(drain_moving & drain_select[index]);
     end
   endgenerate
 
@@ -144,14 +150,22 @@ module ccc_write_buffer (
   end
 
   // ENTRY STATE
-  // An entry that drains in the cycle it is replaced stays valid with the new data. The
-  // nearly-full flag is taken from the next state, since the core registers its stall from it.
+  // An entry that drains in the cycle it is replaced stays valid with the new data. The next
+  // state is formed for an advancing and for a stalled pipeline, and the stall picks one last.
+  // The core registers its next stall from the nearly-full flag of each.
+  wire [3:0] valid_moving;
+  wire [3:0] valid_held;
   wire [3:0] valid_next;
-  wire [2:0] count_next;
+  wire [2:0] count_moving;
+  wire [2:0] count_held;
 
-  assign valid_next = (entry_valid & ~({4{drain}} & drain_select)) | load_select;
-  assign count_next = {2'b00, valid_next[0]} + {2'b00, valid_next[1]} + {2'b00, valid_next[2]} + {2'b00, valid_next[3]};
-  assign nearly_full_next = rst_n & (count_next >= 3'd3);
+  assign valid_moving = (entry_valid & ~({4{drain_moving}} & drain_select)) | load_select_moving;
+  assign valid_held = entry_valid & ~({4{|drain_candidate}} & drain_select);
+  assign valid_next = advance ? valid_moving : valid_held;
+  assign count_moving = {2'b00, valid_moving[0]} + {2'b00, valid_moving[1]} + {2'b00, valid_moving[2]} + {2'b00, valid_moving[3]};
+  assign count_held = {2'b00, valid_held[0]} + {2'b00, valid_held[1]} + {2'b00, valid_held[2]} + {2'b00, valid_held[3]};
+  assign nearly_full_moving = rst_n & (count_moving >= 3'd3);
+  assign nearly_full_held = rst_n & (count_held >= 3'd3);
 
   always @(posedge clk) begin
     if (!rst_n)
