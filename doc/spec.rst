@@ -247,8 +247,11 @@ bank                the op at CR makes an ordinary read of a bank whose write bu
 
 The stall is formed one cycle early from the next state of these flops and registered, so that
 the enables do not wait for its logic. The write buffers, the rate port and the request FIFO give
-the next value of their flags for it, their synchronous reset included. The registered stall is
-kept in 33 copies of equal value, each driving one slice of the enables:
+the next value of their flags twice, once for a pipeline that advances in this cycle and once for
+one that stalls, their synchronous reset included. The next stall is formed for both cases and the
+stall of this cycle selects one at the end of the cone. The stall therefore reaches the copies
+through one select and not through the pushes, reads and drains that it gates. The registered
+stall is kept in 33 copies of equal value, each driving one slice of the enables:
 
 ====== =========================================================================
 Copies Enables
