@@ -335,3 +335,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - not run
      - 11,681.66 after the area edits (``place11951`` kept as BUFx6f); 638 and 6,122 nets to route
      - r19_eco_fixes.rst
+   * - r19 stall
+     - the entering op's bank stall after the copies; next stall picked by the stall last
+     - placement (two runs, ``NUM_CORES=3``)
+     - -113.7 (run 1), -102.4 (run 2; copies -86.1 from ``miss_ready``)
+     - -10.155, -8.615
+     - -3.0, -5.4 (ideal clocks)
+     - n/a
+     - not run
+     - 65,152 and 65,815 cells (24,230.3 and 24,301.6)
+     - r19_stall.rst
