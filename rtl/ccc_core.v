@@ -302,8 +302,11 @@ module ccc_core #(
   wire [1:0]   queue_op;
   wire [23:0]  queue_flow;
   wire [127:0] queue_context;
-  wire         queue_full_push;
-  wire         queue_full_idle;
+  wire         queue_port_free;
+  wire         queue_taken_push;
+  wire         queue_taken_idle;
+  wire         queue_kept_push;
+  wire         queue_kept_idle;
   wire         queue_room;
   wire         queue_empty;
 
@@ -315,8 +318,11 @@ module ccc_core #(
     .push_op      (queue_op),
     .push_flow    (queue_flow),
     .push_context (queue_context),
-    .full_next_push (queue_full_push),
-    .full_next_idle (queue_full_idle),
+    .port_free       (queue_port_free),
+    .full_taken_push (queue_taken_push),
+    .full_taken_idle (queue_taken_idle),
+    .full_kept_push  (queue_kept_push),
+    .full_kept_idle  (queue_kept_idle),
     .room         (queue_room),
     .empty        (queue_empty),
     .miss_valid   (miss_valid),
@@ -1380,26 +1386,57 @@ module ccc_core #(
   // one last. It then reaches the copies through one select, not through the pushes, reads and
   // drains that it gates.
   wire       queue_push_moving;
+  wire       moving_request;
+  wire       held_request;
   wire       moving_rate_stall;
-  wire       moving_queue_stall;
   wire       held_rate_stall;
-  wire       held_queue_stall;
   wire       held_bank_stall;
   wire       next_kept_stall;
+  wire       next_taken_queue_stall;
+  wire       next_kept_queue_stall;
 
   assign queue_push_moving = out_valid & (out_fetch | out_writeback) | sync_owed;
 
   // pipeline advancing
   assign moving_rate_stall = up_valid & up_write & (out_valid & out_write ? rate_full_push : rate_full_idle);
-  assign moving_queue_stall = up_valid & (up_fetch | next_out_writeback) & (queue_push_moving ? queue_full_push : queue_full_idle);
+  assign moving_request = up_valid & (up_fetch | next_out_writeback);
 
   // pipeline stalled
   assign held_rate_stall = out_valid & out_write & rate_full_idle;
-  assign held_queue_stall = out_valid & (out_fetch | out_writeback) & (sync_owed ? queue_full_push : queue_full_idle);
   assign held_bank_stall = cr_read & ~cr_victim & (|(cr_bank & buffer_full_held));
+  assign held_request = out_valid & (out_fetch | out_writeback);
 
-  assign next_kept_stall = advance_slice[SLICE_OUT] ? moving_rate_stall | moving_queue_stall :
-                                                      held_rate_stall | held_queue_stall | held_bank_stall;
+  assign next_kept_stall = advance_slice[SLICE_OUT] ? moving_rate_stall : held_rate_stall | held_bank_stall;
+
+  // QUEUE STALL
+  // miss_ready arrives late in the cycle, so the queue stall is registered for both outcomes of
+  // the request port register and the registered outcome picks one after the copies.
+  reg        taken_queue_stall_q;
+  reg        kept_queue_stall_q;
+  reg        queue_port_free_q;
+  wire       queue_stall;
+
+  assign next_taken_queue_stall = advance_slice[SLICE_OUT] ?
+                                  moving_request & (queue_push_moving ? queue_taken_push : queue_taken_idle) :
+                                  held_request & (sync_owed ? queue_taken_push : queue_taken_idle);
+  assign next_kept_queue_stall = advance_slice[SLICE_OUT] ?
+                                 moving_request & (queue_push_moving ? queue_kept_push : queue_kept_idle) :
+                                 held_request & (sync_owed ? queue_kept_push : queue_kept_idle);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      taken_queue_stall_q <= 1'b0;
+      kept_queue_stall_q <= 1'b0;
+    end else begin
+      taken_queue_stall_q <= next_taken_queue_stall;
+      kept_queue_stall_q <= next_kept_queue_stall;
+    end
+  end
+
+  always @(posedge clk)
+    queue_port_free_q <= queue_port_free;
+
+  assign queue_stall = queue_port_free_q ? taken_queue_stall_q : kept_queue_stall_q;
 
   // ENTERING BANK STALL
   // The bank stall of an op that has just entered CR is applied after the copies, from flops,
@@ -1444,7 +1481,7 @@ module ccc_core #(
           stall_copy <= next_kept_stall;
       end
 
-      assign advance_slice[slice] = ~(stall_copy | entering_bank_stall);
+      assign advance_slice[slice] = ~(stall_copy | entering_bank_stall | queue_stall);
     end
   endgenerate
 

@@ -10,8 +10,11 @@ module ccc_miss_port #(
   input  [1:0]   push_op,
   input  [23:0]  push_flow,
   input  [127:0] push_context,
-  output         full_next_push,   // a push in the next cycle would not fit, if push is high
-  output         full_next_idle,   // the same if push is low
+  output         port_free,        // the port register takes from the queue in this cycle
+  output         full_taken_push,  // a push in the next cycle would not fit, if the port takes and push is high
+  output         full_taken_idle,  // the same if push is low
+  output         full_kept_push,   // the same if the port does not take and push is high
+  output         full_kept_idle,   // the same if push is low
   output         room,             // at least two places free, enough for a fill's writeback
   output         empty,            // nothing queued or at the port
 
@@ -72,13 +75,20 @@ module ccc_miss_port #(
       port_data <= queue_out_data;
   end
 
-  wire [3:0] count_pushed;
-  wire [3:0] count_idle;
+  // NEXT FULL FLAGS
+  // miss_ready arrives late, so the flags are given for both outcomes of the port register.
+  wire [3:0] count_taken_pushed;
+  wire [3:0] count_taken_idle;
+  wire [3:0] count_kept_pushed;
 
-  assign count_pushed = {1'b0, queue_count} + {3'b000, queue_in_ready} - {3'b000, queue_take};
-  assign count_idle = {1'b0, queue_count} - {3'b000, queue_take};
-  assign full_next_push = rst_n & (count_pushed == DEPTH);
-  assign full_next_idle = rst_n & (count_idle == DEPTH);
+  assign port_free = ~port_valid | miss_ready;
+  assign count_taken_pushed = {1'b0, queue_count} + {3'b000, queue_in_ready} - {3'b000, queue_out_valid};
+  assign count_taken_idle = {1'b0, queue_count} - {3'b000, queue_out_valid};
+  assign count_kept_pushed = {1'b0, queue_count} + {3'b000, queue_in_ready};
+  assign full_taken_push = rst_n & (count_taken_pushed == DEPTH);
+  assign full_taken_idle = rst_n & (count_taken_idle == DEPTH);
+  assign full_kept_push = rst_n & (count_kept_pushed == DEPTH);
+  assign full_kept_idle = rst_n & (queue_count == DEPTH);
   assign room = queue_count <= DEPTH - 2;
   assign empty = ~queue_out_valid & ~port_valid;
   assign miss_valid = port_valid;
