@@ -272,24 +272,31 @@ Copies Enables
 Each copy drives at most about 150 enable pins, so that no slice needs a deep buffer tree. A copy
 is reset to 0, which is the stall after a reset, since no op is then in CR or at OUT.
 
-The bank stall of an op that enters CR needs that op's way, which comes from the tag lookup at the
-end of TC, and its cancel, which comes from the ECC check. Both are late, so this part of the stall
-is left out of the copies and applied after them. The copies hold the rate port and request FIFO
-stalls and the bank stall of an op that stays in CR. Two registers are loaded beside the copies:
+Two parts of the stall are known late in the cycle, so they are left out of the copies and applied
+after them. The bank stall of an op that enters CR needs that op's way, which comes from the tag
+lookup at the end of TC, and its cancel, which comes from the ECC check. The request FIFO's stall
+depends on ``miss_ready``, which arrives 530 ps into the cycle. The copies hold the rate port stall
+and the bank stall of an op that stays in CR. These registers are loaded beside them:
 
-=================== ==========================================================================
-Register            Next value
-=================== ==========================================================================
-``way_stalls_q``    for each way, an ordinary read of that bank by the op in TC would stall,
-                    taking the write buffers' next flags and the forwarding from CR and CD
-``entered_read_q``  the pipeline advances and the op in TC makes an ordinary read in CR
-=================== ==========================================================================
+========================= ====================================================================
+Register                  Next value
+========================= ====================================================================
+``way_stalls_q``          for each way, an ordinary read of that bank by the op in TC would
+                          stall, taking the write buffers' next flags and the forwarding from CR
+                          and CD
+``entered_read_q``        the pipeline advances and the op in TC makes an ordinary read in CR
+``taken_queue_stall_q``   the request FIFO stall of the next cycle if the port register takes
+                          from the FIFO in this cycle
+``kept_queue_stall_q``    the same if it does not take
+``queue_port_free_q``     the port register takes from the FIFO in this cycle
+========================= ====================================================================
 
 In the next cycle the bank stall of the op that entered CR is ``entered_read_q`` with the bit of
-``way_stalls_q`` that ``cr_bank`` selects, unless ``cr_cancel`` is set. This one flag is combined
-with each copy by a single gate at the root of its slice, so the late part of every enable is two
-levels of logic from flops. The way of the op in CR is the way that it had in TC, so the enables
-of every slice see exactly the stall of the table above in every cycle.
+``way_stalls_q`` that ``cr_bank`` selects, unless ``cr_cancel`` is set. The request FIFO stall is
+``taken_queue_stall_q`` or ``kept_queue_stall_q`` as ``queue_port_free_q`` selects. Both late
+flags are combined with each copy by a single gate at the root of its slice, so the late part of
+every enable is a few levels of logic from flops. The way of the op in CR is the way that it had
+in TC, so the enables of every slice see exactly the stall of the table above in every cycle.
 
 In a stalled cycle no op moves or issues, no tag or bank read is made, and the write buffers keep
 draining. The rate port is a port register with a one-entry skid register behind it, so with
