@@ -337,11 +337,11 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r19_eco_fixes.rst
    * - r19 stall
      - the entering op's bank stall after the copies; next stall picked by the stall last
-     - placement (two runs, ``NUM_CORES=3``)
-     - -113.7 (run 1), -102.4 (run 2; copies -86.1 from ``miss_ready``)
-     - -10.155, -8.615
-     - -3.0, -5.4 (ideal clocks)
+     - placement (three runs, ``NUM_CORES=3``)
+     - -113.7, -102.4, -27.1 (run 3, ``up_terms``; copies -7.3)
+     - -10.155, -8.615, -1.216
+     - -3.0, -5.4, -7.6 (ideal clocks)
      - n/a
      - not run
-     - 65,152 and 65,815 cells (24,230.3 and 24,301.6)
+     - 65,152, 65,815 and 65,293 cells (24,259.5 um2 in run 3)
      - r19_stall.rst
