@@ -30,7 +30,7 @@ Cause and fix
 Results
 -------
 
-Both runs used the flow's settings with ``NUM_CORES=3`` (r19's run used 8), to keep within four
+All three runs used the flow's settings with ``NUM_CORES=3`` (r19's run used 8), to keep within four
 threads on a shared machine. Slack is func, SS, ideal clocks, at placement.
 
 =============================== ========== ========== ========== ==========
