@@ -222,7 +222,9 @@ that the late tag data in TC and the bank data in CD meet selects that come from
 - The forwarding compares of an op entering CR are made in TC against the ops then in CR and CD,
   which are in CD and UP when it reaches CR.
 - The write buffer match of an op entering CD is made in CR against the buffer as it stands after
-  that cycle's drain and load.
+  that cycle's drain and load. The source of the CD register is chosen with it and registered as
+  one flag per source (the fill context, the result register, and per bank each write buffer entry
+  and the read data), so the CD select is an AND-OR of flops.
 - The hit, merge, replay and double counts leave the core from flops (the hit and merge counts
   through the one gate of the ECC cancel) and reach their counters in the next cycle, the same two
   cycles after the counted event as the other counts.
@@ -232,7 +234,7 @@ that the late tag data in TC and the bank data in CD meet selects that come from
   replay push, which the error turns into a carried push. A flush op whose way is invalid is
   cancelled in CR in the same way.
 
-Every stage stalls together. A stall is decided from flops early in the cycle:
+Every stage stalls together. The stall of a cycle depends on flops only:
 
 =================== ==========================================================================
 Stall               Condition
@@ -242,6 +244,59 @@ miss request queue  the op at OUT queues a request and the four-entry request FI
 bank                the op at CR makes an ordinary read of a bank whose write buffer holds three
                     or four entries
 =================== ==========================================================================
+
+The stall is formed one cycle early from the next state of these flops and registered, so that
+the enables do not wait for its logic. The write buffers, the rate port and the request FIFO give
+the next value of their flags twice, once for a pipeline that advances in this cycle and once for
+one that stalls, their synchronous reset included. The next stall is formed for both cases and the
+stall of this cycle selects one at the end of the cone. The stall therefore reaches the copies
+through one select and not through the pushes, reads and drains that it gates. The registered
+stall is kept in 33 copies of equal value, each driving one slice of the enables:
+
+====== =========================================================================
+Copies Enables
+====== =========================================================================
+1      issue arbiter, TR, tag port, miss table and replay queue
+1      TC
+1      CR
+1      write buffer reads and matches
+1      CD
+1      UP, less the count and time
+1      count and time in UP
+1      pre-terms and loop selects
+1      OUT, the rate port and request pushes, and the next stall
+24     one for each 32-bit quarter of ``tr_payload``, ``tc_payload``, ``cr_payload``,
+       ``cd_payload``, ``up_context`` and ``result_context``
+====== =========================================================================
+
+Each copy drives at most about 150 enable pins, so that no slice needs a deep buffer tree. A copy
+is reset to 0, which is the stall after a reset, since no op is then in CR or at OUT.
+
+Two parts of the stall are known late in the cycle, so they are left out of the copies and applied
+after them. The bank stall of an op that enters CR needs that op's way, which comes from the tag
+lookup at the end of TC, and its cancel, which comes from the ECC check. The request FIFO's stall
+depends on ``miss_ready``, which arrives 530 ps into the cycle. The copies hold the rate port stall
+and the bank stall of an op that stays in CR. These registers are loaded beside them:
+
+========================= ====================================================================
+Register                  Next value
+========================= ====================================================================
+``way_stalls_q``          for each way, an ordinary read of that bank by the op in TC would
+                          stall, taking the write buffers' next flags and the forwarding from CR
+                          and CD
+``entered_read_q``        the pipeline advances and the op in TC makes an ordinary read in CR
+``taken_queue_stall_q``   the request FIFO stall of the next cycle if the port register takes
+                          from the FIFO in this cycle
+``kept_queue_stall_q``    the same if it does not take
+``queue_port_free_q``     the port register takes from the FIFO in this cycle
+========================= ====================================================================
+
+In the next cycle the bank stall of the op that entered CR is ``entered_read_q`` with the bit of
+``way_stalls_q`` that ``cr_bank`` selects, unless ``cr_cancel`` is set. The request FIFO stall is
+``taken_queue_stall_q`` or ``kept_queue_stall_q`` as ``queue_port_free_q`` selects. Both late
+flags are combined with each copy by a single gate at the root of its slice, so the late part of
+every enable is a few levels of logic from flops. The way of the op in CR is the way that it had
+in TC, so the enables of every slice see exactly the stall of the table above in every cycle.
 
 In a stalled cycle no op moves or issues, no tag or bank read is made, and the write buffers keep
 draining. The rate port is a port register with a one-entry skid register behind it, so with
@@ -946,14 +1001,19 @@ slew a copy of their driver, buffers data pins over 275 ps, swaps Vt and repairs
 of margin (the loss from a pass's view before its route to the routed database), and repairs hold
 with the flow's 10 ps; it is routed and extracted before the next pass, and the round stops when
 its view passes. In r18 two passes closed every class, and the third found the view passing.
+A driver's own output pin counts as a data pin. Pins of the clock network other than its sinks are
+not buffered: the view cannot see how a changed tree net clocks its registers until the net is
+routed, so slew on the tree is left to the tree stage and stops the round's view from passing. The
+route keeps the tree's non-default rule, and the nets that carry it are drawn again under it.
 
 Standard-cell area is then taken back in an area pass on the ECO round's database
 (``flow/area.tcl``, ``flow/area.mk``), so that utilization stays in its band. In the same view, it
 takes out hold buffers whose endpoints keep the 10 ps hold margin at the fast corner without them,
 and gives buffers and logic cells the smallest size that keeps 25 ps of setup margin and 275 ps of
-data slew. It touches no clock net, clock gate, flop or latch. It is routed and extracted like an
-ECO pass, and ECO passes follow while its view misses. In r18c it took 257 um2 back (56.3% to
-55.7%), and one ECO pass closed the 34 ps of setup that its route cost.
+data slew, at the cell's own output pins as at its loads. It touches no clock net, clock gate, flop
+or latch. It is routed and extracted like an ECO pass, and ECO passes follow while its view misses.
+In r18c it took 257 um2 back (56.3% to 55.7%), and one ECO pass closed the 34 ps of setup that its
+route cost.
 
 The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty as a pin entry, and OpenSTA keeps
 one uncertainty entry per pin, so that entry leaves those pins with no setup uncertainty in every

@@ -317,3 +317,34 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 0
      - as r18c (the same database)
      - release_1_1.rst
+   * - r19 select
+     - 4ba5742 (CD select as registered take flags), also with r16's ``ccc_regs`` and with one
+       ring-node always block split
+     - synthesis
+     - n/a (into ``up_context`` +525.3, ideal clocks and no wires)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 64,972 cells (65,792 and 64,970 in the other input orders)
+     - r19_select.rst
+   * - r19 edit steps
+     - as r18c, flow of 590ec2d; r18c's base and ECO databases (copies)
+     - ECO pass 1 and the area pass, edits only; no route
+     - -45.47 read, +25.13 before the route (pass 1); +16.53 read, +16.34 after the area edits
+     - n/a
+     - -12.72 read, -2.58 before the route (pass 1); +8.48 (area)
+     - not run
+     - not run
+     - 11,681.66 after the area edits (``place11951`` kept as BUFx6f); 638 and 6,122 nets to route
+     - r19_eco_fixes.rst
+   * - r19 stall
+     - the entering op's bank stall after the copies; next stall picked by the stall last
+     - placement (three runs, ``NUM_CORES=3``)
+     - -113.7, -102.4, -27.1 (run 3, ``up_terms``; copies -7.3)
+     - -10.155, -8.615, -1.216
+     - -3.0, -5.4, -7.6 (ideal clocks)
+     - n/a
+     - not run
+     - 65,152, 65,815 and 65,293 cells (24,259.5 um2 in run 3)
+     - r19_stall.rst

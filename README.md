@@ -26,7 +26,11 @@ applicable. The open items, each in signoff/pending:
 - the flow SDC's hold uncertainty on the SRAM clock pins, which leaves them with no setup
   uncertainty in every base stage (32 ps short of sign-off); the ECO's view puts it back, and the
   SDC waits for the next base run, since changing it rebuilds the block from synthesis;
-- 69,787 cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16).
+- 69,787 cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16);
+- `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
+  non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
+  area routes took the rule off. The routes now keep it (the record of run r19); no route has
+  run with that change yet.
 
 | Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) |
 |---|---|---|---|---|
@@ -133,7 +137,7 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 
 - `make ci` is the test command: the function checks of sign-off (lock, design, bench, coverage,
   mutants), the flow through placement with its checks, the early sign-off run on the placed
-  database and the four-state simulation. `.ci/run` calls it.
+  database, the four-state simulation and the stall proof. `.ci/run` calls it.
 - `make bench`, `make bench-run RUN=workload`, `make xcheck`: the testbench and the four-state run.
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
@@ -171,6 +175,9 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
   (doc/integration_figures.rst) from the final database and a sign-off run.
+- `make prove-stall`: the proof that every slice of the pipeline's enables sees the stall of its
+  cycle, with an RTL copy carrying one wrong next-state term that it must reject
+  (tests/cases/README.rst, about a minute).
 - `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
   chain, an untied reset, a masked MBIST fail flag, a moved pin, a lifted macro) and passes only if
   every check rejects its input (tests/cases/README.rst).
