@@ -406,7 +406,8 @@ following. The fixes are in the flow, the bench and the documents.
      - The round's view puts the SRAM pins' setup uncertainty back, reads the routed database's
        own extraction, and carries the measured 25 ps as setup margin; each pass is routed and
        extracted before the next. By mode and corner the view equals sign-off within 0.01 ps on
-       r17's ECO database. The flow SDC itself waits for the next base run.
+       r17's ECO database. From r19 the flow SDC sets the setup value on those pins beside the
+       hold value, so every stage times them as sign-off does.
      - ``make -C flow mode-view`` on r17's ECO database against its sign-off run; run r18
        (runs/r18_eco.rst)
    * - C26
@@ -477,3 +478,28 @@ following. The fixes are in the flow, the bench and the documents.
        or the database's clock nets. Slew on the tree is counted by the view on its own and left
        to the tree stage.
      - edit steps on r18c's databases (the record of run r19)
+   * - C34
+     - r18c's worst setup path (+6.2 ps, func SS): a write buffer's ``nearly_full_q`` reached the
+       combinational stall after three gates (0.76 ns), and the stall, as ``advance``, enabled
+       every pipeline register (about 2,300 pins) through a six-level placement buffer tree of
+       575 ps to ``cr_payload[64]``.
+     - major
+     - The stall is registered one cycle early from the next state of the flops that decide it,
+       in 33 copies of at most about 130 enables each. Two late parts are registered for each
+       outcome and applied after the copies, one gate per slice: the bank stall of the op that
+       has just entered CR (the tag lookup gives its way) and the request FIFO stall
+       (``miss_ready``). The first form, with both inside the copies' inputs, read -178.8 ps at
+       placement; this one -27.1 ps against r18c's -31.7 ps.
+     - ``make prove-stall`` (every slice's enable equals the stall table in every cycle after a
+       reset; an RTL copy without the cancel is rejected), ``make bench``, placement runs
+       (the records of run r19 and of its stall)
+   * - C35
+     - r17 grew 1,769 cells after synthesis over r16 from a four-flop change elsewhere: ABC
+       received the same logic in another input order and mapped every bit of the 128-bit CD
+       select larger (76 cells a bit against 61).
+     - minor
+     - The choice of source is registered a stage earlier as one take flag per source, so the
+       select is an AND-OR of flops. In three input orders it maps to 4,436 to 4,556 cells
+       (7,735 to 9,362 before).
+     - synthesis in three input orders, ``make bench``, ``make lockstep`` (the record of the
+       r19 select)

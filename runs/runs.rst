@@ -338,6 +338,37 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - not run
      - 11,681.66 after the area edits (``place11951`` kept as BUFx6f); 638 and 6,122 nets to route
      - r19_eco_fixes.rst
+   * - r19 first placement
+     - 0419bca (SDC fix, CD select, the stall with every part inside its 33 copies), r19's build
+       folder
+     - placement
+     - -178.8 (33 stall copies, from the tag lookup)
+     - -10.404
+     - +1.9 (ideal clocks)
+     - n/a
+     - not run
+     - 64,932 cells
+     - r19.rst
+   * - r19 SDC only
+     - 3212d00 with the SDC fix alone (r17's netlist)
+     - placement
+     - -24.3 (``up_terms``); HPWL 486,326 um
+     - -0.627
+     - +2.3 (ideal clocks)
+     - n/a
+     - not run
+     - 69,787 cells
+     - r19.rst
+   * - r19 select only
+     - 3212d00 with the SDC fix and the CD select, no stall change
+     - placement
+     - -42.8 (``result_context``); HPWL 595,819 um
+     - -1.329
+     - -3.3 (ideal clocks)
+     - n/a
+     - not run
+     - 64,972 cells
+     - r19.rst
    * - r19 stall
      - the entering op's bank stall after the copies; next stall picked by the stall last
      - placement (three runs, ``NUM_CORES=3``)
@@ -348,3 +379,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - not run
      - 65,152, 65,815 and 65,293 cells (24,259.5 um2 in run 3)
      - r19_stall.rst
+   * - r19
+     - 7722ce3 (the stall's late parts after the copies), clean clone, r19's build folder
+     - global route, stopped in its hold repair (placement -27.1, tree +19.6)
+     - -53.9 after global route's setup repair
+     - -1.759
+     - -57.6 in global route's hold repair (+9.6 after the tree)
+     - 0 (1,187,820 um)
+     - not run
+     - 65,293 cells; 3,746 hold buffers after the tree
+     - r19.rst
