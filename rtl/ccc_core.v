@@ -138,7 +138,7 @@ module ccc_core #(
   reg [7:0]   cr_set;
   reg [2:0]   cr_way;
   reg [7:0]   cr_bank;           // cr_way one-hot, for the bank stall
-  reg [7:0]   cd_bank;           // cd_way one-hot, for the write buffer lookup
+  reg [7:0]   cd_bank;           // cd_way one-hot, for the bank data select
   reg         cr_write;
   reg         cr_read_wanted;
   reg         cr_victim;
@@ -153,6 +153,7 @@ module ccc_core #(
   reg [7:0]   cd_set;
   reg [2:0]   cd_way;
   reg         cd_write;
+  reg         cd_forward;
   reg         cd_fetch;
   reg         cd_line;
   reg [15:0]  cd_line_tag;
@@ -1032,8 +1033,7 @@ module ccc_core #(
   // CR STAGE
   wire [7:0]    buffer_full_moving;
   wire [7:0]    buffer_full_held;
-  wire [7:0]    bank_pick;
-  wire [7:0]    bank_take;
+  wire [7:0]    buffer_hit;
   wire [1023:0] buffer_data;
   wire          forward_near;
   wire          forward_far;
@@ -1106,6 +1106,7 @@ module ccc_core #(
       cd_set <= cr_set;
       cd_way <= cr_way;
       cd_bank <= cr_bank;
+      cd_forward <= forward_far;
       cd_write <= cr_write;
       cd_fetch <= cr_fetch;
       cd_line <= cr_line;
@@ -1136,29 +1137,24 @@ module ccc_core #(
   wire [54:0]  next_up_terms;
   wire         next_up_loop;
 
-  // CD SOURCE SELECT
-  // Each source of the CD register has a take flag registered from the CR state: the fill context
-  // (cd_first), the result register, and per bank a write buffer entry or the read data. At most
-  // one flag is set, so the select is an AND-OR of flops. As a chain of selects it mapped 1,600
-  // cells larger in r17 for a four-flop change elsewhere, because ABC received it in another order.
-  reg         result_take;
-  reg [127:0] bank_context;
+  // The bank data is picked with the one-hot way and the write buffers' registered hits, so the
+  // select reaches each bank's data without a decoder.
+  reg [127:0] bank_selected;
+  reg [127:0] buffer_selected;
   integer     bank_scan;
 
-  assign bank_pick = cr_bank & {8{~cr_first & ~forward_far}};
-
-  always @(posedge clk) begin
-    if (advance_slice[SLICE_CD])
-      result_take <= forward_far & ~cr_first;
-  end
-
   always @(*) begin
-    bank_context = 128'd0;
-    for (bank_scan = 0; bank_scan < 8; bank_scan = bank_scan + 1)
-      bank_context = bank_context | buffer_data[128*bank_scan +: 128] | (bank_rdata[128*bank_scan +: 128] & {128{bank_take[bank_scan]}});
+    bank_selected = 128'd0;
+    buffer_selected = 128'd0;
+    for (bank_scan = 0; bank_scan < 8; bank_scan = bank_scan + 1) begin
+      bank_selected = bank_selected | (bank_rdata[128*bank_scan +: 128] & {128{cd_bank[bank_scan] & ~buffer_hit[bank_scan]}});
+      buffer_selected = buffer_selected | (buffer_data[128*bank_scan +: 128] & {128{cd_bank[bank_scan] & buffer_hit[bank_scan]}});
+    end
   end
 
-  assign next_up_context = (fill_context & {128{cd_first}}) | (result_context & {128{result_take}}) | bank_context;
+  assign next_up_context = cd_first ? fill_context :
+                           cd_forward ? result_context :
+                           buffer_selected | bank_selected;
   assign next_up_loop = up_valid & up_write & (up_set == cd_set) & (up_way == cd_way);
 
   ccc_update_pre u_pre (
@@ -1361,9 +1357,8 @@ module ccc_core #(
         .read_request     (cr_read & cr_bank[bank]),
         .read_set         (cr_set),
         .lookup           (cd_valid & cd_bank[bank]),
-        .lookup_pick      (bank_pick[bank]),
+        .lookup_hit       (buffer_hit[bank]),
         .lookup_data      (buffer_data[128*bank +: 128]),
-        .bank_take        (bank_take[bank]),
         .nearly_full_moving (buffer_full_moving[bank]),
         .nearly_full_held (buffer_full_held[bank]),
         .bank_ce          (bank_ce[bank]),

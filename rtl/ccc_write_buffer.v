@@ -14,9 +14,8 @@ module ccc_write_buffer (
 
   // lookup at CD, matched at CR; the looked-up set is never drained in that cycle
   input          lookup,
-  input          lookup_pick,      // the op entering CD takes its context from this bank
-  output [127:0] lookup_data,      // zero unless an entry is taken
-  output         bank_take,        // the op in CD takes the bank read data
+  output         lookup_hit,
+  output [127:0] lookup_data,
 
   output         nearly_full_moving, // three or more entries in the next cycle if the pipeline advances
   output         nearly_full_held,   // the same if it stalls
@@ -122,31 +121,9 @@ module ccc_write_buffer (
     end
   endgenerate
 
-  // TAKE FLAGS
-  // The choice of the op entering CD between the entries and the bank read data is registered
-  // as one flag per source, so the core's CD select is an AND-OR of flops.
-  reg  [3:0] entry_first;
-  reg  [3:0] entry_take;
-  reg        bank_take_q;
-
-  always @(*) begin
-    entry_first = 4'b0000;
-    if (lookup_next[3])
-      entry_first = 4'b1000;
-    else if (lookup_next[2])
-      entry_first = 4'b0100;
-    else if (lookup_next[1])
-      entry_first = 4'b0010;
-    else if (lookup_next[0])
-      entry_first = 4'b0001;
-  end
-
   always @(posedge clk) begin
-    if (advance) begin
+    if (advance)
       lookup_match <= lookup_next;
-      entry_take <= {4{lookup_pick}} & entry_first;
-      bank_take_q <= lookup_pick & ~(|lookup_next);
-    end
   end
 
   // ENTRY STATE
@@ -198,11 +175,20 @@ module ccc_write_buffer (
   endgenerate
 
   // LOOKUP
-  assign lookup_data = (entry_data[127:0] & {128{entry_take[0]}}) |
-                       (entry_data[255:128] & {128{entry_take[1]}}) |
-                       (entry_data[383:256] & {128{entry_take[2]}}) |
-                       (entry_data[511:384] & {128{entry_take[3]}});
-  assign bank_take = bank_take_q;
+  reg [127:0] hit_data;
+
+  always @(*) begin
+    hit_data = entry_data[127:0];
+    if (lookup_match[1])
+      hit_data = entry_data[255:128];
+    if (lookup_match[2])
+      hit_data = entry_data[383:256];
+    if (lookup_match[3])
+      hit_data = entry_data[511:384];
+  end
+
+  assign lookup_hit = |lookup_match;
+  assign lookup_data = hit_data;
 
   // BANK PORT
   assign bank_ce = read | drain;
