@@ -271,6 +271,15 @@ image-floorplan: $(FINAL)/6_final.odb
 	CCC_IMAGE_ODB=$(FINAL)/6_final.odb CCC_IMAGE_FACTS=$(WORK)/images/floorplan.txt openroad -exit -no_init $(FLOW)/floorplan_image.tcl
 	CCC_IMAGE_FACTS=$(WORK)/images/floorplan.txt CCC_IMAGE=$(WORK)/images/floorplan.png klayout -zz -r $(FLOW)/floorplan_image.py
 
+# The CD select's cells, take flags, write buffer entries and up_context
+# flops on the placed block, with each bank's entry distances beside it.
+.PHONY: select-image
+select-image: $(RESULTS)/3_place.odb
+	mkdir -p $(WORK)/images
+	CCC_IMAGE_ODB=$(RESULTS)/3_place.odb CCC_IMAGE_FACTS=$(WORK)/images/select.facts openroad -exit -no_init $(FLOW)/select_image.tcl
+	CCC_IMAGE_FACTS=$(WORK)/images/select.facts CCC_IMAGE=$(WORK)/images/select.png CCC_IMAGE_TITLE="$(RESULTS)/3_place.odb" \
+		klayout -zz -r $(FLOW)/select_image.py
+
 # The picture of the routed block, from its GDS.
 image-final: $(FINAL)/6_final.gds
 	mkdir -p $(WORK)/images
