@@ -498,8 +498,11 @@ following. The fixes are in the flow, the bench and the documents.
        received the same logic in another input order and mapped every bit of the 128-bit CD
        select larger (76 cells a bit against 61).
      - minor
-     - The choice of source is registered a stage earlier as one take flag per source, so the
-       select is an AND-OR of flops. In three input orders it maps to 4,436 to 4,556 cells
-       (7,735 to 9,362 before).
-     - synthesis in three input orders, ``make bench``, ``make lockstep`` (the record of the
-       r19 select)
+     - Open. One take flag per source made the select an AND-OR of flops of 4,436 to 4,556
+       cells in three input orders (7,735 to 9,362 before), but flat synthesis merged entries of
+       different banks into one gate and placement grouped the entries by bit, with 23% more wire
+       (r19). A form that reduces each bank's sources to one kept word in its write buffer kept
+       the size to 5,388 to 5,413 cells and the wire 6% under the chain's, but placed 1.1 ps
+       worse, so the chain stays.
+     - synthesis in three input orders, ``make bench``, ``make lockstep``, placement of three
+       forms (the records of the r19 select and of run r20)

@@ -222,9 +222,7 @@ that the late tag data in TC and the bank data in CD meet selects that come from
 - The forwarding compares of an op entering CR are made in TC against the ops then in CR and CD,
   which are in CD and UP when it reaches CR.
 - The write buffer match of an op entering CD is made in CR against the buffer as it stands after
-  that cycle's drain and load. The source of the CD register is chosen with it and registered as
-  one flag per source (the fill context, the result register, and per bank each write buffer entry
-  and the read data), so the CD select is an AND-OR of flops.
+  that cycle's drain and load.
 - The hit, merge, replay and double counts leave the core from flops (the hit and merge counts
   through the one gate of the ECC cancel) and reach their counters in the next cycle, the same two
   cycles after the counted event as the other counts.

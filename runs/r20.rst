@@ -1,0 +1,123 @@
+Run r20: the CD select laid out again
+=====================================
+
+r19 (runs/r19.rst) was stopped in global route's repair at -53.9 ps setup and -57.6 ps hold, with
+23% more placement wire than r18c. r20 reads why, places three forms of the CD select side by
+side, and carries the one that the comparison picks through the base stages. Each form was built
+from a clean clone of its own commit with ``build`` linked to a new, empty folder under
+/var/cache/ccc-build, at the flow's pinned thread count (8).
+
+Why r19's select cost wire
+--------------------------
+
+r19's select is one AND-OR of 42 sources per bit of ``up_context`` under registered take flags.
+Synthesis is flat, so ABC builds each bit's OR tree from the same bit of all 32 write buffer
+entries and all eight bank read words, and merges entries of different banks into one gate (for
+example ``_104433_``, an OAI22x1 into ``up_context[109]``, takes entry 1 of bank 0 and entry 2 of
+bank 6). The placer then groups the 4,096 entry flops by bit instead of by bank, while each entry
+still drives its own bank's write data mux into the macro's ``wd_in``. That mux now crosses the
+macro row.
+
+The picture below marks the select's cells, the take flags, each bank's entries and the
+``up_context`` flops on each run's ``3_place.odb`` (``make -C flow select-image``, flow/select_image.tcl
+and select_image.py; the pictures in runs/images are its output). Every bank's entries in r19 spread
+over 130 to 150 um by 100 um, nearly the whole bank row, against 17 to 62 um in r18c.
+
+.. image:: images/r19_select.png
+   :width: 70%
+
+Mean distance of each bank's 512 entry flops from their own macro, in um (the same script):
+
+========= ======= ======= ======= =======
+Bank      r18c    r19     r20a    r20b
+========= ======= ======= ======= =======
+0         48.3    102.8   38.1    6.9
+1         11.0    66.4    12.7    6.9
+2         9.7     49.5    11.7    6.4
+3         10.5    30.1    10.8    6.7
+4         8.6     27.3    7.9     6.2
+5         6.9     37.6    7.2     6.7
+6         6.6     48.9    7.3     5.9
+7         15.6    79.6    16.8    7.6
+========= ======= ======= ======= =======
+
+Summed by the driver at the root of each buffer chain (signal nets of ``3_place.odb``, pin centres;
+a scratch OpenROAD script, not kept), r19's 121,000 um over r18c is 72,000 um in the bank write
+data (the entries' mux into ``wd_in``, 42,206 to 114,572 um), 22,000 um in the entry flops' own
+nets and 16,000 um in the bank read data. The select's own cells use the same wire as before
+(about 79,000 um) with half the cells. Global route's setup repair in r19 met the same wire: its
+first violations were ``wd_in`` pins at -238 ps.
+
+The hold miss at ``up_context[109]``
+------------------------------------
+
+r19's ``4_cts.odb`` with its own SDC, both corners and placement parasitics, hold at the fast
+corner: the worst hold path into ``u_core.up_context[109]/D`` reads +14.5 ps. It starts at entry 1
+of bank 0, bit 109, three gates and 7 um away (data path 75.8 ps). The launch clock comes through
+the entry's clock gate at 238.2 ps and the capture clock through the register tree at 286.5 ps,
+48.3 ps later. The capture side carries three of the tree builder's own ``delaybuf`` cells at the
+register tree's root; none of the 61 useful-skew cells of flow/skew.tcl sits on this path, on an
+``up_context`` flop, on an entry clock gate or on any of the 20 worst hold paths after the tree
+(they sit on ``up_terms``, the merger's window gates and the fill wait gate). The same skew is
+there in r18c (+16.6 ps into the same pin, from ``fill_context``), where the entries lay 61 to
+104 um from ``up_context`` behind a 14 to 16 cell chain. The cause is the short data path that the
+select change made, across a skew that the tree already had between its gated branch and the
+register tree.
+
+The same database globally routed (no repair, no pin access) reads +7.9 ps at ``up_context[109]``.
+Its worst hold is -95.0 ps at ``fill_context[50]``: a 49 by 16 um leaf clock net after
+``delaybuf_210_clk`` into a copy of the fill context's clock gate, which also feeds the gates of
+bank 3 and 4 entries, makes the capture 155 ps late. The -94.5 ps that the flow logged at
+``up_context[109]`` appeared inside the stage's repair_design and setup repair, which ran before
+its hold repair and wrote no database, so it was not located.
+
+Forms of the select
+-------------------
+
+- (a) the baseline that r19's record lacks: main with the former select chain (each write buffer's
+  priority mux over its entries and its registered hit, ``cd_forward``), the registered stall and the
+  flow SDC fix kept (commit 1cb56bb);
+- (b) the select in two levels: each write buffer ORs its four entries and its bank's read data
+  under its registered take flags into one 128-bit word with the keep attribute, and the core ORs
+  the eight words with the fill context and the result register (commit 0f6b02b);
+- no third form: the reading above names the flat merge across banks as the cause, and (b) removes
+  it.
+
+Cells after synthesis; the select's size counts the combinational cells in the fan-in of the 128
+``up_context`` D pins that reach no other flop, macro input or port, as runs/r19_select.rst did.
+Placement figures are ``make report-place`` (func, SS, ideal clocks, scan flops, clock gates, OCV
+and uncertainty in).
+
+================================= ========== ========== ========== ==========
+Placement                         r18c       r19        (a)        (b)
+================================= ========== ========== ========== ==========
+cells after synthesis             69,787     65,293     70,541     66,020
+select's cells (this order)       9,362      4,526      9,504      5,411
+global placement HPWL (um)        485,994    597,569    483,891    453,815
+WNS (ps)                          -31.7      -27.1      -30.3      -31.4
+TNS (ns)                          -1.167     -1.216     -1.862     -2.113
+violating endpoints, groups       83, 8      83, 9      139, 12    182, 13
+worst group                       up_terms   up_terms   up_terms   bypass_word
+hold WNS (ps)                     -0.5       -7.6       -2.1       -3.8
+================================= ========== ========== ========== ==========
+
+r18c's select count is r17's RTL in the r17 order of runs/r19_select.rst. (b)'s select in the
+three input orders of that record is 5,413 (r17), 5,388 (r16) and 5,409 (split) cells, against
+4,556, 4,525 and 4,436 for the flat form and 9,362, 7,735 and 8,296 for the chain; the block is
+65,898, 66,296 and 65,922 cells. The kept words survive as 1,024 nets in every order, though in
+the r16 order three bits of bank 0 are also read around the kept net.
+
+.. image:: images/r20b_select.png
+   :width: 70%
+
+(b) puts every bank's entries beside their macro (6 to 8 um) and its wire is 6.2% below (a)'s, but
+its placed WNS is 1.1 ps worse than (a)'s, so by the rule set for this comparison (HPWL within 3%
+of (a)'s and WNS no worse) it does not go on, and (a) does. (b)'s worst path is not in the select:
+it starts at ``cr_bank[7]`` (the late bank stall) and ends at the pending list's ``bypass_word``
+(-31.4 ps). The same start and end read +24.4 to +31.3 ps in (a), with the same stall part
+(about 450 ps) and a differently mapped pending list after it (521 against 541 ps), an effect of
+ABC's input order like those of runs/r19_select.rst. The flat select's defect, a select whose size
+moves with the input order, stays open with (a), and cell_count stays in signoff/pending.
+
+.. image:: images/r20a_select.png
+   :width: 70%
