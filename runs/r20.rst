@@ -121,3 +121,43 @@ moves with the input order, stays open with (a), and cell_count stays in signoff
 
 .. image:: images/r20a_select.png
    :width: 70%
+
+The tree and global route
+-------------------------
+
+r20 goes on from (a)'s own build folder (/var/cache/ccc-build/r20a, a clean clone of 1cb56bb), so
+its synthesis, floorplan and placement are those of the table above.
+
+The tree stage copied the 85 clock gates 570 times at 24 flops a gate (r19: 992 copies, since its
+entries were spread over the bank row) and put 85 delay cells for useful skew (r19 61, r17 30)
+and 3,080 hold buffers, 1.93% of the cell area (r19 3,746, 2.28%). It ended at +2.5 ps setup and
++9.6 ps hold in the flow's view (r19 +19.6 and +9.6 ps, r17 +10.9 and +9.8 ps).
+
+Global route ended with no overflow at 867,937 um of wire (r19 1,187,820, r17 883,356), 21.6% of
+the resources. Its repair_design took 191 slew misses (309 buffers, 36 resizes), and the timing
+repair converged in 5 minutes where r19's ran for more than 40::
+
+    final |  0 | 515 | 98 | 4 | 151 | +0.0% | -9.440 | -1033.2 | -74.4 | 51 | u_core.up_terms\[2\]$_SDFFCE_PP0N_/D
+    [INFO RSZ-0046] Found 187 endpoints with hold violations.
+    final |  0 | 204 |  0 | +0.1% | 10.007 | 0.000 | u_core.tr_payload[98]$_SDFFCE_PP0N_/D
+    worst slack max -9.44
+    worst slack min 9.97
+    tns max -83.49
+
+====================================== =============== =============== ===============
+Global route, flow's view              r17             r19 (stopped)   r20
+====================================== =============== =============== ===============
+setup WNS after repair (ps)            -10.1           -53.9           -9.4
+setup TNS (ns)                         -0.112          -1.759          -0.083
+hold after repair (ps)                 +9.25           -57.6           +10.0
+hold endpoints left                    0               stopped         0
+overflow                               0               0               0
+wire (um)                              883,356         1,187,820       867,937
+====================================== =============== =============== ===============
+
+The stage met the three conditions for the detailed route: setup no worse than r17's, no hold
+endpoint left and no overflow. The global-route view still shows 16 data pins over the slew limit,
+``data[3]`` of every entry of banks 0 to 3 at up to 485 ps, behind one BUFx16f that
+repair_design put on the long write data net (``wire18980``); that net is not a tree net, so the
+ECO round's data slew step takes it if the routed database still shows it. The tree's own slew is
+read on the routed database.

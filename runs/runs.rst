@@ -389,3 +389,23 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - not run
      - 65,293 cells; 3,746 hold buffers after the tree
      - r19.rst
+   * - r20b
+     - 0f6b02b (the CD select in two levels, one kept word per bank), clean clone
+     - placement
+     - -31.4 (``bypass_word``); HPWL 453,815 um
+     - -2.113
+     - -3.8 (ideal clocks)
+     - n/a
+     - not run
+     - 66,020 cells
+     - r20.rst
+   * - r20
+     - 1cb56bb (the CD select chain back, the stall and SDC fix kept), clean clone, build r20a
+     - detailed route running (placement -30.3, HPWL 483,891 um; tree +2.5)
+     - -9.4 after global route's repair
+     - -0.083
+     - +10.0 after global route's hold repair (+9.6 after the tree)
+     - 0 (867,937 um)
+     - not run
+     - 70,541 cells; 3,080 hold buffers after the tree, 204 in global route
+     - r20.rst

@@ -13,15 +13,16 @@ its results, and `signoff run signoff/ccc.toml --release` passes.** That rebuild
 the GDS dates left out, except the global-route database's pin-access bookkeeping, and the route
 from it is equal. Earlier releases are listed under Releases below.
 
-Main holds the sources of run r19, the next base run (runs/r19.rst), which is not yet signed off:
+Main holds the sources of run r20, the next base run (runs/r20.rst), which is not yet signed off:
 the flow SDC now gives the SRAM clock pins the clock's setup uncertainty, the pipeline stall is
-registered one cycle early in 33 copies (proved by `make prove-stall`), the CD select is an AND-OR
-of registered take flags (64,972 to 65,293 cells after synthesis against 69,787), and the ECO and
-area passes keep the clock tree's non-default rule, read slew at the driver's own pin, leave the
-tree out of the data slew step and share one library of edit procedures. r19 placed at -27.1 ps
-(r18c -31.7 ps) but was stopped in global route's repair at -53.9 ps setup, since the new CD
-select grows the wire by about a quarter; it has not been routed. Release 1.1's database is built
-from a clean checkout of 3212d00, not from main.
+registered one cycle early in 33 copies (proved by `make prove-stall`), and the ECO and area passes
+keep the clock tree's non-default rule, read slew at the driver's own pin, leave the tree out of
+the data slew step and share one library of edit procedures. The CD select is the chain of release
+1.1 (70,541 cells after synthesis): r19's AND-OR of registered take flags (65,293 cells) grouped the
+write buffer entries by bit and grew the wire by about a quarter (runs/r19.rst), and a two-level
+form placed 1.1 ps worse than the chain. r20 placed at -30.3 ps, met global route at -9.4 ps setup
+with every hold endpoint repaired and no overflow (r17 -10.1 ps), and is in its detailed route.
+Release 1.1's database is built from a clean checkout of 3212d00, not from main.
 
 Release 1.1's database is that of run r18c (runs/r18c_area.rst): r18's database (r17's routed
 base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass and
@@ -31,10 +32,10 @@ margin and the slew limit, 257 um2 in all; its route lost setup (-17.4 ps), and 
 it closed that with 114 Vt swaps and 12 slew repeaters. The items open on main, each in
 signoff/pending:
 
-- the flow SDC's setup uncertainty on the SRAM clock pins, now set; the row stays until r19's
+- the flow SDC's setup uncertainty on the SRAM clock pins, now set; the row stays until r20's
   routed base database times those paths as sign-off does;
 - cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16): 69,787 in
-  release 1.1, 65,293 in r19;
+  release 1.1, 70,541 in r20;
 - `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
   non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
   area routes took the rule off. The routes now keep it (runs/r19_eco_fixes.rst); no route has
