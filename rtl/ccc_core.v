@@ -1033,7 +1033,6 @@ module ccc_core #(
   wire [7:0]    buffer_full_moving;
   wire [7:0]    buffer_full_held;
   wire [7:0]    bank_pick;
-  wire [7:0]    bank_take;
   wire [1023:0] buffer_data;
   wire          forward_near;
   wire          forward_far;
@@ -1139,7 +1138,8 @@ module ccc_core #(
   // CD SOURCE SELECT
   // Each source of the CD register has a take flag registered from the CR state: the fill context
   // (cd_first), the result register, and per bank a write buffer entry or the read data. At most
-  // one flag is set, so the select is an AND-OR of flops. As a chain of selects it mapped 1,600
+  // one flag is set, so the select is an AND-OR of flops. Each write buffer reduces its own bank's
+  // sources to one word, and the eight words are ORed here. As a chain of selects it mapped 1,600
   // cells larger in r17 for a four-flop change elsewhere, because ABC received it in another order.
   reg         result_take;
   reg [127:0] bank_context;
@@ -1155,7 +1155,7 @@ module ccc_core #(
   always @(*) begin
     bank_context = 128'd0;
     for (bank_scan = 0; bank_scan < 8; bank_scan = bank_scan + 1)
-      bank_context = bank_context | buffer_data[128*bank_scan +: 128] | (bank_rdata[128*bank_scan +: 128] & {128{bank_take[bank_scan]}});
+      bank_context = bank_context | buffer_data[128*bank_scan +: 128];
   end
 
   assign next_up_context = (fill_context & {128{cd_first}}) | (result_context & {128{result_take}}) | bank_context;
@@ -1362,8 +1362,8 @@ module ccc_core #(
         .read_set         (cr_set),
         .lookup           (cd_valid & cd_bank[bank]),
         .lookup_pick      (bank_pick[bank]),
+        .bank_rdata       (bank_rdata[128*bank +: 128]),
         .lookup_data      (buffer_data[128*bank +: 128]),
-        .bank_take        (bank_take[bank]),
         .nearly_full_moving (buffer_full_moving[bank]),
         .nearly_full_held (buffer_full_held[bank]),
         .bank_ce          (bank_ce[bank]),

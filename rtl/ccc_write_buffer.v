@@ -15,8 +15,8 @@ module ccc_write_buffer (
   // lookup at CD, matched at CR; the looked-up set is never drained in that cycle
   input          lookup,
   input          lookup_pick,      // the op entering CD takes its context from this bank
-  output [127:0] lookup_data,      // zero unless an entry is taken
-  output         bank_take,        // the op in CD takes the bank read data
+  input  [127:0] bank_rdata,
+  output [127:0] lookup_data,      // the bank's context word, zero unless this bank is taken
 
   output         nearly_full_moving, // three or more entries in the next cycle if the pipeline advances
   output         nearly_full_held,   // the same if it stalls
@@ -198,11 +198,17 @@ module ccc_write_buffer (
   endgenerate
 
   // LOOKUP
-  assign lookup_data = (entry_data[127:0] & {128{entry_take[0]}}) |
-                       (entry_data[255:128] & {128{entry_take[1]}}) |
-                       (entry_data[383:256] & {128{entry_take[2]}}) |
-                       (entry_data[511:384] & {128{entry_take[3]}});
-  assign bank_take = bank_take_q;
+  // One word per bank leaves the buffer. The keep attribute stops synthesis from merging this
+  // OR with the core's OR of the eight banks, which drew every entry towards the CD register.
+  (* keep *)
+  wire [127:0] bank_word;
+
+  assign bank_word = (entry_data[127:0] & {128{entry_take[0]}}) |
+                     (entry_data[255:128] & {128{entry_take[1]}}) |
+                     (entry_data[383:256] & {128{entry_take[2]}}) |
+                     (entry_data[511:384] & {128{entry_take[3]}}) |
+                     (bank_rdata & {128{bank_take_q}});
+  assign lookup_data = bank_word;
 
   // BANK PORT
   assign bank_ce = read | drain;
