@@ -122,6 +122,37 @@ moves with the input order, stays open with (a), and cell_count stays in signoff
 .. image:: images/r20a_select.png
    :width: 70%
 
+Function of the forms
+---------------------
+
+Both forms keep the function of main's select. ``make bench`` passed all 12 runs of the locked
+testbench on both (BENCH PASS, the same cycle counts in every run), and ``make xcheck`` passed on
+both (10,386 checks of control outputs, none unknown). ``make lockstep`` against each run's own
+synthesized netlist passed 12 of 12 runs with no mismatch (755,830 cycles; (a) 13,072 registers,
+``cd_forward`` and the 32 ``lookup_match`` flops among them; (b) 13,112 registers). The synthesis
+signature in (a)'s build folder equals the one recomputed from 1cb56bb's files.
+
+Planted faults, each in a copy of the RTL, run through the testbench:
+
+================================================================ ==================
+Fault                                                             Runs failing
+================================================================ ==================
+(b) the read data flag set on a buffer hit too                    10 of 12
+(b) bank 7's word left out of the core's OR                       12 of 12
+(b) bank 2's buffer given bank 3's read data                      12 of 12
+(a) ``cd_forward`` ignored (the result register never taken)      9 of 12
+(a) the buffer's mux takes the lowest matching entry              0 of 12
+(a) the buffer's mux never takes entry 3                          0 of 12
+================================================================ ==================
+
+The lowest-entry fault cannot fail: a load to a set that the buffer holds replaces that entry, so
+at most one entry matches (shown by induction on a copy of the write buffer with yosys
+``sat -tempinduct``, which fails once the load ignores the match). The entry 3 fault survives
+because no run of the testbench ever loads entry 3 of any bank: the buffers never hold four
+entries at once, since the stall holds the pipeline, and with it the loads, from three entries on.
+Whether entry 3 can be reached at all was not settled; if it cannot, its 136 flops per bank are
+dead. The testbench is locked, so no case was added; the gap is listed in the closing lines below.
+
 The tree and global route
 -------------------------
 
