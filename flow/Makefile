@@ -44,7 +44,7 @@ SYNTH_DB_INPUTS  := $(call signature,synth_db,$(SDC) $(FLOW)/setup.tcl)
 FLOORPLAN_INPUTS := $(call signature,floorplan,$(FLOW)/floorplan.mk $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(FLOW)/scan.tcl $(FLOW)/groups.tcl)
 PLACE_GP_INPUTS  := $(call signature,place_gp,$(FLOW)/place.mk $(FLOW)/place.tcl $(FLOW)/scan.tcl $(FLOW)/groups.tcl)
 PLACE_INPUTS     := $(call signature,place,$(FLOW)/connect.tcl)
-CTS_INPUTS       := $(call signature,cts,$(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl $(FLOW)/skew.tcl $(FLOW)/groups.tcl)
+CTS_INPUTS       := $(call signature,cts,$(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl $(FLOW)/skew.tcl $(FLOW)/ports.tcl $(FLOW)/eco_view.tcl $(FLOW)/groups.tcl)
 GRT_INPUTS       := $(call signature,grt,$(FLOW)/route.mk $(FLOW)/route.tcl)
 ROUTE_INPUTS     := $(call signature,route,$(FLOW)/fill.tcl)
 

@@ -344,6 +344,12 @@ ccc_global_connect
 detailed_placement
 estimate_parasitics -placement
 
+source $::env(CCC_FLOW)/ports.tcl
+ccc_port_balance $::env(CCC_SKEW_CELL) $::env(CCC_PORT_MARGIN) 3
+ccc_global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # The port budgets are measured again, now that the stage has delayed its
 # gates and registers, as sign-off measures them on the final tree. In r16
 # the register nearest the mean after the tree sat behind a window gate that

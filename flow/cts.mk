@@ -35,6 +35,11 @@ export CCC_TCK_LEAF_BUFFER    = BUFx4_ASAP7_75t_L
 export CCC_SKEW_CELL          = BUFx2_ASAP7_75t_R
 export CCC_SKEW_MARGIN        = 15
 
+# Port registers further from the mean flop arrival than 5% of the period
+# less this margin are clocked later (ps, placement estimate; r20's routed
+# offsets came within 1 ps of the tree stage's)
+export CCC_PORT_MARGIN        = 10
+
 # Repair margins (ps) on the placement estimate, derived from r14's loss
 # between the tree and sign-off's extraction (specification, Timing closure)
 export CCC_TREE_SETUP_MARGIN  = 40
