@@ -344,12 +344,6 @@ ccc_global_connect
 detailed_placement
 estimate_parasitics -placement
 
-source $::env(CCC_FLOW)/ports.tcl
-ccc_port_balance $::env(CCC_SKEW_CELL) $::env(CCC_PORT_MARGIN) 3
-ccc_global_connect
-detailed_placement
-estimate_parasitics -placement
-
 # The port budgets are measured again, now that the stage has delayed its
 # gates and registers, as sign-off measures them on the final tree. In r16
 # the register nearest the mean after the tree sat behind a window gate that
@@ -362,6 +356,18 @@ report_tns
 if {![info exists ::env(CCC_SETUP_REPAIR)] || $::env(CCC_SETUP_REPAIR)} {
   repair_timing_helper -setup
 }
+
+# PORT REGISTERS
+# After the last setup repair: the tree is built with LVT buffers only, but
+# the repairs leave some in SLVT, and in r20 the branch of two copies of the
+# merger's input gate came out 55 ps early only after the second repair
+# (no port register was early before it). The budgets are read again.
+source $::env(CCC_FLOW)/ports.tcl
+ccc_port_balance $::env(CCC_SKEW_CELL) $::env(CCC_PORT_MARGIN) 3
+ccc_global_connect
+detailed_placement
+estimate_parasitics -placement
+read_sdc $::env(CCC_FLOW_SDC)
 
 # HOLD
 # Hold is repaired over both corners, so the fast one binds, with the flow's

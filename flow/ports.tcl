@@ -1,10 +1,10 @@
 # PORT REGISTERS
 # Sign-off holds the clock arrival of every register at a data port within
 # 5% of the period of the mean flop arrival, the measure of the port
-# budgets. The tree builder can leave a gate's copies far apart: in r20 two
+# budgets. The tree stage can leave a gate's copies far apart: in r20 two
 # copies of the merger's input gate clocked 30 event port registers 55 ps
-# ahead of the mean, already after the tree, and the ECO round found no
-# later leaf within its reach. Each register early by more than the limit
+# ahead of the mean, already at the end of the stage, and the ECO round
+# found no later leaf within its reach. Each register early by more than the limit
 # less CCC_PORT_MARGIN is clocked later by a delay cell, on the gate copy
 # above it when every flop behind that copy is early too, else on its own
 # clock pin. Late registers are reported only, since a delay cannot move
