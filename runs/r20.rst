@@ -192,3 +192,45 @@ endpoint left and no overflow. The global-route view still shows 16 data pins ov
 repair_design put on the long write data net (``wire18980``); that net is not a tree net, so the
 ECO round's data slew step takes it if the routed database still shows it. The tree's own slew is
 read on the routed database.
+
+Detailed route
+--------------
+
+The detailed route ran from 15:54 to 17:40 UTC (1 h 47 min, 14 threads, peak 39.3 GB), with
+31,637, 4,631, 3,316, 96, 4, 4 and 0 violations by iteration. The ECO round's view of the routed
+base database (its own extraction at both corners, the flow SDC with the budgets measured on the
+extracted tree):
+
+================================ =============== =============== ===============
+Routed base, ECO view            r17             r20 before ECO  r20 ECO pass 1
+                                                                 edits (before
+                                                                 its route)
+================================ =============== =============== ===============
+setup WNS (ps)                   -45.5           -38.41          +25.13
+setup TNS (ns)                   n/a             -0.375          0
+hold WNS (ps)                    -12.7 (FF)      -3.14           +10.01
+data pins over 300 ps            55              17              n/a
+tree pins over 300 ps            n/a             0               n/a
+clock pins over 60 ps            2               1               n/a
+port registers over the limit    1               31              30
+================================ =============== =============== ===============
+
+r17's column is its sign-off figures (runs/r16_r17_closure.rst), the nearest to the view that the
+record has. No tree pin is over the slew limit, so the tree stage needs no change for that class.
+Setup lost 29 ps from global route's -9.4 ps, as r17 lost 35 ps. The 16 write data pins that the
+global-route view showed at 485 ps read 526.1 ps here, and pass 1 puts a repeater on that net
+(``eco_data_slew_14``, 16 pins).
+
+Port registers
+--------------
+
+The view finds 31 port registers beyond 5% of the period (53.3 ps) from the mean flop arrival. One
+is a collar register (+48.4 ps after the move, which pass 1 makes). The other 30 are event port
+registers (``u_core.u_merger.in_event``) at -52.8 to -54.9 ps, and pass 1 finds no later leaf within
+its 20 um for any of them. They are early already after the tree: on ``4_cts.odb`` (placement
+estimate), the 98 ``in_event`` flops hang from four copies of the merger's input clock gate and
+two leaf buffers each, and the copies ``in_clk_split_2`` and ``split_3`` clock theirs at -54.3 to
+-55.6 ps, ``split_1`` and the gate itself at about -14 ps, and ``split_4`` at +9.5 ps. The tree
+builder balanced the gate's copies 65 ps apart, and no stage of the flow looked at port registers
+before the ECO round, whose moves reach only 20 um. The class is the tree's, so it is fixed there
+(run r21 below); the ECO round of r20 cannot close it.
