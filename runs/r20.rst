@@ -151,7 +151,7 @@ at most one entry matches (shown by induction on a copy of the write buffer with
 because no run of the testbench ever loads entry 3 of any bank: the buffers never hold four
 entries at once, since the stall holds the pipeline, and with it the loads, from three entries on.
 Whether entry 3 can be reached at all was not settled; if it cannot, its 136 flops per bank are
-dead. The testbench is locked, so no case was added; the gap is listed in the closing lines below.
+dead. The testbench is locked, so no case was added; the gap stays open (below).
 
 The tree and global route
 -------------------------
@@ -216,7 +216,9 @@ port registers over the limit    1               31              30
 ================================ =============== =============== ===============
 
 r17's column is its sign-off figures (runs/r16_r17_closure.rst), the nearest to the view that the
-record has. No tree pin is over the slew limit, so the tree stage needs no change for that class.
+record has. No tree pin is over the slew limit, so the tree stage needs no change for that class. Every
+stage SDC from ``1_synth.sdc`` to ``6_final.sdc`` holds the setup uncertainty line on all 13 SRAM
+clock pins beside the hold line.
 Setup lost 29 ps from global route's -9.4 ps, as r17 lost 35 ps. The 16 write data pins that the
 global-route view showed at 485 ps read 526.1 ps here, and pass 1 puts a repeater on that net
 (``eco_data_slew_14``, 16 pins).
@@ -234,3 +236,46 @@ two leaf buffers each, and the copies ``in_clk_split_2`` and ``split_3`` clock t
 builder balanced the gate's copies 65 ps apart, and no stage of the flow looked at port registers
 before the ECO round, whose moves reach only 20 um. The class is the tree's, so it is fixed there
 (run r21 below); the ECO round of r20 cannot close it.
+
+ECO round
+---------
+
+The ECO round started from the routed base at 17:46 UTC with the committed flow of 1cb56bb. Pass 1
+moved one port register, put 3 clock slew buffers, 13 data slew repeaters, 95 Vt swaps in place, 4
+resizes and 134 hold buffers, and routed its 322 changed nets together with the 1,254 nets under
+the tree's non-default rule, which the route now draws again with the rule. That route took
+1 h 4 min at a peak of 40.1 GB (r18's whole round of two passes took about 65 minutes, record
+of release 1.1) and ended with no violation. Its extracted view:
+
+============================= =================
+ECO pass 1, routed            r20
+============================= =================
+setup WNS (ps)                -2.55 (1 endpoint)
+hold WNS (ps)                 +1.07
+data pins over 300 ps         0
+tree pins over 300 ps         0
+clock pins over 60 ps         0
+port registers over 53.3 ps   32 (worst 55.06)
+============================= =================
+
+``check-final`` on pass 1's database (with r20's ``4_cts.odb`` naming the tree's nets) gives
+``clock_rules pass 1254 of 1254 tree nets keep their rule`` (r18c's final database: 0 of 1,273),
+so the rule-keeping route works. The same run fails ``utilization`` at 56.3% (band 52 to 56),
+which the area pass is there to take back; every other item passes.
+
+Pass 2 found only 10 Vt swaps to make and no net to route again, yet its route draws all 1,254
+rule nets once more, about another hour. The round was still in pass 2's route when this record
+was written; its last pass cannot close the 30 event port registers (above), so its view will not
+pass, and r20 will not be signed off. The release goes on with r21.
+
+Open
+----
+
+- r20 is not signed off and its ECO round, area pass and ``make signoff`` did not finish; its
+  event port registers need the tree stage's fix of r21.
+- The testbench never loads entry 3 of a write buffer, so a fault that drops that entry from the
+  select survives it; whether entry 3 can be reached at all was not settled.
+- The rule-keeping ECO route draws every rule net again in every pass, also when the pass changed
+  none of them (pass 2), at about an hour a pass.
+- (b)'s placement was not carried further, so its wire advantage was not measured at global route.
+- No sign-off run was made on any r20 database.

@@ -1,5 +1,5 @@
 Run r21: port registers balanced in the tree stage
-=================================================
+==================================================
 
 r20's routed base had 30 event port registers (``u_core.u_merger.in_event``) 52.8 to 54.9 ps ahead
 of the mean flop arrival, against sign-off's limit of 5% of the period (53.3 ps), and its ECO round

@@ -401,11 +401,11 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r20.rst
    * - r20
      - 1cb56bb (the CD select chain back, the stall and SDC fix kept), clean clone, build r20a
-     - detailed route running (placement -30.3, HPWL 483,891 um; tree +2.5)
-     - -9.4 after global route's repair
-     - -0.083
-     - +10.0 after global route's hold repair (+9.6 after the tree)
-     - 0 (867,937 um)
-     - not run
+     - ECO pass 1 routed, pass 2 running (placement -30.3, HPWL 483,891 um; tree +2.5; global route -9.4, 867,937 um; base route -38.41)
+     - -2.55 after ECO pass 1 (ECO view); 30 event port registers 53 to 55 ps early
+     - -0.003
+     - +1.07 after ECO pass 1 (+10.0 after global route's hold repair)
+     - 0
+     - detailed route and ECO pass 1 route: 0 violations
      - 70,541 cells; 3,080 hold buffers after the tree, 204 in global route
      - r20.rst

@@ -13,16 +13,19 @@ its results, and `signoff run signoff/ccc.toml --release` passes.** That rebuild
 the GDS dates left out, except the global-route database's pin-access bookkeeping, and the route
 from it is equal. Earlier releases are listed under Releases below.
 
-Main holds the sources of run r20, the next base run (runs/r20.rst), which is not yet signed off:
+Main holds the sources of run r21, the next base run (runs/r21.rst), which is not yet signed off:
 the flow SDC now gives the SRAM clock pins the clock's setup uncertainty, the pipeline stall is
-registered one cycle early in 33 copies (proved by `make prove-stall`), and the ECO and area passes
-keep the clock tree's non-default rule, read slew at the driver's own pin, leave the tree out of
-the data slew step and share one library of edit procedures. The CD select is the chain of release
+registered one cycle early in 33 copies (proved by `make prove-stall`), the tree stage clocks port
+registers that lie too far ahead of the mean flop arrival later, and the ECO and area passes keep
+the clock tree's non-default rule, read slew at the driver's own pin, leave the tree out of the
+data slew step and share one library of edit procedures. The CD select is the chain of release
 1.1 (70,541 cells after synthesis): r19's AND-OR of registered take flags (65,293 cells) grouped the
 write buffer entries by bit and grew the wire by about a quarter (runs/r19.rst), and a two-level
-form placed 1.1 ps worse than the chain. r20 placed at -30.3 ps, met global route at -9.4 ps setup
-with every hold endpoint repaired and no overflow (r17 -10.1 ps), and is in its detailed route.
-Release 1.1's database is built from a clean checkout of 3212d00, not from main.
+form placed 1.1 ps worse than the chain (runs/r20.rst). Run r20, with r21's RTL but without the
+port register step, met global route at -9.4 ps (r17 -10.1 ps), routed clean and came out of its
+first ECO pass at -2.55 ps setup and +1.07 ps hold with every slew class closed and the tree's
+rule kept on all 1,254 nets, but 30 event port registers stayed 53 to 55 ps early (limit 53.3 ps),
+beyond the ECO round's reach. Release 1.1's database is built from a clean checkout of 3212d00, not from main.
 
 Release 1.1's database is that of run r18c (runs/r18c_area.rst): r18's database (r17's routed
 base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass and
