@@ -28,3 +28,39 @@ r21 runs in /var/cache/ccc-build/r21 from a clean clone. The folder was seeded w
 r20's results, but the platform's rules found them older than the new checkout and built every
 stage again: synthesis, floorplan and placement from 6a70e09, whose stage inputs are 1cb56bb's
 (placement HPWL 538,066.1 um after detailed placement, as r20), and the tree from 4bb37cc.
+
+The tree and global route
+-------------------------
+
+The port register step put two delay cells, both on the gate copies ``in_clk_split_2`` and
+``in_clk_split_3``, and ended with no port register early beyond 43.3 ps; it counted 15 late
+beyond 43.3 ps, the worst +63.9 ps (a collar register, which in r20 read +64.6 ps at this point and
++48.4 ps routed, after the ECO round's move). Everything else in the stage followed r20: 570 gate
+copies, 85 useful-skew cells, then 2,997 hold buffers (1.88% of cell area; r20 3,080) and
++2.6 ps setup, +9.6 ps hold at the end of the stage.
+
+The port register offsets at the global-route estimate (``ccc_eco_port_offsets`` on
+``5_1_grt.odb``, global-routing parasitics):
+
+=================================== ============== ==============
+Global route                        r20            r21
+=================================== ============== ==============
+event port registers (ps)           -57.5 to +3.4  -28.1 to +3.1
+port registers beyond 53.3 ps       42             3 (late)
+worst late (ps)                     +56.3          +56.1
+setup WNS after repair (ps)         -9.44          -9.45
+setup WNS after the stage (ps)      -9.44          -10.57
+setup TNS (ns)                      -0.083         -0.093
+hold after the stage (ps)           +9.97          +5.44
+hold endpoints left                 0              0
+overflow                            0              0
+wire (um)                           867,937        865,199
+=================================== ============== ==============
+
+The three late registers are collar registers (``u_bank_ram_5.collar_expect`` and the like),
+which the ECO round's move reaches (r20's pass 1 moved the worst of them). The stage's repair
+ended at -9.45 ps, as r20's, but the incremental route after it left -10.57 ps, 0.47 ps worse
+than r17's -10.1 ps. By the condition set for the detailed route (setup no worse than r17's at
+global route, no hold endpoint left, no overflow), r21 does not yet go on: the path at
+-10.57 ps was not read. r21 stopped here at 19:39 UTC; synthesis to placement took 19 minutes,
+the tree 22 minutes and global route 24 minutes (with r20's ECO route beside it).

@@ -409,3 +409,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - detailed route and ECO pass 1 route: 0 violations
      - 70,541 cells; 3,080 hold buffers after the tree, 204 in global route
      - r20.rst
+   * - r21
+     - 4bb37cc (r20's RTL; the tree stage clocks early port registers later), clean clone, build r21
+     - global route (placement as r20; tree +2.6 with two port delay cells)
+     - -10.57 after global route (-9.45 after its repair)
+     - -0.093
+     - +5.44 after global route
+     - 0 (865,199 um)
+     - not run
+     - 70,541 cells; 2,997 hold buffers after the tree, 280 in global route
+     - r21.rst

@@ -25,7 +25,10 @@ form placed 1.1 ps worse than the chain (runs/r20.rst). Run r20, with r21's RTL 
 port register step, met global route at -9.4 ps (r17 -10.1 ps), routed clean and came out of its
 first ECO pass at -2.55 ps setup and +1.07 ps hold with every slew class closed and the tree's
 rule kept on all 1,254 nets, but 30 event port registers stayed 53 to 55 ps early (limit 53.3 ps),
-beyond the ECO round's reach. Release 1.1's database is built from a clean checkout of 3212d00, not from main.
+beyond the ECO round's reach. r21 adds a tree-stage step that clocks such registers later: at
+global route its event port registers lie within -28.1 to +3.1 ps of the mean and setup reads
+-10.57 ps, 0.47 ps short of the condition for the detailed route (r17's -10.1 ps), so it has not
+been routed. Release 1.1's database is built from a clean checkout of 3212d00, not from main.
 
 Release 1.1's database is that of run r18c (runs/r18c_area.rst): r18's database (r17's routed
 base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass and
