@@ -61,6 +61,9 @@ The three late registers are collar registers (``u_bank_ram_5.collar_expect`` an
 which the ECO round's move reaches (r20's pass 1 moved the worst of them). The stage's repair
 ended at -9.45 ps, as r20's, but the incremental route after it left -10.57 ps, 0.47 ps worse
 than r17's -10.1 ps. By the condition set for the detailed route (setup no worse than r17's at
-global route, no hold endpoint left, no overflow), r21 does not yet go on: the path at
--10.57 ps was not read. r21 stopped here at 19:39 UTC; synthesis to placement took 19 minutes,
+global route, no hold endpoint left, no overflow), r21 does not yet go on. The worst path runs
+from ``u_regs.byte_step[1]`` into ``u_core.up_terms[2]``, r20's worst endpoint at global route too
+(-9.44 ps there), whose registers the useful-skew step delays; the port step touches neither end,
+and the eight worst endpoints are all ``up_terms`` bits (-6.3 to -10.57 ps). What moved it by
+1.1 ps in the incremental route after the repair was not read. r21 stopped here at 19:39 UTC; synthesis to placement took 19 minutes,
 the tree 22 minutes and global route 24 minutes (with r20's ECO route beside it).
