@@ -264,15 +264,18 @@ so the rule-keeping route works. The same run fails ``utilization`` at 56.3% (ba
 which the area pass is there to take back; every other item passes.
 
 Pass 2 found only 10 Vt swaps to make and no net to route again, yet its route draws all 1,254
-rule nets once more, about another hour. The round was still in pass 2's route when this record
-was written; its last pass cannot close the 30 event port registers (above), so its view will not
-pass, and r20 will not be signed off. The release goes on with r21.
+rule nets once more, about another hour. No pass can close the 30 event port registers (above), so
+the round's view cannot pass and r20 will not be signed off; the round was stopped at 19:47 UTC
+in pass 2's route, after 2 h 1 min. Pass 1's routed database is kept beside the build folder as
+/var/cache/ccc-build/r20-cmp/eco_pass1_6_final.odb (the route of pass 2 had taken the eco
+folder's ``6_final.odb`` away; that folder's ``6_1_fill.odb``, ``6_final.spef`` and ``6_final.def``
+are pass 1's). The release goes on with r21.
 
 Open
 ----
 
-- r20 is not signed off and its ECO round, area pass and ``make signoff`` did not finish; its
-  event port registers need the tree stage's fix of r21.
+- r20 is not signed off: its ECO round was stopped in pass 2, and its area pass and
+  ``make signoff`` did not run; its event port registers need the tree stage's fix of r21.
 - The testbench never loads entry 3 of a write buffer, so a fault that drops that entry from the
   select survives it; whether entry 3 can be reached at all was not settled.
 - The rule-keeping ECO route draws every rule net again in every pass, also when the pass changed

@@ -401,7 +401,7 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r20.rst
    * - r20
      - 1cb56bb (the CD select chain back, the stall and SDC fix kept), clean clone, build r20a
-     - ECO pass 1 routed, pass 2 running (placement -30.3, HPWL 483,891 um; tree +2.5; global route -9.4, 867,937 um; base route -38.41)
+     - ECO pass 1 routed, round stopped in pass 2 (placement -30.3, HPWL 483,891 um; tree +2.5; global route -9.4, 867,937 um; base route -38.41)
      - -2.55 after ECO pass 1 (ECO view); 30 event port registers 53 to 55 ps early
      - -0.003
      - +1.07 after ECO pass 1 (+10.0 after global route's hold repair)
