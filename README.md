@@ -38,14 +38,14 @@ margin and the slew limit, 257 um2 in all; its route lost setup (-17.4 ps), and 
 it closed that with 114 Vt swaps and 12 slew repeaters. The items open on main, each in
 signoff/pending:
 
-- the flow SDC's setup uncertainty on the SRAM clock pins, now set; the row stays until r20's
-  routed base database times those paths as sign-off does;
+- the flow SDC's setup uncertainty on the SRAM clock pins, now set, and held by every stage SDC of
+  r20 up to `6_final.sdc`; the row stays until sign-off has timed a routed database built with it;
 - cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16): 69,787 in
   release 1.1, 70,541 in r20;
 - `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
   non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
-  area routes took the rule off. The routes now keep it (runs/r19_eco_fixes.rst); no route has
-  run with that change yet.
+  area routes took the rule off. The routes now keep it: r20's first ECO pass kept it on 1,254 of
+  1,254 nets (runs/r20.rst); the row stays until a final database after the area pass passes.
 
 | Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) |
 |---|---|---|---|---|
