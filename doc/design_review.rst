@@ -506,3 +506,14 @@ following. The fixes are in the flow, the bench and the documents.
        worse, so the chain stays.
      - synthesis in three input orders, ``make bench``, ``make lockstep``, placement of three
        forms (the records of the r19 select and of run r20)
+   * - C36
+     - r20's routed base had 30 event port registers 52.8 to 54.9 ps ahead of the mean flop
+       arrival (limit 53.3 ps), already so at the end of the tree stage: the stage's second
+       setup repair left SLVT buffers on the branch of two copies of the merger's input gate,
+       and the ECO round found no later leaf within its 20 um.
+     - major
+     - The tree stage measures the port registers after its last setup repair and clocks each
+       one that is more than the limit less 10 ps early later by a delay cell, on its gate copy
+       when every flop behind the copy is early too, then reads the budgets again.
+     - the step on r20's tree database, r21's tree and global route (event port registers
+       within -28.1 to +3.1 ps); not yet routed or signed off (the records of runs r20 and r21)
