@@ -20,6 +20,7 @@ include model/model.mk
 include gatesim/gatesim.mk
 include tests/cases/probes.mk
 include tests/cases/stall.mk
+include tests/cases/entry3.mk
 
 # PHYSICAL FLOW
 FLOW_TARGETS := synth floorplan place cts route final eco area ci-flow check-floorplan report-place outline image handoff handoff-check integration
@@ -33,7 +34,7 @@ $(FLOW_TARGETS):
 ci:
 	mkdir -p build
 	$(MAKE) ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
-	$(MAKE) ci-flow ci-early xcheck prove-stall; flow_status=$$?; \
+	$(MAKE) ci-flow ci-early xcheck prove-stall test-entry3; flow_status=$$?; \
 	wait $$function_pid; function_status=$$?; \
 	cat build/ci-function.log; \
 	test $$flow_status -eq 0 && test $$function_status -eq 0
