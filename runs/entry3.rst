@@ -118,6 +118,10 @@ test, select fault   ``ERROR 800.03 ns: bank 0 buffer returns other data than en
                      ``ENTRY3 FAIL: 3 errors``
 ==================== ============================================================== =======
 
+We also ran the testbench once by hand on the cover's copy of the core whose victim read stalls.
+It failed with ``ERROR 812.83 ns: entry 3 of bank 0 was never loaded``, so the test also catches a
+change that makes entry 3 unreachable again. The target does not repeat that run.
+
 The cover target takes 94 s on one thread, and its largest process peaked at 0.5 GB. The test
 target takes 3 s for both builds and runs and is in ``make ci`` beside ``prove-stall``. The cover
 target stays outside CI, because the test already fails if entry 3 is never loaded.
