@@ -28,10 +28,10 @@ Cover on the core
 ``scan_en`` low, in the setup of the stall proof: every other input is free (the SRAM read data
 included), and registers behind clock gates are cut to free values. Two changes were needed.
 
-- The init walk's set counter is cut as well. With the whole walk, the first step that can load
-  anything is step 256. We ran that once with ``skip 256`` and stopped it at ``Checking cover
-  reachability in step 256..`` after one minute in the solver, when ``yices-smt2`` held 5.9 GB.
-  With the counter cut, the walk can end at step 2.
+- The init walk's set counter is cut as well. With the whole walk no op can issue before step
+  257. We ran that once with ``skip 256`` and stopped it at ``Checking cover reachability in step
+  256..`` after one minute in the solver, when ``yices-smt2`` held 5.9 GB. With the counter cut,
+  the walk can end at step 2.
 - The cover reads a copy of the write buffer whose entries are enable flops instead of flops
   behind the entry clock gates. The function is the same in functional mode. With the entries cut,
   the cover was reached at step 17 with ``lookup_match`` at ``0111``, three entries matching one set.
@@ -138,6 +138,7 @@ Not done
   counter). Only the simulation shows the sequence on the real design.
 - The simulation covers bank 0 and one read of entry 3. The other banks were not simulated, and
   the cover reached entry 3 in bank 6 only.
-- The locked testbench, ``signoff`` mutants and the netlist were not run. The sign-off mutant step
-  still runs only the locked testbench, so it will keep listing the entry 3 fault as a survivor.
+- The locked testbench, the ``signoff`` mutants and the netlist were not run. Sign-off's mutants
+  run the locked testbench, which this work does not change, so a fault of the entry 3 kind still
+  survives there.
 - ``make ci`` as a whole was not run. Only ``test-entry3`` and ``cover-entry3`` were run.
