@@ -131,7 +131,8 @@ Second review
      - critical
      - Four-entry buffers; ordinary reads still stall at three entries, so the fourth is free for
        the write that arrives during a victim read.
-     - ``test=evict``
+     - ``make test-entry3`` (six hits to bank 0, then a fill whose victim read meets three
+       entries: entry 3 is loaded and its data read back); no run of ``test=evict`` loads entry 3
    * - R2
      - A has a single tag error in way 0 of set S; a fill of B into S issues right behind A's
        event and gives way 0 to B. The replay of A's event uses its old word, updates B's context

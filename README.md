@@ -152,7 +152,7 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 
 - `make ci` is the test command: the function checks of sign-off (lock, design, bench, coverage,
   mutants), the flow through placement with its checks, the early sign-off run on the placed
-  database, the four-state simulation and the stall proof. `.ci/run` calls it.
+  database, the four-state simulation, the stall proof and the entry 3 test. `.ci/run` calls it.
 - `make bench`, `make bench-run RUN=workload`, `make xcheck`: the testbench and the four-state run.
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
@@ -193,6 +193,10 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 - `make prove-stall`: the proof that every slice of the pipeline's enables sees the stall of its
   cycle, with an RTL copy carrying one wrong next-state term that it must reject
   (tests/cases/README.rst, about a minute).
+- `make test-entry3`: a block simulation that loads entry 3 of a write buffer through a fill's
+  victim read and checks the data that the CD select returns from it, with an RTL copy whose
+  select never takes entry 3 that it must reject (runs/entry3.rst, a few seconds).
+  `make cover-entry3` reaches the same state by a SymbiYosys cover on the core (outside CI).
 - `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
   chain, an untied reset, a masked MBIST fail flag, a moved pin, a lifted macro) and passes only if
   every check rejects its input (tests/cases/README.rst).
