@@ -64,6 +64,28 @@ than r17's -10.1 ps. By the condition set for the detailed route (setup no worse
 global route, no hold endpoint left, no overflow), r21 does not yet go on. The worst path runs
 from ``u_regs.byte_step[1]`` into ``u_core.up_terms[2]``, r20's worst endpoint at global route too
 (-9.44 ps there), whose registers the useful-skew step delays; the port step touches neither end,
-and the eight worst endpoints are all ``up_terms`` bits (-6.3 to -10.57 ps). What moved it by
-1.1 ps in the incremental route after the repair was not read. r21 stopped here at 19:39 UTC; synthesis to placement took 19 minutes,
+and the eight worst endpoints are all ``up_terms`` bits (-6.3 to -10.57 ps). r21 stopped here at 19:39 UTC; synthesis to placement took 19 minutes,
 the tree 22 minutes and global route 24 minutes (with r20's ECO route beside it).
+
+The 1.1 ps came with the hold repair at the end of the stage, not with the setup repair. The two
+runs' logs of ``5_1_grt``:
+
+=========================================== ============== ==============
+Global route stage                          r20            r21
+=========================================== ============== ==============
+setup repair, last WNS (ps)                 -9.440         -9.449
+hold endpoints found                        187            241
+hold buffers inserted                       204            280
+legalisation after them, max move (um)      2.4            8.1
+legalisation, total move (um)               142.1          176.7
+setup WNS after the incremental route (ps)  -9.44          -10.57
+hold WNS after it (ps)                      +9.97          +5.44
+=========================================== ============== ==============
+
+In r21 the hold repair started from -71.9 ps on the scan input of a write buffer entry, and the
+legalisation of its buffers moved cells up to 8.1 um; the incremental route then drew the moved
+cells' nets again, which cost 4.6 ps of hold and 1.1 ps of setup. The worst endpoint is the same
+before and after (``up_terms[2]``), and its path holds no hold buffer: 36 stages, every cell but
+the two flops and two repair buffers in SLVT. Timed on ``5_1_grt.odb`` with placement estimates everywhere, it reads +21.0 ps, against
+-10.6 ps with the global routes. The database before the incremental route was not kept, so which
+of the path's nets moved was not read.
