@@ -155,7 +155,10 @@ if {![llength $moved] && ![llength $swaps]} {
   exit 0
 }
 
-ccc_edit_legalise eco $moved
+if {[llength $moved]} {
+  ccc_edit_legalise eco $moved
+}
 
-# A swap in place keeps its wires
+# A swap in place keeps its wires, so a pass of swaps alone leaves no net to
+# route (eco_route.tcl then writes its database without a route)
 ccc_edit_save $out [ccc_edit_release eco $moved]

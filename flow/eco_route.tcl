@@ -16,7 +16,10 @@ file delete $::env(RESULTS_DIR)/eco_retry
 
 # Markers of a router report, counted by layer and net class: clock when a
 # net of the marker is a clock net, supply when one is VDD or VSS and no
-# clock net is, signal otherwise.
+# clock net is, unknown when a named net is not in the block, signal
+# otherwise. The names are taken from the text as written, since a Tcl list
+# of them would drop the backslashes of bracketed names, which the database
+# keeps.
 proc ccc_drc_summary {label report} {
   set block [ord::get_db_block]
   if {![file exists $report]} {
@@ -30,22 +33,26 @@ proc ccc_drc_summary {label report} {
   foreach {all type srcs layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
     set class signal
     set supply 0
-    foreach src $srcs {
-      if {![string match net:* $src]} continue
-      set name [string map {\\ {}} [string range $src 4 end]]
-      if {$name in {VDD VSS}} {
+    set unknown 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $srcs] {
+      set bare [string map {\\ {}} $name]
+      if {$bare in {VDD VSS}} {
         set supply 1
         continue
       }
       set net [$block findNet $name]
       if {$net eq "NULL"} {
-        set net [$block findNet [string range $src 4 end]]
+        set net [$block findNet $bare]
       }
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      if {$net eq "NULL"} {
+        set unknown 1
+      } elseif {[$net getSigType] eq "CLOCK"} {
         set class clock
       }
     }
-    if {$class ne "clock" && $supply} {
+    if {$class ne "clock" && $unknown} {
+      set class unknown
+    } elseif {$class ne "clock" && $supply} {
       set class supply
     }
     dict incr counts "$layer $class"
@@ -85,6 +92,25 @@ proc ccc_pin_access_nets {log_file} {
     }
   }
   return [dict keys $nets]
+}
+
+# SWAPS IN PLACE
+# A pass whose edits changed no net (Vt swaps between masters that share
+# their layout, eco.tcl) keeps every wire as routed, so it is written
+# without a route. r20's pass 2 made 10 such swaps and spent an hour
+# drawing the tree's nets again.
+set file [open $::env(RESULTS_DIR)/eco_nets.txt]
+set edited_nets [string trim [read $file]]
+close $file
+if {$edited_nets eq "" && ![file exists $release_file]} {
+  if {![design_is_routed]} {
+    error "eco: pass $::env(CCC_ECO_PASS) changed no net, but the design has unrouted nets"
+  }
+  puts "eco: pass $::env(CCC_ECO_PASS) changed no net; written without a route"
+  ccc_global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit 0
 }
 
 # Nets released by earlier attempts
