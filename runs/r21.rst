@@ -89,3 +89,53 @@ before and after (``up_terms[2]``), and its path holds no hold buffer: 36 stages
 the two flops and two repair buffers in SLVT. Timed on ``5_1_grt.odb`` with placement estimates everywhere, it reads +21.0 ps, against
 -10.6 ps with the global routes. The database before the incremental route was not kept, so which
 of the path's nets moved was not read.
+
+The ECO route sized to its pass
+-------------------------------
+
+r20's second ECO pass made 10 Vt swaps and changed no net, yet its route drew all 1,254 nets under
+the tree's non-default rule again and was stopped after an hour. Two changes were read for the
+ECO stage's own files (flow/eco.tcl, flow/eco_route.tcl); no file that a base stage reads changed.
+
+A pass whose edits are swaps in place only (a master of the same outline and pin shapes at the
+same location, as ASAP7's L, R and SL cells of one function and drive are) changes no net. Such a
+pass now skips the legalisation and is written without a route: its database keeps every wire,
+and the final stage extracts it as before. A pass that changes nets still releases them and every
+rule net.
+
+Why every rule net, and not only those near the edits, was read on a small test vehicle: the
+block's merger (``ccc_merger`` with its rule and adder) through the platform's stock flow at
+1,200 ps with the block's tree settings, 11,012 instances with fillers and 25 nets under the rule
+(the same kind of set as the block's: the nets below each root buffer, each gate's output and the
+roots). Its base route ended clean. A second detailed route on that database with nothing edited
+and every wire kept left the same 132 markers after iterations 0, 1 and 2, and never repaired them:
+
+=================== ======================================================================
+Markers (132)       Where
+=================== ======================================================================
+M1 metal spacing 75 every one at a rule net's own pin: 96 at a BUFx12 input, 28 at a BUFx12
+M2 metal spacing 57 output, 8 at an ICG's GCLK; 86 of them also name VDD or VSS
+=================== ======================================================================
+
+23 of the 25 rule nets are named, and 130 markers lie within 20 nm of a kept V1 via. A typical
+one is the 18 nm gap between the VSS rail and the via's landing metal, which is the default
+spacing where the rule asks for 36 nm. The router's check before the route reported none of them.
+With each rule net's shapes at its own pin cells cut (683 of 1,088 shapes), the router drew those
+pin connections again under the rule and no spacing or supply marker was left; the cut itself left
+133 minimum-area stubs, since the Tcl interface gives no way to copy a wire's patches, so that
+variant is not a clean route. We read this as the router holding a rule net's kept pin access to
+the double spacing, which its own pin access is not held to. The router's source is not on this
+machine, so the reading is not confirmed.
+
+The markers come with every kept rule net, whatever was edited, so choosing the nets near an edit
+does not remove them, and every rule net is still released in a pass that changes nets. A cut of
+the kept wires at the pins only, which would keep the trunks, needs a cut that keeps the patches
+and a clean route on the block; neither was done. The route of a pass that changes nets therefore
+still takes about an hour on the block.
+
+The same reading found a fault in the ECO route's marker count: the nets of a marker were read as a
+Tcl list, which dropped the backslashes of bracketed names (``clknet_0_window_entry\[0\]...``), so
+such clock nets were not found and counted as signal or supply. On the test vehicle's report the
+old count gave 45 of the 132 markers as clock and the new one 132. The class counts in the records
+of r16 and r17 may understate the clock class for the same reason. A named net that is not in the
+block is now counted as unknown.
