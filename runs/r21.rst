@@ -139,3 +139,29 @@ such clock nets were not found and counted as signal or supply. On the test vehi
 old count gave 45 of the 132 markers as clock and the new one 132. The class counts in the records
 of r16 and r17 may understate the clock class for the same reason. A named net that is not in the
 block is now counted as unknown.
+
+Detailed route
+--------------
+
+r21 went on from its ``5_1_grt.odb`` in the same build folder, from a clean clone of 2c2279a,
+whose stage inputs are 4bb37cc's (only the route and fill stages ran; every signature of the
+earlier stages matched). The detailed route took 1 h 56 min on 14 threads at a peak of 39.4 GB and
+ended with 0 violations (r20: 1 h 47 min, 39.3 GB). Its iterations left 31,586, 4,543, 3,095 and
+70 violations, then 0 in the stubborn-tile iteration.
+
+The ECO view of the routed base (pass 1's input, the final stage's extraction):
+
+================================ ============== ==============
+Routed base, ECO view            r20            r21
+================================ ============== ==============
+setup WNS (ps)                   -38.41         -34.20
+setup TNS (ns)                   -0.375         -0.310
+hold WNS (ps)                    -3.14          -2.62
+data pins over 0.3 ns            17             14
+tree pins over 0.3 ns            0              0
+clock pins over 60 ps            1              1
+port registers over 53.3 ps      31 (54.90)     0 (52.53)
+================================ ============== ==============
+
+The port register step of the tree stage held: no port register is beyond the limit on the routed
+base, where r20 had 31 that no ECO move could reach.
