@@ -100,7 +100,10 @@ ECO stage's own files (flow/eco.tcl, flow/eco_route.tcl); no file that a base st
 A pass whose edits are swaps in place only (a master of the same outline and pin shapes at the
 same location, as ASAP7's L, R and SL cells of one function and drive are) changes no net. Such a
 pass now skips the legalisation and is written without a route: its database keeps every wire,
-and the final stage extracts it as before. A pass that changes nets still releases them and every
+and the final stage extracts it as before. The pass's test for one layout compares outline and
+pin shapes. Read over the platform's three libraries, all 424 pairs of L, R and SL masters of one
+function and drive pass it, and their obstructions on routing and cut layers are equal too; they
+differ only in the threshold implant layers, which the router does not read. A pass that changes nets still releases them and every
 rule net.
 
 Why every rule net, and not only those near the edits, was read on a small test vehicle: the
