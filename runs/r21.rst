@@ -168,3 +168,44 @@ port registers over 53.3 ps      31 (54.90)     0 (52.53)
 
 The port register step of the tree stage held: no port register is beyond the limit on the routed
 base, where r20 had 31 that no ECO move could reach.
+
+The ECO round
+-------------
+
+The round ran from d1b1d82 (the ECO route above) in the same folder. Pass 1 read the routed base
+(-34.20 ps setup, -2.62 ps hold) and edited:
+
+================================================ ========
+Pass 1 edit                                      Cells
+================================================ ========
+Vt swaps in place                                159
+hold buffers                                     123
+slew repeaters                                   11
+clock slew buffers (copies of a tree buffer)     2
+port register moved to another leaf              1
+================================================ ========
+
+The moved register is the collar register ``u_bank_ram_5.collar_expect`` (+52.5 ps, moved to a
+leaf 39.0 ps earlier). Its view before the route read +25.05 ps setup and +10.00 ps hold. The
+legalisation needed the wider filler window once (DPL-0036 at ``hold19455``), and 274 nets were
+released with the 1,254 rule nets. The router's check of the saved database found 1,030 markers
+before it routed, all on signal and clock wires on M2 to M6 (r16 found 1,005 of the same kinds).
+The route took 1 h 5 min on 14 threads at a peak of 39.2 GB; its iterations left 5,877, 622, 337,
+19, 1 and 0 markers, with no antenna violation. Pass 1's database, from its own extraction:
+
+================================ ============== ==============
+ECO pass 1, routed               r20            r21
+================================ ============== ==============
+setup WNS (ps)                   -2.55          +23.23
+hold WNS (ps)                    +1.07          +2.05
+data, tree and clock slew pins   0              0
+port registers over 53.3 ps      30             0 (worst 51.31 ps)
+route                            1 h 4 min      1 h 5 min
+================================ ============== ==============
+
+The view passes, so pass 2 made no edits and the round ended 7 minutes after the route
+(extraction 4.5 minutes, pass 2's view under 2 minutes). ``make -C flow check-final`` on pass 1's database, with r21's ``4_cts.odb`` as the
+tree reference, passed every verdict but utilization (56.3%, 11,942 um2 of cells; band 52 to 56):
+``clock_rules`` 1,254 of 1,254 tree nets keep their rule, SLVT 9.3% of cells, hold buffers 2.14%
+of cell area (3,400), chains 16 of 805 and 806 flops. The swap-only route was therefore not used
+in this round.
