@@ -209,3 +209,59 @@ tree reference, passed every verdict but utilization (56.3%, 11,942 um2 of cells
 ``clock_rules`` 1,254 of 1,254 tree nets keep their rule, SLVT 9.3% of cells, hold buffers 2.14%
 of cell area (3,400), chains 16 of 805 and 806 flops. The swap-only route was therefore not used
 in this round.
+
+The area pass
+-------------
+
+The area pass (flow/area.tcl, unchanged since r18c) read pass 1's database at 11,941.92 um2 of
+standard cells. It took out 595 hold buffers whose endpoints keep the hold margin without them
+(43.40 um2; 11 further removals were undone) and gave 3,575 cells a smaller size inside the setup,
+hold and slew margins (170.47 um2, 3,143 of them buffers), which left 11,728.05 um2 and a view of
++19.47 ps setup and +2.05 ps hold before the route. The route released 6,013 nets with the
+1,254 rule nets.
+
+The router's check before the route found 658 markers on the saved database. Attempt 1 then ran
+iteration 0 (24 min, 33,198 violations) and iteration 1 (36 min, 3,192, at a peak of 40.0 GB), and
+stopped in iteration 2 with DRT-1231 at ``u_core.u_merger.window_entry\[7\].event_q\[87\]$_DFFE_PN_/D``
+(no pin access point) about 1 h 5 min after it began. The ECO route released the five nets of the
+blocked cell (among them a gate copy of the merger's window entry 7, a scan enable leaf and
+three data nets) and started attempt 2 from the saved edit database, as it is built to do;
+release 1.1's area pass met the same stop in its timing pass. Attempt 2 could not end before this
+session had to land, so it was stopped at 01:55 UTC, nine minutes in, and the machine was given to
+a sign-off timing run on pass 1's database instead (below). The area pass starts again from its
+edits in the next run of ``make -C flow area``; its attempt 1 logs are kept beside the build folder.
+
+Sign-off timing of ECO pass 1's database
+----------------------------------------
+
+With the area pass stopped, ``signoff run signoff/ccc.toml -D variant=eco --only timing -j 8``
+timed pass 1's database (the ``eco`` variant, its own extraction) in all four modes at the three
+corners, from 01:55 to 02:13 UTC: SIGNOFF PARTIAL, with corners, parasitics, slack, clocks,
+electrical, sdc, constrained and exceptions passing (8 of 8 checks run). No layout, deck, function
+or project check was run on r21, so r21 is not signed off.
+
+================================= ============================== ================
+Figure (sign-off timing)          r21, ECO pass 1                margin goal
+================================= ============================== ================
+setup, SS (func, capture, mbist)  +23.2 ps                       at least +10 ps
+hold, FF                          +2.1 ps (SS +7.1, TT +10.4)    at least +5 ps
+worst data slew, SS               0.274 ns at ``_113690_/A``     at most 0.28 ns
+clock slew                        42.0 ps (limit 60)
+port skew                         51.3 ps (limit 53.3)
+timed endpoints                   114,274
+================================= ============================== ================
+
+The flow's view of the same database read +23.23 ps and +2.05 ps, so the view and sign-off agree
+to 0.03 ps here. Sign-off's sdc check passed (40 of 40) and slack is positive in every
+mode at every corner, so sign-off has now timed a routed database built with the flow SDC's setup
+uncertainty on the SRAM clock pins. Hold at FF misses the +5 ps goal by 2.9 ps; the pass's hold repair worked to the flow's
+hold margin on the view before its route, and the route took the rest.
+
+.. image:: images/r21_eco_routing.png
+   :width: 70%
+
+The routed layout of ECO pass 1's database (``eco/6_final.gds``, drawn by flow/render.py).
+
+What was not run on r21: the area pass's route to its end and its timing passes, ``make signoff``
+(the hand-off views, the whole sign-off run, the own checks but ``check-final``), ``make
+probe-checks`` and ``signoff run --release``.

@@ -410,12 +410,12 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 70,541 cells; 3,080 hold buffers after the tree, 204 in global route
      - r20.rst
    * - r21
-     - 4bb37cc (r20's RTL; the tree stage clocks early port registers later), clean clone, build r21
-     - global route (placement as r20; tree +2.6 with two port delay cells)
-     - -10.57 after global route (-9.45 after its repair)
-     - -0.093
-     - +5.44 after global route
-     - 0 (865,199 um)
-     - not run
-     - 70,541 cells; 2,997 hold buffers after the tree, 280 in global route
+     - 4bb37cc (r20's RTL; the tree stage clocks early port registers later), clean clone, build r21; route from 2c2279a, ECO round from d1b1d82
+     - ECO pass 1 routed, view passes; area pass edited, its route stopped in attempt 2 (tree +2.6 with two port delay cells; global route -10.57, 865,199 um; base route -34.20)
+     - +23.23 after ECO pass 1 (ECO view; sign-off timing +23.2 SS); no port register over the limit (worst 51.31 ps)
+     - 0
+     - +2.05 after ECO pass 1 (sign-off timing +2.1 FF; +5.44 after global route)
+     - 0
+     - detailed route and ECO pass 1 route: 0 violations
+     - 70,541 cells; 11,942 um2 after ECO pass 1 (56.3%), 11,728 um2 after the area pass's edits
      - r21.rst

@@ -13,22 +13,17 @@ its results, and `signoff run signoff/ccc.toml --release` passes.** That rebuild
 the GDS dates left out, except the global-route database's pin-access bookkeeping, and the route
 from it is equal. Earlier releases are listed under Releases below.
 
-Main holds the sources of run r21, the next base run (runs/r21.rst), which is not yet signed off:
-the flow SDC now gives the SRAM clock pins the clock's setup uncertainty, the pipeline stall is
-registered one cycle early in 33 copies (proved by `make prove-stall`), the tree stage clocks port
-registers that lie too far ahead of the mean flop arrival later, and the ECO and area passes keep
-the clock tree's non-default rule, read slew at the driver's own pin, leave the tree out of the
-data slew step and share one library of edit procedures. The CD select is the chain of release
-1.1 (70,541 cells after synthesis): r19's AND-OR of registered take flags (65,293 cells) grouped the
-write buffer entries by bit and grew the wire by about a quarter (runs/r19.rst), and a two-level
-form placed 1.1 ps worse than the chain (runs/r20.rst). Run r20, with r21's RTL but without the
-port register step, met global route at -9.4 ps (r17 -10.1 ps), routed clean and came out of its
-first ECO pass at -2.55 ps setup and +1.07 ps hold with every slew class closed and the tree's
-rule kept on all 1,254 nets, but 30 event port registers stayed 53 to 55 ps early (limit 53.3 ps),
-beyond the ECO round's reach. r21 adds a tree-stage step that clocks such registers later: at
-global route its event port registers lie within -28.1 to +3.1 ps of the mean and setup reads
--10.57 ps, 0.47 ps short of the condition for the detailed route (r17's -10.1 ps), so it has not
-been routed. Release 1.1's database is built from a clean checkout of 3212d00, not from main.
+Main holds the sources of run r21 (runs/r21.rst), the candidate for release 1.2, which is not yet
+signed off. r21 is routed with no violation, and its ECO round ended after one pass: the flow's
+view of that pass's database reads +23.23 ps setup and +2.05 ps hold, with no slew pin over its
+limit, no port register beyond the port-skew limit and the clock tree's non-default rule on all
+1,254 of its nets. `check-final` passes on it except utilization (56.3%). Its area pass took the
+standard cells to 11,728 um2 in its edits, and its route was stopped in its second attempt, so
+r21 has no final database yet. Sign-off's timing checks alone (`signoff run --only timing` on ECO pass 1's database) passed in
+every mode: setup +23.2 ps at SS, hold +2.1 ps at FF, clock slew 42.0 ps, port skew 51.3 ps and
+data slew 0.274 ns. The runs from r19 on are told in their
+records (runs/r19.rst, runs/r20.rst, runs/r21.rst, runs/entry3.rst). Release 1.1's database is
+built from a clean checkout of 3212d00, not from main.
 
 Release 1.1's database is that of run r18c (runs/r18c_area.rst): r18's database (r17's routed
 base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass and
@@ -38,25 +33,26 @@ margin and the slew limit, 257 um2 in all; its route lost setup (-17.4 ps), and 
 it closed that with 114 Vt swaps and 12 slew repeaters. The items open on main, each in
 signoff/pending:
 
-- the flow SDC's setup uncertainty on the SRAM clock pins, now set, and held by every stage SDC of
-  r20 up to `6_final.sdc`; the row stays until sign-off has timed a routed database built with it;
 - cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16): 69,787 in
-  release 1.1, 70,541 in r20;
+  release 1.1, 70,541 in r20 and r21;
 - `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
   non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
-  area routes took the rule off. The routes now keep it: r20's first ECO pass kept it on 1,254 of
-  1,254 nets (runs/r20.rst); the row stays until a final database after the area pass passes.
+  area routes took the rule off. The routes now keep it: the first ECO passes of r20 and r21 kept
+  it on 1,254 of 1,254 nets; the row stays until a final database after the area pass passes.
 
-| Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) |
-|---|---|---|---|---|
-| Setup, SS | -38.9 ps, 41 endpoints | -45.5 ps, 82 endpoints | +16.5 ps | +6.2 ps |
-| Hold | -9.7 ps FF, 39 endpoints | -12.7 ps FF, 86 endpoints | +8.5 ps FF | +4.9 ps FF |
-| Clock slew, TT | 175.7 ps at 26 pins | 67.3 ps at 2 lockup latches | 35.7 ps | 35.3 ps (limit 60) |
-| Data slew | 0.383 ns SS at 62 pins | 0.406 ns SS at 55 pins | 0.271 ns FF, 0 pins over | 0.2993 ns SS (limit 0.3), 0 pins over |
-| Port skew, SS | 47.8 ps | 55.1 ps at one collar register | 46.4 ps | 45.0 ps (limit 53.3) |
-| DRC, LVS, IR drop (VDD / VSS) | clean, 1.17% | clean, 1.39% | clean, 1.40% / 1.43% | clean, 1.39% / 1.43% |
-| Standard-cell area, utilization (check-final) | 55.7% | 56.0% | 11,939 um2, 56.3% | 11,683 um2, 55.7% |
-| Own checks | all pass | not run as `make signoff` | all pass but `check-final` (utilization) | all pass |
+The flow SDC's setup uncertainty on the SRAM clock pins left the list once sign-off had timed
+r21's ECO database, which was built with it.
+
+| Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) | r21 ECO pass 1 (timing checks only) |
+|---|---|---|---|---|---|
+| Setup, SS | -38.9 ps, 41 endpoints | -45.5 ps, 82 endpoints | +16.5 ps | +6.2 ps | +23.2 ps |
+| Hold | -9.7 ps FF, 39 endpoints | -12.7 ps FF, 86 endpoints | +8.5 ps FF | +4.9 ps FF | +2.1 ps FF |
+| Clock slew, TT | 175.7 ps at 26 pins | 67.3 ps at 2 lockup latches | 35.7 ps | 35.3 ps (limit 60) | 42.0 ps (the run's clock slew figure) |
+| Data slew | 0.383 ns SS at 62 pins | 0.406 ns SS at 55 pins | 0.271 ns FF, 0 pins over | 0.2993 ns SS (limit 0.3), 0 pins over | 0.274 ns SS, 0 pins over |
+| Port skew, SS | 47.8 ps | 55.1 ps at one collar register | 46.4 ps | 45.0 ps (limit 53.3) | 51.3 ps |
+| DRC, LVS, IR drop (VDD / VSS) | clean, 1.17% | clean, 1.39% | clean, 1.40% / 1.43% | clean, 1.39% / 1.43% | not run |
+| Standard-cell area, utilization (check-final) | 55.7% | 56.0% | 11,939 um2, 56.3% | 11,683 um2, 55.7% | 11,942 um2, 56.3% |
+| Own checks | all pass | not run as `make signoff` | all pass but `check-final` (utilization) | all pass | `check-final` only: all pass but utilization |
 
 ![floorplan of the final database (run r18c)](runs/images/r18c_floorplan.png)
 
@@ -66,7 +62,7 @@ runs/images/r18c_ir_vdd.png; the worst setup and hold paths are in runs/r18c_wor
 ## Releases
 
 | Release | Commit | Database | Verdict | How to build |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.1 | 3212d00 | run r18c: r17's routed base database with r18's ECO passes and the area pass | SIGNOFF PASS in all four modes, every own check passing | a clean checkout of 3212d00, `make signoff` (about 7 h 25 min on this machine's 15 cores, release 1.1's rebuild) |
 | 1.0 | d4e9633 | run r14's routed database | SIGNOFF OPEN (setup -38.9 ps, hold -9.7 ps FF, data slew 0.383 ns) | a clean checkout of d4e9633, `make signoff` (3 h 55 min for r14) |
 
