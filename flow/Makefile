@@ -249,6 +249,26 @@ integration:
 	done
 	python3 $(FLOW)/integration.py --root $(ROOT) --tables $(WORK)/integration --signoff $(SIGNOFF_RUN) --output $(CCC_FIGURES)
 
+# Where a route took hold: the worst hold endpoints of variant HOLD_AFTER
+# at the fast corner, with launch clock, data and capture clock arrivals,
+# and the same endpoints read in variant HOLD_BEFORE (flow/hold_arrivals.tcl).
+.PHONY: hold-arrivals
+hold-arrivals: HOLD_BEFORE ?= base
+hold-arrivals: HOLD_AFTER ?= eco
+hold-arrivals: HOLD_WORST ?= 8
+hold-arrivals:
+	rm -rf $(WORK)/hold_arrivals/$(HOLD_AFTER)
+	mkdir -p $(WORK)/hold_arrivals/$(HOLD_AFTER)
+	cd $(WORK) && $(ORFS) run NUM_CORES=1 FLOW_VARIANT=$(HOLD_AFTER) LOG_DIR=$(WORK)/hold_arrivals/$(HOLD_AFTER) \
+	  RUN_SCRIPT=$(FLOW)/hold_arrivals.tcl RUN_LOG_NAME_STEM=after CCC_HOLD_WORST=$(HOLD_WORST) \
+	  CCC_HOLD_SDC=$(if $(filter base,$(HOLD_AFTER)),6_final.sdc,6_1_fill.sdc) CCC_HOLD_OUT=$(WORK)/hold_arrivals/$(HOLD_AFTER)/after.txt
+	tail -n +2 $(WORK)/hold_arrivals/$(HOLD_AFTER)/after.txt | cut -d' ' -f1 > $(WORK)/hold_arrivals/$(HOLD_AFTER)/pins.txt
+	cd $(WORK) && $(ORFS) run NUM_CORES=1 FLOW_VARIANT=$(HOLD_BEFORE) LOG_DIR=$(WORK)/hold_arrivals/$(HOLD_AFTER) \
+	  RUN_SCRIPT=$(FLOW)/hold_arrivals.tcl RUN_LOG_NAME_STEM=before CCC_HOLD_PINS=$(WORK)/hold_arrivals/$(HOLD_AFTER)/pins.txt \
+	  CCC_HOLD_SDC=$(if $(filter base,$(HOLD_BEFORE)),6_final.sdc,6_1_fill.sdc) CCC_HOLD_OUT=$(WORK)/hold_arrivals/$(HOLD_AFTER)/before.txt
+	@echo "$(HOLD_AFTER), worst hold endpoints at FF (ps):"; cat $(WORK)/hold_arrivals/$(HOLD_AFTER)/after.txt
+	@echo "the same endpoints in $(HOLD_BEFORE) (ps):"; cat $(WORK)/hold_arrivals/$(HOLD_AFTER)/before.txt
+
 report-place: $(RESULTS)/3_place.odb
 	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/report.tcl RUN_LOG_NAME_STEM=report_place CCC_CHECK_ODB=3_place.odb
 
