@@ -140,7 +140,8 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb 
 # One pass on the ECO round's final database takes standard-cell area back
 # (area.tcl) and is routed and extracted as an ECO pass, in a variant of
 # its own. While that variant's view misses, ECO passes (eco.tcl) follow
-# on it, up to AREA_TIMING_PASSES (area.mk).
+# on it, up to AREA_TIMING_PASSES, with hold repaired to AREA_HOLD_MARGIN
+# (area.mk).
 include $(FLOW)/area.mk
 AREA_RESULTS := $(WORK)/results/asap7/ccc/area
 AREA_LOGS    := $(WORK)/logs/asap7/ccc/area
@@ -157,7 +158,7 @@ $(AREA_RESULTS)/6_final.odb $(AREA_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_fina
 	$(call eco_route_pass,area,$${pass},$(AREA_LOGS)) \
 	for pass in $$(seq 2 $$(($(AREA_TIMING_PASSES) + 1))); do \
 	  $(ORFS) run FLOW_VARIANT=area NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_$$pass \
-	    CCC_ECO_PASS=$$pass CCC_ECO_SDC=6_1_fill.sdc CCC_ECO_RESULTS=$(AREA_RESULTS) $(ECO_ARGS) || exit 1; \
+	    CCC_ECO_PASS=$$pass CCC_ECO_SDC=6_1_fill.sdc CCC_ECO_RESULTS=$(AREA_RESULTS) $(ECO_ARGS) HOLD_SLACK_MARGIN=$(AREA_HOLD_MARGIN) || exit 1; \
 	  if [ -e $(AREA_RESULTS)/eco_done ]; then echo "area: stopped before the edits of timing pass $$pass"; break; fi; \
 	$(call eco_route_pass,area,$${pass},$(AREA_LOGS)) \
 	done
