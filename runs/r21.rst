@@ -231,6 +231,192 @@ session had to land, so it was stopped at 01:55 UTC, nine minutes in, and the ma
 a sign-off timing run on pass 1's database instead (below). The area pass starts again from its
 edits in the next run of ``make -C flow area``; its attempt 1 logs are kept beside the build folder.
 
+Why attempt 1 stopped
+~~~~~~~~~~~~~~~~~~~~~
+
+No edit took the pin's access points. The blocked flop, its master (SDFHx1, R0), its place
+(136.512, 187.920 um) and its pins' shapes are the same in pass 1's database and in the area
+pass's edit database, and so is the preferred access point of its D pin (M1, at 136.917,
+188.037 um). The router's own pin access on the edit database, at the start of attempt 1, gave an
+access point to every pin of every cell (``#stdCellPinNoAp = 0`` in both attempts' logs). The
+nearest edits are a scan enable buffer made smaller 2.9 um to the left in the same row
+(``scan_en_buffer_435``, BUFx4 to BUFx2, the driver of the flop's SE net), two buffers made
+smaller two rows below and three hold buffers taken out one to three rows away; none of them
+abuts the flop.
+
+The pin's shapes reach across a boundary of the router's work squares. The detailed router
+works in squares of 7 global-route cells (7 x 0.57 um), and the squares shift from one
+iteration to the next. flow/worker_lines.py reads a pin's shapes, its preferred access point and
+the boundaries, for each of the seven shifts, that leave shapes of the pin on one side and its
+access point on the other:
+
+.. code-block:: text
+
+   u_core.u_merger.window_entry\[7\].event_q\[87\]$_DFFE_PN_/D (SDFHx1_ASAP7_75t_L, R0)
+     shape M2 136796 188028 136948 188046
+     shape M1 136908 188026 136926 188084
+     shape V1 136908 188028 136926 188046
+     preferred access point 136917 188037
+     shift -5: boundary at x = 136800; x < 136800: 4 dbu of shape, no access point
+
+The D pin's M2 shape starts 4 nm to the left of the line x = 136.800 um, where the squares of shift
+-5 (a shift of 2 cells modulo 7) meet, and its access point lies 117 nm to the right of it. The
+square to the left therefore holds 4 nm of the pin and no access point. Attempt 1 stopped in
+iteration 2, whose squares fall on that line. The same reading on release 1.1's final database
+finds the same geometry at both of its stops (ECO pass 2 after its area pass, both in iteration
+0, whose squares are not shifted):
+
+.. code-block:: text
+
+   u_core.u_table.g_entry\[3\].held\[11\]$_DFF_P_/SE: shift 0: boundary at x = 191520;
+     x > 191520: 26 dbu of shape, no access point
+   u_core.u_table.g_entry\[1\].held\[17\]$_DFF_P_/D: shift 0: boundary at x = 191520;
+     x < 191520: 22 dbu of shape, no access point
+
+The iteration's shift was not printed by the router. It is read from where the lines fall
+(240 cells for r21, 336 for release 1.1), and the router's source is not on this machine, so
+the rule by which a square takes in a pin was not read. What the three stops share is a kept
+net, routed before the pass, whose pin crosses the line of the stopping iteration by 4 to 26 nm
+with its access point on the other side.
+
+A check before the route cannot pick these pins out. The geometry is common: the same test
+(a shape of a pin beyond any square line of any shift, with the access point on the other side)
+holds on 57,727 nets of the edit database (a count by flow/worker_lines.py's rule over every pin,
+run outside the flow), and a neighbouring flop of release 1.1's stops, read as a control
+(``g_entry\[1\].held\[16\]``/D, 14 nm beyond a line of shift -2), meets it too. The stop likely
+needs in addition that the router works on that net in the square that holds only the sliver,
+which depends on the nets and markers around it in that iteration, and those are not known before
+the route. That part is inferred from when the stops came (iteration 0 twice, iteration 2 once),
+not read in the router.
+A check with the router's ``pin_access`` before the route would pass this database, since the
+route's own pin access found an access point for every pin. No such check was put into the pass.
+The pass keeps what it has: an attempt that stops with DRT-1231 names the nets of the blocked cell,
+and the next attempt starts from the saved edit database with their wires taken out too.
+
+Attempt 2 and the route's end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Attempt 2 was started again from what it starts from, the saved edit database and the five nets
+that attempt 1 released (``eco_release.txt``), and not by ``make -C flow area``, which would have
+run attempt 1 again. It ran in r21's folder from a clean clone at c621e36, with the area rule's own
+commands for attempt 2 and what follows (as ``make -n`` gives them there), from 03:03:45 to
+05:02:23 UTC. The router's check of the saved database found the same 658 markers as attempt 1's.
+Pin access took 2 min 42 s; the iterations left 33,208, 3,189, 1,802, 75, 10, 10 and 0
+violations (28.0, 40.6, 25.9, 11.9 and 1.5 minutes for the first five), 1 h 51 min in all at a
+peak of 40.7 GB, with no antenna violation. Attempt 1 had left 33,198 and 3,192 in its first two
+iterations; attempt 2 went through iteration 2, where attempt 1 had stopped, without a stop.
+
+The routed area pass, in the ECO view of its own extraction (``6_report`` 4 min 37 s):
+
+================================ ==================== ====================
+View                             before the route     routed
+================================ ==================== ====================
+setup WNS (ps)                   +19.47               -11.23 (2 endpoints)
+setup TNS (ns)                   0                    -0.016
+hold WNS (ps)                    +2.05                +2.06
+data, tree and clock slew pins   0                    0
+port registers over 53.3 ps      0 (worst 51.31)      1 (53.59)
+================================ ==================== ====================
+
+The two setup misses are bits 39 and 119 of ``u_core.up_context`` (-11.23 and -5.18 ps); the
+next endpoint reads +3.62 ps. The register over the port-skew limit is the collar register
+``u_bank_ram_6.collar_expect`` (+53.59 ps; ``u_pend_ram.collar_expect`` reads +53.0 ps).
+
+Where the routes took hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -C flow hold-arrivals`` (flow/hold_arrivals.tcl) reads the eight worst hold endpoints of a
+routed variant at FF in the ECO view of its own extraction, with the launch clock arrival at the
+start register's clock pin, the data arrival and the capture clock arrival at the end register's
+clock pin, and reads the same endpoints in an earlier variant. For ECO pass 1's route (``eco``
+against the routed base, whose figures are pass 1's view before its route for endpoints that the
+pass did not buffer), times in ps:
+
+=============================================== ================ ================ ================ ================
+Endpoint (FF)                                   slack            launch           data             capture
+=============================================== ================ ================ ================ ================
+``u_pending.free_map[100]``/SI                  +10.28 to +2.05  238.96 to 240.07 270.00 to 271.11 271.13 to 280.51
+``u_pending.tail_free_slot[6]``/SI              +11.44 to +3.21  238.60 to 239.71 269.86 to 270.97 269.96 to 279.34
+``u_pending.tail_free_slot[4]``/SI              +11.76 to +3.74  237.28 to 237.66 270.64 to 271.01 270.57 to 279.00
+``u_table.write_slot[6]``/SI                    +12.37 to +4.15  238.57 to 239.68 271.57 to 272.68 270.71 to 280.08
+``u_pending.offer_kept[0]``/SI                  +13.95 to +5.33  237.16 to 236.80 269.00 to 268.60 270.40 to 278.61
+=============================================== ================ ================ ================ ================
+
+The capture clock moved: it came 8.2 to 9.4 ps later at all five, while launch and data moved by
+about 1 ps. All five are scan shift paths captured behind leaves 221, 223 and 224 of
+``clknet_5_20_0_clk_regs``, and the last stage of their capture clock (that net's wire and the leaf
+buffer) went from 27.86 to 37.20 ps at leaf 223. Pass 1 gave that net a clock slew copy
+(``eco_clock_copy_2``, one pin) and its route drew the net again under its rule: its
+capacitance fell from 16.5 to 11.4 fF, while the leaf nets' own stayed within 0.1 fF. For the area
+pass's route the same endpoints stayed within 0.2 ps (+2.06 ps worst); the bank 4 entry endpoints
+(``g_entry[0].data[69]`` and ``[79]``) lost 2.0 to 2.4 ps there, from data arriving 1.3 ps
+earlier and the capture clock 1.0 ps later.
+
+The area pass's timing pass 2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Pass 2 read the routed area pass and gave both collar registers a copy of their tree buffer
+(``clkbuf_5_16_0_clk_regs``, 23.6 ps earlier at its output), which took hold to -70.17 ps in its
+view; put 10 slew repeaters on nets within 25 ps of the data slew limit; made 150 Vt swaps
+(setup +25.04 ps); and repaired hold to the flow's margin with 36 buffers (+10.00 ps). Legalising
+the 48 new and moved cells needed the wider filler window (DPL-0036), and 95 nets (4 of them
+clock nets) were released with the rule nets.
+
+The hold margin of the area pass's timing passes was first set to 18 ps, the flow's 10 ps and
+the 7.95 ps that pass 1's route took, so that the pass would cover that loss. Pass 2's view then
+found 5,258 endpoints under 18 ps and put in 5,182 hold buffers (about 380 um2 at BUFx2's 0.073
+um2, enough to take utilization from about 55.8% to about 56.6%, over the band's 56%), against 36 at 10 ps. That
+pass was stopped before its route, and the margin went back to 10 ps (flow/area.mk,
+``AREA_HOLD_MARGIN``). The hold loss is a clock arrival that a pass's own tree edits move, not a
+spread over all endpoints, so a margin on every endpoint is the wrong tool for it. The area pass's
+edits and route ran at c621e36 and its timing passes at 01d3f59; the area inputs of the two
+commits differ only in that variable, which the timing passes alone read, at the same value.
+
+Pass 2's route ran from 05:34 to 06:42 UTC at the first attempt (with all 1,254 rule nets and the
+95 pass nets released; 1,006 markers before the route). The detailed route took 1 h 3 min at a
+peak of 39.9 GB; its iterations left 5,329, 490, 204, 21, 1 and 0 violations. Its database, in
+the ECO view of its own extraction (pass 3's reading):
+
+================================ ==================== ====================
+View                             before the route     routed
+================================ ==================== ====================
+setup WNS (ps)                   +25.04               +3.90
+hold WNS (ps)                    +10.00               -0.56
+data, tree and clock slew pins   0                    0
+port registers over 53.3 ps      0                    0 (worst 42.14)
+================================ ==================== ====================
+
+The route took 10.56 ps of hold, more than pass 1's. The same reading (``hold-arrivals``, the
+routed pass 2 against ECO pass 1's database, both before the area pass), in ps:
+
+=============================================== ================ ================ ================
+Endpoint (FF)                                   slack            data             capture
+=============================================== ================ ================ ================
+``u_bank_ram_6.check_expect``/SI                +26.66 to -0.56  342.30 to 329.91 302.01 to 316.93
+``u_regs.u_req_sync.first_stage``/D             +23.85 to -0.41  311.86 to 300.68 270.28 to 283.36
+``u_pending.push_word_q[22]``/SI                +24.34 to +0.45  308.27 to 295.03 270.65 to 281.31
+``u_core.tr_payload[4]``/SI                     +12.39 to +1.04  272.16 to 273.68 271.03 to 284.09
+``u_table.write_held[9]``/SI                    +15.70 to +1.85  299.19 to 298.39 270.62 to 283.68
+=============================================== ================ ================ ================
+
+Both arrivals moved. The data of the first three came 11 to 13 ps earlier: the area pass took out
+hold buffers where its view left the margin, as it is built to do. Their capture clock came 11 to
+15 ps later, and so did that of every endpoint in the table. All are captured behind leaves of
+``clknet_5_16_0_clk_regs`` and ``clknet_5_17_0_clk_regs``, whose common parent
+``clknet_3_4_0_clk_regs`` drives the two port copies that pass 2 put in (``eco_port_copy_1`` and
+``_2``, placed at the collar registers). Routed, that parent net holds 24.7 fF against 11.0 fF in
+ECO pass 1's database, while the two nets below it changed by under 2.1 fF. Pass 1's clock slew
+copy (``eco_clock_copy_2``) also hangs on the parent (``clknet_3_5_0_clk_regs``) of the net whose
+leaves lost hold in its route. A tree buffer's copy thus costs hold on its whole sibling subtree
+once routed, because the view before the route estimates the copy's input wire on the parent net.
+The flow was not changed for it: a view that routes or estimates those parent nets before the
+hold repair would be the fix, and none was tried.
+
+Timing pass 3 read the routed pass 2, made 13 Vt swaps (setup +3.90 to +25.13 ps), put 28 hold
+buffers on 27 endpoints (hold -0.56 to +10.06 ps) and 1 slew repeater, and released 58 nets, none
+of them clock nets, with the rule nets. AREA_TIMING_PASSES is 2, so pass 3 is the area pass's
+last, and the GDS follows its route with no view after it.
+
 Sign-off timing of ECO pass 1's database
 ----------------------------------------
 
@@ -262,6 +448,13 @@ hold margin on the view before its route, and the route took the rest.
 
 The routed layout of ECO pass 1's database (``eco/6_final.gds``, drawn by flow/render.py).
 
-What was not run on r21: the area pass's route to its end and its timing passes, ``make signoff``
-(the hand-off views, the whole sign-off run, the own checks but ``check-final``), ``make
-probe-checks`` and ``signoff run --release``.
+Pass 3's route started at 06:52:55 UTC (from the saved edit database, by the area rule's commands
+for pass 3 as ``make -n`` gives them) and was in iteration 0 when the machine that held r21's
+build folder was replaced, at about 07:45 UTC. The folder was lost with it: no database of r21
+is left, and the figures above are those that the runs printed and that this record took down
+while they ran. The layout picture of ECO pass 1's database is kept in the repository.
+
+What was not run on r21: pass 3's route and any view after it, the GDS of the area variant,
+``check-final`` on an area database, ``make signoff`` (the hand-off views, the whole sign-off run,
+the own checks but ``check-final``), ``make probe-checks`` and ``signoff run --release``. r21 has
+no final database.

@@ -411,7 +411,7 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r20.rst
    * - r21
      - 4bb37cc (r20's RTL; the tree stage clocks early port registers later), clean clone, build r21; route from 2c2279a, ECO round from d1b1d82
-     - ECO pass 1 routed, view passes; area pass edited, its route stopped in attempt 2 (tree +2.6 with two port delay cells; global route -10.57, 865,199 um; base route -34.20)
+     - ECO pass 1 routed, view passes; area pass routed in attempt 2 (-11.23 setup), timing pass 2 routed (+3.90 setup, -0.56 hold), pass 3's route cut off when the machine and its build folder were replaced (tree +2.6 with two port delay cells; global route -10.57, 865,199 um; base route -34.20)
      - +23.23 after ECO pass 1 (ECO view; sign-off timing +23.2 SS); no port register over the limit (worst 51.31 ps)
      - 0
      - +2.05 after ECO pass 1 (sign-off timing +2.1 FF; +5.44 after global route)
