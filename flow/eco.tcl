@@ -77,51 +77,196 @@ proc ccc_tag_new_cells {step} {
   }
 }
 
+global_route -start_incremental
+
+# EDITS WITHOUT A ROUTE
+# From pass 2 on the view is the last route's own extraction, which
+# sign-off's timing matched to 0.03 ps on r21's ECO pass 1. A route there
+# costs an hour and moves the clock arrivals that the view read: r21's area
+# pass lost 10.56 ps of hold in its pass 2 route, whose view before the
+# route read +10.00 ps (runs/r21.rst). Such a pass therefore first tries
+# swaps in place, which keep every wire: Vt swaps for setup to
+# CCC_ECO_SWAP_SETUP_MARGIN, and for hold a slower Vt on the cells of the
+# failing paths (ccc_eco_hold_swaps) to CCC_ECO_SWAP_HOLD_MARGIN. If the
+# view then passes, the pass is written with those swaps alone and no
+# route; else the pass goes on with its full edits.
+# One step slower: SLVT to LVT, LVT to RVT.
+proc ccc_eco_slower {master_name} {
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L)$} $master_name -> stem flavor]} {
+    return ""
+  }
+  set slower $stem[dict get {SL L L R} $flavor]
+  if {[[ord::get_db] findMaster $slower] eq "NULL" || ![ccc_same_layout $master_name $slower]} {
+    return ""
+  }
+  return $slower
+}
+proc ccc_eco_worst_output {name kind} {
+  set worst 1e6
+  foreach pin [get_pins -quiet $name/* -filter "direction == output"] {
+    set value [get_property $pin slack_$kind]
+    if {$value ne "INF" && $value ne "" && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+proc ccc_eco_worst_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet $name/* -filter "direction == output"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $load slew_max])}]
+    }
+  }
+  return $worst
+}
+# Times in ps, as the timer's properties give them. Each endpoint under
+# the hold target, worst first, takes slower cells on its worst hold path,
+# from the endpoint back (the order in which the timer gives the path's
+# pins), until it reaches the target. A cell is kept slower only where its
+# outputs keep the setup floor (the setup swap margin, or the slack they
+# had if less) and its outputs and loads the data slew limit less the
+# round's slew margin. Flops, latches, clock gates and cells on clock
+# nets are left alone: on a placed database of r22, a scan flop made
+# slower (SDFHx1 from LVT to RVT) took the timer's worst setup slack from
+# -30.3 to -428.8 ps while no path under -50 ps could be found, so flops
+# are not swapped by this step. Returns the number of swaps kept.
+proc ccc_eco_hold_swaps {target setup_margin} {
+  set block [ord::get_db_block]
+  set slew_limit [expr {300 - $::env(CCC_ECO_SLEW_MARGIN)}]
+  set kept 0
+  set tried {}
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} break
+    # The paths are read out before any swap, since a swap updates the
+    # timing and the path objects with it.
+    set paths {}
+    foreach path_end $ends {
+      set endpoint [get_full_name [$path_end pin]]
+      set cells {}
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} continue
+        set inst_name [get_full_name [$pin instance]]
+        if {[lsearch -exact $cells $inst_name] < 0} {
+          lappend cells $inst_name
+        }
+      }
+      lappend paths [list $endpoint $cells]
+    }
+    set changed 0
+    foreach entry $paths {
+      lassign $entry endpoint cells
+      foreach name $cells {
+        if {[get_property [get_pins $endpoint] slack_min] >= $target} break
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|DLL|DHL|TAP|TIE|DECAP|FILL|fakeram)} $master]} continue
+        set on_clock 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            set on_clock 1
+          }
+        }
+        if {$on_clock} continue
+        set slower [ccc_eco_slower $master]
+        if {$slower eq ""} continue
+        set floor [expr {min($setup_margin, [ccc_eco_worst_output $name max])}]
+        set before [get_property [get_pins $endpoint] slack_min]
+        replace_cell $name $slower
+        if {[ccc_eco_worst_output $name max] < $floor || [ccc_eco_worst_slew $name] > $slew_limit \
+            || [get_property [get_pins $endpoint] slack_min] <= $before} {
+          replace_cell $name $master
+          continue
+        }
+        incr kept
+        set changed 1
+      }
+    }
+    puts [format "eco: hold swaps, round %d: %d endpoints under %.1f ps, %d swaps kept so far, hold %.2f ps" \
+      $round [llength $ends] $target $kept [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    if {!$changed} break
+  }
+  return $kept
+}
+
+set swaps_only 0
+if {$pass > 1} {
+  set swap_setup $::env(CCC_ECO_SWAP_SETUP_MARGIN)
+  set swap_hold $::env(CCC_ECO_SWAP_HOLD_MARGIN)
+  if {[sta::worst_slack_cmd max] < $swap_setup * 1e-12} {
+    repair_timing -setup -setup_margin $swap_setup -sequence vt_swap
+    ccc_eco_slack "after setup swaps"
+  }
+  if {[sta::worst_slack_cmd min] < $swap_hold * 1e-12} {
+    set hold_swaps [ccc_eco_hold_swaps $swap_hold $swap_setup]
+    ccc_eco_slack "after $hold_swaps hold swaps"
+  }
+  set findings [ccc_eco_findings]
+  puts "eco: view after the swaps in place: $findings"
+  set swaps_only [dict get $findings passes]
+  foreach change [ccc_edit_changes] {
+    lassign $change inst old_master location
+    if {$old_master eq "" || $location ne [$inst getLocation] || ![ccc_same_layout $old_master [[$inst getMaster] getName]]} {
+      set swaps_only 0
+    }
+  }
+  if {$swaps_only} {
+    puts "eco: pass $pass: the swaps in place pass the view; no other edit"
+  }
+}
+
 # CLOCK MOVES
 # Port registers whose clock arrival stands off the mean by more than the
 # port-skew limit less CCC_ECO_PORT_MARGIN are moved to a nearby leaf net
 # nearer the mean, and clock pins whose slew is over CCC_ECO_CLOCK_SLEW get
 # a buffer of their own (flow/eco_view.tcl). Both come first, since they
 # move clock arrivals that the timing repair then sees.
-global_route -start_incremental
-set port_moves [ccc_eco_port_moves]
-set clock_buffers [ccc_eco_slew_buffers clock]
-ccc_tag_new_cells "clock slew buffer"
-ccc_eco_slack "after clock moves"
+if {!$swaps_only} {
+  set port_moves [ccc_eco_port_moves]
+  set clock_buffers [ccc_eco_slew_buffers clock]
+  ccc_tag_new_cells "clock slew buffer"
+  ccc_eco_slack "after clock moves"
 
-# SLEW
-# repair_design stops with RSZ-0074 once the incremental global route is
-# open (r16), so a net with a pin over the limit less CCC_ECO_SLEW_MARGIN
-# at either corner gets a repeater between its driver and those pins.
-set data_buffers [ccc_eco_slew_buffers data]
-ccc_tag_new_cells "slew repeater"
-ccc_eco_slack "after slew repeaters"
+  # SLEW
+  # repair_design stops with RSZ-0074 once the incremental global route is
+  # open (r16), so a net with a pin over the limit less CCC_ECO_SLEW_MARGIN
+  # at either corner gets a repeater between its driver and those pins.
+  set data_buffers [ccc_eco_slew_buffers data]
+  ccc_tag_new_cells "slew repeater"
+  ccc_eco_slack "after slew repeaters"
 
-# VT SWAPS, SETUP AND HOLD
-# Vt swaps first: they leave placement and wires alone. Setup repair then
-# works with CCC_ECO_SETUP_MARGIN, the loss measured from a pass's view
-# before its route to the routed database (r18a and r18b, pass 1: +5.54 ps
-# before, -19.38 and -21.68 ps after, on paths through the pass's new
-# nets, whose wires are estimated until the route). Hold repair comes
-# last, with the flow's margin, and keeps that setup margin on the paths
-# that it buffers. From pass 2 on, the view is the routed database's, so
-# hold is repaired only where it misses: r18b's pass 2 put 71 buffers on
-# endpoints at +3.7 ps to reach the margin again.
-set setup_margin $::env(CCC_ECO_SETUP_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
-ccc_tag_new_cells "new cell from the Vt swap pass"
-ccc_eco_slack "after Vt swaps"
-if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
-  repair_timing -setup -setup_margin $setup_margin
-  ccc_tag_new_cells "new cell from setup repair"
-  ccc_eco_slack "after setup repair"
+  # VT SWAPS, SETUP AND HOLD
+  # Vt swaps first: they leave placement and wires alone. Setup repair then
+  # works with CCC_ECO_SETUP_MARGIN, the loss measured from a pass's view
+  # before its route to the routed database (r18a and r18b, pass 1: +5.54 ps
+  # before, -19.38 and -21.68 ps after, on paths through the pass's new
+  # nets, whose wires are estimated until the route). Hold repair comes
+  # last, with the flow's margin, and keeps that setup margin on the paths
+  # that it buffers. From pass 2 on, the view is the routed database's, so
+  # hold is repaired only where it misses: r18b's pass 2 put 71 buffers on
+  # endpoints at +3.7 ps to reach the margin again.
+  set setup_margin $::env(CCC_ECO_SETUP_MARGIN)
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+  ccc_tag_new_cells "new cell from the Vt swap pass"
+  ccc_eco_slack "after Vt swaps"
+  if {[sta::worst_slack_cmd max] < $setup_margin * 1e-12} {
+    repair_timing -setup -setup_margin $setup_margin
+    ccc_tag_new_cells "new cell from setup repair"
+    ccc_eco_slack "after setup repair"
+  }
+  if {$pass == 1 || [sta::worst_slack_cmd min] < 0} {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -max_buffer_percent 10
+    ccc_tag_new_cells "hold buffer"
+    ccc_eco_slack "after hold repair"
+  }
+  puts "eco: pass $pass: $port_moves port registers moved, $clock_buffers clock slew buffers, $data_buffers slew repeaters"
 }
-if {$pass == 1 || [sta::worst_slack_cmd min] < 0} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $setup_margin -max_buffer_percent 10
-  ccc_tag_new_cells "hold buffer"
-  ccc_eco_slack "after hold repair"
-}
-puts "eco: pass $pass: $port_moves port registers moved, $clock_buffers clock slew buffers, $data_buffers slew repeaters"
 
 # MOVES BY KIND
 # A cell that kept its place and changed to a master of the same layout is
