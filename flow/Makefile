@@ -47,7 +47,6 @@ PLACE_INPUTS     := $(call signature,place,$(FLOW)/connect.tcl)
 CTS_INPUTS       := $(call signature,cts,$(FLOW)/cts.mk $(FLOW)/clock.tcl $(FLOW)/clock_post.tcl $(FLOW)/skew.tcl $(FLOW)/ports.tcl $(FLOW)/eco_view.tcl $(FLOW)/groups.tcl)
 GRT_INPUTS       := $(call signature,grt,$(FLOW)/route.mk $(FLOW)/route.tcl)
 ROUTE_INPUTS     := $(call signature,route,$(FLOW)/fill.tcl)
-GRT_AREA_INPUTS  := $(call signature,grt_area,$(FLOW)/area.mk $(FLOW)/area_grt.tcl $(FLOW)/area_recover.tcl $(FLOW)/edit_lib.tcl $(FLOW)/eco_view.tcl)
 
 $(RESULTS)/1_2_yosys.v: $(SYNTH_INPUTS)
 	mkdir -p $(WORK)
@@ -75,18 +74,9 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_INPUTS)
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_cts && $(ORFS) SKIP_REPORT_METRICS=1 cts
 
 # Global routing is a target of its own, because the layout is judged there
-# (overflow, slack) before the hour of detailed routing is spent. The
-# platform's stage is kept as 5_1_grt_stock.odb, and the area recovery on
-# its global routes (area_grt.tcl, area.mk) writes 5_1_grt.odb, which the
-# detailed route reads.
-$(RESULTS)/5_1_grt_stock.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
+# (overflow, slack) before the hour of detailed routing is spent.
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(GRT_INPUTS)
 	cd $(WORK) && $(ORFS) SKIP_REPORT_METRICS=1 clean_route && $(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
-	mv $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_stock.odb
-	mv $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_1_grt_stock.sdc
-
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/5_1_grt_stock.odb $(GRT_AREA_INPUTS)
-	rm -f $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
-	cd $(WORK) && $(ORFS) run RUN_SCRIPT=$(FLOW)/area_grt.tcl RUN_LOG_NAME_STEM=5_1_grt_area $(ECO_ARGS) $(AREA_ARGS) $(AREA_GRT_ARGS)
 
 # Detailed routing alone runs on 14 threads, also pinned: it is two hours on
 # 8, and its memory (35 GB in r06) grows with the iterations, not the threads.
@@ -325,7 +315,7 @@ image-final: $(FINAL)/6_final.gds
 # Nothing is built: a missing result fails.
 DIGEST_ROOT ?= $(ROOT)/
 DIGEST_FILES := base/1_2_yosys.v base/1_synth.odb base/2_floorplan.odb base/3_place.odb base/4_cts.odb \
-	base/5_1_grt_stock.odb base/5_1_grt.odb base/5_route.odb base/6_final.odb base/6_final.v base/6_final.def base/6_final.gds \
+	base/5_1_grt.odb base/5_route.odb base/6_final.odb base/6_final.v base/6_final.def base/6_final.gds \
 	eco/6_final.odb eco/6_final.v eco/6_final.def eco/6_final.gds \
 	area/6_final.odb area/6_final.v area/6_final.def area/6_final.gds
 .PHONY: stage-digests

@@ -14,15 +14,3 @@ AREA_HOLD_MARGIN := 10
 # the hold and setup margins before it is tried (ps)
 AREA_ARGS := \
 	CCC_AREA_GUARD=2
-
-# AREA RECOVERY AT GLOBAL ROUTE (area_grt.tcl, read by the flow Makefile's
-# global-route rule). The same edits on the global routes, before the
-# detailed route, with margins raised by what r21 lost from its global
-# route to its routed base (runs/r21.rst): setup -10.57 to -34.20 ps
-# (23.6 ps) on route.mk's 20 ps, hold +5.44 to -2.62 ps (8.1 ps) on its
-# 10 ps. Data slew keeps 40 ps under the 300 ps limit, since the global
-# routes' slew is an estimate too.
-AREA_GRT_ARGS := \
-	CCC_AREA_GRT_SETUP_MARGIN=44 \
-	CCC_AREA_GRT_HOLD_MARGIN=18 \
-	CCC_AREA_GRT_SLEW_MARGIN=40

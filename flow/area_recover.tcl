@@ -1,7 +1,6 @@
 # AREA RECOVERY EDITS
-# Sourced at the top level by area.tcl (the routed database) and
-# area_grt.tcl (the global route), once the timing view is loaded and the
-# edits' snapshot taken (edit_lib.tcl). It reads block, dbu, the margins
+# Sourced at the top level by area.tcl, once the timing view is loaded and
+# the edits' snapshot taken (edit_lib.tcl). It reads block, dbu, the margins
 # setup_margin and hold_margin (ps), slew_limit (ps), guard (ps) and
 # area_prefix, the name prefix of a hold buffer that an undone removal puts
 # back. Hold buffers go where their endpoints keep the hold margin without
