@@ -1,7 +1,7 @@
 # AREA RECOVERY ON THE ROUTED DATABASE
 # Edits the ECO round's final database on its own extraction and writes
-# them with the touched nets' wires taken out (6_eco_edit.odb), for the
-# ECO round's route step. Hold buffers go where their endpoints keep the
+# them with every net's wires taken out (6_eco_edit.odb, see WHOLE ROUTE
+# below), for the ECO round's route step. Hold buffers go where their endpoints keep the
 # hold margin without them, and buffers and logic cells take the smallest
 # size that keeps the setup margin on every path through them. Clock nets,
 # clock gates, flops and latches are left alone.
@@ -65,4 +65,25 @@ if {![llength $moved] && !$removed} {
 }
 
 ccc_edit_legalise area $added
-ccc_edit_save $out [ccc_edit_release area $moved]
+
+# WHOLE ROUTE
+# The pass's route draws every net again from its global route, as the
+# base route does, and keeps no wire of the routed database. Routed on the
+# kept wires, the pass stopped with DRT-1231 three times (r21's attempt 1
+# and release 1.1's area pass twice), each time at a pin of a kept net whose
+# shapes cross a boundary of the detailed router's work squares with the
+# pin's access point on the other side (runs/r21.rst); the base route,
+# which keeps no wire, never stopped so. r21's attempt 2 drew 7,267 nets
+# again and took 1 h 51 min, its base route every net in 1 h 56 min.
+set touched [ccc_edit_release area $moved]
+set nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  lappend nets [$net getName]
+}
+puts "area: [llength $touched] nets touched by the edits; the wires of all [llength $nets] nets but the supplies taken out"
+ccc_edit_save $out [lsort $nets]
