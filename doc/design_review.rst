@@ -517,4 +517,7 @@ following. The fixes are in the flow, the bench and the documents.
        one that is more than the limit less 10 ps early later by a delay cell, on its gate copy
        when every flop behind the copy is early too, then reads the budgets again.
      - the step on r20's tree database, r21's tree and global route (event port registers
-       within -28.1 to +3.1 ps); not yet routed or signed off (the records of runs r20 and r21)
+       within -28.1 to +3.1 ps), r21's routed base (no port register beyond the limit, worst
+       52.53 ps) and ECO pass 1 (51.31 ps; sign-off's timing checks 51.3 ps), and r22's rebuild
+       with the same figures; not yet in a signed-off release (the records of runs r20, r21 and
+       r22)

@@ -89,3 +89,43 @@ the pin's access point on the other side; the base route, which keeps no wire, n
 r21's attempt 2 drew 7,267 nets again in 1 h 51 min, its base route every net in 1 h 56 min, so the
 whole route costs about the same as a route that does not stop. What it costs in timing against
 the kept wires is not known until it has run.
+
+Detailed route and the ECO round
+--------------------------------
+
+The detailed route ran from 09:32 to 11:42 UTC at c4e8cf9, whose route and ECO inputs are r21's,
+and took 2 h 9 min 45 s on 14 threads at a peak of 39.7 GB (r21: 1 h 56 min, 39.4 GB; a CI run of
+38 minutes ran beside r22's first iteration). Its iterations left 31,586, 4,543, 3,095, 70, 5, 5
+and 0 violations, the first four as r21's. ``make -C flow eco`` then ran the round, and ECO pass 1
+read and edited exactly as r21's had:
+
+======================================= ========================= =========================
+ECO pass 1                              r21                       r22
+======================================= ========================= =========================
+routed base, ECO view: setup, TNS       -34.20 ps, -0.310 ns      -34.20 ps, -0.310 ns
+routed base, ECO view: hold             -2.62 ps                  -2.62 ps
+Vt swaps in place                       159                       159
+hold buffers                            123                       123
+slew repeaters                          11                        11
+clock slew buffers (tree buffer copies) 2                         2
+port register moved                     1 (+52.5 ps)              1 (+52.5 ps)
+view before the route (setup, hold)     +25.05, +10.00 ps         +25.05, +10.00 ps
+router check before the route           1,030 markers             1,030 markers
+route iterations, violations left       5,877, 622, 337, 19, 1, 0 5,877, 622, 337, 19, 1, 0
+routed view (setup, hold)               +23.23, +2.05 ps          +23.23, +2.05 ps
+worst port register                     51.31 ps                  51.31 ps
+======================================= ========================= =========================
+
+Pass 2's view passed, so the round ended after one pass (12:00 to 13:25 UTC, the route about
+1 h 5 min). ``make -C flow check-final FINAL_VARIANT=eco`` on r22's ECO database gave the same
+verdicts as on r21's: every one passes but utilization (56.3%, cells 11,942 um2, macros
+15,449 um2; band 52 to 56), with ``clock_rules`` 1,254 of 1,254, SLVT 9.3%, hold buffers 2.14%
+(3,400), 16 chains of 805 and 806 flops, 81,058 signal nets routed.
+
+The area pass (with its whole route) was started on r22's ECO database at 13:25 UTC, at 10b0a8c;
+the session had to land before its route could end, so it has no figures here.
+
+What was not run on r22: the area pass to its end and the ECO passes after it, the final GDS of the
+area variant, ``make signoff``, the hand-off views, ``make probe-checks`` and ``signoff run
+--release``. Sign-off's timing checks were not run on r22's ECO database; they ran on r21's, whose
+flow figures r22's equal (runs/r21.rst). r22 has no final database.

@@ -419,3 +419,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - detailed route and ECO pass 1 route: 0 violations
      - 70,541 cells; 11,942 um2 after ECO pass 1 (56.3%), 11,728 um2 after the area pass's edits
      - r21.rst
+   * - r22
+     - as r21 (4bb37cc's RTL), clean clone, empty build folder r22; stages to global route from 01d3f59, the detailed route from c4e8cf9 (same inputs), ECO round from c4e8cf9
+     - ECO pass 1 routed, view passes; area recovery at global route tried on the global-route database and taken out (-246.76 setup after its global route); area pass not run (tree, global route -10.57 and base route -34.20 as r21)
+     - +23.23 after ECO pass 1 (ECO view); no port register over the limit
+     - 0
+     - +2.05 after ECO pass 1
+     - 0
+     - detailed route and ECO pass 1 route: 0 violations
+     - 70,541 cells; 11,942 um2 after ECO pass 1 (56.3%)
+     - r22.rst

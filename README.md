@@ -13,17 +13,23 @@ its results, and `signoff run signoff/ccc.toml --release` passes.** That rebuild
 the GDS dates left out, except the global-route database's pin-access bookkeeping, and the route
 from it is equal. Earlier releases are listed under Releases below.
 
-Main holds the sources of run r21 (runs/r21.rst), the candidate for release 1.2, which is not yet
-signed off. r21 is routed with no violation, and its ECO round ended after one pass: the flow's
-view of that pass's database reads +23.23 ps setup and +2.05 ps hold, with no slew pin over its
-limit, no port register beyond the port-skew limit and the clock tree's non-default rule on all
-1,254 of its nets. `check-final` passes on it except utilization (56.3%). Its area pass took the
-standard cells to 11,728 um2 in its edits, and its route was stopped in its second attempt, so
-r21 has no final database yet. Sign-off's timing checks alone (`signoff run --only timing` on ECO pass 1's database) passed in
+Main holds the sources of run r22 (runs/r22.rst), the candidate for release 1.2, which is not yet
+signed off. r22 builds run r21 (runs/r21.rst) again from an empty folder, since r21's build folder
+was lost with its machine while the last ECO pass after r21's area pass was routing. Through ECO
+pass 1 every figure that r21's record gives came out the same in r22: routed with no violation,
+and the flow's view of ECO pass 1's database reads +23.23 ps setup and +2.05 ps hold, with no slew
+pin over its limit, no port register beyond the port-skew limit and the clock tree's non-default
+rule on all 1,254 of its nets. `check-final` passes on it except utilization (56.3%, band 52 to
+56). The area pass, which takes standard-cell area back into the band, routed in r21 only at its
+second attempt, after DRT-1231 in the first, and the ECO passes after it left hold at -0.56 ps
+before the last one was cut off. Its route now draws every net again, and an ECO pass after the
+first tries swaps in place before any edit that needs a route (runs/r22.rst). The area pass has
+not run on r22, so r22 has no final database yet. Sign-off's timing checks alone (`signoff run
+--only timing` on r21's ECO pass 1 database, which r22's equals in every figure read) passed in
 every mode: setup +23.2 ps at SS, hold +2.1 ps at FF, clock slew 42.0 ps, port skew 51.3 ps and
-data slew 0.274 ns. The runs from r19 on are told in their
-records (runs/r19.rst, runs/r20.rst, runs/r21.rst, runs/entry3.rst). Release 1.1's database is
-built from a clean checkout of 3212d00, not from main.
+data slew 0.274 ns. The runs from r19 on are told in their records (runs/r19.rst, runs/r20.rst,
+runs/r21.rst, runs/r22.rst, runs/entry3.rst). Release 1.1's database is built from a clean
+checkout of 3212d00, not from main.
 
 Release 1.1's database is that of run r18c (runs/r18c_area.rst): r18's database (r17's routed
 base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass and
@@ -34,7 +40,7 @@ it closed that with 114 Vt swaps and 12 slew repeaters. The items open on main, 
 signoff/pending:
 
 - cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16): 69,787 in
-  release 1.1, 70,541 in r20 and r21;
+  release 1.1, 70,541 in r20, r21 and r22;
 - `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
   non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
   area routes took the rule off. The routes now keep it: the first ECO passes of r20 and r21 kept
