@@ -122,8 +122,12 @@ verdicts as on r21's: every one passes but utilization (56.3%, cells 11,942 um2,
 15,449 um2; band 52 to 56), with ``clock_rules`` 1,254 of 1,254, SLVT 9.3%, hold buffers 2.14%
 (3,400), 16 chains of 805 and 806 flops, 81,058 signal nets routed.
 
-The area pass (with its whole route) was started on r22's ECO database at 13:25 UTC, at 10b0a8c;
-the session had to land before its route could end, so it has no figures here.
+The area pass (with its whole route) was started on r22's ECO database at 13:25 UTC, at 10b0a8c.
+Its edits were r21's again: 595 hold buffers out (43.40 um2; 11 removals undone), 3,575 cells made
+smaller (170.47 um2), view +19.47 ps setup and +2.05 ps hold, 6,013 nets touched. It then took
+out the wires of all 80,464 nets but the supplies, and the route's first attempt found 0 markers
+before it routed (r21's attempt 1, on the kept wires: 658) and had begun its pin access at
+13:48 UTC, when the session had to land. The route has no figures yet.
 
 What was not run on r22: the area pass to its end and the ECO passes after it, the final GDS of the
 area variant, ``make signoff``, the hand-off views, ``make probe-checks`` and ``signoff run
