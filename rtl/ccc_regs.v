@@ -10,7 +10,7 @@ module ccc_regs (
   input         write,
   input  [31:0] write_data,
   output        acknowledge,
-  output [31:0] read_data,      // held while acknowledge is high
+  output [31:0] read_data,      // held from the access until the next access
 
   // CONSTANTS
   output [19:0] cfg_rate_max,
@@ -61,21 +61,24 @@ module ccc_regs (
   );
 
   // ACCESS
+  // An access is made once per request, on the first edge out of reset that sees the
+  // synchronized request high. The acknowledge has no reset and falls only with the
+  // synchronized request, so a core reset after the access neither drops the acknowledge
+  // early nor lets the core make the access again on a request that the node has withdrawn.
+  // A power-up reset clears it through the ring reset, which holds the request low.
   reg ack_level;
 
   wire access;
   wire access_write;
 
-  assign access = request_sync && !ack_level;
+  assign access = request_sync && !ack_level && rst_n;
   assign access_write = access && write;
 
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!request_sync)
       ack_level <= 1'b0;
     else if (access)
       ack_level <= 1'b1;
-    else if (!request_sync)
-      ack_level <= 1'b0;
   end
 
   // ADDRESS DECODE
@@ -282,8 +285,8 @@ module ccc_regs (
     end
   end
 
-  // Held without reset, so a core reset never changes read data that the ring side may be
-  // capturing at that moment.
+  // Loaded only by an access and held without reset, so the read data stays steady from the
+  // access until the next one, through a core reset, while the ring node takes it.
   wire read_clk;
   reg [31:0] read_hold;
 

@@ -11,7 +11,7 @@ module ccc_ring_node (
   output        write,
   output [31:0] write_data,
   input         acknowledge,    // core domain
-  input  [31:0] read_data       // core domain, held while acknowledge is high
+  input  [31:0] read_data       // core domain, held from the access until the next access
 );
 
   localparam NODE_ID = 8'h2C;
@@ -106,7 +106,9 @@ module ccc_ring_node (
 
   // ACCESS REGISTERS
   // Left without reset, so a ring reset in mid-access never changes what the core sees
-  // while its synchronized request may still be high.
+  // while its synchronized request may still be high. The read word replaces the write data
+  // only once the acknowledge has fallen, which the core lets happen only after its
+  // synchronized request is low, so the data never changes while the core may sample it.
   reg [11:0] access_address;
   reg        access_write;
   reg [31:0] access_data;
@@ -118,7 +120,7 @@ module ccc_ring_node (
     end
     if (state == STATE_TAKE_DATA)
       access_data <= beat_in[31:0];
-    else if (state == STATE_REQUEST && acknowledge_sync)
+    else if (state == STATE_RELEASE && !acknowledge_sync)
       access_data <= read_data;
   end
 

@@ -38,8 +38,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Sign-off holds every pin to 0.32 ns of slew; repair aims at 300 ps so
-# that extraction after routing keeps inside it.
+# Sign-off holds every pin to this 300 ps limit.
 set_max_transition 300 [current_design]
 
 # TEST CONTROLS
@@ -145,10 +144,13 @@ foreach {port clock} $reset_bounds {
 }
 
 # CROSSINGS
-# The ring handshake and the TAP's memory-test start and status pass
-# through synchronizers or are held while a synchronized qualifier is low,
-# so each crossing is bounded to the faster clock's period and has no hold
-# check.
+# Levels enter the other clock through two-flop synchronizers. The ring
+# node holds the address and write data from a ring edge before its request
+# rises until the acknowledge falls, and the core holds the read data from
+# its access until the next one, which no core reset can bring forward.
+# Each held bus is sampled two or more receiving edges after it last
+# changed, so one period of the faster clock bounds every crossing, and
+# none has a hold check.
 set crossing_pairs {clk tck}
 if {!$ring_on_clk} {
   lappend crossing_pairs clk ring_clk
