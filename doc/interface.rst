@@ -144,7 +144,9 @@ been sent. A request that reaches the node while it is busy passes on unchanged,
 included, and the master sends it again. The node is free for a REQUEST beat that arrives in the
 slot right after its response DATA beat.
 
-A request whose access meets a core reset waits for the reset to end and is then made and answered.
+A request that the core has not made when a core reset begins waits for the reset to end and is
+then made and answered. A request that the core made before the reset is answered and not made
+again, so the reset clears what it wrote and a read returns the value from before it.
 The node drops every beat that it samples while ``ring_rst_n`` is low and on the first two rising
 edges of ``ring_clk`` that sample it high, and takes beats again from the third. Counting the
 ``ring_clk`` cycle in which ``ring_rst_n`` falls as cycle 0, ``ring_out`` still carries the beat of
@@ -199,7 +201,8 @@ specification (Core registers), and ECC_INJECT, the counters and CONTROL are zer
 - ECC_INJECT: while enable is set, every write of tag macro [25:24] at set [23:16] has bit [5:0]
   inverted, and for a double also the next bit modulo 64, like a stuck cell.
 - Counters are 32 bits and wrap. A count reaches its counter two ``clk`` cycles after the event
-  that it counts. Counts made in the cycle in which CLEAR takes effect are lost.
+  that it counts. UPDATES counts a rate update at its transfer, FETCHES and WRITEBACKS a request as
+  it enters the miss request FIFO, and FILLS a fill when its first op issues. Counts made in the cycle in which CLEAR takes effect are lost.
 - A write to a constant is in effect before its response leaves the node.
 
 TAP
@@ -273,8 +276,8 @@ trst_n      20 ns, tck may be stopped  TAP controller, instruction and test cont
                                        running memory test stops
 =========== ========================== ====================================================
 
-A reset of one domain alone leaves the others running. A ring access interrupted by a core reset
-completes after it, since the ring side holds the request and every register access is idempotent.
+A reset of one domain alone leaves the others running. A ring access in progress at a core reset is
+answered after it (Register ring).
 
 First transfers after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +294,10 @@ Port                Edge      Condition
 ``miss_valid``      4         the SYNC request, valid from edge 3
 ``event_ready``     259       the init walk ends at edge 257; with a SYNC answer transferred
                               at edge a, the first event transfer is at edge max(259, a+3)
-``rate_valid``      267       eight edges after the first event transfer
+``rate_valid``      280       the first event misses, since the init walk leaves every way
+                              empty; its update comes 11 edges after the fill transfer
+                              (k + 10 with k events pending), edge 280 with the FETCH
+                              answered at once
 =================== ========= ===============================================================
 
 A reset of ``ring_rst_n`` or ``trst_n`` alone does not touch the streams: they keep their

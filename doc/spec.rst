@@ -49,7 +49,7 @@ cause [1:0]. The cause is the type of the event that produced the update.
 Miss request (``miss_data``, 162 bits): opcode [161:160], sequence [159:152], flow [151:128],
 context [127:0]. Opcodes are 0 FETCH, 1 WRITEBACK, 2 SYNC and 3 reserved (never sent). The sequence
 counts requests modulo 256 from 0 after a core reset. A FETCH and a SYNC carry a zero context. A
-SYNC carries its tag in flow [7:0] and zero in flow [23:8] (see Init walk and SYNC).
+WRITEBACK carries the context as stored, with bit 127 set. A SYNC carries its tag in flow [7:0] and zero in flow [23:8] (see Init walk and SYNC).
 
 Fill (``fill_data``, 154 bits): status [153:152], flow [151:128], context [127:0]. Status 0 DATA
 installs the context as given, 1 NEW installs the default context of a new flow, 2 SYNC answers
@@ -391,8 +391,8 @@ replace a buffered set needs a drain in a cycle without a read. In a steady stre
 read finds three entries every other cycle and stalls, so drains come only in stalled cycles and
 always from entry 0, while entries 1 and 2 keep the two sets that were written there when the
 buffer first filled. The writes to those two sets replace their entries and need no drain. Hits
-that cycle through n sets of one bank (n of at least 4) therefore take n reads and n - 2 drains,
-2n - 2 cycles for n events. The 16 sets of the ``order`` bench run give 16 events in 30 cycles
+that cycle through n sets of one bank therefore take n reads and n - 2 drains, 2n - 2 cycles for
+n events, for n of 6 or more. Four and five sets take a little less. The 16 sets of the ``order`` bench run give 16 events in 30 cycles
 (533 per kcycle), and many sets tend to 500 per kcycle.
 
 The fourth entry closes this case: hits E4, E3, E2, E1 to different sets of bank 0 leave two
@@ -597,16 +597,22 @@ synchronizer (asynchronous assert, two-flop synchronous release); core logic use
 reset that it gives. The synchronizers are the only flops with an asynchronous reset besides the
 TAP, and are left off the scan chains.
 
-Two core flops have no reset, because they must keep their value through a core reset: the SYNC
-tag (``u_core.sync_tag``, 8 bits) and the previous level of the core reset (``u_core.reset_last``),
-which finds the start of each reset for the tag's step. Their value after power-up is unknown, so
-the four-state simulations of the RTL and of the netlist give both a value from the seed before
-the first core reset, and answer the SYNC with the tag that they receive. Every other flop without
+Three core flops have no reset, because they must keep their value through a core reset: the SYNC
+tag (``u_core.sync_tag``, 8 bits), the previous level of the core reset (``u_core.reset_last``),
+which finds the start of each reset for the tag's step, and the acknowledge of the ring handshake
+(``u_regs.ack_level``). The first two have an unknown value after power-up, so the four-state
+simulations of the RTL and of the netlist give both a value from the seed before the first core
+reset, and answer the SYNC with the tag that they receive. The acknowledge clears at the first edge
+that sees the synchronized request low, which the ring reset ensures at power-up. Every other flop without
 a reset holds data or a select that the logic loads before it uses it after a core reset.
 
-Ring requests reach the core over a four-phase request and acknowledge handshake with the address
-and data held until the acknowledge, so every register operation is idempotent if one side is reset
-in the middle of it. The TAP starts the memory test with a synchronized level and reads results
+Ring requests reach the core over a four-phase request and acknowledge handshake. The node holds
+the address and write data from before its request rises until it sees the acknowledge fall, and
+the core holds the read data from its access until its next one. The core makes the access at the
+first edge out of core reset that sees the synchronized request high, and its acknowledge falls
+only after the synchronized request has fallen, so a core reset neither repeats an access nor cuts
+its acknowledge short. The node takes the read data once it sees the acknowledge fall, when the core
+no longer samples the write data. The TAP starts the memory test with a synchronized level and reads results
 qualified by a synchronized done.
 
 The effect of each reset alone, its minimum length and the first cycle in which each port accepts a
@@ -782,8 +788,8 @@ same or be checked again.
 - No new event issues while the replay queue holds an op.
 - The host answers a SYNC only after every fill that it sent before it has been taken, and it may
   cancel outstanding fetches once it has received a SYNC.
-- The flush walk starts when no miss entry is in use, and the flush ends when the walk has queued
-  its last WRITEBACK.
+- The flush walk starts when no miss entry is in use. The model ends the flush when the walk has
+  queued its last WRITEBACK, and the block ends it only once that WRITEBACK has left the port.
 
 Rules the models add
 ~~~~~~~~~~~~~~~~~~~~

@@ -142,13 +142,13 @@ reason = "memory-test done level into the TAP"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.access_address", "u_ring.access_data", "u_ring.access_write"]
-reason = "ring request address and data, held from the request until the acknowledge and read by the core only after its synchronized request"
+reason = "ring request address and write data, held from before the request rises until the node sees the acknowledge fall, and read by the core only while its synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_hold"]
 to = ["u_ring.access_data"]
-reason = "register read data, held until the request falls and taken by the ring node only after its synchronized acknowledge"
+reason = "register read data, loaded once by each access and held until the next, taken by the ring node only once its synchronized acknowledge has fallen"
 
 [[crossing]]
 scheme = "qualified"
