@@ -23,14 +23,16 @@ proc ccc_wrapper_buffers {} {
   return $found
 }
 
-# A wrapper buffer's input net that feeds nothing else is held as well:
-# the timing-driven placer's repair otherwise tries to buffer it ahead of
-# the held pin and stops (RSZ-3006 on u_tap.scan_level, r03 and r12).
+# A wrapper buffer's input net is held as well while it has few other
+# loads: the timing-driven placer's repair otherwise tries to buffer it
+# ahead of the held pin and stops (RSZ-3006 on u_tap.scan_level, r03 and
+# r12 with the buffer as its only load, r23 with one capture gate beside
+# it). Both nets are static test controls.
 if {[ord::get_db_block] ne "NULL"} {
   foreach inst [ccc_wrapper_buffers] {
     $inst setDoNotTouch 1
     set input [[$inst findITerm A] getNet]
-    if {$input ne "NULL" && [llength [$input getITerms]] == 2 && ![llength [$input getBTerms]]} {
+    if {$input ne "NULL" && [llength [$input getITerms]] <= 4 && ![llength [$input getBTerms]]} {
       $input setDoNotTouch 1
     }
   }
