@@ -127,6 +127,26 @@ detailed_placement
 # held to the end, u_tap.scan_level ran 120 um from an INVx1 to the scan
 # mode buffer and read 486 ps of slew at SS (r16, limit 300). A later
 # stage holds the short net that is left.
+# repair_design stops on a held load pin among other loads (RSZ-3006 on
+# u_tap.scan_level in r23, which also feeds a capture gate 110 um from the
+# buffer), so such a buffer first gets a feed buffer of its own beside it
+# and keeps a single-load input net.
+set feed_index 0
+foreach inst [ccc_wrapper_buffers] {
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [llength [$input getITerms]] <= 2} continue
+  set box [$inst getBBox]
+  $inst setDoNotTouch 0
+  $input setDoNotTouch 0
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$input getName] -load_pins [list [$inst getName]/A] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name test_feed_$feed_index -net_name test_feed_net_$feed_index
+  $inst setDoNotTouch 1
+  set feed [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  puts "clock: feed buffer [$feed getName] for [$inst getName] on [$input getName]"
+  incr feed_index
+}
+
 foreach inst [ccc_wrapper_buffers] {
   set input [[$inst findITerm A] getNet]
   if {$input ne "NULL"} {
