@@ -180,6 +180,12 @@ sources.VDD = [["M9", 23.492, 16.740], ["M9", 23.492, 22.740], ["M9", 23.492, 28
 sources.VSS = [["M9", 27.492, 66.740], ["M9", 27.492, 72.740], ["M9", 27.492, 78.740], ["M9", 35.492, 66.740], ["M9", 35.492, 72.740], ["M9", 35.492, 78.740], ["M9", 27.492, 166.740], ["M9", 27.492, 172.740], ["M9", 27.492, 178.740], ["M9", 35.492, 166.740], ["M9", 35.492, 172.740], ["M9", 35.492, 178.740], ["M9", 77.492, 16.740], ["M9", 77.492, 22.740], ["M9", 77.492, 28.740], ["M9", 85.492, 16.740], ["M9", 85.492, 22.740], ["M9", 85.492, 28.740], ["M9", 77.492, 116.740], ["M9", 77.492, 122.740], ["M9", 77.492, 128.740], ["M9", 85.492, 116.740], ["M9", 85.492, 122.740], ["M9", 85.492, 128.740], ["M9", 127.492, 66.740], ["M9", 127.492, 72.740], ["M9", 127.492, 78.740], ["M9", 135.492, 66.740], ["M9", 135.492, 72.740], ["M9", 135.492, 78.740], ["M9", 127.492, 166.740], ["M9", 127.492, 172.740], ["M9", 127.492, 178.740], ["M9", 135.492, 166.740], ["M9", 135.492, 172.740], ["M9", 135.492, 178.740], ["M9", 177.492, 16.740], ["M9", 177.492, 22.740], ["M9", 177.492, 28.740], ["M9", 185.492, 16.740], ["M9", 185.492, 22.740], ["M9", 185.492, 28.740], ["M9", 177.492, 116.740], ["M9", 177.492, 122.740], ["M9", 177.492, 128.740], ["M9", 185.492, 116.740], ["M9", 185.492, 122.740], ["M9", 185.492, 128.740], ["M9", 227.492, 66.740], ["M9", 227.492, 72.740], ["M9", 227.492, 78.740], ["M9", 235.492, 66.740], ["M9", 235.492, 72.740], ["M9", 235.492, 78.740], ["M9", 227.492, 166.740], ["M9", 227.492, 172.740], ["M9", 227.492, 178.740], ["M9", 235.492, 166.740], ["M9", 235.492, 172.740], ["M9", 235.492, 178.740]]
 macro_mw.fakeram_256x128 = 0.35
 
+# POWER WINDOW
+# The workload's power window must run at the rated event rate
+[[goal]]
+figure = "bench_power_events_per_kcycle"
+min = 1000
+
 # HAND-OFF VIEWS
 # The reference copies under handoff/ against the views that make handoff
 # builds from the final database into $work/handoff
