@@ -21,6 +21,7 @@ include gatesim/gatesim.mk
 include tests/cases/probes.mk
 include tests/cases/stall.mk
 include tests/cases/entry3.mk
+include tests/cases/handshake.mk
 
 # PHYSICAL FLOW
 FLOW_TARGETS := synth floorplan place cts route final eco area ci-flow check-floorplan report-place outline image handoff handoff-check integration
@@ -30,10 +31,10 @@ $(FLOW_TARGETS):
 	$(MAKE) -C flow $@
 
 # CI
-# The function checks and the flow through placement run side by side.
+# The function checks with the handshake test and the flow through placement run side by side.
 ci:
 	mkdir -p build
-	$(MAKE) ci-function > build/ci-function.log 2>&1 & function_pid=$$!; \
+	{ $(MAKE) ci-function && $(MAKE) test-handshake; } > build/ci-function.log 2>&1 & function_pid=$$!; \
 	$(MAKE) ci-flow ci-early xcheck prove-stall test-entry3; flow_status=$$?; \
 	wait $$function_pid; function_status=$$?; \
 	cat build/ci-function.log; \

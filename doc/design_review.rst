@@ -521,3 +521,28 @@ following. The fixes are in the flow, the bench and the documents.
        52.53 ps) and ECO pass 1 (51.31 ps; sign-off's timing checks 51.3 ps), and r22's rebuild
        with the same figures; not yet in a signed-off release (the records of runs r20, r21 and
        r22)
+   * - C37
+     - A core reset that fell between the core's ring access and the node's view of its
+       acknowledge cleared the acknowledge, so the node saw a one-cycle pulse, withdrew its
+       request and loaded the read word into the register that gave the core its write data.
+       The core still saw its synchronized request high after the reset, made the access again
+       and wrote the read word into the register. The read register also reloaded in every reset
+       cycle while the node could be taking it.
+     - critical
+     - The core makes no access during its reset, its acknowledge has no reset and falls only
+       with the synchronized request, and the node takes the read word only once the
+       acknowledge has fallen. A request made before the reset is answered once, and one made
+       after it is made and answered (interface, Register ring).
+     - ``test=resets`` (a core reset of four ``clk`` cycles swept across ring writes and reads of
+       RATE_AI and ALPHA_INIT in steps of 250 and 500 ps at four phases of ``clk``), run r23
+   * - C38
+     - The power window of ``test=workload`` accepted 406 events per kcycle, since one event in 20
+       went to a new flow and eight miss entries at host delays of 150 to 600 cycles could not
+       fetch that many. Power and static drop were taken at 41% of the rated event rate.
+     - major
+     - One event in 100 goes to a new flow and the hot flows come in runs of four events of one
+       kind that the merger combines while a fill holds the window. The run prints the window's
+       event rate, fetches and fills, and fails under 1,000 events per kcycle or under 204 fills,
+       and a sign-off goal holds the printed rate at 1,000 or more.
+     - ``test=workload`` (1,000 events per kcycle with 409 fetches and 410 fills over 40,960
+       cycles at seed 1), the sign-off goal, run r23's sign-off
