@@ -153,8 +153,9 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 ## Use
 
 - `make ci` is the test command: the function checks of sign-off (lock, design, bench, coverage,
-  mutants), the flow through placement with its checks, the early sign-off run on the placed
-  database, the four-state simulation, the stall proof and the entry 3 test. `.ci/run` calls it.
+  mutants), the handshake test, the flow through placement with its checks, the early sign-off run
+  on the placed database, the four-state simulation, the stall proof and the entry 3 test.
+  `.ci/run` calls it.
 - `make bench`, `make bench-run RUN=workload`, `make xcheck`: the testbench and the four-state run.
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
@@ -199,6 +200,11 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   victim read and checks the data that the CD select returns from it, with an RTL copy whose
   select never takes entry 3 that it must reject (runs/entry3.rst, a few seconds).
   `make cover-entry3` reaches the same state by a SymbiYosys cover on the core (outside CI).
+- `make test-handshake`: the bench's `resets` run, whose last part sweeps a core reset across ring
+  writes and reads, with a monitor inside the block that fails when the core makes an access on a
+  withdrawn request or the write data changes under the core's synchronized request, and a copy
+  of the RTL with the handshake as before its repair, which it must reject (about 18 minutes, two
+  Verilator builds side by side).
 - `make probe-checks`: feeds each own check a bad input made from the final results (a swapped
   chain, an untied reset, a masked MBIST fail flag, a moved pin, a lifted macro) and passes only if
   every check rejects its input (tests/cases/README.rst).
