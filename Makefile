@@ -23,7 +23,7 @@ include tests/cases/stall.mk
 include tests/cases/entry3.mk
 
 # PHYSICAL FLOW
-FLOW_TARGETS := synth floorplan place cts route final eco area ci-flow check-floorplan report-place outline image handoff handoff-check integration
+FLOW_TARGETS := synth floorplan place cts route final eco area ci-flow check-floorplan report-place outline image handoff handoff-check integration test-figures
 
 .PHONY: $(FLOW_TARGETS)
 $(FLOW_TARGETS):

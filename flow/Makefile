@@ -250,6 +250,41 @@ integration:
 	done
 	python3 $(FLOW)/integration.py --root $(ROOT) --tables $(WORK)/integration --signoff $(SIGNOFF_RUN) --output $(CCC_FIGURES)
 
+# TEST FIGURES
+# The chains, the flops off them, the clock gates and the mean clock
+# arrivals of the final database, with the tester windows and the netlist
+# simulations' result lines, written to doc/test_figures.rst. Timing reads
+# the SS parasitics of the sign-off run CCC_SIGNOFF, one mode a session.
+# TEST_PARASITICS=none times without parasitics, for development only, and
+# then TEST_RUN must name the run. TEST_GATESIM names the folder of the
+# gatesim logs (the sign-off run's parent by default); empty, the document
+# says that none were given.
+.PHONY: test-figures
+test_session = cd $(WORK) && $(ORFS) run NUM_CORES=1 RUN_SCRIPT=$(FLOW)/test_figures.tcl RUN_LOG_NAME_STEM=test_figures_$(1) \
+	CCC_CHECK_ODB=$(CCC_CHECK_ODB) CCC_TEST_SPEF=$(TEST_SPEF) CCC_TEST_MODE=$(1) CCC_TEST_OUT=$(WORK)/test_figures/$(1).tsv \
+	> $(WORK)/test_figures/$(1).log 2>&1
+test-figures: CCC_CHECK_ODB ?= $(FINAL)/6_final.odb
+test-figures: CCC_SIGNOFF ?= build/signoff/ccc
+test-figures: TEST_PARASITICS ?= signoff
+test-figures: TEST_FIGURES ?= $(ROOT)/doc/test_figures.rst
+test-figures: SIGNOFF_RUN = $(abspath $(if $(filter /%,$(CCC_SIGNOFF)),,$(ROOT)/)$(CCC_SIGNOFF))
+test-figures: TEST_SPEF = $(if $(filter none,$(TEST_PARASITICS)),none,$(SIGNOFF_RUN)/parasitics/SS.spef)
+test-figures: TEST_GATESIM ?= $(if $(filter none,$(TEST_PARASITICS)),,$(patsubst %/,%,$(dir $(SIGNOFF_RUN))))
+test-figures: TEST_RUN ?= $(if $(filter none,$(TEST_PARASITICS)),,$(notdir $(SIGNOFF_RUN)))
+test-figures:
+	test "$(TEST_PARASITICS)" = signoff || test "$(TEST_PARASITICS)" = none || { echo "test-figures: TEST_PARASITICS is signoff or none"; exit 1; }
+	test -n "$(TEST_RUN)" || { echo "test-figures: TEST_RUN must name the run of the database"; exit 1; }
+	rm -rf $(WORK)/test_figures
+	mkdir -p $(WORK)/test_figures
+	($(call test_session,func)) & func=$$!; \
+	($(call test_session,capture)); capture_status=$$?; \
+	($(call test_session,shift)); shift_status=$$?; \
+	wait $$func; func_status=$$?; \
+	for mode in func capture shift; do tail -n 2 $(WORK)/test_figures/$$mode.log; done; \
+	test $$func_status -eq 0 && test $$capture_status -eq 0 && test $$shift_status -eq 0
+	python3 $(FLOW)/test_figures.py --root $(ROOT) --tables $(WORK)/test_figures --run $(TEST_RUN) \
+	  $(if $(filter signoff,$(TEST_PARASITICS)),--signoff $(SIGNOFF_RUN)) --gatesim "$(TEST_GATESIM)" --output $(TEST_FIGURES)
+
 # Where a route took hold: the worst hold endpoints of variant HOLD_AFTER
 # at the fast corner, with launch clock, data and capture clock arrivals,
 # and the same endpoints read in variant HOLD_BEFORE (flow/hold_arrivals.tcl).
