@@ -4,9 +4,11 @@ Frigate-CCC test
 The block is tested by full scan over 16 chains and by a memory BIST that runs March C- on all 13
 SRAM macros in parallel. A 4-bit IEEE 1149.1 TAP sets scan mode, starts the memory test and reads
 each macro's result. Scan shift runs at 100 MHz and capture at 937.5 MHz, both on the ``clk`` pin,
-and the memory test runs at 937.5 MHz. Every figure taken from a run names it. The latest
-final netlist is that of run r14, the released database, and the TAP, the memory-test controller
-and the collars have not changed in function since r06.
+and the memory test runs at 937.5 MHz. Every figure taken from a run names it. The figures of
+the database that ships with this note (chain lengths, cell counts, clock arrivals, tester windows
+and the netlist simulations' results) are measured on that database and kept in Frigate-CCC test
+figures, whose first line names the database and the parasitics that they were measured with. The
+TAP, the memory-test controller and the collars have not changed in function since r06.
 
 Test pins
 ---------
@@ -30,17 +32,26 @@ All of them sit on the south edge. The integration notes (Outline and pins) give
 each.
 
 The constraints give the TAP and scan ports 40% of their period, counted from the mean clock
-arrival at the registers, which was 472 ps for ``clk`` (its ungated and gated registers together)
-and 242 ps for ``tck`` at the slow corner in r14. We place the tester edges inside those windows:
+arrival at the registers at the slow corner, for ``clk`` over its ungated and gated registers
+together. An input may therefore change from the mean arrival to 40% of the period after it, and
+an output is valid from 60% of the period after the mean arrival until the mean arrival after the
+next edge. The arrivals move with the clock tree from run to run, so the windows are measured on
+each database. We place the tester edges inside them:
 
-=================== ======= ==================================== =================================
-Signals             Period  Tester edge                          Window at the pin (r14, slow)
-=================== ======= ==================================== =================================
-``scan_in``         10 ns   driven 2 ns after ``clk`` rises      0.47 to 4.47 ns after the edge
-``scan_out``        10 ns   strobed 9 ns after ``clk`` rises     valid from 6.47 ns to next edge
-``tms``, ``tdi``    20 ns   driven 4 ns after ``tck`` rises      0.24 to 8.24 ns after the edge
-``tdo``             20 ns   strobed 18 ns after ``tck`` rises    valid from 12.24 ns to next edge
-=================== ======= ==================================== =================================
+=================== ======= ====================================
+Signals             Period  Tester edge
+=================== ======= ====================================
+``scan_in``         10 ns   driven 2 ns after ``clk`` rises
+``scan_out``        10 ns   strobed 9 ns after ``clk`` rises
+``tms``, ``tdi``    20 ns   driven 4 ns after ``tck`` rises
+``tdo``             20 ns   strobed 18 ns after ``tck`` rises
+=================== ======= ====================================
+
+The mean arrivals of the shipped database, its windows and each edge's margin are given in
+Frigate-CCC test figures (Clock arrival and tester windows). The mean that the shift constraints
+count leaves out the registers behind clock gates, because the timer takes no rising clock edge
+through a clock gate while ``scan_en`` is held at 1, so the scan windows are given there for both
+means. That document is not written when an edge falls outside any of its windows.
 
 No mode times a change of ``scan_en``, because every mode holds it constant. It is therefore
 changed only while ``clk`` is low, at least one shift period (10 ns) before the next rising edge.
@@ -109,7 +120,9 @@ is five cycles with ``tms`` high and one with ``tms`` low, which also moves to R
 
 The TAP's done synchronizer (``u_tap.u_done_sync``) has no reset. It follows the core's all-done
 flag, which a core reset clears, so MBIST_STATUS is meaningful only after the first core reset and
-two ``tck`` edges.
+two ``tck`` edges. MBIST_STATUS is captured with the core out of reset, because a core reset
+clears the results and the all-done flag while the TAP's synchronized done can still read high for
+two ``tck`` edges, and a capture in that window may load a mix of old and cleared bits.
 
 TAP sequences
 ~~~~~~~~~~~~~
@@ -223,12 +236,13 @@ after the Update-DR edge of MBIST_START. At 937.5 MHz and 50 MHz that is the 140
 which leaves at least 127 cycles in Run-Test/Idle between the MBIST_STATUS instruction scan and
 the status read. The procedure below uses 130.
 
-We checked these edges on the RTL and on the r06 netlist in the ``gatesim-mbist`` bench, with a
-counter of ``clk`` edges added beside it. Both gave edge a = 955, collar select at 957, the first
-macro access at 960, the last at 3519 (2,560 accesses of ``u_bank_ram_0``, 1,280 writes and 1,280
-reads) and all-done at 3521, 2,736.7 ns after the level rose. The same bench driven with the
-vectors of the procedure below read a passing status with 126 cycles in Run-Test/Idle and all
-zeros with 125, on the RTL at five phases of ``clk`` against ``tck`` and on the r06 netlist at one.
+These edges were checked on the RTL and on the final netlist of r06, in the ``gatesim-mbist``
+bench with a counter of ``clk`` edges added beside it. Both gave edge a = 955, collar select at
+957, the first macro access at 960, the last at 3519 (2,560 accesses of ``u_bank_ram_0``, 1,280
+writes and 1,280 reads) and all-done at 3521, 2,736.7 ns after the level rose. The same bench,
+driven with the vectors of the procedure below, read a passing status with 126 cycles in
+Run-Test/Idle and all zeros with 125, on the RTL at five phases of ``clk`` against ``tck`` and on
+the r06 netlist at one. Neither run has been repeated on a later netlist.
 
 Status register
 ~~~~~~~~~~~~~~~
@@ -303,28 +317,17 @@ Scan
 
 Every flop of the block except those listed below is an SDFH scan cell, and the flow stitches the
 cells into 16 chains equal in length within one cell, each taking the flops of its strip clock
-group by clock group and beginning and ending on an ungated flop. The order of every
-chain, its lockup latches and its inverting outputs are in the scan-chain definition
-(``ccc_scan.def``) of the delivered run. Lengths change from run to run. In r14, the released
-database, there are 12,860 scan cells and 21 lockup latches:
+group by clock group and beginning and ending on an ungated flop where that half of its strip has
+one. The order of every chain, its lockup latches and its inverting outputs are in the scan-chain
+definition (``ccc_scan.def``) and the scan table (``ccc_scan.txt``) of the delivered run. Lengths
+and order change from run to run, so patterns must be generated from the netlist and chain file of
+the run that is delivered.
 
-======== ======= ============= ======== ====================
-Chains   Length  ``scan_out``  Lockups  Ring-domain cells
-======== ======= ============= ======== ====================
-0, 3     804     in phase      2        0
-1, 2     804     in phase      4        0
-4, 6     804     in phase      1        0
-5, 7-9   804     in phase      0        0
-10       804     in phase      2        22
-11       804     in phase      3        81
-12       803     inverted      2        18
-13 to 15 803     inverted      0        0
-======== ======= ============= ======== ====================
-
-The r06 netlist had chains of 763 and 764 cells, and r09 had r14's lengths in another order,
-so patterns must be generated from the netlist
-and chain file of the run that is delivered. A load takes as many shifts as the longest chain
-(804 in r14, 8.04 us at 100 MHz), and ATPG pads the shorter chains at the start of each load.
+The shipped database's number of scan cells and lockup latches and its chains, grouped where they
+agree in length, ``scan_out`` phase, lockup latches and ring-domain cells, are given in
+Frigate-CCC test figures (Scan chains), which also names any chain end behind a clock gate. A load
+takes as many shifts as the longest chain has cells, and ATPG pads the shorter chains at the start
+of each load.
 
 Scan cells and inversion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -337,8 +340,7 @@ these rules:
 - The cell at position k of a chain, counted from 1 at ``scan_in`` in the order of the chain file,
   holds the bit shifted in at ``scan_in`` when k is odd and its inverse when k is even.
 - A bit leaves ``scan_out`` inverted once for each cell it passes. A chain of L cells therefore
-  returns its ``scan_in`` stream L shifts later, unchanged for even L and inverted for odd L (in
-  r14, chains 0 to 11 in phase and 12 to 15 inverted).
+  returns its ``scan_in`` stream L shifts later, unchanged for even L and inverted for odd L.
 - A cell captured in position k reaches ``scan_out`` after L - k further shifts, inverted
   L - k + 1 times.
 - Whether a cell's stored bit equals its RTL register or the inverse depends on the inverters that
@@ -361,30 +363,26 @@ Flops not on the chains
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow leaves out, by name, the flops that match the scan exclusion list of the floorplan
-settings (``u_tap.*``, ``*_rst_sync.*`` and both stages of every level synchronizer). Counts are
-from the r06 netlist:
+settings (``u_tap.*``, ``*_rst_sync.*`` and both stages of every level synchronizer):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 8 52
+   :widths: 40 60
 
    * - Flops
-     - Count
      - Reason
    * - TAP (``u_tap``) with its done synchronizer
-     - 160
      - Asynchronous reset on ``trst_n``, for which ASAP7 has no scan cell. The TAP must also hold
        scan mode through shift and capture.
    * - Reset synchronizers ``u_core_rst_sync``, ``u_ring_rst_sync`` and ``u_tap_rst_sync``
-     - 6
      - Asynchronous reset. They must keep the core and the ring domain released through the test.
    * - Level synchronizers ``u_mbist.u_start_sync``, ``u_regs.u_req_sync`` and
        ``u_ring.u_ack_sync``
-     - 6
      - Both stages stay plain flops, so no scan multiplexer sits in the settling path.
 
-The block's 456 clock gates (r14) are ICG cells with their test enable on ``scan_en``, so every
-gated branch clocks during shift.
+The block's clock gates are ICG cells with their test enable on ``scan_en``, so every gated branch
+clocks during shift. The counts of each group and of the clock gates in the shipped netlist are
+given in Frigate-CCC test figures (Flops off the chains and clock gates).
 
 Scan procedure
 ~~~~~~~~~~~~~~
@@ -446,16 +444,16 @@ Simulations
      - Netlist
      - Result
    * - ``make gatesim-scan`` in ``make signoff``
-     - r14 final
-     - 16 chains of 803 and 804 cells, 1,608 shifts. Every chain returns its input, in phase at
-       804 and inverted at 803 (GATESIM PASS).
+     - final
+     - Passes when every chain returns its input after as many shifts as it has cells, in phase
+       for an even length and inverted for an odd one (GATESIM PASS).
    * - ``make gatesim-mbist`` in ``make signoff``
-     - r14 final
-     - All 13 macros done and passing. A stuck cell in ``u_bank_ram_5`` at address 200 fails
-       macro 9 alone, at address 200 (GATESIM PASS).
+     - final
+     - Passes when all 13 macros are done and passing, and a stuck cell in ``u_bank_ram_5`` at
+       address 200 fails macro 9 alone, at address 200 (GATESIM PASS).
    * - ``make gatesim-x`` in ``make signoff``
-     - r14 final
-     - 10,386 checks of control outputs after reset, none unknown (PASS).
+     - final
+     - Passes when no control output is unknown after reset (PASS).
    * - ``gatesim-mbist`` bench with a ``clk`` edge counter added
      - RTL and r06 final
      - The edges of the test length table.
@@ -468,10 +466,9 @@ Simulations
      - TAP codes, SCAN_CONFIG in use, memory tests with three stuck cells, stopped tests
        (BENCH PASS).
 
-All netlist runs are zero-delay. The log lines of the r14 runs are ``1608 shifts into 16 chains
-of 803 to 804 flops`` and ``GATESIM PASS`` (scan), ``macro 0 done 1 fail 0`` to ``macro 12`` and
-``GATESIM PASS`` for the passing and the planted-fault runs (memory test), and ``PASS: 10386 checks
-of control outputs, none unknown`` (four-state). Capture has
-not been simulated at gate level, and no ATPG patterns have been generated for the block. The edge
-counter and the cycle-for-cycle bench were run beside the repository's benches and are not part of
-them.
+All netlist runs are zero-delay. The result lines of the three ``make`` runs on the shipped
+database's final netlist are given in Frigate-CCC test figures (Gate-level simulations), which
+says so where no sign-off logs were given. The edge counter and the cycle-for-cycle bench ran on
+the RTL and on the r06 final netlist only, beside the repository's benches and not as part of
+them. Capture has not been simulated at gate level, and no ATPG patterns have been generated for
+the block.
