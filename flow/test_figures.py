@@ -317,7 +317,7 @@ def main():
         "========================",
         "",
         f"These figures are measured on the {stage} database of variant {variant} in run {run} "
-        f"({shown(database, root)}, SHA-256 {digest[:16]}), with {parasitics}. "
+        f"({shown(database, root)}, whose SHA-256 begins {digest[:16]}), with {parasitics}. "
         f"The clock arrivals are timed at SS with the func, capture and shift constraints, one session each. The rules "
         "that they follow are given in Frigate-CCC test.",
         "",
@@ -353,8 +353,8 @@ def main():
         "Flops off the chains and clock gates",
         "------------------------------------",
         "",
-        f"These are counted in run {run}'s netlist, and each of them matches the scan exclusion list. The "
-        f"netlist has {func['clock_gates']} clock gates (ICG cells).",
+        f"The flops off the chains are counted in the netlist of this database, and each of them matches the "
+        f"scan exclusion list. The netlist has {func['clock_gates']} clock gates (ICG cells).",
         "",
         ".. list-table::",
         "   :header-rows: 1",

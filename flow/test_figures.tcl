@@ -55,7 +55,8 @@ foreach clock {clk tck} {
 # The same measure as the SDC's at_mean_arrival, over the clock pins of the
 # registers that the clock reaches, without clock gates and SRAM clock
 # pins. With scan_en held at 1, as in shift, the timer takes no rising edge
-# through a clock gate, so the gated registers drop out of the mean there.
+# through a clock gate, so the flops behind the gates drop out of the mean
+# there.
 foreach clock {clk tck} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {[dict size $means] != 1} {
@@ -248,6 +249,9 @@ foreach index [lsort -integer $chains] {
   }
   if {$item ne "scan_out\[$index\]"} {
     error "test-figures: scan_in\[$index\] reaches $item"
+  }
+  if {!$flops} {
+    error "test-figures: chain $index holds no scan cell"
   }
   incr stitched $flops
   incr latched $chain_lockups

@@ -192,6 +192,10 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   and the flops that synthesis merged compared each cycle.
 - `make integration CCC_SIGNOFF=build/signoff/NAME`: the integration figures
   (doc/integration_figures.rst) from the final database and a sign-off run.
+- `make test-figures CCC_SIGNOFF=build/signoff/NAME`: Frigate-CCC test figures, the chains, the
+  flops off them, the clock gates, the clock arrivals and tester windows and the gatesim results of
+  the final database, timed with the sign-off run's parasitics. `TEST_PARASITICS=none
+  TEST_RUN=NAME` reads a database without parasitics while it is being developed.
 - `make prove-stall`: the proof that every slice of the pipeline's enables sees the stall of its
   cycle, with an RTL copy carrying one wrong next-state term that it must reject
   (tests/cases/README.rst, about a minute).
@@ -219,4 +223,5 @@ run), and `make handoff-check` reads each one back with OpenROAD, OpenSTA and KL
 | Scan chains: DEF SCANCHAINS and a plain table | ccc_scan.def, ccc_scan.txt |
 
 The integration notes (doc/integration.rst) and the test description for the chip test team
-(doc/test.rst) go with them.
+(doc/test.rst), with the figures measured on the final database for each (Frigate-CCC integration
+figures and Frigate-CCC test figures), go with them.
