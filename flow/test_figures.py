@@ -253,6 +253,8 @@ def main():
         parasitics = "no parasitics (a development reading, clock arrivals from the cells' pin loads alone)"
         source = f"{shown(database, root)} without parasitics"
     else:
+        if not arguments.signoff:
+            fail(f"the sessions read the parasitics {spef}, but no sign-off run is named")
         signoff = os.path.abspath(arguments.signoff)
         if os.path.abspath(spef) != os.path.join(signoff, "parasitics", "SS.spef"):
             fail(f"the sessions read {spef}, not the SS parasitics of {signoff}")
