@@ -32,11 +32,11 @@ All of them sit on the south edge. The integration notes (Outline and pins) give
 each.
 
 The constraints give the TAP and scan ports 40% of their period, counted from the mean clock
-arrival at the registers at the slow corner, for ``clk`` over its ungated and gated registers
-together. An input may therefore change from the mean arrival to 40% of the period after it, and
-an output is valid from 60% of the period after the mean arrival until the mean arrival after the
-next edge. The arrivals move with the clock tree from run to run, so the windows are measured on
-each database. We place the tester edges inside them:
+arrival at the registers at the slow corner. An input may therefore change from the mean arrival
+to 40% of the period after it, and an output is valid from 60% of the period after the mean
+arrival until the mean arrival after the next edge. For ``clk`` the mean is taken over its ungated
+and gated registers together. The arrivals move with the clock tree from run to run, so the
+windows are measured on each database. We place the tester edges inside them:
 
 =================== ======= ====================================
 Signals             Period  Tester edge
