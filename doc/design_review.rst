@@ -534,7 +534,9 @@ following. The fixes are in the flow, the bench and the documents.
        acknowledge has fallen. A request made before the reset is answered once, and one made
        after it is made and answered (interface, Register ring).
      - ``test=resets`` (a core reset of four ``clk`` cycles swept across ring writes and reads of
-       RATE_AI and ALPHA_INIT in steps of 250 and 500 ps at four phases of ``clk``), run r23
+       RATE_AI and ALPHA_INIT in steps of 250 and 500 ps at four phases of ``clk``), ``make
+       test-handshake`` (the same run with a monitor inside the block, which rejects the RTL as
+       it was before the repair), run r23
    * - C38
      - The power window of ``test=workload`` accepted 406 events per kcycle, since one event in 20
        went to a new flow and eight miss entries at host delays of 150 to 600 cycles could not

@@ -89,8 +89,8 @@ under every pad. M8 has a pair every 12.5 um. The grid below is the block's own 
 12.5 um, M5 and M6 straps at 5.4 um, M1 and M2 rails, and M5 straps over every SRAM down to its M4
 supply rails). The LEF gives the M8 and M9 straps as the supply pins.
 
-The static drop inside the block is held to 2.4% per rail at the sustained hit-and-fill
-workload's power (3% at 1.25 times). The chip's bump and package drop comes on top of it. The
+The static drop inside the block is held to 2.4% per rail at the power of the workload's
+sustained window, hits and fills at the rated one event per cycle (3% at 1.25 times). The chip's bump and package drop comes on top of it. The
 current that each rail carries at that power and at 1.25 times it, and the drop that sign-off
 measured, are in Frigate-CCC integration figures (Supply current and static drop).
 

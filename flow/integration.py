@@ -136,6 +136,8 @@ def main():
             fail(f"{report_path} has no figure {key} of check {check}")
 
     power_mw = figure("power", "power_mw")
+    window_rate = figure("bench", "bench_power_events_per_kcycle")
+    window_fills = figure("bench", "bench_power_fills")
     drop_pct = figure("ir", "ir_drop_pct")
     drop_mv = figure("ir", "ir_drop_mv")
     rail_drop = {}
@@ -230,8 +232,9 @@ def main():
         "Supply current and static drop",
         "------------------------------",
         "",
-        f"The block draws {power_mw:.2f} mW on the sustained hit-and-fill workload "
-        f"(``{power.get('workload', '-')}``) at {power_corner}, and each rail carries that power over the "
+        f"The block draws {power_mw:.2f} mW on the power window of the workload "
+        f"(``{power.get('workload', '-')}``), which accepts {window_rate:,.0f} events per kcycle with "
+        f"{window_fills:,.0f} fills, at {power_corner}, and each rail carries that power over the "
         f"supply that the corner's cell Liberty gives. The static drop is sign-off's, judged at {power_corner} with the bumps as ideal "
         f"supplies, and its worst rail is {drop_pct:.2f}% ({drop_mv:.2f} mV). Drop is linear in current, "
         f"so the figures at {MARGIN:g} times the power are scaled. All of them are estimates.",
