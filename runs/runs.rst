@@ -429,3 +429,13 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - detailed route and ECO pass 1 route: 0 violations
      - 70,541 cells; 11,942 um2 after ECO pass 1 (56.3%)
      - r22.rst
+   * - r23
+     - 9d2466c (ring handshake repaired across a core reset), clean clone, empty build folder r23; stages from 9d2466c with the wrapper-buffer fixes of 90182e7 (placement) and b38deb2 (tree)
+     - detailed route, third iteration (tree +4.49 setup, +9.92 hold; global route -11.69, +2.23, no overflow)
+     - -11.69 after global route
+     - -0.112 after global route
+     - +2.23 after global route
+     - 0
+     - detailed route iterations 33,116 and 5,289
+     - 70,387 cells; 11,652.6 um2 after the tree
+     - r23.rst

@@ -13,23 +13,20 @@ its results, and `signoff run signoff/ccc.toml --release` passes.** That rebuild
 the GDS dates left out, except the global-route database's pin-access bookkeeping, and the route
 from it is equal. Earlier releases are listed under Releases below.
 
-Main holds the sources of run r22 (runs/r22.rst), the candidate for release 1.2, which is not yet
-signed off. r22 builds run r21 (runs/r21.rst) again from an empty folder, since r21's build folder
-was lost with its machine while the last ECO pass after r21's area pass was routing. Through ECO
-pass 1 every figure that r21's record gives came out the same in r22: routed with no violation,
-and the flow's view of ECO pass 1's database reads +23.23 ps setup and +2.05 ps hold, with no slew
-pin over its limit, no port register beyond the port-skew limit and the clock tree's non-default
-rule on all 1,254 of its nets. `check-final` passes on it except utilization (56.3%, band 52 to
-56). The area pass, which takes standard-cell area back into the band, routed in r21 only at its
-second attempt, after DRT-1231 in the first, and the ECO passes after it left hold at -0.56 ps
-before the last one was cut off. Its route now draws every net again, and an ECO pass after the
-first tries swaps in place before any edit that needs a route (runs/r22.rst). The area pass has
-not run on r22, so r22 has no final database yet. Sign-off's timing checks alone (`signoff run
---only timing` on r21's ECO pass 1 database, which r22's equals in every figure read) passed in
-every mode: setup +23.2 ps at SS, hold +2.1 ps at FF, clock slew 42.0 ps, port skew 51.3 ps and
-data slew 0.274 ns. The runs from r19 on are told in their records (runs/r19.rst, runs/r20.rst,
-runs/r21.rst, runs/r22.rst, runs/entry3.rst). Release 1.1's database is built from a clean
-checkout of 3212d00, not from main.
+Main holds the sources of run r23 (runs/r23.rst), the candidate for release 1.2, which is not yet
+signed off. Its RTL repairs the ring handshake across a core reset. In release 1.1 a core reset
+that falls between the core's register access and the ring node's view of the acknowledge makes
+the core repeat the access with the read word as its write data, so any writable register,
+ECC_INJECT included, can take a mixed word (design review C37). The workload bench's power window
+now accepts the rated 1,000 events per kcycle with 410 fills in it, while release 1.1's power,
+static drop and supply currents were taken over a window at 406 events per kcycle (C38) and are
+below the block's at its rated rate. r23 is built from an empty folder in a clean clone and has
+reached its detailed route, which was routing at this commit. Its power and static drop at the
+rated rate, the ECO round, the area pass and sign-off have not run yet, so r23 has no final
+database. r22, the layout of the RTL before the
+repair, is superseded, and its build folder was lost with its machine.
+The runs from r19 on are told in their records (runs/r19.rst to runs/r23.rst, runs/entry3.rst).
+Release 1.1's database is built from a clean checkout of 3212d00, not from main.
 
 Release 1.1's database is that of run r18c (runs/r18c_area.rst): r18's database (r17's routed
 base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass and
@@ -40,7 +37,7 @@ it closed that with 114 Vt swaps and 12 slew repeaters. The items open on main, 
 signoff/pending:
 
 - cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16): 69,787 in
-  release 1.1, 70,541 in r20, r21 and r22;
+  release 1.1, 70,541 in r20, r21 and r22, 70,387 in r23;
 - `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
   non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
   area routes took the rule off. The routes now keep it: the first ECO passes of r20 and r21 kept
@@ -97,8 +94,8 @@ rebuild from an empty build folder gave the same figures (runs/release_1_1.rst).
 | MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r18c, gatesim-mbist |
 | Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r18c, check-final |
 | Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r18c, check-final |
-| Power | at the workload | 51.9 mW at SS | r18c, 110820e |
-| Static IR drop | at most 2.4% at the workload's power | 1.39% VDD, 1.43% VSS | r18c, 110820e |
+| Power | at the workload's sustained window, one event per cycle with fills | 51.9 mW at SS, over a window at 406 events per kcycle (41% of the rate) | r18c, 110820e |
+| Static IR drop | at most 2.4% at the workload's power | 1.39% VDD, 1.43% VSS, at the power of that window | r18c, 110820e |
 | DRC, LVS | clean | clean (no antenna rules in the kit) | r18c, 110820e |
 | Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF PASS | r18c, 110820e |
 
