@@ -85,10 +85,13 @@ part of their longer times.
 Detailed route
 --------------
 
-The detailed route started at 00:15 UTC on 14 threads. Its iterations left 33,116 (r22: 31,586)
-and 5,289 (r22: 4,543) violations, at a peak of 38.5 GB; it was in its third iteration when this
-record was written.
+The detailed route started at 00:15 UTC on 14 threads, beside bench builds, a mutant run and the
+test-figure runs. Its iterations left 33,116 (r22: 31,586) and 5,289 (r22: 4,543) violations, at
+a peak of 38.5 GB. Its third iteration had reached half its work (4,700 violations) at 03:04 UTC
+when it was stopped, because it could not have ended before the session had to land, and a CI
+run of the landing commit needed the machine. The route has no database, so it runs again from
+the global-route database (``make -C flow eco`` rebuilds only the route and what follows it).
 
-What was not run on r23: the rest of the detailed route, the ECO round, the area pass, power and
+What was not run on r23: the detailed route to its end, the ECO round, the area pass, power and
 static drop at the workload's new window, ``make signoff``, the hand-off views, ``make
 probe-checks`` and ``signoff run --release``. r23 has no final database.

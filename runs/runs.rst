@@ -431,7 +431,7 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r22.rst
    * - r23
      - 9d2466c (ring handshake repaired across a core reset), clean clone, empty build folder r23; stages from 9d2466c with the wrapper-buffer fixes of 90182e7 (placement) and b38deb2 (tree)
-     - detailed route, third iteration (tree +4.49 setup, +9.92 hold; global route -11.69, +2.23, no overflow)
+     - global route (tree +4.49 setup, +9.92 hold; global route -11.69, +2.23, no overflow); detailed route stopped in its third iteration
      - -11.69 after global route
      - -0.112 after global route
      - +2.23 after global route

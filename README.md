@@ -21,10 +21,11 @@ ECC_INJECT included, can take a mixed word (design review C37). The workload ben
 now accepts the rated 1,000 events per kcycle with 410 fills in it, while release 1.1's power,
 static drop and supply currents were taken over a window at 406 events per kcycle (C38) and are
 below the block's at its rated rate. r23 is built from an empty folder in a clean clone and has
-reached its detailed route, which was routing at this commit. Its power and static drop at the
-rated rate, the ECO round, the area pass and sign-off have not run yet, so r23 has no final
-database. r22, the layout of the RTL before the
-repair, is superseded, and its build folder was lost with its machine.
+reached its global route (setup -11.69 ps, hold +2.23 ps, no overflow). Its detailed route was
+stopped in its third iteration and must run again from the global route. Its power and static
+drop at the rated rate, the ECO round, the area pass and sign-off have not run yet, so r23 has no
+final database. r22, the layout of the RTL before the repair, is superseded, and its build folder
+was lost with its machine.
 The runs from r19 on are told in their records (runs/r19.rst to runs/r23.rst, runs/entry3.rst).
 Release 1.1's database is built from a clean checkout of 3212d00, not from main.
 
