@@ -39,6 +39,23 @@ each quarter of the RATE_AI sweep had 19 to 22 reset points with both a write an
 of them with the access made before the reset and 6 or 7 after it. The ``resets`` run now takes
 280,969 cycles (132,260 before).
 
+What the bench does not see, found by hand-made mutants of the repair with the monitors
+beside it:
+
+- An acknowledge cleared by the core reset again, with the rest of the repair kept, passes all 12
+  bench runs: a write made before the reset is made again after it, which looks at the ports like
+  a write made only after the reset. Only the monitor of ``make test-handshake`` rejects it.
+- The old node (read word loaded while the core's synchronized request is high) with the repaired
+  core registers also passes all 12 runs, since the repaired core no longer samples the data after
+  its access. Only the monitor rejects it.
+- Access without the reset gate is caught by the sweep (RATE_AI, quarter 0, 4.5 ns).
+- The sweep covers RATE_AI and ALPHA_INIT only. CONTROL, the counters, ECC_INJECT, both resets
+  together at sub-cycle steps and scan mode are not swept. The node's wait for the acknowledge of
+  an access cut off by a ring reset is never reached, since a ring reset of the minimum length
+  outlasts the acknowledge.
+- The acknowledge has no reset, so at power-up it clears only once the ring reset has held the
+  request low; a core reset alone does not clear it.
+
 Two flow faults on the new netlist
 ----------------------------------
 
