@@ -99,6 +99,27 @@ global route: time, peak                    22 min 23 s    34 min 15 s, 3.1 GB
 The tree and the global route ran beside two bench builds and a test-figure run, which account for
 part of their longer times.
 
+Test figures and netlist simulations
+------------------------------------
+
+``make test-figures`` (new) measures the test description's run-specific figures from the final
+database with a sign-off run's parasitics. Its committed output is a development reading of r23's
+global-route database without parasitics, to be made again on the final database: 12,891 scan
+cells and 24 lockup latches in 16 chains of 805 and 806 cells, 660 clock gates, 148 TAP, 6 reset
+and 6 level synchronizer flops off the chains, and every tester edge inside its window. It stopped,
+as it must, on a database with one scan input cut, on a missing database, on a missing sign-off
+folder, on a database without a clock tree and on an arrival table that put ``tms`` outside its
+window. Chain 0 begins on a gated flop (``u_core.g_bank[0].u_buffer.g_entry[2].data[0]``), since
+the stitching falls back to a gated one where the strip half has no ungated flop. In shift mode
+OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the
+project's own shift-mode timing (and the shift-mode mean arrival in the test figures) covers only
+the 3,130 ungated registers; sign-off times the gated ones (its closing notes for ASAP7).
+
+``make gatesim-scan``, ``gatesim-mbist`` and ``gatesim-x`` passed on r23's placed and global-route
+netlists (1,612 shifts into 16 chains of 805 and 806 flops; all 13 macros passing and the planted
+fault failing macro 9 alone; 10,386 checks of control outputs, none unknown). They are not the
+final netlist's.
+
 Detailed route
 --------------
 
