@@ -8,10 +8,10 @@ JOBS ?= 4
 
 all: place
 
-# The final database: the area pass and the ECO passes on the routed base
-# database (flow/Makefile, eco.mk, area.mk). FINAL_VARIANT=eco judges the
-# ECO round without the area pass, and base the base route alone.
-FINAL_VARIANT ?= area
+# The final database: the ECO passes on the routed base database
+# (flow/Makefile, eco.mk). FINAL_VARIANT=area judges the area pass on it
+# (area.mk), and base the base route alone.
+FINAL_VARIANT ?= eco
 export FINAL_VARIANT
 GATESIM_RESULTS ?= build/flow/results/asap7/ccc/$(FINAL_VARIANT)
 

@@ -1010,19 +1010,19 @@ not buffered: the view cannot see how a changed tree net clocks its registers un
 routed, so slew on the tree is left to the tree stage and stops the round's view from passing. The
 route keeps the tree's non-default rule, and the nets that carry it are drawn again under it.
 
-Standard-cell area is then taken back in an area pass on the ECO round's database
-(``flow/area.tcl``, ``flow/area.mk``), so that utilization stays in its band. In the same view, it
-takes out hold buffers whose endpoints keep the 10 ps hold margin at the fast corner without them,
-and gives buffers and logic cells the smallest size that keeps 25 ps of setup margin and 275 ps of
-data slew, at the cell's own output pins as at its loads. It touches no clock net, clock gate, flop
-or latch. It is routed and extracted like an ECO pass, and ECO passes follow while its view misses.
-In r18c it took 257 um2 back (56.3% to 55.7%), and one ECO pass closed the 34 ps of setup that its
-route cost.
+The final database is the ECO round's (``FINAL_VARIANT=eco``). An area pass on it
+(``flow/area.tcl``, ``flow/area.mk``, ``make area``, judged with ``FINAL_VARIANT=area``) can take
+standard-cell area back. In the same view, it takes out hold buffers whose endpoints keep the
+10 ps hold margin at the fast corner without them, and gives buffers and logic cells the smallest
+size that keeps 25 ps of setup margin and 275 ps of data slew, at the cell's own output pins as at
+its loads. It touches no clock net, clock gate, flop or latch. It is routed and extracted like an
+ECO pass, with a route of every signal net, and ECO passes follow while its view misses. In r18c
+it took 257 um2 back (56.3% to 55.7%), and one ECO pass closed the 34 ps of setup that its route
+cost.
 
-The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty as a pin entry, and OpenSTA keeps
-one uncertainty entry per pin, so that entry leaves those pins with no setup uncertainty in every
-base stage: the SRAM inputs are timed 32 ps short of sign-off before the ECO passes. The passes put
-it back; the SDC line is to be corrected with the next base run.
+The flow SDC gives the SRAM clock pins 18 ps of hold uncertainty as a pin entry. OpenSTA keeps one
+uncertainty entry per pin, so the same entry gives them the clock's setup uncertainty again, and
+every stage times the SRAM inputs as sign-off does.
 
 Power grid
 ~~~~~~~~~~

@@ -166,7 +166,7 @@ $(AREA_RESULTS)/6_final.odb $(AREA_RESULTS)/6_final.gds &: $(ECO_RESULTS)/6_fina
 	cp $(RESULTS)/ccc_scan.def $(AREA_RESULTS)/ccc_scan.def
 
 # The views and the final checks read this variant
-FINAL_VARIANT ?= area
+FINAL_VARIANT ?= eco
 FINAL         := $(WORK)/results/asap7/ccc/$(FINAL_VARIANT)
 
 # CHECKS
@@ -343,7 +343,8 @@ image-final: $(FINAL)/6_final.gds
 		klayout -zz -r $(FLOW)/render.py
 
 # STAGE DIGESTS
-# SHA-256 of each stage's results in base, eco and area, with the GDS dates
+# SHA-256 of each stage's results in base and eco (and area when it is the
+# final variant), with the GDS dates
 # and the checkout path that the databases and the synthesized netlist keep
 # left out (stage_digest.py), so that two builds of one commit can be compared
 # stage by stage. DIGEST_ROOT is the checkout that synthesized the build.
@@ -352,7 +353,7 @@ DIGEST_ROOT ?= $(ROOT)/
 DIGEST_FILES := base/1_2_yosys.v base/1_synth.odb base/2_floorplan.odb base/3_place.odb base/4_cts.odb \
 	base/5_1_grt.odb base/5_route.odb base/6_final.odb base/6_final.v base/6_final.def base/6_final.gds \
 	eco/6_final.odb eco/6_final.v eco/6_final.def eco/6_final.gds \
-	area/6_final.odb area/6_final.v area/6_final.def area/6_final.gds
+	$(if $(filter area,$(FINAL_VARIANT)),area/6_final.odb area/6_final.v area/6_final.def area/6_final.gds)
 .PHONY: stage-digests
 stage-digests:
 	cd $(WORK)/results/asap7/ccc && python3 $(FLOW)/stage_digest.py --root $(DIGEST_ROOT) \

@@ -1,7 +1,7 @@
 # NETLIST SIMULATION
 # The netlist and the chain file are variables, so a placed database can be
 # simulated before the final one exists (see gatesim-netlist).
-GATESIM_RESULTS  ?= build/flow/results/asap7/ccc/area
+GATESIM_RESULTS  ?= build/flow/results/asap7/ccc/eco
 GATESIM_NETLIST  ?= $(GATESIM_RESULTS)/6_final.v
 GATESIM_SCAN_DEF ?= $(GATESIM_RESULTS)/ccc_scan.def
 GATESIM_BUILD    ?= build/gatesim

@@ -8,12 +8,12 @@ patience = 3
 # The layout checks read the final database; -D stage=3_place reads the
 # placed one while the later stages are built, -D work=build/NAME the
 # results of a flow run made with WORK=build/NAME. The final database is
-# the one after the ECO passes and the area pass; -D variant=eco reads the
-# ECO round's and -D variant=base the base route.
+# the one after the ECO passes; -D variant=area reads the area pass made on
+# it and -D variant=base the base route.
 [vars]
 stage = "6_final"
 work = "build/flow"
-variant = "area"
+variant = "eco"
 
 [files]
 synth = "$work/results/asap7/ccc/base/1_2_yosys.v"
