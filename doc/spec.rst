@@ -1005,10 +1005,13 @@ slew a copy of their driver, buffers data pins over 275 ps, swaps Vt and repairs
 of margin (the loss from a pass's view before its route to the routed database), and repairs hold
 with the flow's 10 ps; it is routed and extracted before the next pass, and the round stops when
 its view passes. In r18 two passes closed every class, and the third found the view passing.
-A driver's own output pin counts as a data pin. Pins of the clock network other than its sinks are
-not buffered: the view cannot see how a changed tree net clocks its registers until the net is
-routed, so slew on the tree is left to the tree stage and stops the round's view from passing. The
-route keeps the tree's non-default rule, and the nets that carry it are drawn again under it.
+A driver's own output pin counts as a data pin. A pin of the clock network other than a sink that
+is over 275 ps is not given a repeater, which would clock its registers one buffer later: its
+driver moves to the middle of the pins over the limit where they are all its loads, and a copy of
+the driver on the same input net drives them from there otherwise. The view keeps the moved nets'
+extracted parasitics until they are routed, so the next pass's view is the first to time the new
+arrivals. The route keeps the tree's non-default rule, and the nets that carry it are drawn again
+under it.
 
 The final database is the ECO round's (``FINAL_VARIANT=eco``). An area pass on it
 (``flow/area.tcl``, ``flow/area.mk``, ``make area``, judged with ``FINAL_VARIANT=area``) can take

@@ -225,12 +225,19 @@ if {$pass > 1} {
 # Port registers whose clock arrival stands off the mean by more than the
 # port-skew limit less CCC_ECO_PORT_MARGIN are moved to a nearby leaf net
 # nearer the mean, and clock pins whose slew is over CCC_ECO_CLOCK_SLEW get
-# a buffer of their own (flow/eco_view.tcl). Both come first, since they
-# move clock arrivals that the timing repair then sees.
+# a buffer of their own (flow/eco_view.tcl). Other pins of the clock
+# network over the data slew limit less CCC_ECO_SLEW_MARGIN get their
+# driver moved to their middle where they are all its loads, or a copy of
+# it there. These come first, since they move clock arrivals. The timing
+# repair sees the port and sink moves; a tree buffer's move keeps its nets'
+# extracted parasitics until they are routed, so the next pass's view is
+# the first to time it.
 if {!$swaps_only} {
   set port_moves [ccc_eco_port_moves]
   set clock_buffers [ccc_eco_slew_buffers clock]
   ccc_tag_new_cells "clock slew buffer"
+  set tree_buffers [ccc_eco_slew_buffers tree]
+  ccc_tag_new_cells "tree slew buffer"
   ccc_eco_slack "after clock moves"
 
   # SLEW
@@ -265,7 +272,7 @@ if {!$swaps_only} {
     ccc_tag_new_cells "hold buffer"
     ccc_eco_slack "after hold repair"
   }
-  puts "eco: pass $pass: $port_moves port registers moved, $clock_buffers clock slew buffers, $data_buffers slew repeaters"
+  puts "eco: pass $pass: $port_moves port registers moved, $clock_buffers clock slew buffers, $tree_buffers tree slew buffers, $data_buffers slew repeaters"
 }
 
 # MOVES BY KIND

@@ -299,11 +299,17 @@ proc ccc_eco_port_moves {} {
 # CCC_ECO_SLEW_MARGIN. On a tree net the buffer is a copy of the net's own
 # driver (below).
 set ::ccc_eco_buffers 0
+# Kinds: clock (clock sinks over the clock slew limit less its margin),
+# tree (other pins of the clock network over the data slew limit less
+# CCC_ECO_SLEW_MARGIN) and data (every other pin over that limit).
 proc ccc_eco_slew_buffers {kind} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {$kind eq "clock"} {
     set over [ccc_eco_clock_sink_slews [expr {$::env(CCC_ECO_CLOCK_SLEW) - $::env(CCC_ECO_CLOCK_SLEW_MARGIN)}]]
+    set cell $::env(CCC_ECO_CLOCK_BUFFER)
+  } elseif {$kind eq "tree"} {
+    set over [ccc_eco_slew_report [expr {300 - $::env(CCC_ECO_SLEW_MARGIN)}]]
     set cell $::env(CCC_ECO_CLOCK_BUFFER)
   } else {
     set limit [expr {300 - $::env(CCC_ECO_SLEW_MARGIN)}]
@@ -317,11 +323,14 @@ proc ccc_eco_slew_buffers {kind} {
     set sta_pin [get_pins -quiet $pin]
     if {$sta_pin eq ""} continue
     set net_name [get_full_name [get_nets -of_objects $sta_pin]]
-    # The clock network is left to the tree. In r18's pass 1 this step
-    # moved a tree buffer, and 11 leaf groups clocked 74 ps earlier once
-    # routed, which the view could not see.
-    if {$kind eq "data" && [ccc_eco_on_tree $pin]} {
-      puts [format "eco: data slew at %s (%.1f ps) left: a pin of the clock network" $pin [lindex [dict get $over $pin] 0]]
+    # Pins of the clock network are the tree kind's, which keeps their
+    # place in the tree (below). In r18's pass 1 the data step moved a
+    # tree buffer, and 11 leaf groups clocked 74 ps earlier once routed,
+    # which the view could not see.
+    if {($kind eq "data") == [ccc_eco_on_tree $pin]} {
+      if {$kind eq "data"} {
+        puts [format "eco: data slew at %s (%.1f ps) left to the tree kind: a pin of the clock network" $pin [lindex [dict get $over $pin] 0]]
+      }
       continue
     }
     if {[get_property $sta_pin direction] eq "input"} {
@@ -358,8 +367,19 @@ proc ccc_eco_slew_buffers {kind} {
       set sy [expr {$sy + $ly}]
     }
     set n [llength $pins]
-    set x [expr {($dx + 0.5 * ($sx / $n - $dx)) / double($dbu)}]
-    set y [expr {($dy + 0.5 * ($sy / $n - $dy)) / double($dbu)}]
+    # Halfway from the driver to the pins' middle; a tree kind's buffer
+    # goes to the middle itself. r23's clknet_4_2__leaf_clk ran from its
+    # driver west of two bank macros (x 94 to 127.5 um, M1 to M4 blocked) to
+    # 11 leaf buffers in the channel east of them, and its route went round
+    # the macros' north ends (about 190 um, 364 ps at SS on every load):
+    # halfway lies on a macro.
+    if {$kind eq "tree"} {
+      set x [expr {$sx / double($n * $dbu)}]
+      set y [expr {$sy / double($n * $dbu)}]
+    } else {
+      set x [expr {($dx + 0.5 * ($sx / $n - $dx)) / double($dbu)}]
+      set y [expr {($dy + 0.5 * ($sy / $n - $dy)) / double($dbu)}]
+    }
     set index [incr ::ccc_eco_buffers]
     while {[$block findInst "eco_${kind}_slew_$index"] ne "NULL" || [$block findInst "eco_${kind}_copy_$index"] ne "NULL"} {
       set index [incr ::ccc_eco_buffers]
