@@ -122,10 +122,16 @@ define eco_route_pass
 	  cp $(3)/6_report.log $(3)/6_report_$(2).log;
 endef
 
+# ECO_FIRST_PASS=N (N > 1) goes on from the routed and extracted database of
+# pass N-1 that an earlier, stopped round left in the eco variant, and keeps
+# that round's results; each pass's result rests only on its input.
+ECO_FIRST_PASS ?= 1
 $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(ECO_INPUTS)
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	$(if $(filter 1,$(ECO_FIRST_PASS)),rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS), \
+	  test -f $(ECO_RESULTS)/6_final.odb -a -f $(ECO_RESULTS)/6_1_fill.sdc -a -f $(ECO_RESULTS)/6_final.spef || \
+	    { echo "eco: no routed pass in $(ECO_RESULTS) to go on from"; exit 1; })
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
-	cd $(WORK) && for pass in $$(seq $(ECO_PASSES)); do \
+	cd $(WORK) && for pass in $$(seq $(ECO_FIRST_PASS) $(ECO_PASSES)); do \
 	  if [ $$pass -eq 1 ]; then variant=base; sdc=6_final.sdc; else variant=eco; sdc=6_1_fill.sdc; fi; \
 	  $(ORFS) run FLOW_VARIANT=$$variant LOG_DIR=$(ECO_LOGS) REPORTS_DIR=$(ECO_REPORTS) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(FLOW)/eco.tcl RUN_LOG_NAME_STEM=eco_$$pass \
 	    CCC_ECO_PASS=$$pass CCC_ECO_SDC=$$sdc CCC_ECO_RESULTS=$(ECO_RESULTS) $(ECO_ARGS) || exit 1; \

@@ -176,7 +176,8 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   routed database with its own extraction, edits, saves, routes in fresh processes (up to four
   attempts; an attempt that stops in pin access releases the blocked cells' nets) and extracts;
   the round stops when its view passes, after at most three passes (flow/eco.mk). r18's two passes
-  and the stopping third took about 75 minutes.
+  and the stopping third took about 75 minutes. `ECO_FIRST_PASS=N` goes on from the routed pass
+  N-1 that a stopped round left in the `eco` variant.
 - `make area`: the area pass on the ECO round's final database, written as the `area` variant,
   which is the final database (`FINAL_VARIANT=eco` judges the ECO round without it). It takes out
   hold buffers and sizes cells down inside the setup, hold and slew margins, routes and extracts as
