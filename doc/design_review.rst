@@ -476,8 +476,8 @@ following. The fixes are in the flow, the bench and the documents.
        (C30).
      - minor
      - The step leaves every pin of the clock network alone, found by the timer's clock network
-       or the database's clock nets. Slew on the tree is counted by the view on its own and left
-       to the tree stage.
+       or the database's clock nets. Slew on the tree is counted by the view on its own and has a
+       step of its own (C39).
      - edit steps on r18c's databases (the record of run r19)
    * - C34
      - r18c's worst setup path (+6.2 ps, func SS): a write buffer's ``nearly_full_q`` reached the
@@ -548,3 +548,17 @@ following. The fixes are in the flow, the bench and the documents.
        and a sign-off goal holds the printed rate at 1,000 or more.
      - ``test=workload`` (1,000 events per kcycle with 409 fetches and 410 fills over 40,960
        cycles at seed 1), the sign-off goal, run r23's sign-off
+   * - C39
+     - r23's routed base read 317 to 364 ps (SS, limit 300) at all 11 loads of
+       ``clknet_4_2__leaf_clk``: the tree builder put their driver ``clkbuf_4_2__f_clk`` west of
+       bank macros 3 and 4 (M1 to M4 blocked) and the 11 leaf buffers in the channel east of
+       them, and the route went round the macros' north ends, about 190 um. The global route's
+       report already listed 9 of them at up to 323 ps. With tree pins left to the tree stage,
+       the ECO round's view could not pass on this base.
+     - major
+     - A tree kind of the ECO slew step: a pin of the clock network other than a sink over
+       275 ps gets its driver moved to the pins' middle when they are all its loads, or a copy of
+       the driver on the same input net there. The move clocks the leaves earlier (74 ps in r18,
+       C30), which the view sees only once routed, so the next pass repairs what it costs.
+     - r23's ECO pass 1 (the driver moved 45 um east, to 136.05, 50.59 um) and the views of its
+       later passes (the record of run r23)

@@ -123,13 +123,74 @@ final netlist's.
 Detailed route
 --------------
 
-The detailed route started at 00:15 UTC on 14 threads, beside bench builds, a mutant run and the
-test-figure runs. Its iterations left 33,116 (r22: 31,586) and 5,289 (r22: 4,543) violations, at
-a peak of 38.5 GB. Its third iteration had reached half its work (4,700 violations) at 03:04 UTC
-when it was stopped, because it could not have ended before the session had to land, and a CI
-run of the landing commit needed the machine. The route has no database, so it runs again from
-the global-route database (``make -C flow eco`` rebuilds only the route and what follows it).
+The first detailed route started at 00:15 UTC beside bench builds, a mutant run and the test-figure
+runs and was stopped in its third iteration at 03:04 UTC, so that a CI run of the landing commit
+had the machine. It ran again alone on 14 threads from the global-route database at 04:23 UTC and
+ended at 07:59 UTC with 0 violations, after 3 h 36 min (r22: 2 h 10 min) at a peak of 40.9 GB:
 
-What was not run on r23: the detailed route to its end, the ECO round, the area pass, power and
-static drop at the workload's new window, ``make signoff``, the hand-off views, ``make
-probe-checks`` and ``signoff run --release``. r23 has no final database.
+=========================== ============== ============== ==============
+Iteration                   r22 violations r23 violations r23 time
+=========================== ============== ============== ==============
+0                           31,586         33,116         42 min 33 s
+1                           4,543          5,289          1 h 6 min 56 s
+2                           3,095          3,672          45 min 23 s
+3                           70             165            31 min 9 s
+4 and the last three        5, 5, 0        2, 2, 0        22 min 27 s
+=========================== ============== ============== ==============
+
+The ECO view of the routed base (its own extraction, both corners) read setup -59.40 ps, TNS
+-1.167 ns and hold -12.96 ps (r22: -34.20 ps, -0.310 ns, -2.62 ps), 23 data pins and 11 pins of
+the clock tree over 300 ps at SS, 2 clock sinks over the clock slew limit and the worst of 699
+port registers 51.67 ps from the mean (limit 53.33 ps). The 11 tree pins are every load of
+``clknet_4_2__leaf_clk`` (317.6 to 364.1 ps, ``clkbuf_leaf_130_clk`` to ``_141`` and
+``delaybuf_65_clk``). Its driver, ``clkbuf_4_2__f_clk`` at 91.04, 54.27 um, stands west of bank
+macros 3 and 4 (x 94.1 to 127.5 um, y 2.2 to 86.2 um; their obstructions block M1 to M4), and the
+11 leaf buffers stand in the channel east of them, at x 129.7 to 139.8 um and y 21.6 to 76.1 um.
+The route runs north on M5 from the driver, east on M4 through the channel between the bank and
+tag macros at y 108 to 110 um, and back south on M5 to the leaves, about 190 um. The global
+route's own report had listed 9 of these pins at up to 323.1 ps, and 12 write-buffer data pins at
+433.5 ps, before the detailed route was started; the tree pins were not read then. r18c's base had
+the same net over the limit (r19's record) and r20 to r22's had none. The ECO round left tree pins
+to the tree stage, so its view could not have passed on this base.
+
+The ECO round
+-------------
+
+The ECO pass now has a tree kind of slew edit (flow/eco_view.tcl, a74e398): a pin of the clock
+network other than a sink over 275 ps gets its driver moved to the middle of those pins when they
+are all its loads, or a copy of the driver on the same input net there. The first start of the
+round, before that edit, was stopped in its first legalisation. In the second, ECO pass 1 moved
+``clkbuf_4_2__f_clk`` 45 um east to 136.05, 50.59 um and made, as the first start had, 1 port
+register move, 2 clock sink copies, 18 data slew repeaters, 289 Vt swaps in place, 3 resized
+cells and 221 hold buffers; its view before the route read setup +25.01 ps and hold +10.01 ps.
+That view keeps the moved buffer's nets' extraction, so it does not see the earlier clock at the
+11 leaf groups (74 ps on the same net in r18, review row C30) until pass 2 reads the routed pass.
+
+Pass 1's route (eco_route.tcl, 14 threads) began at 09:03 UTC; its first iteration took
+36 min 43 s and left 7,825 violations (r22's pass 1 route: 5,877). PASS1_ROUTE
+
+Two mistakes in this build folder, and what they touched:
+
+- The round was first started from a command that also printed the make plan. The plan showed
+  that the new ECO code, in flow/eco_view.tcl, changes the tree stage's signature too (flow/ports.tcl
+  sources the file for the port offsets), so make began the tree stage again. It was stopped within
+  seconds, but its clean step had deleted ``4_1_cts.odb``, ``4_cts.odb``, ``4_cts.sdc`` and the
+  tree stage's logs and reports. Every later result (global route to the routed base) was left
+  as it was. The round then ran with ``make -o`` on the base's final database and GDS, so that make
+  rebuilt nothing before it.
+- The tree stage was run again in a folder of its own (/var/cache/ccc-build/r23-cts) from copies
+  of the placed results, with ORFS's ``do-cts`` at 8 threads, to give check-final its tree
+  database back. A first try with ORFS's ``cts`` target began synthesis again, since the clone's
+  RTL files are newer than the kept results, and was stopped. The ``do-cts`` run (1 h 15 min at a lowered
+  priority, beside the ECO route) printed the tree stage's recorded figures again: 17 useful-skew
+  delay cells, 1 port register delay cell with the worst port register 52.1 ps from the mean and
+  3 late beyond 43.3 ps, and 3,002 hold buffers of 218.8 um2 (1.88% of 11,652.6 um2). Its three
+  results and its logs and reports were copied into r23's folder with their dates set between
+  the placed and global-route results, and the tree stage's signature file was dated back to the
+  start of the build, since its content changed only by a procedure that the tree stage does not
+  call. ``make -q`` then finds the global route and the final stage up to date. No stage digest
+  of the first ``4_cts.odb`` was kept, so the copy is held to those figures only.
+
+What was not run on r23: the ECO round to its end, the area pass (the final database is now the
+ECO round's), power and static drop at the workload's new window, ``make signoff``, the hand-off
+views, ``make probe-checks`` and ``signoff run --release``. r23 has no final database.

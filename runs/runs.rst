@@ -430,12 +430,12 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 70,541 cells; 11,942 um2 after ECO pass 1 (56.3%)
      - r22.rst
    * - r23
-     - 9d2466c (ring handshake repaired across a core reset), clean clone, empty build folder r23; stages from 9d2466c with the wrapper-buffer fixes of 90182e7 (placement) and b38deb2 (tree)
-     - global route (tree +4.49 setup, +9.92 hold; global route -11.69, +2.23, no overflow); detailed route stopped in its third iteration
-     - -11.69 after global route
-     - -0.112 after global route
-     - +2.23 after global route
+     - 9d2466c (ring handshake repaired across a core reset), clean clone, empty build folder r23; stages from 9d2466c with the wrapper-buffer fixes of 90182e7 (placement) and b38deb2 (tree); detailed route from ce0b52e (same inputs), ECO round from c69fe1a (tree kind of slew edit)
+     - detailed route (0 violations, 3 h 36 min); ECO pass 1 R23_ROW_STATE; global route -11.69, +2.23, no overflow
+     - -59.40 routed base (ECO view); -11.69 after global route
+     - -1.167 routed base; -0.112 after global route
+     - -12.96 routed base; +2.23 after global route
      - 0
-     - detailed route iterations 33,116 and 5,289
-     - 70,387 cells; 11,652.6 um2 after the tree
+     - detailed route: 0 violations (iterations 33,116, 5,289, 3,672, 165, 2, 2, 0)
+     - 70,387 cells; 11,652.6 um2 after the tree; 56.3% of the core at global route (check-final's count)
      - r23.rst

@@ -20,12 +20,19 @@ the core repeat the access with the read word as its write data, so any writable
 ECC_INJECT included, can take a mixed word (design review C37). The workload bench's power window
 now accepts the rated 1,000 events per kcycle with 410 fills in it, while release 1.1's power,
 static drop and supply currents were taken over a window at 406 events per kcycle (C38) and are
-below the block's at its rated rate. r23 is built from an empty folder in a clean clone and has
-reached its global route (setup -11.69 ps, hold +2.23 ps, no overflow). Its detailed route was
-stopped in its third iteration and must run again from the global route. Its power and static
-drop at the rated rate, the ECO round, the area pass and sign-off have not run yet, so r23 has no
-final database. r22, the layout of the RTL before the repair, is superseded, and its build folder
-was lost with its machine.
+below the block's at its rated rate. r23 is built from an empty folder in a clean clone. Its
+detailed route ended with 0 violations (3 h 36 min); the routed base reads setup -59.40 ps and
+hold -12.96 ps in the ECO view, and 11 clock tree pins at up to 364 ps (limit 300 ps), all on
+one tree net that runs round two bank macros (C39), which the ECO pass now mends with a step of
+its own. R23_ECO_STATE Its power and static drop at the rated rate and sign-off have not run,
+so r23 has no final database. The final database is now the ECO round's: the area pass
+(`make area`, flow/area.tcl, flow/area_recover.tcl, flow/area.mk) is not part of it, since its
+whole route and the ECO passes after it take two to three hours. r23's global-route database
+stands at 56.3% of the core by check-final's count (band 52 to 56), so its final database will
+miss check-final's utilization unless the area pass runs; that is listed as open, not waived. Those
+scripts stay in the tree outside `make signoff` and CI; they made release 1.1's database at
+3212d00, and their edits last ran on r22's ECO database at 10b0a8c. r22, the layout of the RTL
+before the repair, is superseded, and its build folder was lost with its machine.
 The runs from r19 on are told in their records (runs/r19.rst to runs/r23.rst, runs/entry3.rst).
 Release 1.1's database is built from a clean checkout of 3212d00, not from main.
 
@@ -42,7 +49,10 @@ signoff/pending:
 - `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
   non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
   area routes took the rule off. The routes now keep it: the first ECO passes of r20 and r21 kept
-  it on 1,254 of 1,254 nets; the row stays until a final database after the area pass passes.
+  it on 1,254 of 1,254 nets; the row stays until a final database passes;
+- `check-final`'s utilization on r23's final database, still to be built: its global-route
+  database stands at 56.3% of the core (band 52 to 56), and the area pass, which took release
+  1.1 from 56.3% to 55.7%, is no longer part of the final database.
 
 The flow SDC's setup uncertainty on the SRAM clock pins left the list once sign-off had timed
 r21's ECO database, which was built with it.
