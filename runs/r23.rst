@@ -166,8 +166,19 @@ cells and 221 hold buffers; its view before the route read setup +25.01 ps and h
 That view keeps the moved buffer's nets' extraction, so it does not see the earlier clock at the
 11 leaf groups (74 ps on the same net in r18, review row C30) until pass 2 reads the routed pass.
 
-Pass 1's route (eco_route.tcl, 14 threads) began at 09:03 UTC; its first iteration took
-36 min 43 s and left 7,825 violations (r22's pass 1 route: 5,877). PASS1_ROUTE
+Pass 1's edit database was saved at 08:47 UTC with 498 nets edited; its route (eco_route.tcl,
+14 threads) drew 1,258 nets under the tree's non-default rule again with it and found 1,015
+router markers before it routed. Its first iteration took 36 min 43 s and left 7,825 violations
+(r22's pass 1 route: 5,877, then 622). The second iteration had reached 60% with 4,158 violations
+at 10:11 UTC, when the route was stopped so that the session could land; at that pace it had
+about an hour to go. Pass 1 has no routed database, so no view has yet timed the moved tree
+buffer. With the tree stage's results put back (below), ``make -n -C flow eco`` in this folder
+plans only the round, from pass 1.
+
+The tree stage's signature holds flow/eco_view.tcl, since flow/ports.tcl sources it for the port
+offsets, so any change to the ECO view starts the tree stage and everything after it again. That
+was left as it is here; splitting the port-offset procedures into a file of their own would end
+it, at the cost of one more tree stage in the build that makes that change.
 
 Two mistakes in this build folder, and what they touched:
 
@@ -191,6 +202,6 @@ Two mistakes in this build folder, and what they touched:
   call. ``make -q`` then finds the global route and the final stage up to date. No stage digest
   of the first ``4_cts.odb`` was kept, so the copy is held to those figures only.
 
-What was not run on r23: the ECO round to its end, the area pass (the final database is now the
+What was not run on r23: the route of ECO pass 1 and the rest of the ECO round, the area pass (the final database is now the
 ECO round's), power and static drop at the workload's new window, ``make signoff``, the hand-off
 views, ``make probe-checks`` and ``signoff run --release``. r23 has no final database.

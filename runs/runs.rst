@@ -431,7 +431,7 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - r22.rst
    * - r23
      - 9d2466c (ring handshake repaired across a core reset), clean clone, empty build folder r23; stages from 9d2466c with the wrapper-buffer fixes of 90182e7 (placement) and b38deb2 (tree); detailed route from ce0b52e (same inputs), ECO round from c69fe1a (tree kind of slew edit)
-     - detailed route (0 violations, 3 h 36 min); ECO pass 1 R23_ROW_STATE; global route -11.69, +2.23, no overflow
+     - detailed route (0 violations, 3 h 36 min); ECO pass 1 edited (tree buffer moved; view +25.01, +10.01 before its route), route stopped in its second iteration (7,825 violations after the first); global route -11.69, +2.23, no overflow
      - -59.40 routed base (ECO view); -11.69 after global route
      - -1.167 routed base; -0.112 after global route
      - -12.96 routed base; +2.23 after global route
