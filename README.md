@@ -24,8 +24,9 @@ below the block's at its rated rate. r23 is built from an empty folder in a clea
 detailed route ended with 0 violations (3 h 36 min); the routed base reads setup -59.40 ps and
 hold -12.96 ps in the ECO view, and 11 clock tree pins at up to 364 ps (limit 300 ps), all on
 one tree net that runs round two bank macros (C39), which the ECO pass now mends with a step of
-its own. R23_ECO_STATE Its power and static drop at the rated rate and sign-off have not run,
-so r23 has no final database. The final database is now the ECO round's: the area pass
+its own. Its ECO pass 1, with that step, was stopped in its route, so no pass has been routed
+yet. Its power and static drop at the rated rate and sign-off have not run, so r23 has no final
+database. The final database is now the ECO round's: the area pass
 (`make area`, flow/area.tcl, flow/area_recover.tcl, flow/area.mk) is not part of it, since its
 whole route and the ECO passes after it take two to three hours. r23's global-route database
 stands at 56.3% of the core by check-final's count (band 52 to 56), so its final database will
@@ -181,15 +182,15 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   aspect ratio, SLVT share, hold buffer area, chain count and balance, pin edges and order, routing
   layers and the views. Every check runs whatever the others gave, and the target fails at the
   end if any failed. Logs and exit codes are in build/signoff.
-- `make eco`: the ECO passes on the routed database, written as the `eco` variant, on which the
-  area pass runs (`FINAL_VARIANT=base` judges the base route alone). Each pass reads the last
+- `make eco`: the ECO passes on the routed database, written as the `eco` variant, which is the
+  final database (`FINAL_VARIANT=base` judges the base route alone). Each pass reads the last
   routed database with its own extraction, edits, saves, routes in fresh processes (up to four
   attempts; an attempt that stops in pin access releases the blocked cells' nets) and extracts;
   the round stops when its view passes, after at most three passes (flow/eco.mk). r18's two passes
   and the stopping third took about 75 minutes. `ECO_FIRST_PASS=N` goes on from the routed pass
   N-1 that a stopped round left in the `eco` variant.
 - `make area`: the area pass on the ECO round's final database, written as the `area` variant,
-  which is the final database (`FINAL_VARIANT=eco` judges the ECO round without it). It takes out
+  which `FINAL_VARIANT=area` judges; it is not part of the final database. It takes out
   hold buffers and sizes cells down inside the setup, hold and slew margins, routes and extracts as
   an ECO pass, and runs ECO passes after it while its view misses (at most two, flow/area.mk).
   r18c's area pass, its ECO pass and the stopping check took 1 h 17 min.
