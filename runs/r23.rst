@@ -166,14 +166,34 @@ cells and 221 hold buffers; its view before the route read setup +25.01 ps and h
 That view keeps the moved buffer's nets' extraction, so it does not see the earlier clock at the
 11 leaf groups (74 ps on the same net in r18, review row C30) until pass 2 reads the routed pass.
 
-Pass 1's edit database was saved at 08:47 UTC with 498 nets edited; its route (eco_route.tcl,
+Pass 1's edit database was first saved at 08:47 UTC with 498 nets edited; its route (eco_route.tcl,
 14 threads) drew 1,258 nets under the tree's non-default rule again with it and found 1,015
-router markers before it routed. Its first iteration took 36 min 43 s and left 7,825 violations
-(r22's pass 1 route: 5,877, then 622). The second iteration had reached 60% with 4,158 violations
-at 10:11 UTC, when the route was stopped so that the session could land; at that pace it had
-about an hour to go. Pass 1 has no routed database, so no view has yet timed the moved tree
-buffer. With the tree stage's results put back (below), ``make -n -C flow eco`` in this folder
-plans only the round, from pass 1.
+router markers before it routed. That route was stopped in its second iteration (7,825 violations
+after the first) so that the session could land. The round was then started again from pass 1 in
+a new clone of main (f39f680) over the same build folder, where ``make -n -C flow eco`` planned only
+the round. It ran alone on 14 threads from 14:52 UTC. Pass 1 made the same edits and the same
+view as before (setup +25.01 ps, hold +10.01 ps before its route; 498 nets, 1,015 markers), and
+its route repeated the first one's first iteration exactly (7,825 violations):
+
+=========================== ============== ==============
+ECO pass 1 route iteration  violations     time
+=========================== ============== ==============
+0                           7,825          34 min 0 s
+1                           720            51 min 10 s
+2                           404            13 min 12 s
+3                           19             7 min 45 s
+4                           0              1 min 41 s
+=========================== ============== ==============
+
+The route took 1 h 47 min 51 s at a peak of 40.2 GB and ended with 0 markers. Pass 2 read the
+routed and extracted pass 1: setup +9.74 ps, hold -17.83 ps, no data, tree or clock slew pin over
+its limit and the worst of 699 port registers 49.38 ps from the mean. The moved tree buffer thus
+ended every tree pin over the limit, and, as C30 had shown, clocked its leaves earlier, which
+cost the hold that pass 2 repairs. Pass 2 moved one port register
+(``u_bank_ram_5.check_expect$_DFF_P_``, +49.4 ps to +39.4 ps), swapped 8 cells' Vt in place and
+added 66 hold buffers; its view before the route read setup +25.19 ps and hold +10.01 ps. Its
+route drew 135 edited nets and the 1,258 nets under the non-default rule again (1,047 markers
+before it routed).
 
 The tree stage's signature holds flow/eco_view.tcl, since flow/ports.tcl sources it for the port
 offsets, so any change to the ECO view starts the tree stage and everything after it again. That
@@ -201,6 +221,18 @@ Two mistakes in this build folder, and what they touched:
   start of the build, since its content changed only by a procedure that the tree stage does not
   call. ``make -q`` then finds the global route and the final stage up to date. No stage digest
   of the first ``4_cts.odb`` was kept, so the copy is held to those figures only.
+
+Power at the rated window, on the routed base
+---------------------------------------------
+
+While pass 1 routed, ``signoff run signoff/ccc.toml -D variant=base --only power,ir -j 2`` read
+the routed base database (not the final one) with the workload's new window: activity from 21,985
+to 65,649 ns of the 69,944.8 ns run (43,664 ns, 40,935 ``clk`` cycles). It gave 53.53 mW at SS
+(macros 37.69 mW by the fakeram Liberty and the configured addition, clock network 7.54 mW,
+registers 4.72 mW, logic 3.58 mW, leakage 2.98 mW) and a static drop of 1.22% on VDD (7.7 mV at
+``u_tag_ram_2``) and 1.56% on VSS (9.81 mV at ``clkbuf_4_2__f_clk``), both passing the 2.4%
+limit. Release 1.1's 51.9 mW was taken over a window at 406 events per kcycle on r18c's database; the
+two figures come from different databases, so their difference is not the event rate's alone.
 
 What was not run on r23: the route of ECO pass 1 and the rest of the ECO round, the area pass (the final database is now the
 ECO round's), power and static drop at the workload's new window, ``make signoff``, the hand-off
