@@ -547,7 +547,8 @@ following. The fixes are in the flow, the bench and the documents.
        event rate, fetches and fills, and fails under 1,000 events per kcycle or under 204 fills,
        and a sign-off goal holds the printed rate at 1,000 or more.
      - ``test=workload`` (1,000 events per kcycle with 409 fetches and 410 fills over 40,960
-       cycles at seed 1), the sign-off goal, run r23's sign-off
+       cycles at seed 1), the sign-off goal, run r23's sign-off (53.5 mW at SS, static drop
+       1.22% on VDD and 1.44% on VSS)
    * - C39
      - r23's routed base read 317 to 364 ps (SS, limit 300) at all 11 loads of
        ``clknet_4_2__leaf_clk``: the tree builder put their driver ``clkbuf_4_2__f_clk`` west of
@@ -560,5 +561,6 @@ following. The fixes are in the flow, the bench and the documents.
        275 ps gets its driver moved to the pins' middle when they are all its loads, or a copy of
        the driver on the same input net there. The move clocks the leaves earlier (74 ps in r18,
        C30), which the view sees only once routed, so the next pass repairs what it costs.
-     - r23's ECO pass 1 (the driver moved 45 um east, to 136.05, 50.59 um) and the views of its
-       later passes (the record of run r23)
+     - r23's ECO pass 1 (the driver moved 45 um east, to 136.05, 50.59 um); pass 2's view of the
+       routed pass 1: no tree pin over the limit, hold -17.83 ps, which pass 2 repaired; pass 3's
+       view passed, and sign-off read no data or clock slew over its limit (the record of run r23)

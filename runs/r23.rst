@@ -193,7 +193,23 @@ cost the hold that pass 2 repairs. Pass 2 moved one port register
 (``u_bank_ram_5.check_expect$_DFF_P_``, +49.4 ps to +39.4 ps), swapped 8 cells' Vt in place and
 added 66 hold buffers; its view before the route read setup +25.19 ps and hold +10.01 ps. Its
 route drew 135 edited nets and the 1,258 nets under the non-default rule again (1,047 markers
-before it routed).
+before it routed):
+
+=========================== ============== ==============
+ECO pass 2 route iteration  violations     time
+=========================== ============== ==============
+0                           2,781          37 min 41 s
+1                           227            50 min 47 s
+2                           94             7 min 52 s
+3 and 4                     4, 4           11 min 41 s
+5                           0              10 min 53 s
+=========================== ============== ==============
+
+It took 1 h 58 min 57 s at a peak of 39.8 GB and ended with 0 markers. Pass 3 read the routed and
+extracted pass 2 at 19:45 UTC: setup +24.71 ps, hold +9.82 ps, no slew pin over its limit and the
+worst port register 41.47 ps from the mean, so its view passed and the round stopped before any
+edit. The round took 4 h 54 min (14:52 to 19:46 UTC), almost all of it in the two routes, each of
+which drew the 1,258 nets under the non-default rule again as well as the edited ones.
 
 The tree stage's signature holds flow/eco_view.tcl, since flow/ports.tcl sources it for the port
 offsets, so any change to the ECO view starts the tree stage and everything after it again. That
@@ -234,6 +250,62 @@ registers 4.72 mW, logic 3.58 mW, leakage 2.98 mW) and a static drop of 1.22% on
 limit. Release 1.1's 51.9 mW was taken over a window at 406 events per kcycle on r18c's database; the
 two figures come from different databases, so their difference is not the event rate's alone.
 
-What was not run on r23: the route of ECO pass 1 and the rest of the ECO round, the area pass (the final database is now the
-ECO round's), power and static drop at the workload's new window, ``make signoff``, the hand-off
-views, ``make probe-checks`` and ``signoff run --release``. r23 has no final database.
+Sign-off (release 1.2)
+----------------------
+
+The final database is ECO pass 2's. In the same clone, ``make handoff`` (19:46 to 19:50 UTC)
+built the views, whose Liberty files differed from the committed ones and whose LEF did not; the
+Liberty copies went under handoff/. ``make signoff`` then ran from 19:50 UTC, with nothing of the
+flow to rebuild. Its sign-off run (``signoff run signoff/ccc.toml -D variant=eco -j 8 --record``)
+gave SIGNOFF PASS, 29 items passed (frozen, antenna, levels and faults not applicable, record
+written to runs/signoff.csv), committed with the views as 3f6903e:
+
+================================== ==========================================================
+Class                              r23 final database
+================================== ==========================================================
+setup, SS                          +24.7 ps in func, capture and mbist
+                                   (``u_regs.byte_step[1]`` to ``u_core.up_terms[9]``)
+hold                               +9.8 ps FF, +16.0 ps TT, +20.8 ps SS
+clock slew, TT                     33.5 ps, 0 of 13,075 pins over
+data slew                          0.2749 ns SS at ``wire19397/A``, 0 pins over
+port skew, ``clk``, SS             41.3 ps in func (629 registers), 41.5 ps in capture (699)
+power, SS                          53.54 mW over 21,985 to 65,649 ns (1,000 events per kcycle,
+                                   409 fetches, 410 fills)
+static drop                        1.22% VDD (7.7 mV at ``u_tag_ram_2``), 1.44% VSS
+                                   (9.1 mV at ``u_tag_ram_0``)
+DRC, LVS                           clean
+cells after synthesis, cell area   70,374 (sign-off's count), 11,813 um2
+================================== ==========================================================
+
+The own checks that followed passed but one: ``xcheck``, ``check-floorplan``, ``gatesim-scan``
+(1,612 shifts into 16 chains of 805 and 806 flops), ``gatesim-x`` (10,386 checks, none unknown),
+``gatesim-mbist`` (all 13 macros pass; the planted fault fails its macro alone), ``lockstep``
+(12 runs, 906,985 cycles, 0 mismatches), ``handoff-check`` and the hand-off build passed;
+``check-final`` failed on utilization alone, 56.4% of the core (cells 11,994 um2, band 52 to 56),
+and passed its other items, ``clock_rules`` included (1,258 of 1,258 tree nets keep their rule),
+so that row left the pending list and the utilization took its place. ``make signoff`` took
+1 h 13 min (19:50 to 21:03 UTC) and exited with 2 for ``check-final``. The worst paths are in runs/r23_worst_paths.txt, and the
+pictures are runs/images/r23_final_routing.png, r23_floorplan.png and r23_ir_vdd.png (drawn with
+flow/render.py, ``make -C flow image-floorplan`` and flow/ir_map.py from the sign-off run's VDD
+voltages). The stage digests of the build folder after the round are in runs/r23_stage_digests.txt.
+
+After ``make signoff``, at 3f6903e in the same clone, ``signoff run signoff/ccc.toml --release
+--out build/signoff/release`` ran from 20:50 to 21:22 UTC beside the own checks, the integration
+and test figures and the probes, and gave SIGNOFF PASS: 30 items passed (frozen, antenna, levels
+and faults not applicable), with ``record`` comparing 27 figures with runs/signoff.csv and
+``rebuilt`` the hand-off views with the committed ones. Release 1.2 is therefore 3f6903e.
+
+``make integration`` and ``make test-figures CCC_SIGNOFF=build/signoff/ccc TEST_RUN=r23`` on the
+final database and that sign-off run wrote doc/integration_figures.rst (53.54 mW, worst rail 1.44%)
+and doc/test_figures.rst (the chains, clock gates and tester windows of the final database, with
+the netlist simulations' result lines).
+
+``make probe-checks`` (21:03 to 21:24 UTC) rejected 13 of its 14 bad inputs (scan, x-netlist,
+x-rtl, x-tdo, x-walk, mbist, lockstep, final, tree-rule, floorplan, eco-drc, mode-view and
+area-table) and reported stage-digest as MISSED: flow/stage_digest.py rejected the GDS cut at
+half its length with "record header cut short at byte 63253188", because on r23's GDS the cut
+falls inside a record header, and the probe greps only for "record at byte N runs past the end".
+The check rejected its bad input; the probe's expected message is too narrow for this GDS. It
+stays a listed miss.
+
+The area pass was not run on r23: the final database is the ECO round's.

@@ -430,12 +430,12 @@ table give the reports, the diagnosis and the fix of each run that decided somet
      - 70,541 cells; 11,942 um2 after ECO pass 1 (56.3%)
      - r22.rst
    * - r23
-     - 9d2466c (ring handshake repaired across a core reset), clean clone, empty build folder r23; stages from 9d2466c with the wrapper-buffer fixes of 90182e7 (placement) and b38deb2 (tree); detailed route from ce0b52e (same inputs), ECO round from c69fe1a (tree kind of slew edit)
-     - detailed route (0 violations, 3 h 36 min); ECO pass 1 edited (tree buffer moved; view +25.01, +10.01 before its route), route stopped in its second iteration (7,825 violations after the first); global route -11.69, +2.23, no overflow
-     - -59.40 routed base (ECO view); -11.69 after global route
-     - -1.167 routed base; -0.112 after global route
-     - -12.96 routed base; +2.23 after global route
+     - 9d2466c (ring handshake repaired across a core reset), clean clone, empty build folder r23; stages from 9d2466c with the wrapper-buffer fixes of 90182e7 (placement) and b38deb2 (tree); detailed route from ce0b52e (same inputs), ECO round from f39f680 (tree kind of slew edit, a74e398); sign-off at 3f6903e (release 1.2)
+     - final (ECO passes 1 and 2, pass 3's view passing); SIGNOFF PASS in all four modes and with ``--release``; own checks all pass but ``check-final`` (utilization 56.4%)
+     - +24.7 sign-off (func SS); +9.74 ECO pass 1 routed; -59.40 routed base (ECO view); -11.69 after global route
+     - 0 sign-off; -1.167 routed base
+     - +9.8 sign-off (FF); -17.83 ECO pass 1 routed; -12.96 routed base
      - 0
-     - detailed route: 0 violations (iterations 33,116, 5,289, 3,672, 165, 2, 2, 0)
-     - 70,387 cells; 11,652.6 um2 after the tree; 56.3% of the core at global route (check-final's count)
+     - detailed route: 0 violations (iterations 33,116, 5,289, 3,672, 165, 2, 2, 0); ECO pass 1 and pass 2 routes: 0 violations; sign-off DRC and LVS clean
+     - 70,374 cells (sign-off's count); 11,994 um2 final (56.4% of the core, check-final)
      - r23.rst

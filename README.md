@@ -4,115 +4,108 @@ Frigate-CCC is the congestion context cache and event merger of an 800 Gb/s RDMA
 congestion events per flow, looks each flow up in an 8-way cache of 2,048 contexts held in SRAM,
 applies a fixed-point ECN rate-control update, sends a rate update to the transmit scheduler, and
 fetches and writes back contexts over two streams to the host. It runs at 937.5 MHz in ASAP7 with
-13 SRAM macros, full scan, memory BIST and a TAP. **Release 1.1 is commit 3212d00. A clean
-checkout of it and `make signoff` from an empty build folder build run r18c's final database,
-which gives SIGNOFF PASS in func, shift, capture and mbist; every own check passes, `check-final`
-included (utilization 55.7%, band 52 to 56), `make probe-checks` rejects every bad input made from
-its results, and `signoff run signoff/ccc.toml --release` passes.** That rebuild
-(runs/release_1_1.rst) gave every stage result of r18c's build folder, with the checkout path and
-the GDS dates left out, except the global-route database's pin-access bookkeeping, and the route
-from it is equal. Earlier releases are listed under Releases below.
+13 SRAM macros, full scan, memory BIST and a TAP. **Release 1.2 is commit 3f6903e. Its database is
+run r23's final database: the base route with two ECO passes. `make signoff` on it gives SIGNOFF
+PASS in func, shift, capture and mbist, and `signoff run signoff/ccc.toml --release` passes. Every
+own check passes but one: `check-final` reads a utilization of 56.4% of the core, over the band
+of 52 to 56, which is listed open below.**
+`make probe-checks` on its results rejected 13 of its 14 bad inputs; the stage-digest probe is a
+listed miss, since the digest script rejected the cut GDS with a message that the probe does not
+accept (below).
 
-Main holds the sources of run r23 (runs/r23.rst), the candidate for release 1.2, which is not yet
-signed off. Its RTL repairs the ring handshake across a core reset. In release 1.1 a core reset
-that falls between the core's register access and the ring node's view of the acknowledge makes
-the core repeat the access with the read word as its write data, so any writable register,
-ECC_INJECT included, can take a mixed word (design review C37). The workload bench's power window
-now accepts the rated 1,000 events per kcycle with 410 fills in it, while release 1.1's power,
-static drop and supply currents were taken over a window at 406 events per kcycle (C38) and are
-below the block's at its rated rate. r23 is built from an empty folder in a clean clone. Its
-detailed route ended with 0 violations (3 h 36 min); the routed base reads setup -59.40 ps and
-hold -12.96 ps in the ECO view, and 11 clock tree pins at up to 364 ps (limit 300 ps), all on
-one tree net that runs round two bank macros (C39), which the ECO pass now mends with a step of
-its own. Its ECO pass 1, with that step, was stopped in its route, so no pass has been routed
-yet. Its power and static drop at the rated rate and sign-off have not run, so r23 has no final
-database. The final database is now the ECO round's: the area pass
-(`make area`, flow/area.tcl, flow/area_recover.tcl, flow/area.mk) is not part of it, since its
-whole route and the ECO passes after it take two to three hours. r23's global-route database
-stands at 56.3% of the core by check-final's count (band 52 to 56), so its final database will
-miss check-final's utilization unless the area pass runs; that is listed as open, not waived. Those
-scripts stay in the tree outside `make signoff` and CI; they made release 1.1's database at
-3212d00, and their edits last ran on r22's ECO database at 10b0a8c. r22, the layout of the RTL
-before the repair, is superseded, and its build folder was lost with its machine.
-The runs from r19 on are told in their records (runs/r19.rst to runs/r23.rst, runs/entry3.rst).
-Release 1.1's database is built from a clean checkout of 3212d00, not from main.
+Release 1.2's RTL repairs the ring handshake across a core reset: in release 1.1 a core reset that
+falls between the core's register access and the ring node's view of the acknowledge makes the
+core repeat the access with the read word as its write data, so any writable register, ECC_INJECT
+included, can take a mixed word (design review C37). Its power and static drop are taken over the
+workload's window at the rated 1,000 events per kcycle with fills in it (C38); release 1.1's were
+taken at 406 events per kcycle. r23 was built from an empty build folder in clean clones of main,
+whose stage inputs have the content of 3f6903e's (its tree stage's results were rebuilt once in a
+folder of their own and put back, as its record tells); `make signoff` from a clean checkout of 3f6903e
+into an empty build folder has not been run as a whole. The run is told in its record
+(runs/r23.rst), the runs before it in theirs (runs/r19.rst to runs/r22.rst, runs/entry3.rst).
 
-Release 1.1's database is that of run r18c (runs/r18c_area.rst): r18's database (r17's routed
-base database, RTL 54931a3, base flow 1e688a3, with r18's two ECO passes) with an area pass and
-one ECO pass after it. The area pass took out 1,069 hold buffers whose endpoints keep the hold
-margin without them and gave 3,568 buffers and logic cells the smallest size that keeps the setup
-margin and the slew limit, 257 um2 in all; its route lost setup (-17.4 ps), and the ECO pass after
-it closed that with 114 Vt swaps and 12 slew repeaters. The items open on main, each in
-signoff/pending:
+![routed layout of release 1.2 (run r23's final database)](runs/images/r23_final_routing.png)
 
-- cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16): 69,787 in
-  release 1.1, 70,541 in r20, r21 and r22, 70,387 in r23;
-- `check-final`'s `clock_rules`, added after r18c: r18c's final database carries the clock tree's
-  non-default rule on none of the 1,273 nets that the tree stage put under it, because its ECO and
-  area routes took the rule off. The routes now keep it: the first ECO passes of r20 and r21 kept
-  it on 1,254 of 1,254 nets; the row stays until a final database passes;
-- `check-final`'s utilization on r23's final database, still to be built: its global-route
-  database stands at 56.3% of the core (band 52 to 56), and the area pass, which took release
-  1.1 from 56.3% to 55.7%, is no longer part of the final database.
+The VDD drop map of the same sign-off is runs/images/r23_ir_vdd.png, and the worst setup and hold
+paths are in runs/r23_worst_paths.txt.
 
-The flow SDC's setup uncertainty on the SRAM clock pins left the list once sign-off had timed
-r21's ECO database, which was built with it.
+The items open on main, each in signoff/pending:
 
-| Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) | r21 ECO pass 1 (timing checks only) |
+- cells after synthesis against the first estimate of 49,000 (planned size 68,031, r16): 70,374 in
+  r23 by sign-off's count (release 1.1: 69,787);
+- `check-final`'s utilization: 56.4% of the core on r23's final database (band 52 to 56). The
+  final database is the ECO round's; the area pass, which took release 1.1 from 56.3% to 55.7% by
+  taking out hold buffers and sizing cells down, is not part of it, since its route and the ECO
+  passes after it take two to three hours.
+
+One own test misses, which is not a sign-off item: on r23's results `make probe-checks` reports
+the stage-digest probe as MISSED. flow/stage_digest.py did reject the GDS cut at half its length,
+but with "record header cut short at byte 63253188", since on r23's GDS the cut falls inside a
+record header, and the probe accepts only "record at byte N runs past the end". The other 13
+probes rejected their inputs.
+
+The area pass (`make area`, flow/area.tcl, flow/area_recover.tcl, flow/area.mk) stays in the tree,
+outside `make signoff` and CI; it made release 1.1's database at 3212d00, and its edits last ran on
+r22's ECO database at 10b0a8c.
+
+| Class (sign-off, worst of the four modes) | r14 routed (release 1.0) | r17 routed | r18 (r17 with the ECO passes) | r18c (r18 with the area pass) | r23 final (release 1.2) |
 |---|---|---|---|---|---|
-| Setup, SS | -38.9 ps, 41 endpoints | -45.5 ps, 82 endpoints | +16.5 ps | +6.2 ps | +23.2 ps |
-| Hold | -9.7 ps FF, 39 endpoints | -12.7 ps FF, 86 endpoints | +8.5 ps FF | +4.9 ps FF | +2.1 ps FF |
-| Clock slew, TT | 175.7 ps at 26 pins | 67.3 ps at 2 lockup latches | 35.7 ps | 35.3 ps (limit 60) | 42.0 ps (the run's clock slew figure) |
-| Data slew | 0.383 ns SS at 62 pins | 0.406 ns SS at 55 pins | 0.271 ns FF, 0 pins over | 0.2993 ns SS (limit 0.3), 0 pins over | 0.274 ns SS, 0 pins over |
-| Port skew, SS | 47.8 ps | 55.1 ps at one collar register | 46.4 ps | 45.0 ps (limit 53.3) | 51.3 ps |
-| DRC, LVS, IR drop (VDD / VSS) | clean, 1.17% | clean, 1.39% | clean, 1.40% / 1.43% | clean, 1.39% / 1.43% | not run |
-| Standard-cell area, utilization (check-final) | 55.7% | 56.0% | 11,939 um2, 56.3% | 11,683 um2, 55.7% | 11,942 um2, 56.3% |
-| Own checks | all pass | not run as `make signoff` | all pass but `check-final` (utilization) | all pass | `check-final` only: all pass but utilization |
+| Setup, SS | -38.9 ps, 41 endpoints | -45.5 ps, 82 endpoints | +16.5 ps | +6.2 ps | +24.7 ps |
+| Hold | -9.7 ps FF, 39 endpoints | -12.7 ps FF, 86 endpoints | +8.5 ps FF | +4.9 ps FF | +9.8 ps FF |
+| Clock slew, TT | 175.7 ps at 26 pins | 67.3 ps at 2 lockup latches | 35.7 ps | 35.3 ps (limit 60) | 33.5 ps |
+| Data slew | 0.383 ns SS at 62 pins | 0.406 ns SS at 55 pins | 0.271 ns FF, 0 pins over | 0.2993 ns SS (limit 0.3), 0 pins over | 0.275 ns SS, 0 pins over |
+| Port skew, SS | 47.8 ps | 55.1 ps at one collar register | 46.4 ps | 45.0 ps (limit 53.3) | 41.5 ps |
+| DRC, LVS, IR drop (VDD / VSS) | clean, 1.17% | clean, 1.39% | clean, 1.40% / 1.43% | clean, 1.39% / 1.43% | clean, 1.22% / 1.44% at the rated window |
+| Standard-cell area, utilization (check-final) | 55.7% | 56.0% | 11,939 um2, 56.3% | 11,683 um2, 55.7% | 11,994 um2, 56.4% |
+| Own checks | all pass | not run as `make signoff` | all pass but `check-final` (utilization) | all pass | all pass but `check-final` (utilization) |
 
-![floorplan of the final database (run r18c)](runs/images/r18c_floorplan.png)
+![floorplan of release 1.2 (run r23's final database)](runs/images/r23_floorplan.png)
 
-The routed layout and the VDD drop map of r18c are runs/images/r18c_final_routing.png and
-runs/images/r18c_ir_vdd.png; the worst setup and hold paths are in runs/r18c_worst_paths.txt.
+The routed
+layout and the VDD drop map of release 1.1 (r18c) are runs/images/r18c_final_routing.png and
+runs/images/r18c_ir_vdd.png.
 
 ## Releases
 
 | Release | Commit | Database | Verdict | How to build |
 |---|---|---|---|---|---|
+| 1.2 | 3f6903e | run r23: its routed base database with two ECO passes | SIGNOFF PASS in all four modes and with `--release`; every own check passing but `check-final` (utilization) | a clean checkout of 3f6903e, `make signoff` (about 11 h on this machine's 15 cores, from r23's stage times: base stages 5 h 15 min with detailed route 3 h 36 min, ECO round 4 h 54 min, sign-off with the own checks about 1 h 5 min) |
 | 1.1 | 3212d00 | run r18c: r17's routed base database with r18's ECO passes and the area pass | SIGNOFF PASS in all four modes, every own check passing | a clean checkout of 3212d00, `make signoff` (about 7 h 25 min on this machine's 15 cores, release 1.1's rebuild) |
 | 1.0 | d4e9633 | run r14's routed database | SIGNOFF OPEN (setup -38.9 ps, hold -9.7 ps FF, data slew 0.383 ns) | a clean checkout of d4e9633, `make signoff` (3 h 55 min for r14) |
 
 ## Targets and results
 
-Every figure below comes from the sign-off run of r18c (`make signoff` from a clean checkout of
-110820e; runs/signoff.csv) or from its own checks, unless the row names another run. Release 1.1's
-rebuild from an empty build folder gave the same figures (runs/release_1_1.rst).
+Every figure below comes from release 1.2's sign-off run (`make signoff` in a clean clone of
+main over r23's build folder, whose figures 3f6903e records in runs/signoff.csv) or from its own checks, unless the row names
+another run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | setup +6.2 ps (func, capture and mbist SS) | r18c, 110820e |
-| Hold, every corner | >= 0 | +4.9 ps (FF), +9.5 ps (TT), +10.6 ps (SS) | r18c, 110820e |
-| Clock slew at TT | at most 60 ps | 35.3 ps, 0 of 13,036 pins over | r18c, 110820e |
-| Port skew | within 53.3 ps of the mean | 44.8 ps SS in func (595 port registers), 45.0 ps in capture (665) | r18c, 110820e |
-| Data slew | at most 0.3 ns | 0.2993 ns SS (at `place11951/Y`, which the area pass made smaller), 0.262 TT, 0.263 FF; no pin over | r18c, 110820e |
-| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r18c sign-off |
-| Hit latency | at most 9 cycles | 8 | bench, r18c sign-off |
-| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r18c sign-off |
-| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 69,787 cells after synthesis (r17's netlist); 78,669 placed | r18c, 110820e |
-| Utilization | 54% (band 52 to 56) | 55.7% final (cells 11,683 um2, macros 15,449 um2) | r18c, check-final |
-| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r18c, check-final |
-| SLVT share | at most 32% of cells | 9.7% | r18c, check-final |
-| Hold buffers | under 10% of cell area | 1.88% (2,864 buffers) | r18c, check-final |
-| Scan chains | 16, equal within one flop | 16 of 803 and 804 flops, shift simulation passes | r18c, gatesim-scan |
-| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r18c, gatesim-mbist |
-| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r18c, check-final |
-| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r18c, check-final |
-| Power | at the workload's sustained window, one event per cycle with fills | 51.9 mW at SS, over a window at 406 events per kcycle (41% of the rate) | r18c, 110820e |
-| Static IR drop | at most 2.4% at the workload's power | 1.39% VDD, 1.43% VSS, at the power of that window | r18c, 110820e |
-| DRC, LVS | clean | clean (no antenna rules in the kit) | r18c, 110820e |
-| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF PASS | r18c, 110820e |
+| Core clock, func, slow corner | 937.5 MHz (WNS >= 0) | setup +24.7 ps (func, capture and mbist SS); TT +172.9 ps, FF +228.8 ps | r23, sign-off |
+| Hold, every corner | >= 0 | +9.8 ps (FF), +16.0 ps (TT), +20.8 ps (SS) | r23, sign-off |
+| Clock slew at TT | at most 60 ps | 33.5 ps, 0 of 13,075 pins over | r23, sign-off |
+| Port skew | within 53.3 ps of the mean | 41.3 ps SS in func (629 port registers), 41.5 ps in capture (699) | r23, sign-off |
+| Data slew | at most 0.3 ns | 0.2749 ns SS (at `wire19397/A`), 0.269 TT, 0.273 FF; no pin over | r23, sign-off |
+| Hit throughput | 1,000 events per kcycle | 1,000 | bench `test=workload`, r23 sign-off |
+| Hit latency | at most 9 cycles | 8 | bench, r23 sign-off |
+| Fill with k pending events | k+2 cycles (overhead 2) | 2 | bench, r23 sign-off |
+| Power window | one event per cycle with fills | 1,000 events per kcycle with 410 fills, 21,985 to 65,649 ns | bench `test=workload`, r23 sign-off |
+| Size | planned 68,031 cells after synthesis, the 8-entry block (specification, Rates and sizes); first estimate about 49,000 | 70,374 cells after synthesis (sign-off's count); 80,193 logic cells in the final database | r23, sign-off and check-final |
+| Utilization | 54% (band 52 to 56) | 56.4% final (cells 11,994 um2, macros 15,449 um2): over the band, open | r23, check-final |
+| Aspect ratio | about 4:3 | 1.332 (254.664 x 191.16 um core) | r23, check-final |
+| SLVT share | at most 32% of cells | 9.3% (7,472 of 80,193 logic cells) | r23, check-final |
+| Hold buffers | under 10% of cell area | 2.48% (3,905 buffers, 293.0 um2) | r23, check-final |
+| Scan chains | 16, equal within one flop | 16 of 805 and 806 flops, shift simulation passes | r23, gatesim-scan |
+| MBIST on the final netlist | every macro passes | all 13 pass; a planted fault fails its macro alone | r23, gatesim-mbist |
+| Pins | streams north in the transport engine's order; ring, TAP, scan, clocks, reset south | as specified | r23, check-final |
+| Routing layers | signals M1-M7, power M8-M9 | signals M2-M7; M8 and M9 carry only the grid | r23, check-final |
+| Power | at the workload's sustained window, one event per cycle with fills | 53.5 mW at SS | r23, sign-off |
+| Static IR drop | at most 2.4% at the workload's power | 1.22% VDD (at `u_tag_ram_2`), 1.44% VSS (at `u_tag_ram_0`), at the power of that window | r23, sign-off |
+| DRC, LVS | clean | clean (no antenna rules in the kit) | r23, sign-off |
+| Sign-off in func, shift, capture, mbist | SIGNOFF PASS | SIGNOFF PASS | r23, sign-off and `--release` |
 
 Figures that rest on the SRAM macros are estimates, since the fakeram views have a typical corner
-only. The run's record is runs/r18c_area.rst.
+only. The run's record is runs/r23.rst.
 
 ## RTL freeze
 
@@ -187,7 +180,8 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
   routed database with its own extraction, edits, saves, routes in fresh processes (up to four
   attempts; an attempt that stops in pin access releases the blocked cells' nets) and extracts;
   the round stops when its view passes, after at most three passes (flow/eco.mk). r18's two passes
-  and the stopping third took about 75 minutes. `ECO_FIRST_PASS=N` goes on from the routed pass
+  and the stopping third took about 75 minutes; r23's took 4 h 54 min, since each pass's route
+  draws the 1,258 nets under the tree's non-default rule again with the edited ones. `ECO_FIRST_PASS=N` goes on from the routed pass
   N-1 that a stopped round left in the `eco` variant.
 - `make area`: the area pass on the ECO round's final database, written as the `area` variant,
   which `FINAL_VARIANT=area` judges; it is not part of the final database. It takes out
