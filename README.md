@@ -61,9 +61,8 @@ r22's ECO database at 10b0a8c.
 
 ![floorplan of release 1.2 (run r23's final database)](runs/images/r23_floorplan.png)
 
-The routed
-layout and the VDD drop map of release 1.1 (r18c) are runs/images/r18c_final_routing.png and
-runs/images/r18c_ir_vdd.png.
+The routed layout and the VDD drop map of release 1.1 (r18c) are
+runs/images/r18c_final_routing.png and runs/images/r18c_ir_vdd.png.
 
 ## Releases
 
@@ -76,8 +75,8 @@ runs/images/r18c_ir_vdd.png.
 ## Targets and results
 
 Every figure below comes from release 1.2's sign-off run (`make signoff` in a clean clone of
-main over r23's build folder, whose figures 3f6903e records in runs/signoff.csv) or from its own checks, unless the row names
-another run.
+main over r23's build folder, whose figures 3f6903e records in runs/signoff.csv) or from its own
+checks, unless the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
