@@ -309,3 +309,27 @@ The check rejected its bad input; the probe's expected message is too narrow for
 stays a listed miss.
 
 The area pass was not run on r23: the final database is the ECO round's.
+
+Rebuild from an empty folder, to global route
+---------------------------------------------
+
+On a replaced machine, whose build folders were all gone, a clean clone of main at 09f1cb9 (the
+flow, RTL and constraints of 3f6903e) ran ``make -C flow grt`` into an empty folder at 8 threads,
+from 22:44 to 00:24 UTC (99 min 30 s: synthesis to placement 25 min 51 s, tree stage 42 min 50 s,
+global route 30 min 35 s at a peak of 3.1 GB), with nothing beside it. flow/stage_digest.py on its
+results gave the digests recorded above for ``1_2_yosys.v``, ``1_synth.odb``, ``2_floorplan.odb``,
+``3_place.odb`` and ``4_cts.odb``; the last one also confirms that the tree stage copies rebuilt in
+a folder of their own equal a fresh build's.
+
+``5_1_grt.odb`` did not repeat byte for byte: its digest (d03fc640...) differs from r23's
+(41d6b10c...), and a second global route here from the same tree database, run at once after the
+first, gave a third (15b3de26...). The global-route log of the two runs is the same line for line
+but for the last line's time, memory and database hash, and it gives r23's recorded figures: 1,036
+hold endpoints, 359 hold buffers, setup WNS -11.69 ps, hold WNS +2.23 ps, setup TNS -0.112 ns,
+and the same 22 slew pins over 300 ps (12 write-buffer data pins at up to 433.5 ps, 9 clock tree
+pins at up to 323.1 ps). The DEF written from each of the two databases is the same file, and so
+are their route guides, net by net. The databases differ in a count and a list of object ids
+(3,354 and 3,355 entries), which neither DEF nor the guides hold; what OpenDB keeps there, and
+whether it changes the detailed route, was not found. The detailed route, the ECO round and the
+sign-off were not run again here (about eight hours on this machine by r23's times), so the final
+database's digests are not reproduced from an empty folder.

@@ -156,17 +156,23 @@ pass (`signoff run --only rtl,equiv`), so no item of the command stands open as 
 - `make ci` is the test command: the function checks of sign-off (lock, design, bench, coverage,
   mutants), the handshake test, the flow through placement with its checks, the early sign-off run
   on the placed database, the four-state simulation, the stall proof and the entry 3 test.
-  `.ci/run` calls it.
+  `.ci/run` calls it; from a clean clone of 09f1cb9 with an empty home it took 37 min 31 s on
+  15 cores and passed.
 - `make bench`, `make bench-run RUN=workload`, `make xcheck`: the testbench and the four-state run.
 - `make model`: both protocol models (outside CI, about three minutes).
 - `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`: the flow stages. A stage is
-  rerun when the content of its scripts or an earlier stage changes. Detailed routing takes 75 to
-  95 minutes on 14 threads at a peak of about 40 GB (r14, r16, r17). A whole `make signoff` from an empty build folder took
+  rerun when the content of its scripts or an earlier stage changes. Detailed routing took 75 to
+  95 minutes on 14 threads at a peak of about 40 GB for r14, r16 and r17, and 3 h 36 min at 40.9 GB
+  for r23's base. A whole `make signoff` from an empty build folder took
   3 h 55 min on 15 cores for r14, 1 h 48 min of it in routing at a peak of 39.5 GB. From a clean
   checkout over r17's build folder, `make signoff` (the ECO passes, the views, sign-off and the own
   checks) took 1 h 37 min for r18. Release 1.1's rebuild from an empty folder took 7 h 23 min of
   work on a slower day: base stages 3 h 16 min (detailed route 1 h 59 min), ECO round 1 h 32 min,
-  area pass 1 h 49 min and sign-off with the own checks 46 min, at a peak of 40.6 GB.
+  area pass 1 h 49 min and sign-off with the own checks 46 min, at a peak of 40.6 GB. From an
+  empty folder, r23's synthesis, floorplan, placement and tree stage were built again to their
+  recorded digests (99 min to global route on 8 threads); the global-route database repeats its
+  DEF, route guides and figures but not its bytes, and the stages after it were not built again
+  (record of run r23).
 - `make signoff` rebuilds to GDS, builds the hand-off views, runs the whole sign-off and then
   the project's own checks on the final netlist and database (`xcheck`, `check-floorplan`,
   `gatesim-scan`, `gatesim-x`, `gatesim-mbist`, `lockstep`, `check-final`, `handoff-check`), which measure
